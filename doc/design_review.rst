@@ -1,0 +1,137 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it: ordinary operation, limits and mode
+changes, budgets across boundaries and corners, and the design's own hazards.
+A second pass over the plan added R12 to R15. Each finding below holds for
+the plan as it was reviewed, and the plan and the interface note carry the
+fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - All engines registered pixel k in the same cycle and the merge sends
+       one pixel a cycle, so engine 3's pixel reached the port after 13
+       cycles, over the bound of 12.
+     - serious
+     - Engine e runs e cycles behind engine 0, so every pixel meets an idle
+       merge and takes exactly 10 cycles.
+     - Latency measurement script on the RTL, every engine and pixel
+       position
+   * - R2
+     - A page load of up to 210 table writes into one engine during a tile
+       gave that engine as many bubbles, so its pixels fell behind the other
+       engines and the merge order broke.
+     - serious
+     - A table write holds the issue of all four engines for one cycle, each
+       in its own slot.
+     - Bench run ``test=tables``
+   * - R3
+     - A posted write answered OKAY could land after the page swap in the now
+       active page, and a read could overtake a queued write.
+     - serious
+     - Transfers are not posted. One handshake at a time, ``hreadyout`` low
+       until the core's outcome is back, and the core refuses writes to the
+       active page.
+     - Bench run ``test=registers``
+   * - R4
+     - With a FIFO pointer pair across the clocks, a reset of one side made
+       the other replay or lose transfers, and writes just after a core reset
+       were answered OKAY and dropped.
+     - serious
+     - Four-phase level handshake with unreset payload registers, a
+       core-ready flag, and ERROR while it is low.
+     - Bench runs ``test=reset_core``, ``test=reset_ahb``,
+       ``test=reset_both``
+   * - R5
+     - With ``pixel_ready`` low for 300 cycles the engines kept finishing
+       pixels and the merge FIFOs overflowed.
+     - serious
+     - Pixel starts only against merge FIFO credits.
+     - Bench run ``test=stalls``
+   * - R6
+     - In the 64-bin last tile the merge waited for engine 1, which had
+       nothing to compute, and the tile never ended.
+     - serious
+     - Tile width B in a register, and only engines with work take part.
+     - Bench runs ``test=workload`` and ``test=widths``
+   * - R7
+     - Two 1,400 um engines and the spine need 2,880 um, more than the
+       2,870 um west of the notch.
+     - serious
+     - Outline of about 4,350 x 2,850 um with a 1,450 x 1,140 um notch and
+       margins of 10 to 15 um, derived again from the engine's outline.
+     - Top floorplan run and the floorplan check
+   * - R8
+     - With V = 0, pixel 111 of every engine interpolated toward bin 112,
+       which no sample wrote.
+     - moderate
+     - V is 1 to 16, and a write of 0 gets ERROR.
+     - Bench runs ``test=registers`` and ``test=widths`` (V = 16 with offset
+       15)
+   * - R9
+     - The 40 um row channel has about 190 horizontal tracks, and the line
+       stream, a 73-wire table path, control, test and the clock trunk came to
+       about 80% at one junction.
+     - moderate
+     - Table words cross in 32-bit halves, and the channel load is kept
+       under 60%.
+     - Global-route congestion of the top's placement run
+   * - R10
+     - A single line-rate goal fails if one tap a cycle is chosen, and leaves
+       out the 64-bin tile.
+     - moderate
+     - A second goal on nine 448-bin tile lines plus one 64-bin tile line.
+     - Bench run ``test=workload`` (both figures)
+   * - R11
+     - Case analysis held ``scan_en`` in both modes, which sign-off rejects
+       for an inserted enable, and ``scan_out`` had no budget in ``func``.
+     - moderate
+     - ``shift`` holds only ``test_mode``, and test ports carry 6.0 ns in
+       ``func``.
+     - Early sign-off run in both modes at both levels
+   * - R12
+     - The tile after the ninth 448-bin tile is 64 bins wide. Its first line
+       could enter while the old tile's last output line was still being
+       computed, and the page, B and V changed under the old pixels.
+     - serious
+     - B, V, LINES and the first-line exponent are double-buffered with the
+       table page under a commit, and a tile starts only after the last pixel
+       of the previous tile has left.
+     - Bench runs ``test=workload`` (back-to-back commits) and
+       ``test=widths``
+   * - R13
+     - With B = 120, engine 1 is active but computes only 8 pixels, so the
+       merge waited at column 8 for bin 120 and output stopped.
+     - serious
+     - Column k takes engine e only when 112e + k is below B, and
+       ``pixel_last`` marks the last pixel of that order.
+     - Bench run ``test=widths`` (B = 120)
+   * - R14
+     - A reset of one domain cleared crossing flops asynchronously while the
+       other domain was sampling them, so a partly cleared table write could
+       be carried out, and the core reset dropped the core-ready flag
+       asynchronously in the middle of an ``hclk`` cycle.
+     - serious
+     - Only the request and acknowledge levels cross, each through a
+       synchronizer. The payload registers have no reset, and the core-ready
+       synchronizer is reset by the AHB side alone.
+     - Bench runs ``test=reset_core`` and ``test=reset_ahb`` (reset in each
+       cycle of a transfer), and the crossing check
+   * - R15
+     - A write presented in the first ``hclk`` cycle after ``hresetn`` was
+       missed by a slave still held in reset by its synchronizer, and
+       answered OKAY by response registers at their reset values.
+     - serious
+     - The address-phase and response registers are reset by ``hresetn``
+       directly, and the slave answers ERROR until the core-ready flag has
+       been seen.
+     - Bench run ``test=reset_ahb`` (access in the first cycle after release)

@@ -1,0 +1,295 @@
+Vardar-AZC design plan
+======================
+
+Vardar-AZC is the time-domain azimuth correlator of a small-satellite SAR
+processor. It sums 30 presummed, range-compressed lines along the hyperbolic
+migration path of each output pixel, with linear interpolation between
+adjacent range bins and a range-dependent phase rotation of every echo. It is
+closed on IHP SG13G2 at 100 MHz at the slow corner (1.08 V, 125 C) under a
+15-year aging grade. What is seen at the ports and registers is specified in
+the Vardar-AZC interface note, which this plan does not repeat.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Level
+     - Content
+   * - Engine (4 copies)
+     - ``azc_engine``
+     - hardened partition
+     - window banks, trajectory table, tap addresses, interpolation,
+       sine/cosine table, rotation, accumulation, output register
+   * - Line distributor
+     - ``azc_line_dist``
+     - top
+     - ``line_*`` register slice, sample steering and overlap duplication,
+       per-engine write registers
+   * - Pixel merge
+     - ``azc_pixel_merge``
+     - top
+     - one FIFO per engine, engine-order selection, block exponent,
+       normalize, round and saturate, ``pixel_*`` register slice
+   * - Sequencer
+     - ``azc_sequencer``
+     - top
+     - tile and line counts, window occupancy and ``line_ready``, pixel
+       starts against credits, engine stagger, table-write holds, page swap
+   * - Core registers
+     - ``azc_core_regs``
+     - top
+     - configuration registers, execution of AHB requests on ``clk``
+   * - AHB-Lite slave
+     - ``azc_ahb_slave``
+     - top
+     - 32-bit slave on ``hclk``, request and acknowledge crossing
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``azc_bank_2p``,
+``azc_table_1p``, ``azc_clock_gate``, ``azc_sync`` and ``azc_reset_sync``.
+The wrappers tie ``*_BIST_EN`` low, ``*_DLY`` high and the other BIST inputs
+to constants.
+
+Window and trajectory table
+---------------------------
+
+Each engine keeps the last 32 lines of its slice in four
+``RM_IHPSG13_2P_1024x32_c2_bm_bist`` banks, selected by line parity (slot
+bit 0) and bin parity (bin bit 0). A bank word address is
+``{slot[4:1], bin[6:1]}``, so a bank holds 16 slots of 64 bins. Port A reads
+for the taps and port B writes incoming samples. Tile line m is written into
+slot m mod 32. An output line reads 30 slots, one slot is written and one is
+spare, so a read and a write never meet on one address. The bank wrapper
+asserts this, because the macro has no collision logic.
+
+The two taps of an issue read lines of opposite parity, and each tap reads two
+adjacent bins, which lie in banks of opposite bin parity. One issue therefore
+reads all four banks once.
+
+The trajectory table is one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` with two
+pages of 128 entries (address bit 7 is the page). A page uses 105 entries,
+7 zones of 15 tap pairs. A table word is written as two 32-bit halves under
+the macro's bit mask.
+
+Engine pipeline
+---------------
+
+``TAPS_PER_CYCLE`` in ``azc_pkg`` sets the taps that an engine gathers per
+cycle (1 or 2). With 2, a pixel takes 15 issues. Edges are counted from W,
+the edge at which the banks take the read address of an issue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - W-3
+     - engine command input register
+   * - W-2
+     - table address taken by the table macro
+   * - W-1
+     - table word register; bank addresses and sine/cosine lookup follow
+   * - W
+     - window read on the four banks
+   * - W+1
+     - read data at the bank pins, with no logic in front
+   * - W+2
+     - interpolation difference and bin-parity swap
+   * - W+3
+     - fraction multiply and add
+   * - W+4
+     - rotation products
+   * - W+5
+     - rotation sums
+   * - W+6
+     - two-tap sum and accumulate (24-bit I and Q)
+   * - W+7
+     - engine output register (``acc_valid``, ``acc_i``, ``acc_q``)
+   * - W+8
+     - merge FIFO entry
+   * - W+9
+     - engine selection, normalize, round and saturate
+   * - W+10
+     - ``pixel_*`` output register
+
+Engine e receives the sequencer's command stream through e more registers
+than engine 0, so it runs e cycles behind. Pixel k of engine e therefore
+reaches the merge one cycle after that of engine e - 1, the merge is idle when
+each arrives, and every pixel takes exactly 10 cycles from the window read of
+its last tap to the port. At most two transport registers may be added where
+the floorplan needs them, which keeps the bound of 12 cycles.
+
+Pixel starts and back-pressure
+------------------------------
+
+The sequencer starts a pixel column only against credits. Each engine has a
+merge FIFO, and the engine takes part in a column only while it holds a free
+entry for each of its pixels in flight. When ``pixel_ready`` is held low the
+FIFOs fill and the starts stop, in every engine at its own slot. Nothing stalls
+behind the window read, because the read capture registers have no logic in
+front of them.
+
+A table write takes an engine's table port for one cycle. The sequencer then
+holds the issue of all four engines for one cycle, each in its own slot, and
+presents the write to the addressed engine in that slot. The engines stay in
+step, so the merge order is kept.
+
+Column k takes engine e only when 112e + k is below B. A narrow last tile
+therefore leaves the higher engines idle, and the merge never waits for a
+pixel that nobody computes.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func
+     - shift
+     - Setup / hold uncertainty
+   * - ``clk``
+     - ``clk``
+     - 10.0 ns
+     - 40.0 ns
+     - 0.3 / 0.05 ns
+   * - ``hclk``
+     - ``hclk``
+     - 13.333 ns, asynchronous to ``clk``
+     - 40.0 ns
+     - 0.4 / 0.05 ns
+
+- The modes are ``func`` and ``shift`` at both levels. ``func`` holds
+  ``scan_en`` and ``test_mode`` at 0 by case analysis. ``shift`` holds only
+  ``test_mode`` at 1, and ``scan_en`` is timed against its port budget.
+- The engines have ``clk`` alone. All configuration reaches them from the core
+  side of the crossing.
+- Every flop is a scan flop. Chains stay within one clock domain. Each engine
+  has two chains, which the top passes straight to its own scan ports, so no
+  chain runs between an engine and the top's flops. The top has two chains on
+  ``clk`` and one on ``hclk``.
+- Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``test_mode``.
+
+Clock-domain crossing
+---------------------
+
+AHB transfers cross into ``clk`` by a four-phase request and acknowledge
+handshake. The request and acknowledge levels pass through two-flop
+synchronizers. The address, write flag and write data are held in ``hclk``
+registers without reset from the rise of the request until it falls, and the
+read data and error flag are held in ``clk`` registers without reset while the
+acknowledge is high. The payloads are therefore stable whenever they are
+sampled, and a reset of either side in any cycle of a transfer leaves it
+carried out whole or not at all.
+
+Each crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of
+10 ns with ``set_false_path -hold``.
+
+The slave keeps a core-ready flag, a synchronizer on ``hclk`` of a ``clk``
+flop that is set once the core has left reset. The synchronizer is reset by
+the AHB side alone, so a core reset reaches ``hclk`` only through its data
+input. While the flag is low every transfer is answered with ERROR.
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released through ``azc_reset_sync``
+on ``clk``. It clears the core, the engines' pipelines and the configuration.
+``hresetn`` resets the AHB address-phase and response registers directly,
+since AHB-Lite releases it on an ``hclk`` edge and its recovery is timed, and
+releases the request side of the crossing through ``azc_reset_sync`` on
+``hclk``. ``test_mode`` bypasses both synchronizers.
+
+The minimum length of ``rst_n`` is 8 ``clk`` cycles. After ``rst_n`` falls the
+core-ready flag needs two ``hclk`` edges to fall, and the slave drops its
+request at the third, 40 ns after the reset at most. The core's request
+synchronizer must not leave reset before that. Its release comes two ``clk``
+edges after ``rst_n`` rises, so 20 ns of reset would do, and we add one cycle
+of each clock against metastability. The minimum length of ``hresetn`` is
+2 ``hclk`` cycles, since every ``hclk`` flop clears asynchronously and the
+core half returns to idle through the handshake after the release.
+
+Budgets
+-------
+
+- The bank read binds the period. The slow Liberty gives 7.41 ns from
+  ``A_CLK`` to ``A_DOUT`` at light load, which is 8.33 ns with the 5% OCV and
+  the 7% aging derate. Setup uncertainty (0.3 ns) and a scan flop's setup
+  (about 0.3 ns) leave about 1.0 ns for the wire and the clock paths. The
+  capture register is placed within one row of the ``A_DOUT`` pin, and the
+  bank clock pins are clocked no later than their capture registers.
+- The table read is 5.15 x 1.1235 = 5.79 ns, which is not critical.
+- Engine port paths are registered on both sides. The engine gets 3.5 ns of
+  each cycle for its input and output paths, and the top the remaining 6.5 ns
+  for the spine register, the wire across the row channel and its own clock
+  insertion. The engine's constraints therefore carry 6.5 ns of input and
+  output delay.
+- The static IR drop of 3% per rail is shared as 2.0% inside an engine and
+  1.0% for the top grid down to the engine pins.
+- 5,800 lines/s at 100 MHz allow 17,241 cycles per swath line, which is nine
+  448-bin tile lines and one 64-bin tile line. With no overhead these take
+  9 x 1,680 + 960 = 16,080 cycles. The locked goals are a 448-bin tile line in
+  at most 1,800 cycles, and nine of them plus one 64-bin tile line in at most
+  17,241.
+
+Grade
+-----
+
+``scripts/grade.py`` reads the installed PDK at build time and writes the
+grade for the flow and the constraints. It only tightens what the PDK gives.
+
+- Cell delays at the slow corner: late 1.05 x 1.07 = 1.1235, early 0.95. At
+  the fast corner: 1.05 and 0.95. Nets: 1.05 and 0.95 at every corner.
+- Maximum transition 0.8 ns on data nets and 0.35 ns on clock nets, or the
+  Liberty's own limit where that is lower.
+- Clock trunks: twice the minimum width and spacing of Metal4 and Metal5, read
+  from the technology LEF.
+
+Floorplan
+---------
+
+Engine
+~~~~~~
+
+- Two rows of two banks. The north row is in R0 with its pins facing down,
+  the south row in MX with its pins facing up, and the logic band lies
+  between them. A 20 um gap between the two banks of a row carries a Metal4
+  clock and power trunk.
+- The read capture and write data registers line the two pin edges. The
+  interpolators sit under their own bank pair, and rotation and accumulation
+  in the band centre.
+- The table macro sits in the band against the west edge, away from the
+  ports, with its pins facing the band centre.
+- All engine ports, ``clk`` included, are on the band's east edge on Metal3
+  and Metal5, facing the top's hub.
+- Signals route on Metal1 to Metal5. The grid is Metal5 horizontal straps and
+  TopMetal1 vertical straps, with the block's supply pins on TopMetal1. Over
+  the banks only Metal5 is free, so the Metal5 straps leave tracks between
+  them for signals and the clock.
+- Utilization is the standard-cell area (without fill and decap) over the
+  core area less the macros. The target is 52%.
+
+Top
+~~~
+
+- The outline is an L around the frame-memory controller, which takes a
+  notch at the northeast corner of about a third of the width and 40% of the
+  height.
+- The west two thirds hold the engines in a 2 x 2 array, engines 0 and 1 in
+  the north row and 2 and 3 in the south row. The east column is mirrored
+  (MY), so all four port edges face a vertical hub spine between the columns.
+  The spine holds the distributor's fan-out registers and the pixel merge.
+- The gap between the rows is a plain channel of at most 40 um. Every
+  east-west top signal uses it, because over the engines the top has only
+  TopMetal1 between the engines' straps.
+- The east third, under the notch, holds the line input registers at the
+  north-facing notch edge, the sequencer, and the AHB slave at the south
+  edge. Range lines run from the notch edge along the row channel to the
+  spine, and pixels run from the spine along the same channel to the west
+  edge.
+- The top routes on Metal1 to TopMetal1, and its grid is TopMetal1 and
+  TopMetal2.
