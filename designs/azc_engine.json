@@ -1,0 +1,80 @@
+{
+  "top": "azc_engine",
+  "files": [
+    "rtl/azc_pkg.sv",
+    "rtl/azc_bank_2p.sv",
+    "rtl/azc_table_1p.sv",
+    "rtl/azc_clock_gate.sv",
+    "rtl/azc_sine_rom.sv",
+    "rtl/azc_sincos.sv",
+    "rtl/azc_interp.sv",
+    "rtl/azc_rotate.sv",
+    "rtl/azc_tap_lane.sv",
+    "rtl/azc_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "vardar_azc_tb",
+    "files": [
+      "rtl/azc_top_pkg.sv",
+      "rtl/azc_sync.sv",
+      "rtl/azc_reset_sync.sv",
+      "rtl/azc_line_dist.sv",
+      "rtl/azc_command_stage.sv",
+      "rtl/azc_sequencer.sv",
+      "rtl/azc_pixel_merge.sv",
+      "rtl/azc_core_regs.sv",
+      "rtl/azc_ahb_slave.sv",
+      "rtl/vardar_azc.sv",
+      "tb/vardar_azc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_engine0",
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls",
+      "+test=tableload",
+      "+test=registers",
+      "+test=widths",
+      "+test=reset_core",
+      "+test=reset_bus",
+      "+test=reset_both",
+      "+test=reset_random"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": null,
+  "macros": [
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/engine/config.mk",
+    "sdc": [
+      "constraints/azc_engine.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
