@@ -1,1 +1,2 @@
 include $(sort $(wildcard flow/*.mk))
+include tb/bench.mk

@@ -53,22 +53,26 @@
       "tb/vardar_azc_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=stalls",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
       "+test=tableload",
       "+test=registers",
       "+test=widths",
-      "+test=reset_core",
-      "+test=reset_bus",
-      "+test=reset_both",
-      "+test=reset_random"
+      "+test=reset_core +seed=1",
+      "+test=reset_bus +seed=1",
+      "+test=reset_both +seed=1",
+      "+test=reset_random +seed=1",
+      "+test=reset_random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": null,
+  "model": "model/azc_model.py",
   "macros": [
     "RM_IHPSG13_2P_1024x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
@@ -76,7 +80,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": null,
+    "config": "flow/top/config.mk",
     "sdc": [
       "constraints/vardar_azc.sdc"
     ]

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it: ordinary operation, limits and mode
 changes, budgets across boundaries and corners, and the design's own hazards.
-A second pass over the plan added R12 to R15. Each finding below holds for
+A second pass over the plan added R12 to R15, and the review of the RTL
+against the plan added R16 and R17. Each finding below holds for
 the plan as it was reviewed, and the plan and the interface note carry the
 fix.
 
@@ -33,7 +34,7 @@ fix.
      - serious
      - A table write holds the issue of all four engines for one cycle, each
        in its own slot.
-     - Bench run ``test=tables``
+     - Bench run ``test=tableload``
    * - R3
      - A posted write answered OKAY could land after the page swap in the now
        active page, and a read could overtake a queued write.
@@ -49,7 +50,7 @@ fix.
      - serious
      - Four-phase level handshake with unreset payload registers, a
        core-ready flag, and ERROR while it is low.
-     - Bench runs ``test=reset_core``, ``test=reset_ahb``,
+     - Bench runs ``test=reset_core``, ``test=reset_bus``,
        ``test=reset_both``
    * - R5
      - With ``pixel_ready`` low for 300 cycles the engines kept finishing
@@ -124,7 +125,7 @@ fix.
      - Only the request and acknowledge levels cross, each through a
        synchronizer. The payload registers have no reset, and the core-ready
        synchronizer is reset by the AHB side alone.
-     - Bench runs ``test=reset_core`` and ``test=reset_ahb`` (reset in each
+     - Bench runs ``test=reset_core`` and ``test=reset_bus`` (reset in each
        cycle of a transfer), and the crossing check
    * - R15
      - A write presented in the first ``hclk`` cycle after ``hresetn`` was
@@ -134,4 +135,20 @@ fix.
      - The address-phase and response registers are reset by ``hresetn``
        directly, and the slave answers ERROR until the core-ready flag has
        been seen.
-     - Bench run ``test=reset_ahb`` (access in the first cycle after release)
+     - Bench run ``test=reset_bus`` (access in the first cycle after release)
+   * - R16
+     - The plan kept two merge FIFO entries an engine. Counted with the
+       sequencer, spine and stagger registers, the credit of engine 3 comes
+       back in the very cycle of the next start, and any hold makes it late,
+       so engines 1 to 3 would lose cycles every column.
+     - moderate
+     - Three entries an engine, with 12 cycles of margin for engine 3.
+     - Bench run ``test=workload`` (line_cycles 1,680) and ``test=tableload``
+       (full page loads during a tile)
+   * - R17
+     - The interface note decoded ``haddr[12:0]`` but placed the tables of
+       engines 2 and 3 at 0x2000 and up, so no decode met both rules.
+     - moderate
+     - The slave decodes ``haddr[13:0]``, with the tables at 0x1000 to
+       0x2FFF.
+     - Bench run ``test=registers`` (alias read and unmapped 0x3000)

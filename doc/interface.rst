@@ -289,7 +289,7 @@ After reset the active page is 1, so the first tile runs on page 0.
 Registers
 ---------
 
-The slave decodes ``haddr[12:0]`` and ignores the upper bits, which the
+The slave decodes ``haddr[13:0]`` and ignores the upper bits, which the
 fabric decodes into ``hsel``. Only 32-bit accesses are supported.
 
 .. list-table::
@@ -347,7 +347,7 @@ fabric decodes into ``hsel``. Only 32-bit accesses are supported.
      - RW
      - 0
      - [3:0] exponent of the first output line
-   * - 0x1000 to 0x1FFF
+   * - 0x1000 to 0x2FFF
      - ``TABLE``
      - WO
      -

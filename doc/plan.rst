@@ -126,8 +126,16 @@ Pixel starts and back-pressure
 ------------------------------
 
 The sequencer starts a pixel column only against credits. Each engine has a
-merge FIFO, and the engine takes part in a column only while it holds a free
-entry for each of its pixels in flight. When ``pixel_ready`` is held low the
+merge FIFO of three entries, and the engine takes part in a column only while
+it holds a free entry for each of its pixels in flight.
+
+Two entries do not keep the full rate. A pixel started at edge D has its last
+issue at D+14, and the command passes the sequencer register, the spine
+register, e stagger registers and the engine's 10 edges, so the pixel leaves
+its FIFO at D+28+e and the credit is back at D+29+e. The column after next
+starts at D+30 and decides on the counters of D+29, which leaves no margin
+for engine 3 and none at all once a table write adds a hold. With three
+entries, engine 3 has 12 cycles to spare. When ``pixel_ready`` is held low the
 FIFOs fill and the starts stop, in every engine at its own slot. Nothing stalls
 behind the window read, because the read capture registers have no logic in
 front of them.
@@ -135,7 +143,9 @@ front of them.
 A table write takes an engine's table port for one cycle. The sequencer then
 holds the issue of all four engines for one cycle, each in its own slot, and
 presents the write to the addressed engine in that slot. The engines stay in
-step, so the merge order is kept.
+step, so the merge order is kept. The core acknowledges a table write only
+after the addressed engine's table macro has taken it, so a core reset just
+after an OKAY cannot lose the write.
 
 Column k takes engine e only when 112e + k is below B. A narrow last tile
 therefore leaves the higher engines idle, and the merge never waits for a

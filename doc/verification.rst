@@ -1,0 +1,244 @@
+Vardar-AZC verification
+=======================
+
+The block is verified at its ports by one self-checking testbench,
+``vardar_azc_tb``, written from the Vardar-AZC interface note without the RTL.
+It drives ``line_*`` and AHB-Lite as the frame-memory controller and the CPU
+would, takes pixels with or without back-pressure, and compares every pixel,
+``pixel_last`` and ``pixel_exponent`` with a stream that the reference model
+has computed beforehand. The bench never looks inside ``dut``.
+
+Reference model and cases
+-------------------------
+
+``model/azc_model.py`` is plain Python and follows the interface note bit for
+bit: interpolation, the quadrant rule of the sine table, rotation with floor
+division, 30-tap accumulation, block exponent, rounding and saturation, and the
+engine-interleaved pixel order. It takes any B, V, LINES, first-line exponent,
+tables and lines.
+
+``model/check_model.py`` holds the model to values worked out by hand from the
+formulas: S(1) = 13, S(128) = 1,447, floor division of negative differences,
+rotation at phases 0, 256 and 512, rounding of -3 at E = 1 to -1, saturation,
+the exponent of 32,767 and 32,768, the order and ``pixel_last`` for B = 64,
+113, 120 and 448, and two small tiles whose pixels are summed by hand (one of
+them tells zone 1 from zone 0 through a single table entry). ``make
+model-check`` runs it and then runs it again with one wrong expected value,
+which must fail.
+
+``model/gen_cases.py`` writes one file per tile into ``tests/cases``, with
+fixed seeds. A file holds the settings, the table writes, the line lengths,
+the samples and the expected pixels. Tiles used in races hold a second
+expected stream for one changed table word. Tables are random within the
+rule o + 1 <= V, with random values in the ignored bits [31:22]. Lines have
+30 to 32 lines per tile, except ``tableload_0`` (38 lines, see below).
+Amplitudes run from zero to full scale, and first-line exponents from 0 to
+15, so that line exponents of 0 to 9 and 15 and saturated pixels occur. The cases take 1.5 MB.
+
+Bench
+-----
+
+The bench runs ``clk`` at ``+period_ns`` and ``hclk`` at 13.333 ns. Its
+AHB-Lite master issues single NONSEQ transfers and checks the response form
+(OKAY, or the two-cycle ERROR) and the read data. The line source offers every
+sample of a committed tile and may leave gaps. The pixel sink compares each
+pixel as it is taken. Beside the pixel check, the bench checks at every
+``clk`` edge that:
+
+- ``line_ready`` stays high from the first sample of a line to its
+  ``line_last``,
+- ``line_ready`` is low while no tile is committed, and after the last line of
+  a tile until its last pixel has been taken,
+- a stalled pixel keeps ``pixel_valid`` and its payload until it is taken,
+- ``line_ready`` and ``pixel_valid`` are low while ``rst_n`` is low, and
+  already 0.1 ns after it falls,
+- during ``hresetn``, ``hreadyout`` is high, ``hresp`` is OKAY and ``irq`` is
+  low.
+
+Every run has a watchdog of 3 ms and a bound on every wait. The last line is
+``BENCH PASS`` only when no check has failed, otherwise ``BENCH FAIL`` with the
+first failure. Each run also prints the tiles and pixels that it checked.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+     - Interface note
+   * - ``+test=workload``
+     - Three tiles (448, 448, 64 bins) with each commit made while the
+       previous tile runs, ``pixel_ready`` high. STATUS ``OUTPUT_LINES`` is
+       read during the first tile and must lie between the lines taken before
+       and after the read. Prints ``FIGURE line_cycles`` (largest interval
+       between first pixels of successive output lines of a 448-bin tile,
+       leaving out the first interval of each tile) and ``FIGURE
+       last_tile_cycles`` (the same for the 64-bin tile). It also gives the
+       activity for power. Note that the engines are idle while the 30 fill
+       lines of each tile enter, about 14,000 of the 19,000 cycles of a
+       448-bin tile.
+     - Pixel computation, Block exponent, Pixel order, Timing, Tile sequence
+   * - ``+test=stalls +seed=N``
+     - A 448-bin and a 200-bin tile with ``pixel_ready`` low one cycle in four
+       and low for 150 to 750 cycles now and then, at any point of a line. The
+       200-bin tile also has gaps in ``line_valid``.
+     - Timing, Ports
+   * - ``+test=tableload``
+     - All 105 entries, both halves, of every engine are written into the
+       inactive page while the running 448-bin tile sends pixels. The run
+       fails if any write falls outside the output lines. The next tile runs
+       on the loaded page.
+     - Requests that meet (table write and tap reads)
+   * - ``+test=registers``
+     - Reset values, write then read of every RW register, reserved bits,
+       every ERROR case of the register map (V = 0 and 17, B = 0 and 449,
+       LINES of 0 and 29, writes to ID and STATUS, nine unmapped offsets,
+       byte, halfword and doubleword size, misaligned addresses, table reads,
+       writes to the active page), upper ``haddr`` bits ignored, IDLE and
+       BUSY transfers, ``TILE_DONE`` and ``LINE_ERROR`` (one line short by a
+       bin that no tap reads, one line three samples long) with ``irq`` and
+       RW1C, STATUS ``BUSY``, ``PENDING`` and ``PAGE``, ``NEXT_*`` written
+       while a tile runs (OKAY) and while ``PENDING`` is set (ERROR), and
+       ``COMMIT`` while ``PENDING`` (no second tile). Then the race below.
+     - Registers, Transfers and errors, Requests that meet
+   * - ``+test=widths``
+     - Tiles of B = 448 (V = 16, 30% of taps at offset 15, so local bin 127
+       is read), 120 (engine 1 computes 8 pixels, ``pixel_last`` at bin 111),
+       200, 64, 1 and 113. Each of the first four changes of B, V and page is
+       committed while the old tile's last output line is computed.
+     - Tiles and lines, Pixel order, Tile sequence
+   * - ``+test=reset_core``
+     - ``rst_n`` for 8 to 30 cycles in the middle of a 200-bin tile and of
+       bus traffic. Transfers started more than four ``hclk`` cycles after
+       the assertion must get ERROR. Then an access in the first ``hclk`` cycle
+       after release, the reset settings, and a short tile. Then ``rst_n`` at
+       8 cycles asserted in each of 12 ``hclk`` cycles of a table write.
+       OKAY requires the written word in the next tile, ERROR allows either
+       word.
+     - Resets (``rst_n`` alone)
+   * - ``+test=reset_bus``
+     - ``hresetn`` for 2 to 9 cycles in the middle of a 200-bin tile and of
+       bus traffic, with ``irq`` high. The tile must finish unchanged, and
+       ``irq``, ``IRQ_STATUS`` and the next settings must come back as they
+       were. Then ``hresetn`` at 2 cycles asserted in each of 12 ``hclk``
+       cycles of a table write. An access goes in the first ``hclk`` cycle
+       after every release.
+     - Resets (``hresetn`` alone)
+   * - ``+test=reset_both``
+     - Both resets together in the middle of a tile and of bus traffic, once
+       at the minimum lengths and twice at random lengths, then the reset
+       settings and a short tile.
+     - Resets (both together)
+   * - ``+test=reset_random +seed=N``
+     - Four rounds of random register and table traffic (any offset, some
+       halfword transfers) during a tile, then ``rst_n``, ``hresetn`` or both
+       at a random moment. Seeds 1 and 2 each cover all three kinds.
+     - Resets
+   * -
+     - Read-after-reset rule for every reset above: the first access after
+       release is a write of ``IRQ_ENABLE``. ERROR must leave the old value,
+       OKAY must show the new one on read back.
+     - Resets, Transfers and errors
+
+The race in ``+test=registers`` holds back the last pixel of a running tile
+while the next tile is committed, writes one table word of the next tile's
+page, and releases the pixel from 4 ``clk`` cycles before to 24 cycles after
+the address phase of the write. An OKAY must come from a write whose address
+phase was before the next tile took its first sample, and the tile must then
+use the new word. An ERROR must come after the last pixel was taken, and the
+tile must use the old word. The outcomes must change once, from ERROR to OKAY,
+across the sweep, and STATUS ``PAGE`` must show the new tile's page.
+
+Results
+-------
+
+Run with ``make -f tb/bench.mk bench`` (Verilator, ``clk`` at 10 ns) on the RTL
+as it stood at the first complete top. Each run takes 0.2 to 0.5 s of wall
+time, and all eleven together about 3 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Tiles, pixels
+     - ``clk`` cycles
+   * - ``test=workload``
+     - pass
+     - 3, 2,880
+     - 57,335
+   * - ``test=stalls,seed=1``
+     - pass
+     - 2, 1,296
+     - 54,640
+   * - ``test=stalls,seed=2``
+     - pass
+     - 2, 1,296
+     - 54,987
+   * - ``test=tableload``
+     - pass
+     - 2, 4,480
+     - 59,940
+   * - ``test=registers``
+     - pass (failed before the address map fix)
+     - 33, 536
+     - 47,630
+   * - ``test=widths``
+     - pass
+     - 6, 1,578
+     - 59,923
+   * - ``test=reset_core,seed=1``
+     - pass
+     - 26, 125
+     - 37,523
+   * - ``test=reset_bus,seed=1``
+     - pass
+     - 15, 513
+     - 29,636
+   * - ``test=reset_both,seed=1``
+     - pass
+     - 3, 192
+     - 56,434
+   * - ``test=reset_random,seed=1``
+     - pass
+     - 6, 720
+     - 57,988
+   * - ``test=reset_random,seed=2``
+     - pass
+     - 6, 720
+     - 55,968
+
+The workload run prints ``FIGURE line_cycles 1680`` and ``FIGURE
+last_tile_cycles 960``, which gives 9 x 1,680 + 960 = 16,080 cycles a swath
+line against the limit of 17,241.
+
+The registers run first failed on a read of 0xFFFFE020. The interface note
+then decoded ``haddr[12:0]`` but placed the tables of engines 2 and 3 at
+0x2000 and up, which needs ``haddr[13:0]``. The note now decodes
+``haddr[13:0]`` with the tables at 0x1000 to 0x2FFF, and the run reads the
+alias 0xFFFFC020 and checks 0x3000 as unmapped. All eleven runs pass in the
+sign-off bench check.
+
+The sweeps place the rst_n transition between ERROR and OKAY at 8 ``hclk``
+cycles into a table write, and the hresetn sweep loses the response up to 10
+cycles in. A table write takes about 17 ``clk`` cycles from address phase to
+response, which is why the table-load tile has 38 lines (nine output lines)
+rather than 32.
+
+Not covered
+-----------
+
+- The pixel latency (10 cycles, bound 12) runs from an internal window read,
+  which the ports do not show. It needs a probe inside the design.
+- ``line_ready`` for line m is not timed against the start of output line
+  m - 1. Only its effect on the line rate is measured.
+- A short line that leaves old data in a bin that a tap reads is not run,
+  because the slot that holds the old data is not given at the ports. Short
+  lines are run only where the missing bin is never read.
+- An ``IRQ_STATUS`` clear in the same cycle as a new event, and a STATUS read
+  in the cycle of a tile event, cannot be placed from the bus with cycle
+  accuracy. The latter is checked only within bounds.
+- LINES above 38 run only as a register value (65,535 written and read back).
+- ``test_mode``, ``scan_en`` and the scan chains are held at 0.
