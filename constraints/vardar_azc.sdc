@@ -91,50 +91,65 @@ set_output_delay {*}$bus -max [budget 6.0] [get_ports {scan_out[10]}]
 set_output_delay {*}$bus -min 0.0 [get_ports {scan_out[10]}]
 
 # CORE RESET
-# rst_n is asynchronous and reaches only the clear pins of the reset synchronizers (every flop in
-# shift, where test_mode bypasses them), so its wire gets a bound instead of a budget.
+# rst_n is asynchronous and reaches only the clear pins of the core reset synchronizer (every clk
+# flop in shift, where test_mode bypasses it), so its wire gets a bound instead of a budget.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
-# rst_n: the synchronizers tolerate any arrival, so hold is not checked.
+# rst_n: the synchronizer tolerates any arrival, so hold is not checked.
 set_false_path -hold -from [get_ports rst_n]
 
 # CLOCK CROSSINGS
-# Each name below stands for the register that drives the crossing net of the same name in the
-# top RTL. The names match nothing until the netlist names are filled in, so a run stops here.
+# clk and hclk are asynchronous. Each path between them runs from a register of one clock to a
+# register of the other, named here by the clock pins that launch it and the D pins that capture
+# it. Synthesis names a flop after its register with a $ suffix, and scan keeps the names.
+# The core's data capture register takes the name of the table_data port that it drives.
 
-# AHB request into clk: a level that a two-flop synchronizer takes, so only its wire is bounded.
-set request [get_cells PLACEHOLDER_request_level]
-set_max_delay 10.0 -ignore_clock_latency -from $request -to [get_clocks clk]
-# AHB request: a synchronizer input, so hold is not checked.
-set_false_path -hold -from $request -to [get_clocks clk]
+# hclk to clk: request level
+set request_level [get_pins {u_ahb_slave.request_level$*/CLK}]
+set request_sync [get_pins {u_core_regs.u_request_sync.first_stage$*/D}]
+# Request level: the core synchronizer resolves any arrival, so only the wire is bounded.
+set_max_delay 10.0 -ignore_clock_latency -from $request_level -to $request_sync
+# Request level: a synchronizer input, so hold is not checked.
+set_false_path -hold -from $request_level -to $request_sync
 
-# Word address, direction and write data stay on hclk from the request until its acknowledge, and
-# clk captures them only after the synchronized request, so they are bounded like the request.
-set request_fields [get_cells {PLACEHOLDER_request_word PLACEHOLDER_request_write PLACEHOLDER_request_data}]
-set_max_delay 10.0 -ignore_clock_latency -from $request_fields -to [get_clocks clk]
-# Request fields: held stable while clk samples them, so hold is not checked.
-set_false_path -hold -from $request_fields -to [get_clocks clk]
+# hclk to clk: request payload
+set request_payload [get_pins {u_ahb_slave.request_word[*/CLK u_ahb_slave.request_write$*/CLK
+    u_ahb_slave.request_data[*/CLK}]
+set request_capture [get_pins {u_core_regs.word[*/D u_core_regs.write$*/D u_core_regs.table_data[*/D}]
+# Request payload: held on hclk from the rise of the request until it falls, and captured on clk
+# only through the gate that the synchronized request opens, so only the wire is bounded.
+set_max_delay 10.0 -ignore_clock_latency -from $request_payload -to $request_capture
+# Request payload: stable whenever the core captures it, so hold is not checked.
+set_false_path -hold -from $request_payload -to $request_capture
 
-# Core acknowledge into hclk: a level that a two-flop synchronizer takes, so only its wire is bounded.
-set acknowledge [get_cells PLACEHOLDER_acknowledge_level]
-set_max_delay 10.0 -ignore_clock_latency -from $acknowledge -to [get_clocks hclk]
-# Core acknowledge: a synchronizer input, so hold is not checked.
-set_false_path -hold -from $acknowledge -to [get_clocks hclk]
+# clk to hclk: acknowledge level
+set acknowledge_level [get_pins {u_core_regs.acknowledge_level$*/CLK}]
+set acknowledge_sync [get_pins {u_ahb_slave.u_acknowledge_sync.first_stage$*/D}]
+# Acknowledge level: the slave synchronizer resolves any arrival, so only the wire is bounded.
+set_max_delay 10.0 -ignore_clock_latency -from $acknowledge_level -to $acknowledge_sync
+# Acknowledge level: a synchronizer input, so hold is not checked.
+set_false_path -hold -from $acknowledge_level -to $acknowledge_sync
 
-# Read data and outcome stay on clk from the acknowledge until the next request, and hclk takes
-# them only after the synchronized acknowledge.
-set response [get_cells {PLACEHOLDER_response_data PLACEHOLDER_response_error}]
-set_max_delay 10.0 -ignore_clock_latency -from $response -to [get_clocks hclk]
-# Response fields: held stable while hclk samples them, so hold is not checked.
-set_false_path -hold -from $response -to [get_clocks hclk]
+# clk to hclk: response payload
+set response_payload [get_pins {u_core_regs.response_data[*/CLK u_core_regs.response_error$*/CLK}]
+set response_capture [get_pins {u_ahb_slave.hrdata[*/D u_ahb_slave.state[*/D}]
+# Response payload: held on clk while the acknowledge is high, and taken on hclk only under the
+# synchronized acknowledge, so only the wire is bounded.
+set_max_delay 10.0 -ignore_clock_latency -from $response_payload -to $response_capture
+# Response payload: stable whenever the slave takes it, so hold is not checked.
+set_false_path -hold -from $response_payload -to $response_capture
 
-# Core-ready flag into hclk: a level that a two-flop synchronizer takes, so only its wire is bounded.
-set core_ready [get_cells PLACEHOLDER_core_ready]
-set_max_delay 10.0 -ignore_clock_latency -from $core_ready -to [get_clocks hclk]
+# clk to hclk: core-ready flag
+set core_ready [get_pins {u_core_regs.core_ready$*/CLK}]
+set core_ready_sync [get_pins {u_ahb_slave.u_core_ready_sync.first_stage$*/D}]
+# Core-ready flag: the slave synchronizer resolves any arrival, so only the wire is bounded.
+set_max_delay 10.0 -ignore_clock_latency -from $core_ready -to $core_ready_sync
 # Core-ready flag: a synchronizer input, so hold is not checked.
-set_false_path -hold -from $core_ready -to [get_clocks hclk]
+set_false_path -hold -from $core_ready -to $core_ready_sync
 
-# Interrupt from the core into hclk: a level that a two-flop synchronizer takes before irq.
-set interrupt [get_cells PLACEHOLDER_core_irq]
-set_max_delay 10.0 -ignore_clock_latency -from $interrupt -to [get_clocks hclk]
+# clk to hclk: interrupt
+set core_irq [get_pins {u_core_regs.core_irq$*/CLK}]
+set irq_sync [get_pins {u_ahb_slave.u_irq_sync.first_stage$*/D}]
+# Interrupt: the slave synchronizer resolves any arrival before irq, so only the wire is bounded.
+set_max_delay 10.0 -ignore_clock_latency -from $core_irq -to $irq_sync
 # Interrupt: a synchronizer input, so hold is not checked.
-set_false_path -hold -from $interrupt -to [get_clocks hclk]
+set_false_path -hold -from $core_irq -to $irq_sync

@@ -14,9 +14,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "azc_engine"
-lef = "build/azc_engine/azc_engine.lef"
+lef = "build/azc_engine/views/azc_engine.lef"
 gds = "build/azc_engine/final.gds"
-lib = { slow = "build/azc_engine/azc_engine_slow.lib", typical = "build/azc_engine/azc_engine_typ.lib", fast = "build/azc_engine/azc_engine_fast.lib" }
+lib = { slow = "build/azc_engine/views/azc_engine_slow.lib", typical = "build/azc_engine/views/azc_engine_typ.lib", fast = "build/azc_engine/views/azc_engine_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -32,51 +32,72 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched into eleven chains after global placement"
 
-# RESETS AND CROSSINGS
-# Each PLACEHOLDER name stands for the register that drives the crossing net of the same name in
-# the top RTL, and matches nothing until the netlist names are filled in.
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "haddr[14]", "haddr[15]", "haddr[16]", "haddr[17]", "haddr[18]", "haddr[19]",
+         "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]", "haddr[25]", "haddr[26]",
+         "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]"]
+reason = "an AHB-Lite slave that ignores burst type and protection, and the fabric decodes the upper address into hsel"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "IDLE and BUSY get the same zero-wait OKAY, so the slave reads only htrans[1]"
+
+# RESETS
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asynchronous core reset, asserted at once and released through azc_reset_sync on clk"
+reason = "asynchronous core reset, asserted at once and released through u_core_reset_sync on clk"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizer, so the tester drives the core reset directly during shift"
+reason = "test_mode bypasses the core reset synchronizer, so the tester drives the core reset directly during shift"
 
+# HCLK TO CLK
 [[crossing]]
 scheme = "synchroniser"
-from = ["PLACEHOLDER_request_level"]
+from = ["u_ahb_slave.request_level*"]
+to = ["u_core_regs.u_request_sync.first_stage*"]
 stages = 2
-reason = "request level from the AHB slave on hclk, synchronized on clk"
+reason = "request level of the four-phase handshake, synchronized on clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["PLACEHOLDER_request_word", "PLACEHOLDER_request_write", "PLACEHOLDER_request_data"]
-reason = "word address, direction and write data are held on hclk from the request until its acknowledge, and captured on clk after the synchronized request"
+from = ["u_ahb_slave.request_word*", "u_ahb_slave.request_write*", "u_ahb_slave.request_data*"]
+to = ["u_core_regs.word*", "u_core_regs.write*", "u_core_regs.table_data*"]
+gated_by = ["u_core_regs.u_capture_gate*"]
+reason = "word address, direction and write data are held on hclk from the rise of the request until it falls, and captured on clk through the clock gate that the synchronized request opens"
 
+# CLK TO HCLK
 [[crossing]]
 scheme = "synchroniser"
-from = ["PLACEHOLDER_acknowledge_level"]
+from = ["u_core_regs.acknowledge_level*"]
+to = ["u_ahb_slave.u_acknowledge_sync.first_stage*"]
 stages = 2
-reason = "acknowledge level from the core on clk, synchronized on hclk"
+reason = "acknowledge level of the four-phase handshake, synchronized on hclk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["PLACEHOLDER_response_data", "PLACEHOLDER_response_error"]
-reason = "read data and outcome are held on clk from the acknowledge until the next request, and taken on hclk after the synchronized acknowledge"
+from = ["u_core_regs.response_data*", "u_core_regs.response_error*"]
+to = ["u_ahb_slave.hrdata*", "u_ahb_slave.state*"]
+gated_by = ["u_ahb_slave.acknowledge_seen"]
+reason = "read data and outcome are held on clk while the acknowledge is high, and taken on hclk only in the wait state under the synchronized acknowledge"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["PLACEHOLDER_core_ready"]
+from = ["u_core_regs.core_ready*"]
+to = ["u_ahb_slave.u_core_ready_sync.first_stage*"]
 stages = 2
-reason = "core-ready flag on clk, cleared by the core reset and synchronized on hclk"
+reason = "core-ready flag, cleared by the core reset and synchronized on hclk by a synchronizer that the AHB reset alone clears"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["PLACEHOLDER_core_irq"]
+from = ["u_core_regs.core_irq*"]
+to = ["u_ahb_slave.u_irq_sync.first_stage*"]
 stages = 2
-reason = "interrupt level from the core on clk, synchronized on hclk to drive irq"
+reason = "interrupt level, synchronized on hclk before the irq register"
