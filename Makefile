@@ -1,2 +1,39 @@
 include $(sort $(wildcard flow/*.mk))
 include tb/bench.mk
+-include tests/checks.mk
+
+SIGNOFF_JOBS ?= 4
+
+.PHONY: ci ci-function ci-engine ci-top signoff signoff-engine signoff-top rom-check
+
+# CI
+# The README's test command. Function checks on the RTL, the engine through placement with its early
+# sign-off and floorplan check, and the top's constraints on its synthesized netlist.
+ci: rom-check model-check ci-function ci-engine ci-top
+
+ci-function: grade
+	signoff run signoff/vardar_azc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
+
+ci-engine: engine-place
+	signoff run signoff/azc_engine.toml --early $(ENGINE_BUILD)/place.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci_engine_early
+	$(MAKE) --no-print-directory engine-check check-floorplan-case
+
+ci-top: top-synth
+	signoff run signoff/vardar_azc.toml --early $(TOP_BUILD)/synth.v -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_early
+
+# SINE TABLE
+# The committed table must be what its generator writes.
+rom-check:
+	mkdir -p build/rom
+	python3 scripts/gen_sine_rom.py --output build/rom/azc_sine_rom.sv
+	cmp build/rom/azc_sine_rom.sv rtl/azc_sine_rom.sv
+
+# SIGN-OFF
+# Every level from the committed files to GDS, then the command on each level, engine first.
+signoff: signoff-engine signoff-top
+
+signoff-engine: engine-back
+	signoff run signoff/azc_engine.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: top-groute
+	signoff run signoff/vardar_azc.toml -j $(SIGNOFF_JOBS)

@@ -1,0 +1,106 @@
+TOP_BUILD = build/vardar_azc
+TOP_THREADS = 4
+TOP_CONFIG = flow/top/config.mk
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) NUM_CORES=$(TOP_THREADS)
+TOP_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/vardar_azc/base
+# The engine's own module is left out: it comes from the engine's Liberty view as a black box, and
+# read_slang's black box of the RTL module clashes with that view in the hierarchy pass.
+TOP_VERILOG ?= rtl/azc_pkg.sv $(filter-out rtl/azc_pkg.sv rtl/azc_engine.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_SDC ?= constraints/vardar_azc.sdc
+
+# ENGINE VIEWS
+# The views are written from one stage of the engine's database, named here. Each view is its own
+# openroad session with the engine's ORFS settings.
+ENGINE_VIEW_STAGE ?= place
+ENGINE_VIEW_BUILD ?= build/azc_engine
+ENGINE_VIEWS ?= $(ENGINE_VIEW_BUILD)/views
+ENGINE_VIEW_SDC ?= constraints/azc_engine.sdc
+ENGINE_VIEW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/engine/config.mk \
+                   NUM_CORES=$(TOP_THREADS)
+ENGINE_VIEW_FILES = $(ENGINE_VIEWS)/azc_engine.lef $(ENGINE_VIEWS)/azc_engine_slow.lib $(ENGINE_VIEWS)/azc_engine_fast.lib
+export TOP_VERILOG TOP_SDC ENGINE_VIEWS ENGINE_VIEW_STAGE ENGINE_VIEW_BUILD ENGINE_VIEW_SDC
+
+.PHONY: engine-views top-synth top-floorplan top-pdn top-place top-groute top-check engine-check \
+        check-floorplan-case FORCE
+
+engine-views: $(ENGINE_VIEW_FILES)
+
+$(ENGINE_VIEWS)/stamps/views.inputs: $(ENGINE_VIEW_BUILD)/$(ENGINE_VIEW_STAGE).odb flow/tcl/engine_views.tcl \
+                                     $(ENGINE_VIEW_SDC) build/grade/grade.tcl FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ENGINE_VIEWS)/azc_engine.lef: $(ENGINE_VIEWS)/stamps/views.inputs
+	rm -f $@
+	ENGINE_VIEW=lef $(ENGINE_VIEW_ORFS) run RUN_SCRIPT=$(abspath flow/tcl/engine_views.tcl) RUN_LOG_NAME_STEM=engine_views_lef
+	test -s $@
+
+$(ENGINE_VIEWS)/azc_engine_%.lib: $(ENGINE_VIEWS)/stamps/views.inputs
+	rm -f $@
+	ENGINE_VIEW=$* $(ENGINE_VIEW_ORFS) run RUN_SCRIPT=$(abspath flow/tcl/engine_views.tcl) RUN_LOG_NAME_STEM=engine_views_$*
+	test -s $@
+
+# INPUT STAMPS
+# A stamp holds the checksums of a stage's inputs and is rewritten only when they change, so that a
+# stage reruns on new content and not on a new date.
+TOP_STAGE_COMMON = flow/tcl/top_common.tcl $(TOP_SDC) build/grade/grade.tcl $(ENGINE_VIEW_FILES)
+
+$(TOP_BUILD)/stamps/synth.inputs: $(TOP_CONFIG) $(TOP_VERILOG) $(TOP_SDC) build/grade/grade.tcl $(ENGINE_VIEW_FILES)
+$(TOP_BUILD)/stamps/floorplan.inputs: $(TOP_BUILD)/synth.odb flow/tcl/top_floorplan.tcl $(TOP_STAGE_COMMON)
+$(TOP_BUILD)/stamps/pdn.inputs: $(TOP_BUILD)/floorplan.odb flow/tcl/top_pdn.tcl $(TOP_STAGE_COMMON)
+$(TOP_BUILD)/stamps/place.inputs: $(TOP_BUILD)/pdn.odb flow/tcl/top_place.tcl $(TOP_STAGE_COMMON)
+$(TOP_BUILD)/stamps/groute.inputs: $(TOP_BUILD)/place.odb flow/tcl/top_groute.tcl $(TOP_STAGE_COMMON)
+
+$(TOP_BUILD)/stamps/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# SYNTHESIS
+top-synth: $(TOP_BUILD)/synth.odb
+
+$(TOP_BUILD)/synth.odb: $(TOP_BUILD)/stamps/synth.inputs
+	rm -f $@ $(TOP_BUILD)/synth.v
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) synth
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/synth.v
+	cp $(TOP_RESULTS)/1_synth.odb $@
+
+# OWN STAGES
+# Each stage runs in openroad with the top's ORFS settings and writes its database last, so a
+# missing database marks a failed stage.
+top-floorplan: $(TOP_BUILD)/floorplan.odb
+top-pdn: $(TOP_BUILD)/pdn.odb
+top-place: $(TOP_BUILD)/place.odb
+top-groute: $(TOP_BUILD)/groute.odb
+
+$(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/pdn.odb $(TOP_BUILD)/place.odb $(TOP_BUILD)/groute.odb: \
+$(TOP_BUILD)/%.odb: $(TOP_BUILD)/stamps/%.inputs
+	rm -f $@
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/tcl/top_$*.tcl) RUN_LOG_NAME_STEM=top_$*
+	test -s $@
+
+# FLOORPLAN CHECK
+# The check reads a placed database with the level's ORFS settings in the environment.
+TOP_CHECK = $(abspath scripts/check_floorplan.py)
+TOP_LOGS = $(TOP_BUILD)/logs/ihp-sg13g2/vardar_azc/base
+
+top-check: $(TOP_BUILD)/place.odb
+	$(TOP_ORFS) run RUN_SCRIPT="$(TOP_CHECK) $(abspath $<)" RUN_LOG_NAME_STEM=check_floorplan
+
+engine-check: $(ENGINE_VIEW_BUILD)/place.odb
+	$(ENGINE_VIEW_ORFS) run RUN_SCRIPT="$(TOP_CHECK) $(abspath $<)" RUN_LOG_NAME_STEM=check_floorplan
+
+# The bad case must fail, and for each of the faults that it holds.
+FLOORPLAN_CASE_FAULTS = "macro orientation" "row channel" "channel keep-out" "notch keep-out" \
+                        "pin side pixel_\*" "port edge u_engine1" "scan chain scan_in\[0\]: not stitched yet"
+
+check-floorplan-case:
+	if $(TOP_ORFS) run RUN_SCRIPT="$(TOP_CHECK) $(abspath tests/cases/floorplan_bad.def) \
+	       $(abspath tests/cases/floorplan_bad_engine.lef)" RUN_LOG_NAME_STEM=check_floorplan_case; then \
+	    echo "check-floorplan-case: the bad case passed"; exit 1; fi
+	for fault in $(FLOORPLAN_CASE_FAULTS); do \
+	    grep -q "^FAIL $$fault" $(TOP_LOGS)/check_floorplan_case.log || { echo "check-floorplan-case: no FAIL $$fault"; exit 1; }; \
+	done
+	@echo "check-floorplan-case: the bad case failed as expected"
