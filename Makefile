@@ -1,15 +1,17 @@
 include $(sort $(wildcard flow/*.mk))
 include tb/bench.mk
--include tests/checks.mk
+include tests/checks.mk
 
 SIGNOFF_JOBS ?= 4
 
-.PHONY: ci ci-function ci-engine ci-top signoff signoff-engine signoff-top rom-check
+.PHONY: ci ci-checks ci-function ci-engine ci-top signoff signoff-engine signoff-top rom-check
 
 # CI
 # The README's test command. Function checks on the RTL, the engine through placement with its early
 # sign-off and floorplan check, and the top's constraints on its synthesized netlist.
-ci: rom-check model-check ci-function ci-engine ci-top
+ci: rom-check model-check ci-checks ci-function ci-engine ci-top
+
+ci-checks: check-latency check-latency-bad check-xcheck check-xcheck-bad check-scan-bad
 
 ci-function: grade
 	signoff run signoff/vardar_azc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
@@ -29,11 +31,14 @@ rom-check:
 	cmp build/rom/azc_sine_rom.sv rtl/azc_sine_rom.sv
 
 # SIGN-OFF
-# Every level from the committed files to GDS, then the command on each level, engine first.
+# Every level from the committed files to GDS, then the command and the project's own checks on each
+# level, engine first. Run it with make -k to see every miss in one pass.
 signoff: signoff-engine signoff-top
 
 signoff-engine: engine-back
 	signoff run signoff/azc_engine.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory engine-trunk check-scan
 
 signoff-top: top-groute
 	signoff run signoff/vardar_azc.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory check-latency check-xcheck check-scan-top

@@ -1,0 +1,79 @@
+# PROJECT CHECKS
+# Each *-bad target runs a check on a bad input from tests/faults or
+# tests/cases and passes only when the check fails there for the expected
+# reason.
+
+CHECKS_BUILD := build/checks
+CHECKS_BAD := $(CHECKS_BUILD)/bad
+
+CHECKS_SCAN_ENGINE ?= build/azc_engine/scan.odb
+CHECKS_SCAN_ENGINE_CHAINS ?= build/azc_engine/scan_chains.txt
+CHECKS_SCAN_TOP ?= build/vardar_azc/scan.odb
+CHECKS_SCAN_TOP_CHAINS ?= build/vardar_azc/scan_chains.txt
+CHECKS_SCAN_TOP_BASE ?= 8
+# Netlist of the engine that the top's engine instances hold
+CHECKS_SCAN_TOP_ENGINE ?= build/azc_engine/final.v
+
+.PHONY: checks check-latency check-latency-bad check-xcheck check-xcheck-bad check-scan check-scan-bad \
+        check-scan-top
+
+checks: check-latency check-latency-bad check-xcheck check-xcheck-bad check-scan check-scan-bad
+
+# A copy of rtl/ with a patch of tests/faults applied
+define checks_fault_tree
+rm -rf $(CHECKS_BAD)/$(1)
+mkdir -p $(CHECKS_BAD)/$(1)
+cp -r rtl $(CHECKS_BAD)/$(1)/
+patch -s -p1 -d $(CHECKS_BAD)/$(1) < tests/faults/$(1).patch
+endef
+
+# Passes when the command $(2) fails with the text $(3) in its output.
+define checks_must_fail
+@mkdir -p $(CHECKS_BAD)
+@if $(2) > $(CHECKS_BAD)/$(1).log 2>&1; then \
+  echo "FAIL $(1): the check passed on its bad input ($$(tail -1 $(CHECKS_BAD)/$(1).log))"; exit 1; \
+elif grep -q '$(strip $(3))' $(CHECKS_BAD)/$(1).log; then \
+  echo "PASS $(1): the check fails on its bad input, as it must ($$(tail -1 $(CHECKS_BAD)/$(1).log))"; \
+else \
+  tail -5 $(CHECKS_BAD)/$(1).log; echo "FAIL $(1): the check failed without '$(strip $(3))'"; exit 1; \
+fi
+endef
+
+# LATENCY
+CHECKS_LATENCY_BAD = python3 tests/latency/check_latency.py --rtl-root $(CHECKS_BAD)/latency_late_valid \
+                     --build $(CHECKS_BAD)/latency_late_valid/latency
+
+check-latency:
+	python3 tests/latency/check_latency.py
+
+check-latency-bad:
+	$(call checks_fault_tree,latency_late_valid)
+	$(call checks_must_fail,latency_late_valid,$(CHECKS_LATENCY_BAD),: 11 cycles from its last tap)
+
+# FOUR-STATE OUTPUTS
+CHECKS_XCHECK_BAD = python3 tests/xcheck/check_xcheck.py --rtl-root $(CHECKS_BAD)/xcheck_payload_no_reset \
+                    --build $(CHECKS_BAD)/xcheck_payload_no_reset/xcheck
+
+check-xcheck:
+	python3 tests/xcheck/check_xcheck.py
+
+check-xcheck-bad:
+	$(call checks_fault_tree,xcheck_payload_no_reset)
+	$(call checks_must_fail,xcheck_payload_no_reset,$(CHECKS_XCHECK_BAD),XCHECK FAIL a control output is unknown)
+
+# SCAN SHIFT
+CHECKS_SCAN_BAD = python3 tests/scan/check_scan.py --design tests/cases/scan_open.v --top scan_open \
+                  --chains tests/cases/scan_open_chains.txt --build $(CHECKS_BAD)/scan_open
+
+check-scan:
+	python3 tests/scan/check_scan.py --design $(CHECKS_SCAN_ENGINE) --top azc_engine \
+	  --chains $(CHECKS_SCAN_ENGINE_CHAINS) --build $(CHECKS_BUILD)/scan_engine
+
+# Chains 0 to 7 run through the engine instances, 8 to 10 through the top's flops.
+check-scan-top:
+	python3 tests/scan/check_scan.py --design $(CHECKS_SCAN_TOP) --design $(CHECKS_SCAN_TOP_ENGINE) \
+	  --top vardar_azc $(foreach base,0 2 4 6,--chains $(CHECKS_SCAN_ENGINE_CHAINS)@$(base)) \
+	  --chains $(CHECKS_SCAN_TOP_CHAINS)@$(CHECKS_SCAN_TOP_BASE) --build $(CHECKS_BUILD)/scan_top
+
+check-scan-bad:
+	$(call checks_must_fail,scan_open,$(CHECKS_SCAN_BAD),SCAN FAIL not stitched yet: chains \[1\])
