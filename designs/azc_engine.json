@@ -57,7 +57,8 @@
       "+test=reset_bus +seed=1",
       "+test=reset_both +seed=1",
       "+test=reset_random +seed=1",
-      "+test=reset_random +seed=2"
+      "+test=reset_random +seed=2",
+      "+test=lines"
     ]
   },
   "spec": "doc/plan.rst",

@@ -31,7 +31,10 @@ fixed seeds. A file holds the settings, the table writes, the line lengths,
 the samples and the expected pixels. Tiles used in races hold a second
 expected stream for one changed table word. Tables are random within the
 rule o + 1 <= V, with random values in the ignored bits [31:22]. Lines have
-30 to 32 lines per tile, except ``tableload_0`` (38 lines, see below).
+30 to 32 lines per tile, except ``tableload_0`` (38 lines, see below) and
+``lines_0`` (164 lines of one bin, which the lines run commits with fewer
+lines and keeps a prefix of its pixels, since output line n depends only on
+lines n - 29 to n and on the lines before it).
 Amplitudes run from zero to full scale, and first-line exponents from 0 to
 15, so that line exponents of 0 to 9 and 15 and saturated pixels occur. The cases take 1.5 MB.
 
@@ -116,7 +119,11 @@ Runs
        after release, the reset settings, and a short tile. Then ``rst_n`` at
        8 cycles asserted in each of 12 ``hclk`` cycles of a table write.
        OKAY requires the written word in the next tile, ERROR allows either
-       word.
+       word. Then ``rst_n`` for 40 cycles asserted in each of 10 ``hclk``
+       cycles of a register write: a write still waiting in its data phase
+       must be answered within 7 ``hclk`` cycles of the assertion (3 for the
+       core-ready flag, 1 for the slave, 2 for ERROR, 1 to sample it), long
+       before the release, and the register must read its reset value.
      - Resets (``rst_n`` alone)
    * - ``+test=reset_bus``
      - ``hresetn`` for 2 to 9 cycles in the middle of a 200-bin tile and of
@@ -136,6 +143,16 @@ Runs
        halfword transfers) during a tile, then ``rst_n``, ``hresetn`` or both
        at a random moment. Seeds 1 and 2 each cover all three kinds.
      - Resets
+   * - ``+test=lines``
+     - Sixteen 1-bin tiles with LINES of 149 to 164, ``pixel_ready`` high,
+       no source gaps and no table write while a tile runs. Every output line
+       after the first must start exactly 15 cycles after the one before
+       (Timing: 15 cycles a pixel). Then LINES = 32,798, so that
+       LINES - 29 has its top bit set: 135 output lines are checked, STATUS
+       must still show ``BUSY`` with ``OUTPUT_LINES`` = 135 and no
+       ``TILE_DONE``, and ``rst_n`` ends the tile, followed by the reset
+       settings and a short tile.
+     - Tiles and lines, Line flow control, Timing, Resets
    * -
      - Read-after-reset rule for every reset above: the first access after
        release is a write of ``IRQ_ENABLE``. ERROR must leave the old value,
@@ -156,7 +173,7 @@ Results
 
 Run with ``make -f tb/bench.mk bench`` (Verilator, ``clk`` at 10 ns) on the RTL
 as it stood at the first complete top. Each run takes 0.2 to 0.5 s of wall
-time, and all eleven together about 3 s.
+time, and all twelve together about 3 s.
 
 .. list-table::
    :header-rows: 1
@@ -191,8 +208,8 @@ time, and all eleven together about 3 s.
      - 59,923
    * - ``test=reset_core,seed=1``
      - pass
-     - 26, 125
-     - 37,523
+     - 27, 189
+     - 43,508
    * - ``test=reset_bus,seed=1``
      - pass
      - 15, 513
@@ -209,6 +226,10 @@ time, and all eleven together about 3 s.
      - pass
      - 6, 720
      - 55,968
+   * - ``test=lines``
+     - pass
+     - 18, 2,239
+     - 48,603
 
 The workload run prints ``FIGURE line_cycles 1680`` and ``FIGURE
 last_tile_cycles 960``, which gives 9 x 1,680 + 960 = 16,080 cycles a swath
@@ -223,7 +244,8 @@ sign-off bench check.
 
 The sweeps place the rst_n transition between ERROR and OKAY at 8 ``hclk``
 cycles into a table write, and the hresetn sweep loses the response up to 10
-cycles in. A table write takes about 17 ``clk`` cycles from address phase to
+cycles in. In the 40-cycle ``rst_n`` sweep, writes hit 1 to 4 ``hclk``
+cycles into the transfer get ERROR and later ones OKAY. A table write takes about 17 ``clk`` cycles from address phase to
 response, which is why the table-load tile has 38 lines (nine output lines)
 rather than 32.
 
@@ -240,5 +262,50 @@ Not covered
 - An ``IRQ_STATUS`` clear in the same cycle as a new event, and a STATUS read
   in the cycle of a tile event, cannot be placed from the bus with cycle
   accuracy. The latter is checked only within bounds.
-- LINES above 38 run only as a register value (65,535 written and read back).
+- LINES above 164 run only as a register value (65,535 written and read
+  back) and as the LINES = 32,798 tile that a reset ends after 135 output
+  lines. No tile runs to the end of more than 164 lines.
 - ``test_mode``, ``scan_en`` and the scan chains are held at 0.
+
+Surviving mutants
+-----------------
+
+The mutant check of the sign-off left seven survivors. Three are now caught
+by new checks. The other four cannot change the ports under any legal
+stimulus, so no port test can tell them apart from the design.
+
+These three are caught:
+
+- ``u_sequencer.starts_left[15]`` stuck at 0 in its decrement. Caught by
+  ``+test=lines``: with LINES = 32,798 the count of output lines still to
+  start has its top bit set, and the mutant stops after the first output line.
+- ``u_sequencer.line_start`` inverted as the decrement condition of
+  ``starts_left``. The count then runs freely, and its only effect is to hold
+  back for one cycle an output line whose start falls on the cycle where the
+  count passes zero. ``+test=lines`` sweeps LINES over 16 values, so that one
+  of them puts that cycle on a line start, and checks the 15-cycle line
+  interval exactly. LINES = 160 gives one interval of 16 cycles.
+- ``state == WAIT`` inverted in ``u_ahb_slave.abandon``. A write waiting in
+  its data phase then waits out the whole core reset, and the core carries it
+  out after the release and answers OKAY. The 40-cycle ``rst_n`` sweep in
+  ``+test=reset_core`` bounds the answer to 7 ``hclk`` cycles after the
+  assertion and reads the register back at its reset value.
+
+These four remain, as listed weaknesses:
+
+- ``u_engine1.issue_valid`` never reset. It is a shift register of the tap
+  issue, which the spine's reset holds at 0, and a core reset lasts at least
+  10 ``clk`` edges (8 cycles and the 2-stage synchronizer), which shift all
+  10 stages to 0. After the release no issue comes for at least the 30 fill
+  lines of a tile. The state is therefore the reset state before any use.
+- ``u_command_stage3.issue_out`` never reset. Its clock runs while it holds
+  an issue, and its input is reset, so it clears at the first edge of the
+  reset, while engine 3 is still in reset.
+- ``u_pixel_merge.line_finished`` never reset. Its input is 0 during the
+  reset, so it clears at the first edge, and everything that reads it (the
+  tile end, ``OUTPUT_LINES``, ``TILE_DONE``) is held in the same reset.
+- ``u_engine1.pixel_done`` stuck at 1 as the load of ``acc_i``. The output
+  register then also loads between pixels, but the merge takes ``acc_i`` only
+  in the cycle after ``acc_valid``, when it holds the value of the pixel's
+  own load. The extra loads never reach the merge, so the ports cannot show
+  them.

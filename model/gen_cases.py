@@ -49,6 +49,10 @@ TILES = [
     dict(name="reset_1", width=1, overlap=1, lines=30, exponent=0, amplitude="mid"),
     dict(name="reset_2", width=200, overlap=6, lines=31, exponent=2, amplitude="full"),
     dict(name="reset_3", width=64, overlap=3, lines=30, exponent=1, amplitude="mid"),
+
+    # The lines run commits this tile with fewer lines, which keeps a prefix
+    # of its pixels, and with LINES of 32,798, which it ends by a reset.
+    dict(name="lines_0", width=1, overlap=1, lines=164, exponent=3, amplitude="mixed"),
 ]
 
 

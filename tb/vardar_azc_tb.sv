@@ -163,6 +163,7 @@ module vardar_azc_tb;
   int pixels_done [MAX_TILES];
   longint first_interval [MAX_TILES];
   longint steady_interval [MAX_TILES];
+  longint steady_min [MAX_TILES];
   realtime last_handshake_time [MAX_TILES];
   realtime first_sample_time [MAX_TILES];
   int next_seq = 0;
@@ -216,6 +217,7 @@ module vardar_azc_tb;
     pixels_done[seq] = 0;
     first_interval[seq] = 0;
     steady_interval[seq] = 0;
+    steady_min[seq] = 0;
     last_handshake_time[seq] = 0;
     first_sample_time[seq] = 0;
   endtask
@@ -226,6 +228,7 @@ module vardar_azc_tb;
   bit checks_armed = 1'b0;
   int ready_mode = 0;                   // 0 high, 1 random stalls with long holds
   bit source_gaps = 1'b0;
+  bit source_open = 1'b0;               // tile committed with more lines than are sent
 
   int source_seq = -1;
   int source_line = 0;
@@ -327,6 +330,8 @@ module vardar_azc_tb;
       if (lines_done[seq] == 1) first_interval[seq] = cycle - sink_line_cycle;
       if (lines_done[seq] >= 2 && cycle - sink_line_cycle > steady_interval[seq])
         steady_interval[seq] = cycle - sink_line_cycle;
+      if (lines_done[seq] >= 2 && (steady_min[seq] == 0 || cycle - sink_line_cycle < steady_min[seq]))
+        steady_min[seq] = cycle - sink_line_cycle;
       sink_line_cycle = cycle;
     end
     sink_line_start = pixel_last;
@@ -411,10 +416,11 @@ module vardar_azc_tb;
     end else if (checks_armed) begin
       if (source_in_line && line_ready !== 1'b1)
         report_error("line_ready low in the middle of a line");
-      if (!source_in_line && source_seq < 0 && source_queue.size() == 0 && source_wait_seq < 0 && line_ready !== 1'b0)
+      if (!source_open && !source_in_line && source_seq < 0 && source_queue.size() == 0 && source_wait_seq < 0 &&
+          line_ready !== 1'b0)
         report_error("line_ready high with no tile committed");
       if (source_wait_seq >= 0) begin
-        if (!done_flag[source_wait_seq] && line_ready !== 1'b0)
+        if (!source_open && !done_flag[source_wait_seq] && line_ready !== 1'b0)
           report_error($sformatf("line_ready high after the last line of tile %0d before its last pixel", source_wait_seq));
         if (done_flag[source_wait_seq]) source_wait_seq = -1;
       end
@@ -977,6 +983,58 @@ module vardar_azc_tb;
     read_expect(ADDR_STATUS, 32'h00010000 | (page_of[seq[5]] << 2));
   endtask
 
+  // A 1-bin tile committed with LINES of 149 to 164 keeps a prefix of its
+  // pixels. With pixel_ready high, no source gaps and no table write during
+  // the tile, every output line after the first starts 15 cycles after the
+  // one before. Then the same lines under LINES of 32,798, whose top bit is
+  // set: 135 output lines are checked, the tile must still be busy, and
+  // rst_n ends it.
+  task automatic test_lines();
+    int seq;
+    int slot;
+    logic [31:0] status;
+    for (int lines = 149; lines <= 164; lines++) begin
+      wait_started();
+      if (last_commit >= 0) wait_done(last_commit);
+      load_tile("lines_0", seq);
+      slot = seq % 2;
+      tile_lines[slot] = lines;
+      tile_pixels[slot] = (lines - 29) * tile_width[slot];
+      write_table(seq, next_page);
+      write_settings(seq);
+      commit(seq);
+      wait_done(seq, 20000);
+      if (steady_min[seq] != 15 || steady_interval[seq] != 15)
+        report_error($sformatf("LINES %0d: output lines %0d to %0d cycles apart, expected 15", lines,
+                               steady_min[seq], steady_interval[seq]));
+    end
+    $display("LINES 149 to 164: output lines every %0d cycles", steady_interval[seq]);
+
+    wait_started();
+    load_tile("lines_0", seq);
+    slot = seq % 2;
+    write_table(seq, next_page);
+    write_expect(ADDR_NEXT_WIDTH, tile_width[slot], OKAY);
+    write_expect(ADDR_NEXT_OVERLAP, tile_overlap[slot], OKAY);
+    write_expect(ADDR_NEXT_LINES, 32'd32798, OKAY);
+    write_expect(ADDR_NEXT_EXPONENT, tile_exponent[slot], OKAY);
+    write_expect(ADDR_IRQ_STATUS, 32'h3, OKAY);
+    source_open = 1'b1;
+    commit(seq);
+    wait_done(seq, 20000);
+    clk_cycles(100);
+    read_value(ADDR_STATUS, status);
+    if (status !== {16'd135, 13'd0, 1'(page_of[seq]), 2'b01})
+      report_error($sformatf("STATUS %h after 135 of 32,769 output lines", status));
+    read_expect(ADDR_IRQ_STATUS, 32'h0);
+    core_reset_taking_bus(period_ns * 12);
+    source_open = 1'b0;
+    forget_tiles();
+    access_after_core_reset(32'h2);
+    check_reset_settings();
+    run_short_tile("reset_3");
+  endtask
+
   task automatic test_registers();
     int seq;
     int seq_b;
@@ -1305,6 +1363,38 @@ module vardar_azc_tb;
       wait_done(tile_b);
       $display("rst_n %0d hclk cycles into a table write: %s", d, response_name(response));
     end
+
+    // rst_n held for 40 cycles from each of 10 hclk cycles of a write. A
+    // write still waiting in its data phase gets its answer within seven hclk
+    // cycles of the assertion: three for the core-ready flag, one for the
+    // slave, two for ERROR and one to sample it.
+    for (int d = 1; d <= 10; d++) begin
+      int response;
+      logic [31:0] data;
+      realtime asserted;
+      bus_acquire();
+      @(posedge hclk);
+      fork
+        ahb_transfer(1'b1, ADDR_NEXT_EXPONENT, 32'd9, SIZE_WORD, 1'b1, response, data);
+        begin
+          hclk_cycles(d);
+          #(0.9 + 0.41 * d);
+          assert_core_reset();
+          asserted = $realtime;
+          #(40 * period_ns);
+          release_core_reset();
+        end
+      join
+      if (response == LOST) report_error("long rst_n: write lost");
+      else if (ahb_response_time > asserted + 7 * hperiod_ns)
+        report_error($sformatf("long rst_n %0d hclk cycles into a write: %s answered %0.1f ns after the assertion",
+                               d, response_name(response), ahb_response_time - asserted));
+      forget_tiles();
+      access_after_core_reset(32'h2);
+      read_expect(ADDR_NEXT_EXPONENT, 32'd0);
+      $display("long rst_n %0d hclk cycles into a write: %s", d, response_name(response));
+    end
+    run_short_tile("reset_3");
   endtask
 
   task automatic test_reset_bus();
@@ -1502,6 +1592,7 @@ module vardar_azc_tb;
       "reset_bus": test_reset_bus();
       "reset_both": test_reset_both();
       "reset_random": test_reset_random();
+      "lines": test_lines();
       default: report_error({"unknown test ", test_name});
     endcase
 
