@@ -20,7 +20,9 @@ ci-engine: engine-place
 	signoff run signoff/azc_engine.toml --early $(ENGINE_BUILD)/place.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci_engine_early
 	$(MAKE) --no-print-directory engine-check check-floorplan-case
 
-ci-top: top-synth
+# CI builds the engine only through placement, so the top reads views of the placed engine there.
+ci-top:
+	$(MAKE) --no-print-directory top-synth ENGINE_VIEW_STAGE=place
 	signoff run signoff/vardar_azc.toml --early $(TOP_BUILD)/synth.v -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_early
 
 # SINE TABLE

@@ -11,13 +11,19 @@ TOP_SDC ?= constraints/vardar_azc.sdc
 # ENGINE VIEWS
 # The views are written from one stage of the engine's database, named here. Each view is its own
 # openroad session with the engine's ORFS settings.
-ENGINE_VIEW_STAGE ?= place
+ENGINE_VIEW_STAGE ?= final
 ENGINE_VIEW_BUILD ?= build/azc_engine
 ENGINE_VIEWS ?= $(ENGINE_VIEW_BUILD)/views
 ENGINE_VIEW_SDC ?= constraints/azc_engine.sdc
 ENGINE_VIEW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/engine/config.mk \
                    NUM_CORES=$(TOP_THREADS)
-ENGINE_VIEW_FILES = $(ENGINE_VIEWS)/azc_engine.lef $(ENGINE_VIEWS)/azc_engine_slow.lib $(ENGINE_VIEWS)/azc_engine_fast.lib
+ENGINE_VIEW_FILES = $(ENGINE_VIEWS)/azc_engine.lef $(ENGINE_VIEWS)/azc_engine_slow.lib $(ENGINE_VIEWS)/azc_engine_fast.lib \
+                    $(ENGINE_VIEWS)/azc_engine_typ.lib
+# The engine's settings name no typical corner, whose view needs the SRAMs' typical Liberty too.
+ENGINE_VIEW_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+ENGINE_VIEW_TYP_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(ENGINE_VIEW_SRAM_DIR)/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_typ_1p20V_25C.lib \
+                       $(ENGINE_VIEW_SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
 export TOP_VERILOG TOP_SDC ENGINE_VIEWS ENGINE_VIEW_STAGE ENGINE_VIEW_BUILD ENGINE_VIEW_SDC
 
 .PHONY: engine-views top-synth top-floorplan top-pdn top-place top-groute top-check engine-check \
@@ -38,7 +44,8 @@ $(ENGINE_VIEWS)/azc_engine.lef: $(ENGINE_VIEWS)/stamps/views.inputs
 
 $(ENGINE_VIEWS)/azc_engine_%.lib: $(ENGINE_VIEWS)/stamps/views.inputs
 	rm -f $@
-	ENGINE_VIEW=$* $(ENGINE_VIEW_ORFS) run RUN_SCRIPT=$(abspath flow/tcl/engine_views.tcl) RUN_LOG_NAME_STEM=engine_views_$*
+	ENGINE_VIEW=$* TYP_LIB_FILES="$(ENGINE_VIEW_TYP_LIBS)" $(ENGINE_VIEW_ORFS) run RUN_SCRIPT=$(abspath flow/tcl/engine_views.tcl) \
+	    RUN_LOG_NAME_STEM=engine_views_$*
 	test -s $@
 
 # INPUT STAMPS

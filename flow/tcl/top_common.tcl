@@ -37,6 +37,39 @@ proc top_check_constraints {} {
     }
 }
 
+# Cell count and slack of a stage. Without SIGNOFF_MODE the SDC times scan_en and test_mode at the
+# core period, which only the flow does, so the summary gives the functional paths apart.
+proc top_write_summary {file} {
+    set cells 0
+    set buffers 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        incr cells
+        if {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} { incr buffers }
+    }
+    set failing 0
+    set functional_tns 0.0
+    set functional_wns 0.0
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+        if {[get_full_name [get_property $path startpoint]] in {scan_en test_mode}} continue
+        set slack [get_property $path slack]
+        incr failing
+        set functional_tns [expr {$functional_tns + $slack}]
+        set functional_wns [expr {min($functional_wns, $slack)}]
+    }
+    set summary [open $file w]
+    puts $summary "cells $cells"
+    puts $summary "buffers $buffers"
+    puts $summary [format "setup_wns_slow_ns %.3f" [sta::worst_slack -max -corner slow]]
+    puts $summary [format "setup_tns_slow_ns %.3f" [sta::total_negative_slack -max -corner slow]]
+    puts $summary [format "setup_wns_slow_functional_ns %.3f" $functional_wns]
+    puts $summary [format "setup_tns_slow_functional_ns %.3f" $functional_tns]
+    puts $summary "setup_failing_functional_endpoints $failing"
+    puts $summary [format "hold_wns_fast_ns %.3f" [sta::worst_slack -min -corner fast]]
+    close $summary
+}
+
 # Die and core outlines as closed lists of points in microns.
 proc outline_points {polygon} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]

@@ -39,7 +39,11 @@ proc rows {value} { expr {ceil($value / $::row_height - 1e-6) * $::row_height} }
 # between the core and the die, rounded to whole sites across and whole rows up.
 set margin_x [sites 12.0]
 set margin_y [rows 11.0]
-set array_width [sites [expr {2 * $engine_width + 80.0}]]
+# The spine holds about 128,000 um2 of placed and repaired cells, the pixel merge's FIFOs most of
+# it, and the buses between the engine ports and the merge run along it. At 80 um the cells would
+# fill 74% of its rows, and the placer pushed part of the merge into the east third. At 120 um they
+# fitted, but global routing overflowed in the spine and onto the engines beside it.
+set array_width [sites [expr {2 * $engine_width + 200.0}]]
 set spine [expr {$array_width - 2 * $engine_width}]
 set west_width [expr {$array_width + 2 * $margin_x}]
 

@@ -13,6 +13,12 @@ set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 global_route -allow_congestion -verbose -congestion_iterations 10 \
     -congestion_report_file $top_reports/groute_congestion.rpt
 
+# TIMING AT GLOBAL ROUTE
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $top_reports/groute_slow_max.rpt
+top_write_summary $top_reports/groute_summary.txt
+
 # ROW CHANNEL LOAD
 # The channel is the gap between the two engine rows. At cut lines every 50 um along it, each
 # route guide on a horizontal layer that crosses the cut inside the channel takes one track, and

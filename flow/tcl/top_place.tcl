@@ -4,14 +4,157 @@ top_open $top_build/pdn.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# SPINE REGISTERS
+# The registers that serve the engines are set by script into the spine, fixed for global placement,
+# so that their logic follows them there. Left free, the placer spread the pixel merge over the
+# spine and the east third, and four copies of each engine bus crossed the row channel.
+set engines {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "azc_engine"} { lappend engines $inst }
+}
+set engines [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $engines]
+set engine_boxes [lmap inst $engines {$inst getBBox}]
+set spine_left [tcl::mathfunc::min {*}[lmap box $engine_boxes {$box xMax}]]
+set spine_right [tcl::mathfunc::max {*}[lmap box $engine_boxes {$box xMin}]]
+set channel_bottom [tcl::mathfunc::min {*}[lmap box $engine_boxes {$box yMax}]]
+set channel_top [tcl::mathfunc::max {*}[lmap box $engine_boxes {$box yMin}]]
+set channel_right [tcl::mathfunc::max {*}[lmap box $engine_boxes {$box xMax}]]
+set channel_centre [expr {($channel_bottom + $channel_top) / 2}]
+
+set spine_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $spine_left && [$box xMax] <= $spine_right} { lappend spine_rows $row }
+}
+set spine_low [tcl::mathfunc::min {*}[lmap row $spine_rows {[$row getBBox] yMin}]]
+set spine_high [tcl::mathfunc::max {*}[lmap row $spine_rows {[$row getBBox] yMax}]]
+set site_width [[[lindex $spine_rows 0] getSite] getWidth]
+
+# Centre of an engine's pins whose names match a pattern, in database units.
+proc port_band {engine pattern} {
+    set ys {}
+    foreach iterm [$engine getITerms] {
+        if {![regexp $pattern [[$iterm getMTerm] getName]]} continue
+        set box [$iterm getBBox]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {![llength $ys]} { error "[$engine getName] has no pins matching $pattern" }
+    expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}
+}
+
+# The database keeps the netlist's backslash before each bracket of a name; patterns see none.
+proc cells_named {pattern} {
+    set cells {}
+    foreach inst [$::block getInsts] {
+        if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} { lappend cells $inst }
+    }
+    if {![llength $cells]} { error "no cells match $pattern" }
+    lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $cells
+}
+
+# Fill the free rows nearest to centre, between low and high and within left and right, one row at
+# a time: the first list from the west end and the second from the east end, so that each engine's
+# registers lie on its side. Registers take every other row, and the rows between are left to
+# their logic. A cell keeps a site free on each side for the placement padding.
+set row_height [[[lindex $spine_rows 0] getSite] getHeight]
+set used_rows [dict create]
+proc place_band {rows band_left band_right centre low high west {east {}}} {
+    set free {}
+    foreach row $rows {
+        set y [[$row getBBox] yMin]
+        if {(($y - $::spine_low) / $::row_height) % 2 || [dict exists $::used_rows [$row getName]]} continue
+        if {$y >= $low && $y < $high} { lappend free [list $row [expr {abs($y - $centre)}]] }
+    }
+    foreach entry [lsort -integer -index 1 $free] {
+        if {![llength $west] && ![llength $east]} break
+        set row [lindex $entry 0]
+        set box [$row getBBox]
+        set left [expr {max($band_left, [$box xMin])}]
+        set right [expr {min($band_right, [$box xMax])}]
+        set placed 1
+        while {$placed} {
+            set placed 0
+            if {[llength $west]} {
+                set width [expr {[[[lindex $west 0] getMaster] getWidth] + 2 * $::site_width}]
+                if {$left + $width <= $right} {
+                    [lindex $west 0] setOrient [$row getOrient]
+                    [lindex $west 0] setLocation [expr {$left + $::site_width}] [$box yMin]
+                    [lindex $west 0] setPlacementStatus FIRM
+                    set west [lrange $west 1 end]
+                    set left [expr {$left + $width}]
+                    set placed 1
+                }
+            }
+            if {[llength $east]} {
+                set width [expr {[[[lindex $east 0] getMaster] getWidth] + 2 * $::site_width}]
+                if {$left + $width <= $right} {
+                    [lindex $east 0] setOrient [$row getOrient]
+                    [lindex $east 0] setLocation [expr {$right - $width + $::site_width}] [$box yMin]
+                    [lindex $east 0] setPlacementStatus FIRM
+                    set east [lrange $east 1 end]
+                    set right [expr {$right - $width}]
+                    set placed 1
+                }
+            }
+        }
+        dict set ::used_rows [$row getName] 1
+    }
+    if {[llength $west] || [llength $east]} { error "no room for [expr {[llength $west] + [llength $east]}] registers" }
+}
+
+# Window writes and command stages beside their engine's pins, the west column from the west.
+set fixed {}
+foreach {west_engine east_engine} $engines {
+    set w [string index [$west_engine getName] end]
+    set e [string index [$east_engine getName] end]
+    set writes_west [cells_named "^u_line_dist\\.(gen_write\\\[$w\\\]\\.|win_write\\\[$w\\\])"]
+    set writes_east [cells_named "^u_line_dist\\.(gen_write\\\[$e\\\]\\.|win_write\\\[$e\\\])"]
+    place_band $spine_rows $spine_left $spine_right [port_band $west_engine {^win_}] $spine_low $spine_high $writes_west $writes_east
+    set stage_west [cells_named "^u_command_stage$w\\."]
+    set stage_east [cells_named "^u_command_stage$e\\."]
+    place_band $spine_rows $spine_left $spine_right [port_band $west_engine {^(tap_|table_write)}] $spine_low $spine_high $stage_west $stage_east
+    lappend fixed {*}$writes_west {*}$writes_east {*}$stage_west {*}$stage_east
+}
+
+# The merge sits where the spine crosses the row channel, so that the pixel bus runs straight west
+# along the channel. Its FIFOs lie between it and their engines' outputs.
+set fifos {}
+set merge {}
+foreach inst [cells_named {^u_pixel_merge\.}] {
+    if {[regexp {^u_pixel_merge\.gen_fifo\\?\[(\d)} [$inst getName] -> e]} {
+        dict lappend fifos $e $inst
+    } else {
+        lappend merge $inst
+    }
+}
+place_band $spine_rows $spine_left $spine_right $channel_centre $spine_low $spine_high $merge
+place_band $spine_rows $spine_left $spine_right $channel_centre $channel_centre $spine_high [dict get $fifos 0] [dict get $fifos 1]
+place_band $spine_rows $spine_left $spine_right $channel_centre $spine_low $channel_centre [dict get $fifos 2] [dict get $fifos 3]
+lappend fixed {*}$merge {*}[concat {*}[dict values $fifos]]
+
+# EAST REGISTERS
+# The sequencer and the core registers sit at the east end of the row channel, through which their
+# command and table buses leave. Placed freely they went south to the AHB slave, and their wires to
+# the spine ran straight over engine 3, where the top has no horizontal tracks.
+set east_rows {}
+foreach row [$block getRows] {
+    if {[[$row getBBox] xMin] >= $channel_right} { lappend east_rows $row }
+}
+set east_left [tcl::mathfunc::min {*}[lmap row $east_rows {[$row getBBox] xMin}]]
+set east_cells [concat [cells_named {^u_sequencer\.}] [cells_named {^u_core_regs\.}]]
+place_band $east_rows $east_left [expr {$east_left + round(240 * $dbu)}] $channel_centre $spine_low $spine_high $east_cells
+lappend fixed {*}$east_cells
+puts "registers: [llength $fixed] cells fixed in [dict size $used_rows] rows"
+
 # GLOBAL PLACEMENT
-# The spine holds the distributor, the command stages and the pixel merge, about 90,000 um2
-# against 172,000 um2 of rows. At a target density of 0.60 it filled, and part of the merge was
-# pushed 2 mm into the east third and back, so the target is 0.75 and the placement is timing
-# driven. The cells that feed the engines start on top of them and are pushed out late, when the
-# wire length jumps. At the default max_phi_coef of 1.05 the placer took that for divergence and
-# kept a snapshot with cells still inside an engine, so the density penalty grows more slowly here.
+# The placement is timing driven at a target density of 0.75. The cells that feed the engines
+# start on top of them and are pushed out late, when the wire length jumps. At the default
+# max_phi_coef of 1.05 the placer took that for divergence and kept a snapshot with cells still
+# inside an engine, so the density penalty grows more slowly here.
 global_placement -density 0.75 -pad_left 1 -pad_right 1 -max_phi_coef 1.0 -timing_driven
+
+# The fixed registers are legalized with the rest.
+foreach inst $fixed { $inst setPlacementStatus PLACED }
 
 # SCAN CHAINS
 # The engines bring their own chains to their ports. The top's flops go on the scan ports that
@@ -33,13 +176,15 @@ proc clock_root {iterm} {
     return ""
 }
 
-# Order flops in a serpentine over horizontal strips, so that each link is short.
+# Order flops in a serpentine over vertical strips, so that each link is short. Over horizontal
+# strips, a chain that held flops of both the spine and the east third crossed engine 3 in every
+# strip, and those links overflowed the routing there.
 proc serpentine {flops strip} {
     set ordered {}
     set strips [dict create]
     foreach inst $flops {
         lassign [$inst getLocation] x y
-        dict lappend strips [expr {$y / $strip}] [list $inst $x]
+        dict lappend strips [expr {$x / $strip}] [list $inst $y]
     }
     set direction -increasing
     foreach index [lsort -integer [dict keys $strips]] {
@@ -156,36 +301,7 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format full_cloc
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $top_reports/place_fast_min.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $top_reports/place_drv.rpt
 
-# Without SIGNOFF_MODE the SDC times scan_en and test_mode at the core period, which only the
-# flow does, so the summary gives the functional paths apart.
-set cells 0
-set buffers 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} continue
-    incr cells
-    if {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} { incr buffers }
-}
-set failing 0
-set functional_tns 0.0
-set functional_wns 0.0
-foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-    if {[get_full_name [get_property $path startpoint]] in {scan_en test_mode}} continue
-    set slack [get_property $path slack]
-    incr failing
-    set functional_tns [expr {$functional_tns + $slack}]
-    set functional_wns [expr {min($functional_wns, $slack)}]
-}
-set summary [open $top_reports/place_summary.txt w]
-puts $summary "cells $cells"
-puts $summary "buffers $buffers"
-puts $summary [format "setup_wns_slow_ns %.3f" [sta::worst_slack -max -corner slow]]
-puts $summary [format "setup_tns_slow_ns %.3f" [sta::total_negative_slack -max -corner slow]]
-puts $summary [format "setup_wns_slow_functional_ns %.3f" $functional_wns]
-puts $summary [format "setup_tns_slow_functional_ns %.3f" $functional_tns]
-puts $summary "setup_failing_functional_endpoints $failing"
-puts $summary [format "hold_wns_fast_ns %.3f" [sta::worst_slack -min -corner fast]]
-close $summary
+top_write_summary $top_reports/place_summary.txt
 
 top_check_supplies
 
