@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it: ordinary operation, limits and mode
 changes, budgets across boundaries and corners, and the design's own hazards.
 A second pass over the plan added R12 to R15, and the review of the RTL
-against the plan added R16 and R17. Each finding below holds for
+and the first placements against the plan added R16 to R18. Each finding below holds for
 the plan as it was reviewed, and the plan and the interface note carry the
 fix.
 
@@ -152,3 +152,12 @@ fix.
      - The slave decodes ``haddr[13:0]``, with the tables at 0x1000 to
        0x2FFF.
      - Bench run ``test=registers`` (alias read and unmapped 0x3000)
+   * - R18
+     - The spine logic needs about 128,000 um2, 74% of the rows of the
+       planned 80 um spine. The placer spilled half the merge into the east
+       third, buses crossed the row channel several times, and functional
+       setup missed by 4.03 ns.
+     - serious
+     - A 200 um spine, with the spine registers placed by script beside the
+       ports they serve.
+     - Top placement run T2 (functional setup met at placement)

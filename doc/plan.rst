@@ -282,6 +282,10 @@ Engine
   them for signals and the clock.
 - Utilization is the standard-cell area (without fill and decap) over the
   core area less the macros. The target is 52%.
+- The floorplan stage sizes the outline from the synthesized cell area. With
+  258,600 um2 of cells (first placement, run E1 of the run table) the core
+  is as wide as two banks and the 20 um gap, and the band between the bank
+  rows comes out at 413 um, so the die is 1406.40 x 1202.04 um.
 
 Top
 ~~~
@@ -292,7 +296,13 @@ Top
 - The west two thirds hold the engines in a 2 x 2 array, engines 0 and 1 in
   the north row and 2 and 3 in the south row. The east column is mirrored
   (MY), so all four port edges face a vertical hub spine between the columns.
-  The spine holds the distributor's fan-out registers and the pixel merge.
+  The spine holds the distributor's per-engine write registers, the command
+  stages with the engine stagger, and the pixel merge. These need about
+  128,000 um2 of cells, which is 74% of the rows of an 80 um spine, so the
+  spine is 200 um wide. The registers are placed by script beside the ports
+  they serve, and the merge on the crossing with the row channel.
+- With the engine's outline, margins of 12 um and the 200 um spine, the die
+  is 4555.68 x 2464.56 um with a notch of 1518.72 x 986.58 um.
 - The gap between the rows is a plain channel of at most 40 um. Every
   east-west top signal uses it, because over the engines the top has only
   TopMetal1 between the engines' straps.

@@ -1,0 +1,79 @@
+Runs
+====
+
+Each row is one run that decided something. Setup is at the slow aged corner
+(cell derate 1.1235) and hold at the fast corner. The flow times ``scan_en``
+and ``test_mode`` free at the functional period, so the engine rows include
+shift paths. The top rows give functional paths, because the flow's all-path
+figure is taken over by the free test inputs that the sign-off modes hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - E1
+     - engine
+     - placement
+     - -0.053
+     - -0.612
+     - -0.572 (ideal clock, no repair)
+     - 0
+     -
+     - 273,247
+   * - E2
+     - engine
+     - detailed route, sign-off stopped early
+     - -0.055
+     - -0.318
+     - -0.022
+     - 0
+     - 0 (router)
+     - 292,029
+   * - E3
+     - engine
+     - detailed route, full sign-off
+     - -0.200 (recovery, sign-off)
+     - -1.614
+     - -0.112 (sign-off)
+     - 0
+     - 0 (router), 1 (KLayout NW.b1)
+     - 291,430
+   * - T1
+     - top
+     - global route
+     - -4.034
+     - -157.0
+     - +0.053 (ideal clock)
+     - 33,636
+     -
+     - 164,983
+   * - T2
+     - top
+     - global route
+     - -0.091
+     - -0.091
+     - +0.055 (ideal clock)
+     - 325
+     -
+     - 148,786
+   * - F1
+     - top RTL
+     - bench, coverage, mutants
+     - 
+     -
+     -
+     -
+     -
+     -
+
+Records: ``engine_place.rst`` (E1), ``engine_route.rst`` (E2, E3),
+``top_place.rst`` (T1, T2) and ``function.rst`` (F1). Report excerpts sit
+beside them as ``.txt`` files, and the pictures as ``.png``.
