@@ -2,7 +2,7 @@ ENGINE_BACK_THREADS = 4
 ENGINE_BACK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ENGINE_CONFIG) NUM_CORES=$(ENGINE_BACK_THREADS)
 
 # The views, the GDS and sign-off read final.odb, which is a copy of this stage's database.
-ENGINE_FINAL_STAGE = route
+ENGINE_FINAL_STAGE = eco
 ENGINE_FINAL_ODB = $(ENGINE_BUILD)/final.odb
 
 .PHONY: engine-scan engine-cts engine-route engine-final engine-gds engine-back
