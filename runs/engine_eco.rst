@@ -103,3 +103,49 @@ recorded again once the opens are mended. The slack and record items now
 fail only because the pending rows ``azc_engine:slack`` and
 ``azc_engine:record`` catch nothing. The trunk report (``make engine-trunk``)
 and the scan chain check were not run on the ECO.
+
+E5: clock nets routed whole
+---------------------------
+
+E4's detailed route left 29 clock nets open without a marker, because the
+router ripped up parts of untouched trunks around the patch. The ECO now
+destroys the wires of every clock net (signal type clock, a non-default
+rule, or a clock pin on the net) along with the changed nets, 436 nets in
+all, and routes them again whole. The full sign-off run of E5
+(``--record``, which wrote ``runs/signoff.csv``):
+
+::
+
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  equiv        6 of 6 items passed
+   figures: setup_slack_ns=0.10952 hold_slack_ns=0.05535 power_mw=9.0011
+
+Slack, drc and record pass, and 25 other checks pass. Electrical is the one
+open check: three table ``A_DIN`` pins see up to 0.639 ns against the
+macro's 0.595 ns limit. The trunk report was not run again on E5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - E3
+     - E5
+   * - Setup slack, sign-off (ns)
+     - -0.200
+     - +0.110
+   * - Hold slack, sign-off (ns)
+     - -0.112
+     - +0.055
+   * - Slew pins over
+     - 19
+     - 3
+   * - DRC markers
+     - 1
+     - 0
+   * - Routing opens
+     - 0
+     - 0
+   * - Static IR drop
+     - 0.057%
+     - 0.057%

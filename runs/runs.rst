@@ -46,6 +46,24 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      - 0
      - 0 (router), 1 (KLayout NW.b1)
      - 291,430
+   * - E4
+     - engine
+     - ECO on the routed database
+     - +0.204
+     - 0
+     - +0.054
+     - 0
+     - 61 (M4.d, M5.d) and 29 open clock nets
+     - 292,512
+   * - E5
+     - engine
+     - ECO with clock nets routed whole, full sign-off
+     - +0.110 (sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - 0
+     - 0
+     - 292,741
    * - T1
      - top
      - global route
@@ -75,5 +93,6 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      -
 
 Records: ``engine_place.rst`` (E1), ``engine_route.rst`` (E2, E3),
+``engine_eco.rst`` (E4, E5),
 ``top_place.rst`` (T1, T2) and ``function.rst`` (F1). Report excerpts sit
 beside them as ``.txt`` files, and the pictures as ``.png``.

@@ -13,8 +13,9 @@ AHB-Lite slave. It is built for IHP SG13G2 at 100 MHz at the slow corner
 ![Routed engine](runs/engine_route.png)
 
 **Status: not signed off.** The RTL, the bench and both levels through
-placement are in. The engine is routed to GDS, and its whole sign-off run
-fails on slack, electrical, one DRC marker and record. The top is placed and
+placement are in. The engine is routed to GDS with an ECO, and its whole
+sign-off run passes every check but electrical, where three table input pins
+miss their slew limit. The top is placed and
 globally routed, misses its row-channel load, and has no clock tree or
 routing yet.
 
@@ -26,12 +27,13 @@ routing yet.
 | Swath line, 9 x 448 + 64 bins | at most 17,241 cycles | 16,080 (960 for the 64-bin line) | bench `test=workload`, F1 |
 | Pixel latency | at most 12 cycles | 10 for every pixel of every engine | `make check-latency` |
 | Bench, coverage, mutants | pass | pass (12 runs, 4 mutants survive) | F1 |
-| Engine setup and recovery, slow aged corner | no negative slack | -0.200 ns (recovery on `rst_n`) | sign-off, E3 |
-| Engine hold, slow and fast corners | no negative slack | -0.112 ns at fast | sign-off, E3 |
+| Engine setup and recovery, slow aged corner | no negative slack | +0.110 ns | sign-off, E5 |
+| Engine hold, every corner | no negative slack | +0.055 ns | sign-off, E5 |
 | Engine utilization | 52% | 52% at floorplan, 54.5% placed | E1 |
-| Engine DRC | no marker | 1 (NW.b1) | sign-off, E3 |
-| Engine LVS, equivalence, antenna | pass | pass | sign-off, E3 |
-| Engine static IR drop | at most 2.0% | 0.057% | sign-off, E3 |
+| Engine DRC | no marker | 0 | sign-off, E5 |
+| Engine slew limits | every pin | 3 table `A_DIN` pins at up to 0.639 ns (limit 0.595) | sign-off, E5 |
+| Engine LVS, equivalence, antenna, gate simulation | pass | pass | sign-off, E5 |
+| Engine static IR drop | at most 2.0% | 0.057% | sign-off, E5 |
 | Engine clock trunks on Metal4/Metal5 at double width | every segment | 105 faults on 97 nets | E3 |
 | Top functional setup, slow aged corner | no negative slack | -0.091 ns at global route, not routed | T2 |
 | Top hold | no negative slack | not built past global route | |
