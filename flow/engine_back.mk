@@ -31,8 +31,7 @@ $(ENGINE_BUILD)/scan.odb $(ENGINE_BUILD)/cts.odb $(ENGINE_BUILD)/route.odb: $(EN
 engine-final: $(ENGINE_FINAL_ODB)
 
 $(ENGINE_FINAL_ODB): $(ENGINE_BUILD)/$(ENGINE_FINAL_STAGE).odb
-	cp $(ENGINE_BUILD)/$(ENGINE_FINAL_STAGE).def $(ENGINE_BUILD)/final.def
-	cp $(ENGINE_BUILD)/$(ENGINE_FINAL_STAGE).v $(ENGINE_BUILD)/final.v
+	for kind in def v spef; do cp $(ENGINE_BUILD)/$(ENGINE_FINAL_STAGE).$$kind $(ENGINE_BUILD)/final.$$kind; done
 	cp $< $@
 
 # GDS

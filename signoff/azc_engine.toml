@@ -1,9 +1,13 @@
 include = "signoff/azc_engine.limits.toml"
 design = "designs/azc_engine.json"
 
+# The ECO is timed on the extraction of the routed database: -D stage=route.
+[vars]
+stage = "final"
+
 [files]
 synth = "build/azc_engine/synth.v"
-odb = "build/azc_engine/final.odb"
+odb = "build/azc_engine/$stage.odb"
 gds = "build/azc_engine/final.gds"
 
 [[macro]]

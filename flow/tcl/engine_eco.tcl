@@ -142,23 +142,52 @@ puts "nwell keep-out: [llength $displaced] cells to move: $displaced"
 # of congested Metal2 and Metal3, where sign-off read up to 0.91 ns. repair_design splits such a
 # wire with sg13g2_buf_1 sized for no wire at all (the new net has no parasitics), which made a
 # bank's B_WEN worse in a first try, so the drivers get sg13g2_buf_8 ahead of it.
+# A pin that hangs straight on a flop or a logic gate gets a buffer of its own beside it.
 set strong [[ord::get_db] findMaster sg13g2_buf_8]
 set resized 0
+set buffered 0
+proc macro_pin_driver {pin} {
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+    if {$driver eq ""} { return NULL }
+    sta::sta_to_db_inst [get_cells -of_objects $driver]
+}
 foreach pin [get_pins -of_objects [get_cells *u_macro] -filter "direction==input"] {
     if {[get_property $pin slew_max] < 0.5} continue
-    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
-    if {$driver eq ""} continue
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    if {![regexp {^sg13g2_buf_[124]$} [[$inst getMaster] getName]]} continue
-    $inst swapMaster $strong
-    incr resized
+    set inst [macro_pin_driver $pin]
+    if {$inst eq "NULL"} continue
+    if {[regexp {^sg13g2_buf_[124]$} [[$inst getMaster] getName]]} {
+        $inst swapMaster $strong
+        incr resized
+        continue
+    }
+    if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set macro_box [[$iterm getInst] getBBox]
+    set outward [expr {[$box yMin] < ([$macro_box yMin] + [$macro_box yMax]) / 2 ? -4 : 4}]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu + $outward}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+        -location $location -buffer_name macro_pin_buffer -net_name macro_pin
+    incr buffered
 }
-puts "macro pins: $resized drivers resized to sg13g2_buf_8"
+puts "macro pins: $resized drivers resized to sg13g2_buf_8, $buffered buffers beside the pins"
 
 # REPAIR
 # The new and changed nets have no parasitics (EST-0027): they are short, and the rest is timed
 # on sign-off's extraction.
 repair_design -match_cell_footprint
+
+# repair_design's own buffers in front of a macro pin are sized for no wire at all, and one of
+# them left a table input at 0.60 ns in sign-off, so they are made strong as well.
+set resized 0
+foreach pin [get_pins -of_objects [get_cells *u_macro] -filter "direction==input"] {
+    set inst [macro_pin_driver $pin]
+    if {$inst eq "NULL" || [dict exists $cells_before [$inst getName]]} continue
+    if {![regexp {^sg13g2_buf_[124]$} [[$inst getMaster] getName]]} continue
+    $inst swapMaster $strong
+    incr resized
+}
+puts "macro pins: $resized new repair buffers resized to sg13g2_buf_8"
 if {[sta::worst_slack -max -scene slow] < 0} {
     repair_timing -setup -repair_tns 100 -match_cell_footprint
 }
