@@ -1,6 +1,7 @@
 include $(sort $(wildcard flow/*.mk))
 include tb/bench.mk
 include tests/checks.mk
+include tests/flat/flat.mk
 
 SIGNOFF_JOBS ?= 4
 
@@ -11,7 +12,7 @@ SIGNOFF_JOBS ?= 4
 # sign-off and floorplan check, and the top's constraints on its synthesized netlist.
 ci: rom-check model-check ci-checks ci-function ci-engine ci-top
 
-ci-checks: check-latency check-latency-bad check-xcheck check-xcheck-bad check-scan-bad
+ci-checks: check-latency check-latency-bad check-xcheck check-xcheck-bad check-scan-bad check-flat-timing-bad
 
 ci-function: grade
 	signoff run signoff/vardar_azc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
@@ -41,6 +42,6 @@ signoff-engine: engine-back
 	signoff run signoff/azc_engine.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory engine-trunk check-scan
 
-signoff-top: top-groute
+signoff-top: top-back
 	signoff run signoff/vardar_azc.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory check-latency check-xcheck check-scan-top
+	$(MAKE) --no-print-directory check-latency check-xcheck check-scan-top check-flat-timing top-trunk
