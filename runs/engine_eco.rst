@@ -149,3 +149,60 @@ macro's 0.595 ns limit. The trunk report was not run again on E5.
    * - Static IR drop
      - 0.057%
      - 0.057%
+
+E6: rebuilt from an empty build, table pins buffered
+----------------------------------------------------
+
+The engine was built again from the committed files into an empty build
+folder: synthesis to routing took 17 minutes, and the sign-off extraction of
+the routed database, the ECO and the GDS another 18. The ECO now reads that
+extraction from ``make engine-route-parasitics``, which runs the sign-off
+command's parasitics check on ``route.odb`` (``-D stage=route``), so nothing
+depends on an earlier run any more.
+
+E5's three table inputs over their slew limit hung on a flop
+(``table_load_data[19]``) and on a buffer that repair_design had added in the
+ECO. Macro inputs that sign-off reads above 0.5 ns and that a flop or a gate
+drives now get an ``sg13g2_buf_8`` beside the pin, and repair buffers that
+end up in front of a macro pin are made strong as well:
+
+::
+
+   macro pins: 28 drivers resized to sg13g2_buf_8, 5 buffers beside the pins
+   eco: 444 nets to route again
+   slew/func/slow_1p08V_125C  0 pins over; worst ...u_bank.u_macro/B_DIN[21] 0.5729 ns (at most 0.5952)
+
+The whole sign-off run then passed (``runs/engine_signoff_e6.txt``, which
+also wrote ``runs/signoff.csv``):
+
+::
+
+   SIGNOFF PASS azc_engine: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - E5
+     - E6
+   * - Setup slack, sign-off (ns)
+     - +0.110
+     - +0.109
+   * - Hold slack, sign-off (ns)
+     - +0.055
+     - +0.055
+   * - Worst macro input slew, slow corner (ns)
+     - 0.639 (limit 0.595)
+     - 0.573
+   * - Static IR drop, VDD
+     - 0.057%
+     - 0.057%
+   * - Power (mW)
+     - 9.0
+     - 9.0
+
+The clock trunk report (``runs/engine_trunk_e6.txt``) still finds 100 faults
+on the 97 trunk nets: 456 um of their 25.9 mm lie on Metal2 and Metal3, in
+pieces of up to 19.7 um where the router reaches a buffer's pins, and the
+12.6 um net ``datapath_clk`` from the clock gate to its first buffer has no Metal4 or Metal5 at
+all. The trunk check stays open.

@@ -64,6 +64,15 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      - 0
      - 0
      - 292,741
+   * - E6
+     - engine
+     - rebuilt from a clean build through the ECO, full sign-off
+     - +0.109 (sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - 0
+     - 0
+     - 292,830
    * - T1
      - top
      - global route
