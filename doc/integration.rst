@@ -8,32 +8,34 @@ integration needs beyond the interface note.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the repository into
-``build/handoff``:
+``make handoff`` builds every view from the signed-off layout into
+``build/handoff``, with a ``SHA256SUMS`` list:
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-   * - Layout
+   * - Layout, engines included
      - ``vardar_azc.gds``
    * - Abstract
      - ``vardar_azc.lef``
-   * - Timing, slow aged corner
-     - ``vardar_azc_slow_aged.lib``
-   * - Netlist
+   * - Timing, slow aged corner and fast corner
+     - ``vardar_azc_slow_aged.lib``, ``vardar_azc_fast.lib``
+   * - Netlist, with the engine module that the four engine instances name
      - ``vardar_azc.v``
-   * - Parasitics
+   * - Parasitics of the top, one file a corner
      - ``vardar_azc_slow.spef``, ``vardar_azc_fast.spef``
-   * - Constraints
-     - ``vardar_azc.sdc`` and the grade fragment it sources
-   * - Grade scripts
-     - ``scripts/grade.py``
+   * - Parasitics of the engine, for each of its four instances
+     - ``azc_engine_slow.spef``, ``azc_engine_fast.spef``
+   * - Constraints, written out flat by OpenSTA
+     - ``vardar_azc_func.sdc``, ``vardar_azc_shift.sdc``
 
-The aged-corner Liberty carries the 1.1235 late derate of the slow corner in
-its delays, so the chip's own timing must not apply the aging derate to this
-block a second time.
+Each timing view is written in an OpenROAD session of its own with one
+corner loaded. The slow view carries the 1.1235 late derate of the aging
+grade in its delays, so the chip's own timing must not apply the aging
+derate to this block a second time. The parasitics are the sign-off
+command's own extraction of each level.
 
 Placement
 ---------

@@ -26,8 +26,8 @@ ENGINE_VIEW_TYP_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_
                        $(ENGINE_VIEW_SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
 export TOP_VERILOG TOP_SDC ENGINE_VIEWS ENGINE_VIEW_STAGE ENGINE_VIEW_BUILD ENGINE_VIEW_SDC
 
-.PHONY: engine-views top-synth top-floorplan top-pdn top-place top-groute top-check engine-check \
-        check-floorplan-case FORCE
+.PHONY: engine-views top-synth top-floorplan top-pdn top-place top-groute top-cts top-route top-final top-gds \
+        top-back top-check engine-check check-floorplan-case FORCE
 
 engine-views: $(ENGINE_VIEW_FILES)
 
@@ -58,6 +58,8 @@ $(TOP_BUILD)/stamps/floorplan.inputs: $(TOP_BUILD)/synth.odb flow/tcl/top_floorp
 $(TOP_BUILD)/stamps/pdn.inputs: $(TOP_BUILD)/floorplan.odb flow/tcl/top_pdn.tcl $(TOP_STAGE_COMMON)
 $(TOP_BUILD)/stamps/place.inputs: $(TOP_BUILD)/pdn.odb flow/tcl/top_place.tcl $(TOP_STAGE_COMMON)
 $(TOP_BUILD)/stamps/groute.inputs: $(TOP_BUILD)/place.odb flow/tcl/top_groute.tcl $(TOP_STAGE_COMMON)
+$(TOP_BUILD)/stamps/cts.inputs: $(TOP_BUILD)/place.odb flow/tcl/top_cts.tcl $(TOP_STAGE_COMMON)
+$(TOP_BUILD)/stamps/route.inputs: $(TOP_BUILD)/cts.odb flow/tcl/top_route.tcl $(TOP_STAGE_COMMON)
 
 $(TOP_BUILD)/stamps/%.inputs: FORCE
 	@mkdir -p $(@D)
@@ -81,12 +83,40 @@ top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-pdn: $(TOP_BUILD)/pdn.odb
 top-place: $(TOP_BUILD)/place.odb
 top-groute: $(TOP_BUILD)/groute.odb
+top-cts: $(TOP_BUILD)/cts.odb
+top-route: $(TOP_BUILD)/route.odb
 
-$(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/pdn.odb $(TOP_BUILD)/place.odb $(TOP_BUILD)/groute.odb: \
+$(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/pdn.odb $(TOP_BUILD)/place.odb $(TOP_BUILD)/groute.odb \
+$(TOP_BUILD)/cts.odb $(TOP_BUILD)/route.odb: \
 $(TOP_BUILD)/%.odb: $(TOP_BUILD)/stamps/%.inputs
 	rm -f $@
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/tcl/top_$*.tcl) RUN_LOG_NAME_STEM=top_$*
 	test -s $@
+
+# FINAL DATABASE AND GDS
+# The engines' GDS is the engine's own final layout, with its SRAMs and cells inside.
+TOP_FINAL_STAGE = route
+TOP_LAYOUT_LEFS = $(ENGINE_LAYOUT_LEFS) $(ENGINE_VIEWS)/azc_engine.lef
+TOP_LAYOUT_GDS = $(ENGINE_PLATFORM)/gds/sg13g2_stdcell.gds $(ENGINE_BUILD)/final.gds
+
+top-final: $(TOP_BUILD)/final.odb
+top-gds: $(TOP_BUILD)/final.gds
+top-back: $(TOP_BUILD)/final.gds
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/$(TOP_FINAL_STAGE).odb
+	for kind in def v spef; do cp $(TOP_BUILD)/$(TOP_FINAL_STAGE).$$kind $(TOP_BUILD)/final.$$kind; done
+	cp $< $@
+
+$(TOP_BUILD)/klayout.lyt: flow/top.mk $(ENGINE_VIEWS)/azc_engine.lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ENGINE_PLATFORM)/sg13g2.lyt --output $@ \
+	    --lef-files $(TOP_LAYOUT_LEFS) --reference-dir $(TOP_BUILD) --map-files $(ENGINE_PLATFORM)/sg13g2.map
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_BUILD)/klayout.lyt $(ENGINE_BUILD)/final.gds
+	rm -f $@
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	klayout -zz -rd design_name=vardar_azc -rd in_def=$(TOP_BUILD)/final.def -rd in_files="$(TOP_LAYOUT_GDS)" \
+	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/klayout.lyt \
+	    -rd layer_map=$(ENGINE_PLATFORM)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py
 
 # FLOORPLAN CHECK
 # The check reads a placed database with the level's ORFS settings in the environment.
@@ -111,3 +141,23 @@ check-floorplan-case:
 	    grep -q "^FAIL $$fault" $(TOP_LOGS)/check_floorplan_case.log || { echo "check-floorplan-case: no FAIL $$fault"; exit 1; }; \
 	done
 	@echo "check-floorplan-case: the bad case failed as expected"
+
+# CLOCK TRUNK REPORT
+# As for the engine: every trunk net on the trunk rule and on Metal4 and Metal5 only.
+.PHONY: top-trunk
+top-trunk: $(TOP_BUILD)/reports/route_trunk.txt
+
+$(TOP_BUILD)/reports/route_trunk.txt: $(TOP_BUILD)/final.odb scripts/trunk_report.py
+	python3 scripts/trunk_report.py $(TOP_BUILD)/final.def $(TOP_BUILD)/reports/cts_trunk_nets.txt > $@.new; \
+	    status=$$?; tail -1 $@.new; test $$status -eq 0
+	mv $@.new $@
+
+# ROW CHANNEL LOAD
+# The share of the channel's horizontal tracks that the routed top's guides take, at cuts every 50 um
+.PHONY: top-channel
+top-channel: $(TOP_BUILD)/reports/route_channel_load.rpt
+
+$(TOP_BUILD)/reports/route_channel_load.rpt: $(TOP_BUILD)/final.odb flow/tcl/top_channel.tcl
+	TOP_CHANNEL_DB=$(abspath $<) TOP_CHANNEL_REPORT=$(abspath $@) $(TOP_ORFS) run \
+	    RUN_SCRIPT=$(abspath flow/tcl/top_channel.tcl) RUN_LOG_NAME_STEM=top_channel
+	test -s $@

@@ -8,7 +8,7 @@ CHECKS_BAD := $(CHECKS_BUILD)/bad
 
 CHECKS_SCAN_ENGINE ?= build/azc_engine/scan.odb
 CHECKS_SCAN_ENGINE_CHAINS ?= build/azc_engine/scan_chains.txt
-CHECKS_SCAN_TOP ?= build/vardar_azc/scan.odb
+CHECKS_SCAN_TOP ?= build/vardar_azc/final.v
 CHECKS_SCAN_TOP_CHAINS ?= build/vardar_azc/scan_chains.txt
 CHECKS_SCAN_TOP_BASE ?= 8
 # Netlist of the engine that the top's engine instances hold

@@ -11,6 +11,7 @@ proc top_open {database} {
         }
     }
     read_db $database
+    set_dont_use $::env(DONT_USE_CELLS)
     top_read_constraints
     source $::env(PLATFORM_DIR)/setRC.tcl
 }

@@ -183,9 +183,10 @@ set pixel_pitch [expr {2 * 0.42}]
 set pixel_start [expr {($channel_bottom + $channel_top) / 2 - ([llength $pixel_ports] - 1) * $pixel_pitch / 2}]
 place_port_row $pixel_ports Metal3 0 $pixel_start 0 $pixel_pitch -force_to_die_boundary
 
-# Test ports and then the AHB-Lite slave on the south edge under the east third, test first
-# because the chains run west into the engines.
-place_port_row [concat $test_ports $bus_ports] Metal2 [expr {$west_width + 20 * 0.48}] 0 $pin_pitch 0 \
-    -force_to_die_boundary
+# Test ports on the south edge under the spine, between the engines' scan pins, and the AHB-Lite
+# slave on the south edge under the east third. Under the east third the engine chains' outputs
+# ran 3.6 mm from engine 0 and missed the functional budget by 1.0 ns at the tree.
+place_port_row $test_ports Metal2 [expr {$spine_left + 20 * 0.48}] 0 $pin_pitch 0 -force_to_die_boundary
+place_port_row $bus_ports Metal2 [expr {$west_width + 20 * 0.48}] 0 $pin_pitch 0 -force_to_die_boundary
 
 write_db $top_build/floorplan.odb

@@ -20,6 +20,8 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format full_cloc
 top_write_summary $top_reports/groute_summary.txt
 
 # ROW CHANNEL LOAD
+set channel_report $top_reports/channel_load.rpt
+# ROW CHANNEL LOAD
 # The channel is the gap between the two engine rows. At cut lines every 50 um along it, each
 # route guide on a horizontal layer that crosses the cut inside the channel takes one track, and
 # the tracks are those of the layer's grid inside the channel.
@@ -57,7 +59,7 @@ foreach net [$block getNets] {
     }
 }
 
-set report [open $top_reports/channel_load.rpt w]
+set report [open $channel_report w]
 puts $report [format "channel y %.2f to %.2f um, x %.2f to %.2f um, tracks %s" \
     [expr {$channel_bottom / double($dbu)}] [expr {$channel_top / double($dbu)}] \
     [expr {$channel_left / double($dbu)}] [expr {$channel_right / double($dbu)}] $tracks]

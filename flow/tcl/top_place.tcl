@@ -239,6 +239,8 @@ for {set spare [expr {[llength $free_chains] - [dict size $domains]}]} {$spare >
 set scan_enable [[$block findBTerm scan_en] getNet]
 set strip [expr {30 * $dbu}]
 set chain 0
+set list_file [open $top_build/scan_chains.txt w]
+puts $list_file "chain\torder\tinstance"
 dict for {clock flops} $domains {
     set count [dict get $shares $clock]
     set flops [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $flops]
@@ -251,7 +253,10 @@ dict for {clock flops} $domains {
         }
         lassign [lindex $free_chains $chain] in out
         set previous [$in getNet]
+        set order 0
         foreach inst $members {
+            puts $list_file "$chain\t$order\t[$inst getName]"
+            incr order
             [$inst findITerm SCE] connect $scan_enable
             [$inst findITerm SCD] connect $previous
             set previous [[$inst findITerm Q] getNet]
@@ -268,6 +273,8 @@ dict for {clock flops} $domains {
     }
 }
 
+close $list_file
+
 # Each stitched chain must start on the clock that the SDC gives its scan_in port.
 foreach pair [lrange $free_chains 0 [expr {$chain - 1}]] {
     set in [[lindex $pair 0] getName]
@@ -278,6 +285,11 @@ foreach pair [lrange $free_chains 0 [expr {$chain - 1}]] {
 }
 
 top_check_constraints
+
+# PORT BUFFERS
+# Every data port drives or is driven by one buffer beside its pin. The clock ports get theirs
+# after the tree.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
 # REPAIR
 # Long wires across the die get buffered here, before legalization.
