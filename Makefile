@@ -35,13 +35,26 @@ rom-check:
 
 # SIGN-OFF
 # Every level from the committed files to GDS, then the command and the project's own checks on each
-# level, engine first. Run it with make -k to see every miss in one pass.
+# level, engine first. A level's verdict is kept in build/signoff/NAME.status, so that its own checks
+# still run after a failing verdict, and make signoff fails at the end if either verdict failed. Run
+# it with make -k to see every miss in one pass.
+.PHONY: signoff-engine-command signoff-top-command
+
 signoff: signoff-engine signoff-top
+	@for level in azc_engine vardar_azc; do echo "signoff $$level: exit status $$(cat build/signoff/$$level.status)"; done
+	@test "$$(cat build/signoff/azc_engine.status build/signoff/vardar_azc.status)" = "$$(printf '0\n0')"
 
-signoff-engine: engine-back
-	signoff run signoff/azc_engine.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory engine-trunk check-scan
+signoff-engine: signoff-engine-command engine-trunk check-scan
 
-signoff-top: top-back
-	signoff run signoff/vardar_azc.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory check-latency check-xcheck check-scan-top check-flat-timing top-trunk
+signoff-engine-command: engine-back
+	mkdir -p build/signoff
+	signoff run signoff/azc_engine.toml -j $(SIGNOFF_JOBS); echo $$? > build/signoff/azc_engine.status
+
+signoff-top: signoff-top-command check-latency check-xcheck check-scan-top check-flat-timing top-trunk top-channel
+
+signoff-top-command: top-back engine-back
+	mkdir -p build/signoff
+	signoff run signoff/vardar_azc.toml -j $(SIGNOFF_JOBS); echo $$? > build/signoff/vardar_azc.status
+
+check-flat-timing: signoff-engine-command signoff-top-command
+check-scan-top: top-final engine-final

@@ -313,3 +313,26 @@ Top
   edge.
 - The top routes on Metal1 to TopMetal1, and its grid is TopMetal1 and
   TopMetal2.
+- Test ports sit on the south edge under the spine, between the engines'
+  scan pins, and the AHB-Lite ports on the south edge under the east third.
+
+Clock trees
+~~~~~~~~~~~
+
+- Both levels keep IHP's fanout limit of 8 on clock nets, so leaf groups
+  hold at most 8 sinks.
+- Every clock net above the leaf buffers is a trunk net, routed on Metal4
+  and Metal5 only with the trunk rule. ``make engine-trunk`` and ``make
+  top-trunk`` list each trunk net's wire by layer.
+- In the engine, the SRAM clock pins hang on the register tree about one
+  buffer ahead of their read capture registers.
+- At the top, the tree builder builds the spine's tree only. Over the whole
+  L it put its branches on the engines and in the notch, with 6.9 ns of
+  latency at the far registers. The east third's ``clk`` sinks and every
+  ``hclk`` sink get trees of groups of 8 by location, and each clock gate is
+  moved beside its own tree.
+- Each engine's ``clk`` pin gets a buffer of its own, fed from the spine's
+  tree where the clock arrives one engine insertion delay (the
+  ``max_clock_tree_path`` of the engine's slow view, 2.09 ns) before the top
+  register nearest that pin. The engine's registers then see the clock when
+  the top's registers beside its ports do.

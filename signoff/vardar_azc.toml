@@ -1,9 +1,13 @@
 include = "signoff/vardar_azc.limits.toml"
 design = "design.json"
 
+# An ECO is timed on the extraction of the routed database: -D stage=route.
+[vars]
+stage = "final"
+
 [files]
 synth = "build/vardar_azc/synth.v"
-odb = "build/vardar_azc/final.odb"
+odb = "build/vardar_azc/$stage.odb"
 gds = "build/vardar_azc/final.gds"
 
 [[macro]]

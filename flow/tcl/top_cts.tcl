@@ -61,7 +61,9 @@ proc build_tree {root sinks name} {
         set inputs {}
         for {set first 0} {$first < [llength $loads]} {incr first 8} {
             set group [lrange $loads $first [expr {$first + 7}]]
-            set buffer [odb::dbInst_create $::block $master ${name}_${level}_[expr {$first / 8}]]
+            # A buffer never shares its net's name: SPEF nodes are written as net:index, which the
+            # reader then took for a pin of the instance of that name.
+            set buffer [odb::dbInst_create $::block $master ${name}_${level}_[expr {$first / 8}]_buffer]
             set net [odb::dbNet_create $::block ${name}_${level}_[expr {$first / 8}]]
             $net setSigType CLOCK
             [$buffer findITerm X] connect $net
