@@ -52,6 +52,10 @@ set_timing_derate -early -net_delay $grade_derate($role,net_early)
 set core [at_mean_arrival clk]
 set bus [at_mean_arrival hclk]
 proc budget {func_ns} { expr {$::mode eq "shift" ? 10.0 : $func_ns} }
+# In the flow the test ports keep the share of the period that shift gives them (10 of 40 ns). With
+# 6 ns, scan_en's net across the die missed setup by 9 ns, and repair then put no hold delay on it,
+# which left 488 scan_en hold misses in shift.
+proc test_budget {} { expr {$::mode eq "flow" ? 2.5 : [budget 6.0]} }
 
 # Range line in, north-facing notch edge
 set line_in [get_ports {line_valid line_data[*] line_last}]
@@ -79,16 +83,23 @@ set_output_delay {*}$bus -min 0.0 $bus_out
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
 set test_controls [get_ports {scan_en test_mode}]
-set_input_delay {*}$core -max [budget 6.0] [concat $core_scan_in $test_controls]
+set_input_delay {*}$core -max [test_budget] [concat $core_scan_in $test_controls]
 set_input_delay {*}$core -min 0.0 [concat $core_scan_in $test_controls]
-set_input_delay {*}$bus -max [budget 6.0] -add_delay $test_controls
+set_input_delay {*}$bus -max [test_budget] -add_delay $test_controls
 set_input_delay {*}$bus -min 0.0 -add_delay $test_controls
-set_input_delay {*}$bus -max [budget 6.0] [get_ports {scan_in[10]}]
+set_input_delay {*}$bus -max [test_budget] [get_ports {scan_in[10]}]
 set_input_delay {*}$bus -min 0.0 [get_ports {scan_in[10]}]
-set_output_delay {*}$core -max [budget 6.0] $core_scan_out
+set_output_delay {*}$core -max [test_budget] $core_scan_out
 set_output_delay {*}$core -min 0.0 $core_scan_out
-set_output_delay {*}$bus -max [budget 6.0] [get_ports {scan_out[10]}]
+set_output_delay {*}$bus -max [test_budget] [get_ports {scan_out[10]}]
 set_output_delay {*}$bus -min 0.0 [get_ports {scan_out[10]}]
+if {$mode eq "flow"} {
+    # scan_en and test_mode carry an input delay against each clock. At the functional periods a
+    # delay against hclk that is captured on clk leaves 1 ps, so the flow times each against its
+    # own clock only. Sign-off shift mode, where both clocks run at 40 ns, times all four.
+    set_false_path -from [get_clocks hclk] -through $test_controls -to [get_clocks clk]
+    set_false_path -from [get_clocks clk] -through $test_controls -to [get_clocks hclk]
+}
 
 # CORE RESET
 # rst_n is asynchronous and reaches only the clear pins of the core reset synchronizer (every clk

@@ -188,15 +188,25 @@ module azc_pixel_merge
   endfunction
 
   // PIXEL PIPELINE
-  logic        output_ready;
+  // pixel_ready comes 1.4 mm from the west edge with half the cycle left, so
+  // it only loads the port and skid registers. The stage and the pop see the
+  // skid register instead: a pixel that leaves the stage while the port is
+  // stalled waits in the skid register, and the stage holds while it is full.
+  logic        port_free;
   logic        stage_ready;
   logic        stage_valid;
+  logic        stage_leaves;
   logic [31:0] stage_data;
   logic [3:0]  stage_exponent;
   logic        stage_last;
+  logic        skid_valid;
+  logic [31:0] skid_data;
+  logic [3:0]  skid_exponent;
+  logic        skid_last;
 
-  assign output_ready = !pixel_valid | pixel_ready;
-  assign stage_ready = !stage_valid | output_ready;
+  assign port_free = !pixel_valid | pixel_ready;
+  assign stage_ready = !stage_valid | !skid_valid;
+  assign stage_leaves = stage_valid & !skid_valid;
   assign pop = available_now & stage_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -221,6 +231,25 @@ module azc_pixel_merge
     end
   end
 
+  // SKID REGISTER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else if (port_free) begin
+      skid_valid <= 1'b0;
+    end else if (stage_leaves) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_free && stage_leaves) begin
+      skid_data <= stage_data;
+      skid_exponent <= stage_exponent;
+      skid_last <= stage_last;
+    end
+  end
+
   // PORT REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -228,9 +257,13 @@ module azc_pixel_merge
       pixel_data <= '0;
       pixel_exponent <= '0;
       pixel_last <= 1'b0;
-    end else if (output_ready) begin
-      pixel_valid <= stage_valid;
-      if (stage_valid) begin
+    end else if (port_free) begin
+      pixel_valid <= skid_valid | stage_leaves;
+      if (skid_valid) begin
+        pixel_data <= skid_data;
+        pixel_exponent <= skid_exponent;
+        pixel_last <= skid_last;
+      end else if (stage_leaves) begin
         pixel_data <= stage_data;
         pixel_exponent <= stage_exponent;
         pixel_last <= stage_last;

@@ -53,10 +53,10 @@ proc centre_of {iterms} {
     list [expr {int($x)}] [expr {int($y)}]
 }
 set ::grouped 0
-proc build_tree {root sinks name} {
+proc build_tree {root sinks name {root_loads 8}} {
     set loads [serpentine $sinks]
     set level 0
-    while {[llength $loads] > 8} {
+    while {[llength $loads] > $root_loads} {
         set master [[ord::get_db] findMaster [expr {$level == 0 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]]
         set inputs {}
         for {set first 0} {$first < [llength $loads]} {incr first 8} {
@@ -95,7 +95,9 @@ set tree_options {-sink_clustering_enable -sink_clustering_size 8 -sink_clusteri
     -distance_between_buffers 100 -repair_clock_nets -apply_ndr none -no_insertion_delay}
 clock_tree_synthesis {*}$tree_options
 
-build_tree [$block findNet clk] $east_sinks east_clock
+# The east tree ends in one root buffer, which the balance below delays, and keeps the clock port
+# buffer within the fanout limit.
+build_tree [$block findNet clk] $east_sinks east_clock 1
 build_tree [$block findNet hclk] $bus_sinks bus_clock
 puts "clock tree: $::grouped buffers in the east third's and the bus clock's trees"
 
@@ -264,6 +266,50 @@ foreach {inst parent} $hookups {
         -location $location -buffer_name engine_clock_buffer
 }
 
+# EAST BALANCE
+# The east third's tree is much shallower than the spine's, and its line input registers were
+# clocked 1.3 ns ahead of the mean of the port registers. Buffers go in ahead of its root one at a
+# time until its registers' mean arrival is within 0.1 ns of the spine registers' mean.
+proc mean_arrival {iterms} {
+    set total 0.0
+    foreach iterm $iterms {
+        set total [expr {$total + [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]}]
+    }
+    expr {$total / [llength $iterms]}
+}
+set east_registers {}
+set spine_registers {}
+foreach iterm [$block getITerms] {
+    if {[[$iterm getMTerm] getName] ne "CLK" || [[[$iterm getInst] getMaster] findMTerm SCD] eq "NULL"} continue
+    set pin [get_pins [[$iterm getInst] getName]/CLK]
+    if {"clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
+    if {[lindex [[$iterm getInst] getLocation] 0] > $array_right} {
+        lappend east_registers $iterm
+    } else {
+        lappend spine_registers $iterm
+    }
+}
+set port_buffer_output [[[lindex [[$block findNet clk] getITerms] 0] getInst] findITerm X]
+set east_root_pin {}
+foreach iterm [[$port_buffer_output getNet] getITerms] {
+    if {[string match east_clock_* [[$iterm getInst] getName]]} { set east_root_pin $iterm }
+}
+if {$east_root_pin eq ""} { error "the east tree's root buffer is not on the clock port buffer's net" }
+estimate_parasitics -placement
+set spine_mean [mean_arrival $spine_registers]
+set added 0
+while {[mean_arrival $east_registers] < $spine_mean - 0.1 && $added < 24} {
+    set box [[$east_root_pin getInst] getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [[$east_root_pin getNet] getName] \
+        -load_pins [list [get_pins [[$east_root_pin getInst] getName]/A]] \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name east_clock_delay
+    incr added
+    estimate_parasitics -placement
+}
+puts [format "east balance: %d buffers, east mean %.3f ns, spine mean %.3f ns" $added \
+    [mean_arrival $east_registers] $spine_mean]
+
 # TRUNK RULE
 # Every clock net above the leaf buffers gets twice the minimum width and spacing on Metal4 and
 # Metal5, and the router keeps those nets on the two layers.
@@ -298,7 +344,8 @@ report_clock_skew -digits 3 > $top_reports/cts_skew_before_repair.rpt
 # REPAIR
 detailed_placement
 estimate_parasitics -placement
-repair_design -match_cell_footprint
+# Extraction read up to 1.48 ns on nets that the estimate held under 0.8 ns, so repair keeps margin.
+repair_design -match_cell_footprint -slew_margin 30 -cap_margin 20
 repair_timing -setup -repair_tns 100 -match_cell_footprint
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 detailed_placement

@@ -79,7 +79,8 @@ if {$overflow > 0} {
 }
 
 # REPAIR AT GLOBAL ROUTE
-repair_design -match_cell_footprint
+# Extraction read up to 1.48 ns of slew on nets that the global-route estimate held under 0.8 ns.
+repair_design -match_cell_footprint -slew_margin 30 -cap_margin 20
 repair_timing -setup -repair_tns 100 -match_cell_footprint
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 global_route -start_incremental
