@@ -43,8 +43,8 @@ Placement
 - The outline is an L. The frame-memory controller takes the notch at the
   northeast corner and abuts the north-facing notch edge, where the range
   line pins are.
-- Pixels leave on the west edge and the AHB-Lite and test pins are on the
-  south edge.
+- Pixels leave on the west edge. The test pins are on the south edge under
+  the spine, and the AHB-Lite pins on the south edge under the east third.
 - Supply pins are on TopMetal2. The chip grid joins them from above.
 
 Clocks and resets
@@ -64,3 +64,7 @@ Test
 - There are 11 scan chains. Chain 2e + c is chain c of engine e, chains 8 and
   9 hold the top's ``clk`` flops and chain 10 the ``hclk`` flops. Shift runs
   at 25 MHz on both clocks.
+- No chain crosses between an engine and the top: the engine chains run from
+  the top's scan ports straight to the engine's scan pins and back, and the
+  top's chains hold top flops of one clock only. So no chain needs a lockup
+  latch, and no chain ends on a synchronizer's first stage.

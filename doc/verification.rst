@@ -309,3 +309,50 @@ These four remain, as listed weaknesses:
   in the cycle after ``acc_valid``, when it holds the value of the pixel's
   own load. The extra loads never reach the merge, so the ports cannot show
   them.
+
+Checks of the layout
+--------------------
+
+Beside the sign-off command, the project runs its own checks on the built
+levels. The latency, four-state, scan and flat timing checks are each seen to
+fail on a kept bad input (``make ci-checks``), and the floorplan check on a
+bad floorplan (``make check-floorplan-case``). The trunk report has no kept
+bad input, but it fails on both routed levels today (``signoff/pending``).
+The channel load is reported, not judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - What it does
+   * - Pixel latency
+     - ``make check-latency``
+     - counts the cycles from each pixel's last tap to the port, for every
+       engine
+   * - Four-state outputs
+     - ``make check-xcheck``
+     - runs a short Icarus simulation and fails on any unknown control
+       output after reset
+   * - Scan shift
+     - ``make check-scan``, ``make check-scan-top``
+     - shifts a pattern through every chain of the stitched netlist, the
+       engines' chains included at the top, and checks that each arrives
+       after exactly its chain's length
+   * - Flat timing
+     - ``make check-flat-timing``
+     - times the top's final netlist with every engine bound to the
+       engine's final netlist, on each level's sign-off extraction, in both
+       modes at the slow aged and the fast corner (``tests/flat``)
+   * - Floorplan
+     - ``make engine-check``
+     - holds the placed engine to its outline, macro orientations, channel
+       widths, pin sides and scan stitching
+   * - Clock trunks
+     - ``make engine-trunk``, ``make top-trunk``
+     - lists the wire of every trunk net by layer, and fails on wire off
+       Metal4 and Metal5 or without the trunk rule
+   * - Row channel load
+     - ``make top-channel``
+     - counts the global-route guides on each horizontal track of the row
+       channel at cuts every 50 um

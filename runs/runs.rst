@@ -91,6 +91,24 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      - 325
      -
      - 148,786
+   * - T3
+     - top
+     - detailed route, full sign-off
+     - -0.984 (sign-off)
+     - -23.3 (sign-off)
+     - -0.737 (sign-off, shift)
+     - 0
+     - 0 (router)
+     - not taken
+   * - T4
+     - top
+     - detailed route, full sign-off
+     - -0.527 (sign-off)
+     - -9.03 (sign-off)
+     - met (sign-off)
+     - 0
+     - 0 (router); deck not finished
+     - 195,572
    * - F1
      - top RTL
      - bench, coverage, mutants
@@ -102,6 +120,6 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      -
 
 Records: ``engine_place.rst`` (E1), ``engine_route.rst`` (E2, E3),
-``engine_eco.rst`` (E4, E5),
-``top_place.rst`` (T1, T2) and ``function.rst`` (F1). Report excerpts sit
+``engine_eco.rst`` (E4, E5, E6),
+``top_place.rst`` (T1, T2), ``top_route.rst`` (T3, T4) and ``function.rst`` (F1). Report excerpts sit
 beside them as ``.txt`` files, and the pictures as ``.png``.

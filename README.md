@@ -10,54 +10,75 @@ L-shaped top with a line distributor, a pixel merge, a sequencer and an
 AHB-Lite slave. It is built for IHP SG13G2 at 100 MHz at the slow corner
 (1.08 V, 125 C) under a 15-year aging grade.
 
-![Routed engine](runs/engine_route.png)
+![Routed top](runs/top_route.png)
 
-**Status: not signed off.** The RTL, the bench and both levels through
-placement are in. The engine is routed to GDS with an ECO, and its whole
-sign-off run passes every check but electrical, where three table input pins
-miss their slew limit. The top is placed and
-globally routed, misses its row-channel load, and has no clock tree or
-routing yet.
+**Status: not signed off.** Both levels are routed to GDS. The engine's whole
+sign-off run passes (SIGNOFF PASS, run E6). The top's whole run (T4) is
+open: it passes equivalence, LVS, routing, antenna, the power grid, IR
+drop, crossings, bench, coverage and mutants, and misses setup on the scan
+inputs into the engines, port skew by 20 ps, slew on 41 pins and gate-level
+simulation, where an assertion fires during reset. Its DRC had not finished
+when these figures were taken. Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Line rate, 448-bin tile line | at most 1,800 cycles | 1,680 | bench `test=workload`, F1 |
-| Swath line, 9 x 448 + 64 bins | at most 17,241 cycles | 16,080 (960 for the 64-bin line) | bench `test=workload`, F1 |
+| Line rate, 448-bin tile line | at most 1,800 cycles | 1,680 | bench `test=workload` |
+| Swath line, 9 x 448 + 64 bins | at most 17,241 cycles | 16,080 (960 for the 64-bin line) | bench `test=workload` |
 | Pixel latency | at most 12 cycles | 10 for every pixel of every engine | `make check-latency` |
-| Bench, coverage, mutants | pass | pass (12 runs, 4 mutants survive) | F1 |
-| Engine setup and recovery, slow aged corner | no negative slack | +0.110 ns | sign-off, E5 |
-| Engine hold, every corner | no negative slack | +0.055 ns | sign-off, E5 |
+| Bench, coverage, mutants | pass | pass (12 runs) | T4 sign-off |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | E6 |
+| Engine setup, slow aged corner | no negative slack | +0.109 ns | E6 |
+| Engine hold, every corner | no negative slack | +0.055 ns | E6 |
 | Engine utilization | 52% | 52% at floorplan, 54.5% placed | E1 |
-| Engine DRC | no marker | 0 | sign-off, E5 |
-| Engine slew limits | every pin | 3 table `A_DIN` pins at up to 0.639 ns (limit 0.595) | sign-off, E5 |
-| Engine LVS, equivalence, antenna, gate simulation | pass | pass | sign-off, E5 |
-| Engine static IR drop | at most 2.0% | 0.057% | sign-off, E5 |
-| Engine clock trunks on Metal4/Metal5 at double width | every segment | 105 faults on 97 nets | E3 |
-| Top functional setup, slow aged corner | no negative slack | -0.091 ns at global route, not routed | T2 |
-| Top hold | no negative slack | not built past global route | |
-| Row channel width | at most 40 um | 37.8 um | T2 |
-| Row channel load | under 60% | 72% in its east half | T2 |
-| Top static IR drop | at most 1.0% | not measured | |
+| Engine static IR drop | at most 2.0% | 0.057% | E6 |
+| Top setup, slow aged corner | no negative slack | -0.527 ns on `scan_in` paths into the engines (33 endpoints) | T4 sign-off |
+| Top hold, every corner and mode | no negative slack | met | T4 sign-off |
+| Top port skew | at most 0.5 ns | 0.520 ns | T4 sign-off |
+| Top slew limits | every pin | 41 pins over 0.8 ns, worst 1.266 ns | T4 sign-off |
+| Top DRC | no marker | not finished: seven of the deck's nine runs found nothing, and two extra-rule runs were still going after 85 minutes | T4 sign-off |
+| Top LVS, equivalence, routing, antenna | pass | pass | T4 sign-off |
+| Top static IR drop | at most 1.0% | 0.17% on VSS and 0.09% on VDD, with the top's own cells as the load | T4 sign-off |
+| Flat timing across the hierarchy | no negative slack | register paths between the levels met (+3.666 ns setup in, +0.897 ns hold out); -1.150 ns on a `scan_in` path, -0.113 ns hold on 20 `pixel_data` outputs | T4, E6, `make check-flat-timing` |
+| Clock trunks on Metal4/Metal5 at double width | every trunk segment | engine: 100 faults, 456 um of 25.9 mm off the trunk layers; top: 176 faults, 1.21 mm of 20.8 mm | E6, T4 |
+| Row channel width | at most 40 um | 37.8 um | T4 |
+| Row channel load | under 60% | 74.7% at its peak | T4 |
+| Scan shift through every chain | every chain | 11 chains, 5,932 flops, each shifts exactly its length | T4, `make check-scan-top` |
+| Four-state outputs after reset | none unknown | none | `make check-xcheck` |
 
-The runs are listed in `runs/runs.rst`, and every open item stands in
-`signoff/pending`. The figures come from the commit that adds this table.
+The runs are listed in `runs/runs.rst`, with a record for each. The figures
+come from the commit that adds this table, and were measured on the build of
+the commit before it.
+
+## RTL freeze
+
+The RTL is frozen from this commit on. Later changes need a reason from a
+report, a review finding or a failing test. The outlines that the 52% engine
+utilization gives, for the limits:
+
+| Level | Die width (um) | Die height (um) | Die area (um2) |
+|---|---|---|---|
+| `azc_engine` | 1406.40 | 1202.04 | 1,690,549 |
+| `vardar_azc` | 4555.68 | 2464.56 | 9,729,408 (an L: the notch of 1518.72 x 986.58 at the northeast corner is cut out) |
+
+The changes of this pass, each with its reason: the pixel merge takes
+`pixel_ready` through a skid register, because the first routed top missed
+setup by 0.98 ns from that port (run T3).
 
 ## Sizes
 
 | Level | Cells | Note |
 |---|---|---|
-| `azc_engine` | 20,114 synthesized (1,092 ABC buffers), 23,030 placed | `TAPS_PER_CYCLE = 2`; a trial synthesis with one tap a cycle gave 8,829 cells against 16,868 with two, so 2 is kept as nearest to 17,000 |
-| `vardar_azc` own logic | 5,266 synthesized (290 buffers), 7,635 placed (1,623 buffers) | the plan's 13,000 was an estimate; nothing was added to reach it |
-| Placed total | about 100,000 cells and 20 macros | |
+| `azc_engine` | 20,109 synthesized, 23,606 after the ECO | `TAPS_PER_CYCLE = 2`; a trial synthesis with one tap a cycle gave 8,829 cells against 16,868 with two, so 2 is kept as nearest to 17,000 |
+| `vardar_azc` own logic | 5,494 synthesized (298 buffers), 10,705 placed and routed (195,572 um2 without fill, 928 diodes at the engine edges) | the plan's 13,000 was an estimate; nothing was added to reach it |
 
 ## Tools
 
 The build needs the machine's tools: the `signoff` command (the project's
-sign-off, which judges everything that is built here), OpenROAD and
-OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog,
-KLayout and the IHP SG13G2 PDK in `$PDK_ROOT`.
+sign-off, which judges everything that is built here), OpenROAD with OpenSTA
+and OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus
+Verilog, KLayout and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 ## Use
 
@@ -66,11 +87,11 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It checks the sine table against its generator and the reference model
-against hand-computed values, runs `signoff run --only
-lock,design,bench,coverage,mutants` on the top, builds the engine through
-placement, runs `signoff run --early` on the placed engine and on the top's
-synthesized netlist, and holds the placed engine to its floorplan and scan
-targets.
+against hand-computed values, runs the project's own checks on their bad
+inputs, runs `signoff run --only lock,design,bench,coverage,mutants` on the
+top, builds the engine through placement, runs `signoff run --early` on the
+placed engine and on the top's synthesized netlist, and holds the placed
+engine to its floorplan and scan targets.
 
 Other targets:
 
@@ -78,10 +99,14 @@ Other targets:
 |---|---|
 | `make bench` | every bench run with Verilator |
 | `make cases` | the bench's data from the reference model |
-| `make engine-place`, `make engine-back` | the engine to placement, and to GDS |
-| `make engine-views` | the engine's LEF and timing views |
-| `make top-place`, `make top-groute` | the top to placement and global route |
-| `make signoff` | every level from a clean checkout, then the sign-off command |
+| `make engine-place`, `make engine-back` | the engine to placement, and to GDS through its ECO |
+| `make engine-views` | the engine's LEF and one timing view a corner, each in a session of its own |
+| `make top-place`, `make top-back` | the top to placement, and to GDS |
+| `make signoff` | every level from a clean checkout, the sign-off command on each, then the project's own checks |
+| `make check-flat-timing` | flat timing across the hierarchy on both levels' sign-off extraction |
+| `make check-scan`, `make check-scan-top` | scan shift through every chain of the engine and of the top |
+| `make engine-trunk`, `make top-trunk`, `make top-channel` | the clock trunk reports and the row channel load |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC for integration in `build/handoff` |
 
 ## Layout
 
