@@ -48,8 +48,8 @@ when these figures were taken. Every open item stands in `signoff/pending`.
 | Four-state outputs after reset | none unknown | none | `make check-xcheck` |
 
 The runs are listed in `runs/runs.rst`, with a record for each. The figures
-come from the commit that adds this table, and were measured on the build of
-the commit before it.
+were measured on the build of commit 121c13f; the RTL and the flow stages
+are unchanged since.
 
 ## RTL freeze
 
