@@ -107,7 +107,7 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      - -9.03 (sign-off)
      - met (sign-off)
      - 0
-     - 0 (router); deck not finished
+     - 0 (router), 0 in 8 of 9 deck runs, 1 timed out
      - 195,572
    * - F1
      - top RTL

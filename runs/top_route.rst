@@ -105,11 +105,12 @@ pattern arriving after exactly its chain's length.
      - 0
 
 The sign-off run on T4 passes equivalence, LVS, routing, antenna, the grid,
-IR drop (0.17%), crossings, bench, coverage and mutants. Its DRC had not
-finished when this record was written: seven of the deck's nine runs found
-nothing, and the two extra-rule runs, which use one core each, were still
-going after 85 minutes (in T3 they ran past 75 minutes as well). The checks
-that stay open:
+IR drop (0.17%), crossings, bench, coverage and mutants, and gives 42.0 mW
+of power (``runs/top_signoff_t4.txt``). Eight of the DRC deck's nine runs
+found nothing; the ninth, an extra-rule run on one core, timed out after 180
+minutes. The run started with the pending list of the commit before, so the
+checks that now pass show as failed for a row that catches nothing. The
+checks that stay open:
 
 - Setup in func mode misses by 0.527 ns from ``scan_in[7]`` to the scan pin
   of ``u_engine3``. The engine's view carries the scan path's setup arc,

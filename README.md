@@ -17,8 +17,8 @@ sign-off run passes (SIGNOFF PASS, run E6). The top's whole run (T4) is
 open: it passes equivalence, LVS, routing, antenna, the power grid, IR
 drop, crossings, bench, coverage and mutants, and misses setup on the scan
 inputs into the engines, port skew by 20 ps, slew on 41 pins and gate-level
-simulation, where an assertion fires during reset. Its DRC had not finished
-when these figures were taken. Every open item stands in `signoff/pending`.
+simulation, where an assertion fires during reset. One of the nine runs of
+the DRC deck timed out after 180 minutes; the other eight found nothing. Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -37,7 +37,7 @@ when these figures were taken. Every open item stands in `signoff/pending`.
 | Top hold, every corner and mode | no negative slack | met | T4 sign-off |
 | Top port skew | at most 0.5 ns | 0.520 ns | T4 sign-off |
 | Top slew limits | every pin | 41 pins over 0.8 ns, worst 1.266 ns | T4 sign-off |
-| Top DRC | no marker | not finished: seven of the deck's nine runs found nothing, and two extra-rule runs were still going after 85 minutes | T4 sign-off |
+| Top DRC | no marker | eight of the deck's nine runs found nothing; the ninth timed out after 180 minutes | T4 sign-off |
 | Top LVS, equivalence, routing, antenna | pass | pass | T4 sign-off |
 | Top static IR drop | at most 1.0% | 0.17% on VSS and 0.09% on VDD, with the top's own cells as the load | T4 sign-off |
 | Flat timing across the hierarchy | no negative slack | register paths between the levels met (+3.666 ns setup in, +0.897 ns hold out); -1.150 ns on a `scan_in` path, -0.113 ns hold on 20 `pixel_data` outputs | T4, E6, `make check-flat-timing` |
