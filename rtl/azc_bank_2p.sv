@@ -1,6 +1,7 @@
 // Window bank, a two-port 1024x32 macro read on port A and written on port B.
 module azc_bank_2p (
   input  logic        clk,
+  input  logic        rst_n,        // qualifies the assertion only
   input  logic        read_enable,
   input  logic [9:0]  read_address,
   output logic [31:0] read_data,
@@ -47,9 +48,10 @@ module azc_bank_2p (
   );
 
   // The macro has no collision logic, so a read and a write of one word in
-  // one cycle would return undefined data.
+  // one cycle would return undefined data. The check starts with the reset
+  // released, as the enables' registers hold their power-up state before.
   always_ff @(posedge clk) begin
-    if (read_enable && write_enable) begin
+    if (rst_n && read_enable && write_enable) begin
       assert (read_address != write_address)
         else $error("azc_bank_2p: read and write of word %0d in one cycle", read_address);
     end

@@ -136,6 +136,7 @@ module azc_engine
 
   azc_table_1p u_table (
     .clk          (clk),
+    .rst_n        (rst_n),
     .read_enable  (issue_valid[0]),
     .write_enable (table_load),
     .write_half   (table_load_half),
@@ -251,6 +252,7 @@ module azc_engine
 
       azc_bank_2p u_bank (
         .clk           (clk),
+        .rst_n         (rst_n),
         .read_enable   (bank_read[line]),
         .read_address  (lane_address[LANE][bin]),
         .read_data     (bank_data),

@@ -1,6 +1,7 @@
 // Trajectory table, a single-port 256x64 macro written in 32-bit halves.
 module azc_table_1p (
   input  logic        clk,
+  input  logic        rst_n,        // qualifies the assertion only
   input  logic        read_enable,
   input  logic        write_enable,
   input  logic        write_half,   // 1 writes bits [63:32]
@@ -34,9 +35,11 @@ module azc_table_1p (
   );
 
   // The top holds a tap issue for the cycle in which a table write takes
-  // the port, so the two never arrive together.
+  // the port, so the two never arrive together. Before the first clock edge
+  // in reset the enables' registers hold their power-up state, so the check
+  // starts with the reset released.
   always_ff @(posedge clk) begin
-    if (read_enable) begin
+    if (rst_n && read_enable) begin
       assert (!write_enable)
         else $error("azc_table_1p: read and write requested in one cycle");
     end

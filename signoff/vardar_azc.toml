@@ -10,6 +10,12 @@ synth = "build/vardar_azc/synth.v"
 odb = "build/vardar_azc/$stage.odb"
 gds = "build/vardar_azc/final.gds"
 
+# The kit's extra DRC rules are left out at the top, as a release leaves them out above 10,000 cells:
+# on the flat 9.7 mm2 GDS one of their runs did not end in 180 minutes (run T4). The engine's own
+# sign-off runs them on the engine's GDS; the main rules run here on the whole top.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
