@@ -336,3 +336,7 @@ Clock trees
   ``max_clock_tree_path`` of the engine's slow view, 2.09 ns) before the top
   register nearest that pin. The engine's registers then see the clock when
   the top's registers beside its ports do.
+- The top's ECO puts a delay cell ahead of each leaf buffer of the spine's
+  ungated tree that clocks a port register more than 0.3 ns before the mean
+  arrival, so that the port registers stay within the 0.5 ns port skew
+  (``runs/top_eco.rst``).

@@ -95,7 +95,8 @@ $(TOP_BUILD)/%.odb: $(TOP_BUILD)/stamps/%.inputs
 
 # FINAL DATABASE AND GDS
 # The engines' GDS is the engine's own final layout, with its SRAMs and cells inside.
-TOP_FINAL_STAGE = route
+# The final database is the ECO's patch of the routed one.
+TOP_FINAL_STAGE = eco
 TOP_LAYOUT_LEFS = $(ENGINE_LAYOUT_LEFS) $(ENGINE_VIEWS)/azc_engine.lef
 TOP_LAYOUT_GDS = $(ENGINE_PLATFORM)/gds/sg13g2_stdcell.gds $(ENGINE_BUILD)/final.gds
 
@@ -148,7 +149,7 @@ check-floorplan-case:
 top-trunk: $(TOP_BUILD)/reports/route_trunk.txt
 
 $(TOP_BUILD)/reports/route_trunk.txt: $(TOP_BUILD)/final.odb scripts/trunk_report.py
-	python3 scripts/trunk_report.py $(TOP_BUILD)/final.def $(TOP_BUILD)/reports/cts_trunk_nets.txt > $@.new; \
+	python3 scripts/trunk_report.py $(TOP_BUILD)/final.def $(TOP_BUILD)/reports/$(TOP_FINAL_STAGE)_trunk_nets.txt > $@.new; \
 	    status=$$?; tail -1 $@.new; test $$status -eq 0
 	mv $@.new $@
 

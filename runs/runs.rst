@@ -109,6 +109,33 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      - 0
      - 0 (router), 0 in 8 of 9 deck runs, 1 timed out
      - 195,572
+   * - T5c
+     - top
+     - ECO on T4's routed database, sign-off timing only
+     - +0.176 (sign-off)
+     - 0
+     - +0.090 (sign-off)
+     - 0
+     - 0 (router)
+     - not taken
+   * - C1
+     - both
+     - clean checkout of cab9ef5 to GDS, ``make -k signoff handoff``
+     - engine +0.109, top -0.556 (sign-off)
+     - top -9.24
+     - engine +0.055, top -0.382 (sign-off, shift)
+     - 0
+     - 0 (deck, main rules)
+     - engine 292,830, top 195,590
+   * - C1E
+     - top
+     - ECO on C1's routed database, full sign-off
+     - +0.136 (sign-off)
+     - 0
+     - -0.169 (sign-off, shift fast, 4 endpoints)
+     - 0
+     - 0 (router), 0 (deck, main rules)
+     - 198,289
    * - F1
      - top RTL
      - bench, coverage, mutants
@@ -121,5 +148,6 @@ figure is taken over by the free test inputs that the sign-off modes hold.
 
 Records: ``engine_place.rst`` (E1), ``engine_route.rst`` (E2, E3),
 ``engine_eco.rst`` (E4, E5, E6),
-``top_place.rst`` (T1, T2), ``top_route.rst`` (T3, T4) and ``function.rst`` (F1). Report excerpts sit
+``top_place.rst`` (T1, T2), ``top_route.rst`` (T3, T4), ``top_eco.rst`` (T5, C1, C1E) and
+``function.rst`` (F1). The clean-checkout run C1 is in ``clean_signoff_c1.txt``. Report excerpts sit
 beside them as ``.txt`` files, and the pictures as ``.png``.

@@ -1,0 +1,396 @@
+source [file join [file dirname [info script]] top_common.tcl]
+source build/grade/grade.tcl
+top_open $top_build/route.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::clock_tree_built 1
+top_read_constraints
+
+# SIGN-OFF PARASITICS
+# Sign-off's extraction of the routed database, one file a corner. Nets that the ECO changes lose
+# theirs and are timed as short wires.
+set parasitics $::env(TOP_ECO_PARASITICS)
+foreach corner {slow fast} {
+    read_spef -corner $corner $parasitics/$grade_corner($corner).spef
+}
+top_write_summary $top_reports/eco_start_summary.txt
+
+# FUNCTIONAL BUDGET OF THE SCAN INPUTS
+# The flow gives the test ports 2.5 ns of input delay (see the SDC), and sign-off's functional
+# mode gives every port 6 ns. The engines' views carry a setup arc at their scan inputs, so the
+# functional mode times scan_in into each engine's first scan flop. Hold repair before the tree
+# had padded those nets with up to four delay cells (3.0 ns at the slow corner), and run T4
+# missed functional setup there by 0.527 ns. The ECO times the core's scan inputs at 6 ns.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+                             scan_in[7] scan_in[8] scan_in[9]}]
+set_input_delay {*}[at_mean_arrival clk] -max 6.0 $core_scan_in
+
+# ROUTING LAYERS
+# As in the route stage
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.1
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
+
+remove_fillers
+global_route -start_incremental
+
+# Every placed cell and the pins of every net as routed, to find what the ECO changes
+proc cell_state {inst} {
+    list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]
+}
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] { dict set cells_before [$inst getName] [cell_state $inst] }
+set nets_before [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set nets_before [$net getName] [net_pins $net]
+}
+
+# SCAN INPUT DELAY CELLS
+# On each scan input's path into an engine, delay cells become plain buffers, nearest the port
+# first, while functional setup has less than 0.7 ns (the flat check's mean arrival counts the
+# engines' registers too, and lies about 0.6 ns later) and hold at the fast corner keeps 0.25 ns.
+# The cell keeps its place and its nets, so only its own wires are routed again.
+set plain [[ord::get_db] findMaster sg13g2_buf_2]
+proc path_cells {path} {
+    set cells {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $pin]
+        if {$cell ne ""} { lappend cells [get_full_name $cell] }
+    }
+    return $cells
+}
+proc port_slack {port side corner} {
+    set paths [find_timing_paths -from $port -path_delay $side -corner $corner -group_path_count 1]
+    if {![llength $paths]} { return 1e9 }
+    get_property [lindex $paths 0] slack
+}
+set swapped 0
+foreach port $core_scan_in {
+    set name [get_full_name $port]
+    while 1 {
+        set paths [find_timing_paths -from $port -path_delay max -corner slow -group_path_count 1]
+        if {![llength $paths]} break
+        set path [lindex $paths 0]
+        set end [get_full_name [get_property $path endpoint]]
+        if {![regexp {^u_engine\d/scan_in} $end] || [get_property $path slack] >= 0.7} break
+        set delay_cells {}
+        foreach cell [path_cells $path] {
+            set inst [$block findInst $cell]
+            if {$inst ne "NULL" && [regexp {^sg13g2_dlygate} [[$inst getMaster] getName]]} { lappend delay_cells $inst }
+        }
+        if {![llength $delay_cells]} break
+        set inst [lindex $delay_cells 0]
+        set master [$inst getMaster]
+        $inst swapMaster $plain
+        if {[port_slack $port min fast] < 0.25} {
+            $inst swapMaster $master
+            break
+        }
+        incr swapped
+    }
+    puts [format "scan input %s: setup %.3f ns, fast hold %.3f ns" $name [port_slack $port max slow] \
+        [port_slack $port min fast]]
+}
+puts "scan inputs: $swapped delay cells made plain buffers"
+
+# PORT REGISTER CLOCK
+# The spine's ungated leaves reach the pixel merge's port registers at 1.741 ns, against a mean of
+# 2.261 ns over the top's registers, and sign-off allows 0.5 ns (run T4). Each leaf buffer that
+# clocks a port register more than 0.3 ns early gets a delay cell at its input, beside it, whose
+# short net takes the trunk rule. Cell and net names differ, or the SPEF's nodes read ambiguously.
+proc clock_pin_of {cell} {
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq "CLK"} { return $pin }
+    }
+    return ""
+}
+proc port_register_clock_pins {} {
+    set cells {}
+    foreach port [get_ports -filter "direction==input"] {
+        if {[regexp {^(clk|rst_n|scan_|test_mode|h)} [get_full_name $port]]} continue
+        foreach path [find_timing_paths -from $port -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1] {
+            lappend cells [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+        }
+    }
+    foreach port [get_ports -filter "direction==output"] {
+        if {[regexp {^(scan_out|h|irq)} [get_full_name $port]]} continue
+        foreach path [find_timing_paths -to $port -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1000] {
+            lappend cells [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+        }
+    }
+    set pins {}
+    foreach name [lsort -unique $cells] {
+        set cell [sta::find_instance $name]
+        if {$cell eq "NULL" || $cell eq ""} continue
+        set pin [clock_pin_of $cell]
+        if {$pin ne ""} { lappend pins $pin }
+    }
+    return $pins
+}
+# Latency of each port register against the mean, in seconds, as sign-off measures them
+proc port_register_offsets {pins} {
+    lassign [::clock_arrival::measure clk] name latencies means
+    set mean [dict get $means slow]
+    set offsets {}
+    foreach pin $pins {
+        if {![dict exists $latencies $pin]} continue
+        dict set offsets $pin [expr {[dict get $latencies $pin slow] - $mean}]
+    }
+    return $offsets
+}
+proc worst_offset {offsets} {
+    set worst 0.0
+    dict for {pin offset} $offsets { set worst [expr {max($worst, abs($offset))}] }
+    return [expr {$worst * 1e9}]
+}
+set port_pins [port_register_clock_pins]
+set offsets [port_register_offsets $port_pins]
+puts [format "port registers: %d on clk, worst offset %.3f ns before the ECO" [dict size $offsets] [worst_offset $offsets]]
+set leaves {}
+dict for {pin offset} $offsets {
+    if {$offset > -0.3e-9} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    lappend leaves [get_full_name [get_cells -of_objects $driver]]
+}
+set leaves [lsort -unique $leaves]
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set delayed 0
+set new_trunk {}
+foreach leaf $leaves {
+    set inst [$block findInst $leaf]
+    set input [$inst findITerm A]
+    set box [$inst getBBox]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [[$input getNet] getName] -load_pins [list [get_pins $leaf/A]] \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name port_clock_delay -net_name port_clock
+    set net [$input getNet]
+    $net setSigType CLOCK
+    $net setNonDefaultRule $trunk_rule
+    lappend new_trunk [$net getName]
+    incr delayed
+}
+set offsets [port_register_offsets $port_pins]
+puts [format "port registers: %d leaf buffers delayed, worst offset %.3f ns" $delayed [worst_offset $offsets]]
+
+# SLEW AND CAPACITANCE
+# repair_design splits a long net with buffers along its wire, but the top's long nets cross the
+# plain row channel or run over the engines, where no row lies: in a first try its 32 new buffers
+# were legalized 270 to 1,300 um from their places. Each net over 95% of its slew limit gets a
+# stronger driver instead, in two rounds: a buffer or an inverter becomes the 16-drive one of its
+# kind in place, and any other driver gets a sg13g2_buf_16 beside it. A net that an input port
+# drives has no driver on the die and is only listed.
+# Data pins only: the clock nets keep their tree. An output port's net has the port's name.
+proc slew_limit_pins {share} {
+    set limit [expr {$share * $::grade_max_transition_data}]
+    set over {}
+    foreach pin [get_pins -of_objects [get_cells *] -filter "direction==input"] {
+        if {[get_property $pin slew_max] <= $limit} continue
+        set net [get_nets -of_objects $pin]
+        if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+        lappend over $net
+    }
+    foreach port [get_ports -filter "direction==output"] {
+        if {[get_property $port slew_max] <= $limit} continue
+        set net [get_nets -quiet [get_full_name $port]]
+        if {$net ne ""} { lappend over $net }
+    }
+    return $over
+}
+set strengthened 0
+set beside 0
+set port_driven {}
+for {set round 0} {$round < 2} {incr round} {
+    set done {}
+    foreach net [slew_limit_pins 0.95] {
+        set net_name [get_full_name $net]
+        if {$net_name in $done} continue
+        lappend done $net_name
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {$driver eq ""} {
+            if {$net_name ni $port_driven} { lappend port_driven $net_name }
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind drive]} {
+            if {$drive < 16} {
+                $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_16]
+                incr strengthened
+            }
+            continue
+        }
+        if {[[$inst getMaster] isBlock]} continue
+        set loads [get_pins -of_objects $net -filter "direction==input"]
+        if {[llength [[sta::sta_to_db_net $net] getBTerms]]} continue
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_16 -net $net_name -load_pins $loads \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name slew_driver -net_name slew_net
+        incr beside
+    }
+}
+puts "slew: $strengthened drivers made 16-drive, $beside buffers beside other drivers"
+puts "slew: nets driven by an input port alone: $port_driven"
+
+# SETUP AND HOLD
+# Setup by sizing alone, for the same reason; hold buffers go beside their endpoints.
+if {[sta::worst_slack -max -corner slow] < 0} {
+    repair_timing -setup -repair_tns 100 -match_cell_footprint -skip_buffering -skip_gate_cloning
+}
+repair_timing -hold -hold_margin 0.05 -match_cell_footprint
+set offsets [port_register_offsets $port_pins]
+puts [format "port registers: worst offset %.3f ns after repair" [worst_offset $offsets]]
+
+# LEGALIZE
+# Cells more than 30 um from every new or changed cell are LOCKED, so that legalization shifts only
+# the neighbours of what the ECO added. With every untouched cell locked, the first try moved the new
+# delay cells 80 to 175 um, since the spine's rows had no gap of their width.
+set changed_boxes {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} continue
+    set box [$inst getBBox]
+    lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set reach [expr {30 * $dbu}]
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} continue
+    set box [$inst getBBox]
+    set near 0
+    foreach changed $changed_boxes {
+        lassign $changed x0 y0 x1 y1
+        if {[$box xMax] > $x0 - $reach && [$box xMin] < $x1 + $reach && [$box yMax] > $y0 - $reach && [$box yMin] < $y1 + $reach} {
+            set near 1
+            break
+        }
+    }
+    if {$near} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+puts "legalization: [llength $changed_boxes] new or changed cells, [llength $locked] cells locked"
+set wanted [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { dict set wanted [$inst getName] [$inst getLocation] }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+# Far moves are listed.
+set far 0
+dict for {name location} $wanted {
+    lassign $location x0 y0
+    lassign [[$block findInst $name] getLocation] x1 y1
+    set moved [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    if {$moved > 20} {
+        puts [format "legalization: %s moved %.1f um" $name $moved]
+        incr far
+    }
+}
+puts "legalization: $far cells moved more than 20 um"
+
+# CHANGED WIRES
+# A net is routed again when its pins changed or one of its cells moved or changed. Clock nets are
+# routed again whole, since the router otherwise leaves parts of untouched trunks open.
+set changed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+    if {!$touched} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![dict exists $cells_before [$inst getName]] || [dict get $cells_before [$inst getName]] ne [cell_state $inst]} {
+                set touched 1
+                break
+            }
+        }
+    }
+    if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} { set touched 1 }
+    if {$touched} {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        incr changed
+    }
+}
+puts "eco: $changed nets to route again"
+
+utl::teeStringBegin
+global_route -end_incremental -verbose -congestion_report_file $top_reports/eco_congestion.rpt
+set log [utl::teeStringEnd]
+set overflow 0
+if {[regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $log -> horizontal vertical total]} {
+    set overflow $total
+}
+
+# FILL
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# DETAILED ROUTE
+detailed_route -output_drc $top_reports/eco_drc.rpt -verbose 1
+
+# Antenna rounds as in the route stage
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -output_drc $top_reports/eco_drc.rpt -verbose 1
+}
+set drc 0
+if {[file exists $top_reports/eco_drc.rpt]} {
+    set markers [open $top_reports/eco_drc.rpt]
+    set drc [regexp -all -line {^\s*violation type:} [read $markers]]
+    close $markers
+}
+check_antennas -report_file $top_reports/eco_antenna.rpt
+global_connect
+top_check_supplies
+
+# TRUNK NETS
+# The clock tree stage's list, and the nets from the new delay cells into their leaf buffers
+set cts_list [open $top_reports/cts_trunk_nets.txt]
+set trunk [split [string trim [read $cts_list]] "\n"]
+close $cts_list
+set trunk_list [open $top_reports/eco_trunk_nets.txt w]
+foreach name [concat $trunk $new_trunk] { puts $trunk_list $name }
+close $trunk_list
+
+# OUTPUTS
+# The database and the DEF are written before extraction, which drops the router's patches.
+write_db $top_build/eco_partial.odb
+write_def $top_build/eco.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $top_build/eco.v
+save_image -resolution 2.0 $top_build/eco.png
+
+# TIMING FROM EXTRACTED WIRES
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $top_build/eco.spef
+read_spef $top_build/eco.spef
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $top_reports/eco_slow_max.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $top_reports/eco_fast_min.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $top_reports/eco_drv.rpt
+set offset [worst_offset [port_register_offsets $port_pins]]
+top_write_summary $top_reports/eco_summary.txt
+set summary [open $top_reports/eco_summary.txt a]
+puts $summary "overflow $overflow"
+puts $summary "drc $drc"
+puts $summary "scan_input_delay_cells_plain $swapped"
+puts $summary "port_clock_delay_cells $delayed"
+puts $summary [format "port_register_offset_ns %.3f" $offset]
+close $summary
+
+file rename -force $top_build/eco_partial.odb $top_build/eco.odb
