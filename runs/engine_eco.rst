@@ -206,3 +206,13 @@ on the 97 trunk nets: 456 um of their 25.9 mm lie on Metal2 and Metal3, in
 pieces of up to 19.7 um where the router reaches a buffer's pins, and the
 12.6 um net ``datapath_clk`` from the clock gate to its first buffer has no Metal4 or Metal5 at
 all. The trunk check stays open.
+
+Known weakness
+--------------
+
+The ECO's leftover-hold step names its delay cells and their nets with the
+same prefix (``-buffer_name eco_hold -net_name eco_hold``). OpenRCX writes a
+net's nodes as ``net:index``, and the readers can take those for pins of a
+cell of the same name, as the top's hand-built trees showed in T3. No such
+cell has been made so far (``hold: 0 delay cells`` in E6 and C1); the names
+should differ before that step is ever used.
