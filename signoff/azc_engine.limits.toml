@@ -24,3 +24,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
+
+# Outline fixed at RTL freeze: 1406.40 x 1202.04 um, from 52% utilization of the engine's rows
+[[goal]]
+figure = "die_area_um2"
+max = 1690550

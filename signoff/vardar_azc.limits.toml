@@ -80,3 +80,8 @@ max = 1800
 figure = "swath_line_cycles"
 value = "9 * bench_line_cycles + bench_last_tile_cycles"
 max = 17241
+
+# Outline fixed at RTL freeze: 4555.68 x 2464.56 um bounding box of the L, notch 1518.72 x 986.58 um
+[[goal]]
+figure = "die_area_um2"
+max = 11227750
