@@ -58,7 +58,7 @@ $(TOP_BUILD)/stamps/floorplan.inputs: $(TOP_BUILD)/synth.odb flow/tcl/top_floorp
 $(TOP_BUILD)/stamps/pdn.inputs: $(TOP_BUILD)/floorplan.odb flow/tcl/top_pdn.tcl $(TOP_STAGE_COMMON)
 $(TOP_BUILD)/stamps/place.inputs: $(TOP_BUILD)/pdn.odb flow/tcl/top_place.tcl $(TOP_STAGE_COMMON)
 $(TOP_BUILD)/stamps/groute.inputs: $(TOP_BUILD)/place.odb flow/tcl/top_groute.tcl $(TOP_STAGE_COMMON)
-$(TOP_BUILD)/stamps/cts.inputs: $(TOP_BUILD)/place.odb flow/tcl/top_cts.tcl $(TOP_STAGE_COMMON)
+$(TOP_BUILD)/stamps/cts.inputs: $(TOP_BUILD)/place.odb flow/tcl/top_cts.tcl flow/tcl/top_hold_shift.tcl $(TOP_STAGE_COMMON)
 $(TOP_BUILD)/stamps/route.inputs: $(TOP_BUILD)/cts.odb flow/tcl/top_route.tcl $(TOP_STAGE_COMMON)
 
 $(TOP_BUILD)/stamps/%.inputs: FORCE
@@ -87,10 +87,17 @@ top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/route.odb
 
 $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/pdn.odb $(TOP_BUILD)/place.odb $(TOP_BUILD)/groute.odb \
-$(TOP_BUILD)/cts.odb $(TOP_BUILD)/route.odb: \
+$(TOP_BUILD)/route.odb: \
 $(TOP_BUILD)/%.odb: $(TOP_BUILD)/stamps/%.inputs
 	rm -f $@
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/tcl/top_$*.tcl) RUN_LOG_NAME_STEM=top_$*
+	test -s $@
+
+# The tree and its repair under the flow's constraints, then hold repair under shift mode's.
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/stamps/cts.inputs
+	rm -f $@ $(TOP_BUILD)/cts_flow.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/tcl/top_cts.tcl) RUN_LOG_NAME_STEM=top_cts
+	SIGNOFF_MODE=shift $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/tcl/top_hold_shift.tcl) RUN_LOG_NAME_STEM=top_hold_shift
 	test -s $@
 
 # FINAL DATABASE AND GDS

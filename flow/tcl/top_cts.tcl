@@ -256,6 +256,29 @@ foreach inst $engines {
 }
 foreach {inst parent} $hookups { [$inst findITerm clk] connect $parent }
 estimate_parasitics -placement
+
+# Engines that hang on one tree net share a buffer at the centre of their clock pins. Straight from
+# the clock port buffer, the four engine buffers had 1.7 ns of input slew on that net's 5.5 mm of
+# trunk, and each took 0.84 ns.
+set shared [dict create]
+foreach {inst parent} $hookups { dict lappend shared $parent $inst }
+dict for {parent members} $shared {
+    if {[llength $members] < 2} continue
+    set pins {}
+    set x 0.0
+    set y 0.0
+    foreach inst $members {
+        set pin_box [[$inst findITerm clk] getBBox]
+        set x [expr {$x + ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu / [llength $members]}]
+        set y [expr {$y + ([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu / [llength $members]}]
+        lappend pins [get_pins [$inst getName]/clk]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [$parent getName] -load_pins $pins -location [list $x $y] \
+        -buffer_name engine_clock_root
+    puts [format "engine clock: %d engines below a shared buffer at (%.1f, %.1f)" [llength $members] $x $y]
+}
+set hookups [concat {*}[lmap {inst parent} $hookups {list $inst [[$inst findITerm clk] getNet]}]]
+estimate_parasitics -placement
 foreach {inst parent} $hookups {
     set pin_box [[$inst findITerm clk] getBBox]
     set engine_box [$inst getBBox]
@@ -384,4 +407,4 @@ foreach net [clock_trunk_nets] {
 close $trunk_report
 top_write_summary $top_reports/cts_summary.txt
 
-write_db $top_build/cts.odb
+write_db $top_build/cts_flow.odb
