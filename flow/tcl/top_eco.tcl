@@ -35,26 +35,18 @@ set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
 remove_fillers
 global_route -start_incremental
 
-# Every placed cell and the pins of every net as routed, to find what the ECO changes
+# Every placed cell as routed, to find what the ECO changes
 proc cell_state {inst} {
     list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]
 }
-proc net_pins {net} {
-    lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-}
 set cells_before [dict create]
 foreach inst [$block getInsts] { dict set cells_before [$inst getName] [cell_state $inst] }
-set nets_before [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set nets_before [$net getName] [net_pins $net]
-}
 
 # SCAN INPUT DELAY CELLS
 # On each scan input's path into an engine, delay cells become plain buffers, nearest the port
 # first, while functional setup has less than 0.7 ns (the flat check's mean arrival counts the
 # engines' registers too, and lies about 0.6 ns later) and hold at the fast corner keeps 0.25 ns.
-# The cell keeps its place and its nets, so only its own wires are routed again.
+# The cell keeps its place and its nets.
 set plain [[ord::get_db] findMaster sg13g2_buf_2]
 proc path_cells {path} {
     set cells {}
@@ -299,33 +291,21 @@ dict for {name location} $wanted {
 }
 puts "legalization: $far cells moved more than 20 um"
 
-# CHANGED WIRES
-# A net is routed again when its pins changed or one of its cells moved or changed. Clock nets are
-# routed again whole, since the router otherwise leaves parts of untouched trunks open.
+# WIRES
+# Every net is routed again. Incremental global routing of the changed nets among the routed wires
+# took 81 minutes on C1 and dropped the trunk rule on 15 clock nets to get through the spine,
+# while the whole top routes globally in under a minute.
 set changed 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
-    set name [$net getName]
-    set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
-    if {!$touched} {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![dict exists $cells_before [$inst getName]] || [dict get $cells_before [$inst getName]] ne [cell_state $inst]} {
-                set touched 1
-                break
-            }
-        }
-    }
-    if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} { set touched 1 }
-    if {$touched} {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        incr changed
-    }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr changed
 }
 puts "eco: $changed nets to route again"
 
 utl::teeStringBegin
-global_route -end_incremental -verbose -congestion_report_file $top_reports/eco_congestion.rpt
+global_route -end_incremental -verbose -resistance_aware -critical_nets_percentage 30 \
+    -congestion_report_file $top_reports/eco_congestion.rpt
 set log [utl::teeStringEnd]
 set overflow 0
 if {[regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $log -> horizontal vertical total]} {
