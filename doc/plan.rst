@@ -286,6 +286,31 @@ Engine
   258,600 um2 of cells (first placement, run E1 of the run table) the core
   is as wide as two banks and the 20 um gap, and the band between the bank
   rows comes out at 413 um, so the die is 1406.40 x 1202.04 um.
+- The 52% sizes the outline at the floorplan, and the outline stays while
+  placement, the clock tree, hold repair and the ECO add cells. On the clean
+  build of run C1 the core less the macros is 501,204 um2 (the rows, cut
+  back around the macros, are 469,743 um2 of it). Every standard cell except
+  fill is counted, antenna diodes included.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Stage (run C1 build)
+       - Cells
+       - Cell area (um2)
+       - Utilization
+     * - floorplan
+       - 21,231
+       - 258,363
+       - 51.5%
+     * - placement
+       - 23,030
+       - 273,247
+       - 54.5%
+     * - final, after the ECO
+       - 23,644 (38 diodes)
+       - 292,830
+       - 58.4%
 
 Top
 ~~~

@@ -36,7 +36,7 @@ item stands in `signoff/pending`.
 | Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | C1 |
 | Engine setup, slow aged corner | no negative slack | +0.109 ns | C1 |
 | Engine hold, every corner | no negative slack | +0.055 ns | C1 |
-| Engine utilization | 52% | 52% at floorplan, 54.5% placed | E1 |
+| Engine utilization, cells over the core less the macros | 52% | 51.5% at floorplan, 54.5% placed, 58.4% final (292,830 um2 over 501,204 um2) | C1 build |
 | Engine static IR drop | at most 2.0% | 0.057% | E6 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass, slack and electrical open | C1E |
 | Top setup, slow aged corner | no negative slack | +0.136 ns | C1E sign-off |
@@ -57,8 +57,8 @@ item stands in `signoff/pending`.
 The runs are listed in `runs/runs.rst`, with a record for each. The C1 and
 C1E figures were measured on the clean build of commit cab9ef5, with the
 ECO stage of this commit (`flow/top_eco.mk`, `flow/tcl/top_eco.tcl`) run on
-it; nothing else in the flow or the RTL changed since. The E1 and E6 rows
-come from earlier builds of the same engine stages.
+it; nothing else in the flow or the RTL changed since. The E6 row comes
+from an earlier build of the same engine stages.
 
 ## RTL freeze
 
