@@ -336,6 +336,12 @@ Top
   edge. Range lines run from the notch edge along the row channel to the
   spine, and pixels run from the spine along the same channel to the west
   edge.
+- The east leg under the notch is mostly empty, because its size is set by
+  the engines and the fixed notch and not by its own logic. Two engines and
+  the spine make the west part 3036.96 um wide and the notch takes a third of
+  the die's width, so the leg is 1518.72 x 1477.98 um, of which the line
+  input, the sequencer, the core registers and the AHB slave fill 52,465 um2
+  (2,748 cells, run C1E) in a strip about 270 um wide along its west edge.
 - The top routes on Metal1 to TopMetal1, and its grid is TopMetal1 and
   TopMetal2.
 - Test ports sit on the south edge under the spine, between the engines'
