@@ -7,7 +7,8 @@ changes, budgets across boundaries and corners, and the design's own hazards.
 A second pass over the plan added R12 to R15, and the review of the RTL
 and the first placements against the plan added R16 to R18. Each finding below holds for
 the plan as it was reviewed, and the plan and the interface note carry the
-fix.
+fix. R9 has a revision line with the routed evidence of run C1E, which does
+not close it.
 
 .. list-table::
    :header-rows: 1
@@ -86,6 +87,19 @@ fix.
      - Table words cross in 32-bit halves, and the channel load is kept
        under 60%.
      - Global-route congestion of the top's placement run
+   * - R9, revision
+     - On the routed top of run C1E the channel's guide load peaks at 72.5%.
+       The router and sign-off find no violation in it and the pixels cross
+       without a detour, but 18 line nets cross at up to 1.56 times their
+       Manhattan distance, and 24 nets between the east third and the spine,
+       or along the spine, run around the engines through the die margin at
+       up to 7.4 times. Global routing turned the trunk rule off on 9 of the
+       20 trunk nets in the channel, and 190.3 um of their wire lie on Metal2
+       and Metal3.
+     - moderate
+     - Open. The channel stays at most 40 um wide, and the evidence does not
+       meet the 60% load or the trunk rule.
+     - Routed evidence of run C1E (``runs/top_channel_evidence_c1e.rst``)
    * - R10
      - A single line-rate goal fails if one tap a cycle is chosen, and leaves
        out the 64-bin tile.
