@@ -347,6 +347,69 @@ Top
 - Test ports sit on the south edge under the spine, between the engines'
   scan pins, and the AHB-Lite ports on the south edge under the east third.
 
+Spine routing
+~~~~~~~~~~~~~
+
+We count the spine's wiring against its tracks as the row channel is
+counted, on the routed top of run C1E. The spine is the gap between the
+engine columns, x 1418.40 to 1618.56 um over the core's height (y 11.34 to
+2453.22 um). On the vertical layers the wires that cross a cut across the
+spine are counted at cuts every 10 um, against the tracks across its
+200.16 um. The horizontal layers only cross the spine, so for them the
+busiest 10 um band is given as the share of its track length in use. Trunk
+wires on Metal4 and Metal5 count as two tracks, since the trunk rule doubles
+width and spacing. The grid's via stacks take about 1% of Metal2 to Metal5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction, pitch
+     - Tracks
+     - Busiest cut or band
+     - Mean use
+   * - Metal2
+     - vertical, 0.48 um
+     - 416
+     - 242 (58%) at y = 1406 um
+     - 26%
+   * - Metal3
+     - horizontal, 0.42 um
+     - 5,813
+     - 60% at y = 611 um
+     - 17%
+   * - Metal4
+     - vertical, 0.48 um
+     - 416
+     - 308 (74%) at y = 1336 um
+     - 25%
+   * - Metal5
+     - horizontal, 0.42 um
+     - 5,813
+     - 29% at y = 1241 um
+     - 3%
+   * - TopMetal1
+     - vertical, 2.28 um
+     - 87, of which 70 clear the straps
+     - 27 (39% of 70) at y = 1226 um
+     - 11%
+
+- No layer is full at any cut. Metal4 is the busiest, at 74% just north of
+  the row channel.
+- TopMetal1 carries the top's supply straps in three pairs inside the spine
+  (2.2 um straps 4.0 um apart at a 75.6 um pitch, one pair on the spine's
+  centre). They leave 27 and 28 tracks between the pairs and 7 and 8 at the
+  spine's edges for the long north-south buses. Wires of over 200 um along
+  the spine number 210 on Metal4, 194 on Metal2 and 24 on TopMetal1.
+- The count does not show what the router met. In C1E, eight nets between
+  the command stages and one table bit leave the spine and run around
+  engines 0 and 2 through the 12 um die margin, with up to 8.6 mm of wire
+  for 1.2 mm between their pins, and global routing turned the trunk rule
+  off on 15 clock nets. The spine must therefore be judged at global route
+  too, where its derating (0.3 on Metal2, 0.1 above) and the pin access in
+  its rows count. These detours are open
+  (``runs/top_channel_evidence_c1e.rst``).
+
 Clock trees
 ~~~~~~~~~~~
 
