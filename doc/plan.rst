@@ -259,6 +259,60 @@ grade for the flow and the constraints. It only tightens what the PDK gives.
 - Clock trunks: twice the minimum width and spacing of Metal4 and Metal5, read
   from the technology LEF.
 
+Size
+----
+
+The specification estimates each engine at about 17,000 cells and the top at
+about 13,000, so about 81,000 placed, with 16 two-port and 4 single-port
+macros. Counted on the clean build, with the engine from run C1 and the
+top's final database from its ECO in run C1E, the design has:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesized logic
+     - Placed
+     - Final
+     - Planned now
+   * - ``azc_engine``
+     - 17,000
+     - 19,015
+     - 23,030
+     - 23,606
+     - 23,600
+   * - ``vardar_azc`` own cells
+     - 13,000
+     - 5,193
+     - 8,051
+     - 9,723
+     - 9,700
+   * - Whole block
+     - 81,000
+     - 81,253
+     - 100,171
+     - 104,147
+     - 104,000 and 20 macros
+
+Synthesized logic is sign-off's count without buffers and tie cells. Placed
+and final counts take every standard cell except fill and antenna diodes
+(38 in the engine, 1,148 in the top). The kit needs no tap cells.
+
+- The engine is over its estimate with ``TAPS_PER_CYCLE`` at 2. One tap a
+  cycle would take 3,360 cycles for a 448-bin tile line against the goal of
+  1,800, so 2 stays. A trial synthesis on an earlier commit gave 8,829 cells
+  with one tap against 16,868 with two, and was not repeated on this build.
+- After synthesis the engine gains 2,214 tie cells, one for each tied pin.
+  1,174 of them hold macro inputs (BIST, bit masks and the data inputs of the
+  banks' read ports), and 1,040 the reset pins of flops without a reset,
+  because every scan flop of the kit has one. Placement buffering, the clock
+  tree (306 buffers) and hold repair (249 delay cells) add the rest.
+- The top's own function needs fewer cells than estimated, and nothing is
+  added to reach the estimate. It grows from 5,193 cells to 9,723 by 1,075
+  tie cells, the buffers of its long wires, 330 clock buffers and 991 delay
+  cells (22 of them the ECO's port clock delays, the rest from hold repair).
+
 Floorplan
 ---------
 

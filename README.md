@@ -80,10 +80,17 @@ first clock edge in reset (run T4); the synthesized engine is unchanged.
 
 ## Sizes
 
-| Level | Cells | Note |
-|---|---|---|
-| `azc_engine` | 20,109 synthesized, 23,606 after the ECO | `TAPS_PER_CYCLE = 2`; a trial synthesis with one tap a cycle gave 8,829 cells against 16,868 with two, so 2 is kept as nearest to 17,000 |
-| `vardar_azc` own logic | 5,494 synthesized (298 buffers), 198,289 um2 of cell area in sign-off after the ECO (C1E), 928 diodes at the engine edges | the plan's 13,000 was an estimate; nothing was added to reach it |
+| Level | Estimate | Synthesized | Placed | Final | Note |
+|---|---|---|---|---|---|
+| `azc_engine` | 17,000 | 20,109 (19,015 without buffers and ties) | 23,030 | 23,606 | `TAPS_PER_CYCLE = 2`, which the line rate needs; 2,214 tie cells hold the macros' unused inputs and the reset pins of flops without a reset |
+| `vardar_azc` own cells | 13,000 | 5,494 (5,193) | 8,051 | 9,723 | the top's function needs fewer cells; nothing was added to reach the estimate |
+| Whole block, four engines and the top | 81,000 and 20 macros | 85,930 (81,253) | 100,171 | 104,147 | 20 macros (16 two-port, 4 single-port) |
+
+Synthesized counts are sign-off's (C1, C1E). Placed counts come from the
+placement of the C1 build, final counts from the engine's ECO in C1 and the
+top's in C1E. Both take every standard cell except fill and antenna diodes
+(38 in the engine, 1,148 in the top, 928 of them at the engine edges); the
+kit needs no tap cells. The plan derives the sizes in its section Size.
 
 ## Tools
 
