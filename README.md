@@ -45,12 +45,12 @@ item stands in `signoff/pending`.
 | Top slew limits | every pin | 72 pins over 0.8 ns, worst 4.102 ns; one driver at 1,211 fF against 1,200 | C1E sign-off |
 | Top DRC | no marker | none from the kit's main rules (590 rules); extra rules left out, see above | C1E sign-off |
 | Top LVS, equivalence, routing, antenna, gate-level simulation | pass | pass | C1E sign-off |
-| Top static IR drop | at most 1.0% | 0.17% on VSS (2.03 mV) and 0.10% on VDD (1.22 mV), at the 42.3 mW of the workload: 6.3 mW in the top's own cells and 9.0 mW at each engine instance, taken from the engine's own sign-off run (C1) | C1E sign-off |
+| Top static IR drop | at most 1.0% | 0.17% on VSS (2.03 mV) and 0.10% on VDD (1.22 mV), at the workload's 42.3 mW, of which 6.3 mW are the top's own cells and 9.0 mW, the engine's own sign-off figure (C1), are placed at each engine instance | C1E sign-off |
 | Top power, workload at typical corner | recorded | 42.3 mW, of which 36.0 mW are the four engines at 9.0 mW each | C1E sign-off |
 | Flat timing across the hierarchy | no negative slack | register paths between the levels met (+2.932 ns setup in, +0.315 ns hold in at the fast corner); -0.619 ns on a `scan_in` path, -0.255 ns hold on `pixel_data` outputs, -0.271 ns in shift into the engines' scan enables | C1E, `make check-flat-timing` |
 | Clock trunks on Metal4/Metal5 at double width | every trunk segment | engine: 100 faults, 456 um of 25.9 mm off the trunk layers; top: 250 faults on 125 nets | C1, C1E |
 | Row channel width | at most 40 um | 37.8 um | T4 |
-| Row channel load | under 60% | 72.5% at its peak | C1E |
+| Row channel load | under 60% | 72.5% at its peak; routed evidence in `runs/top_channel_evidence_c1e.rst` leaves R9 open | C1E |
 | Scan shift through every chain | every chain | 11 chains, 5,932 flops, each shifts exactly its length | C1E, `make check-scan-top` |
 | Four-state outputs after reset | none unknown | none | C1E, `make check-xcheck` |
 
