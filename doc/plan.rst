@@ -259,6 +259,60 @@ grade for the flow and the constraints. It only tightens what the PDK gives.
 - Clock trunks: twice the minimum width and spacing of Metal4 and Metal5, read
   from the technology LEF.
 
+Size
+----
+
+The specification estimates each engine at about 17,000 cells and the top at
+about 13,000, so about 81,000 placed, with 16 two-port and 4 single-port
+macros. Counted on the clean build, with the engine from run C1 and the
+top's final database from its ECO in run C1E, the design has:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesized logic
+     - Placed
+     - Final
+     - Planned now
+   * - ``azc_engine``
+     - 17,000
+     - 19,015
+     - 23,030
+     - 23,606
+     - 23,600
+   * - ``vardar_azc`` own cells
+     - 13,000
+     - 5,193
+     - 8,051
+     - 9,723
+     - 9,700
+   * - Whole block
+     - 81,000
+     - 81,253
+     - 100,171
+     - 104,147
+     - 104,000 and 20 macros
+
+Synthesized logic is sign-off's count without buffers and tie cells. Placed
+and final counts take every standard cell except fill and antenna diodes
+(38 in the engine, 1,148 in the top). The kit needs no tap cells.
+
+- The engine is over its estimate with ``TAPS_PER_CYCLE`` at 2. One tap a
+  cycle would take 3,360 cycles for a 448-bin tile line against the goal of
+  1,800, so 2 stays. A trial synthesis on an earlier commit gave 8,829 cells
+  with one tap against 16,868 with two, and was not repeated on this build.
+- After synthesis the engine gains 2,214 tie cells, one for each tied pin.
+  1,174 of them hold macro inputs (BIST, bit masks and the data inputs of the
+  banks' read ports), and 1,040 the reset pins of flops without a reset,
+  because every scan flop of the kit has one. Placement buffering, the clock
+  tree (306 buffers) and hold repair (249 delay cells) add the rest.
+- The top's own function needs fewer cells than estimated, and nothing is
+  added to reach the estimate. It grows from 5,193 cells to 9,723 by 1,075
+  tie cells, the buffers of its long wires, 330 clock buffers and 991 delay
+  cells (22 of them the ECO's port clock delays, the rest from hold repair).
+
 Floorplan
 ---------
 
@@ -286,6 +340,31 @@ Engine
   258,600 um2 of cells (first placement, run E1 of the run table) the core
   is as wide as two banks and the 20 um gap, and the band between the bank
   rows comes out at 413 um, so the die is 1406.40 x 1202.04 um.
+- The 52% sizes the outline at the floorplan, and the outline stays while
+  placement, the clock tree, hold repair and the ECO add cells. On the clean
+  build of run C1 the core less the macros is 501,204 um2 (the rows, cut
+  back around the macros, are 469,743 um2 of it). Every standard cell except
+  fill is counted, antenna diodes included.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Stage (run C1 build)
+       - Cells
+       - Cell area (um2)
+       - Utilization
+     * - floorplan
+       - 21,231
+       - 258,363
+       - 51.5%
+     * - placement
+       - 23,030
+       - 273,247
+       - 54.5%
+     * - final, after the ECO
+       - 23,644 (38 diodes)
+       - 292,830
+       - 58.4%
 
 Top
 ~~~
@@ -311,10 +390,79 @@ Top
   edge. Range lines run from the notch edge along the row channel to the
   spine, and pixels run from the spine along the same channel to the west
   edge.
+- The east leg under the notch is mostly empty, because its size is set by
+  the engines and the fixed notch and not by its own logic. Two engines and
+  the spine make the west part 3036.96 um wide and the notch takes a third of
+  the die's width, so the leg is 1518.72 x 1477.98 um, of which the line
+  input, the sequencer, the core registers and the AHB slave fill 52,465 um2
+  (2,748 cells, run C1E) in a strip about 270 um wide along its west edge.
 - The top routes on Metal1 to TopMetal1, and its grid is TopMetal1 and
   TopMetal2.
 - Test ports sit on the south edge under the spine, between the engines'
   scan pins, and the AHB-Lite ports on the south edge under the east third.
+
+Spine routing
+~~~~~~~~~~~~~
+
+We count the spine's wiring against its tracks as the row channel is
+counted, on the routed top of run C1E. The spine is the gap between the
+engine columns, x 1418.40 to 1618.56 um over the core's height (y 11.34 to
+2453.22 um). On the vertical layers the wires that cross a cut across the
+spine are counted at cuts every 10 um, against the tracks across its
+200.16 um. The horizontal layers only cross the spine, so for them the
+busiest 10 um band is given as the share of its track length in use. Trunk
+wires on Metal4 and Metal5 count as two tracks, since the trunk rule doubles
+width and spacing. The grid's via stacks take about 1% of Metal2 to Metal5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction, pitch
+     - Tracks
+     - Busiest cut or band
+     - Mean use
+   * - Metal2
+     - vertical, 0.48 um
+     - 416
+     - 242 (58%) at y = 1406 um
+     - 26%
+   * - Metal3
+     - horizontal, 0.42 um
+     - 5,813
+     - 60% at y = 611 um
+     - 17%
+   * - Metal4
+     - vertical, 0.48 um
+     - 416
+     - 308 (74%) at y = 1336 um
+     - 25%
+   * - Metal5
+     - horizontal, 0.42 um
+     - 5,813
+     - 29% at y = 1241 um
+     - 3%
+   * - TopMetal1
+     - vertical, 2.28 um
+     - 87, of which 70 clear the straps
+     - 27 (39% of 70) at y = 1226 um
+     - 11%
+
+- No layer is full at any cut. Metal4 is the busiest, at 74% just north of
+  the row channel.
+- TopMetal1 carries the top's supply straps in three pairs inside the spine
+  (2.2 um straps 4.0 um apart at a 75.6 um pitch, one pair on the spine's
+  centre). They leave 27 and 28 tracks between the pairs and 7 and 8 at the
+  spine's edges for the long north-south buses. Wires of over 200 um along
+  the spine number 210 on Metal4, 194 on Metal2 and 24 on TopMetal1.
+- The count does not show what the router met. In C1E, eight nets between
+  the command stages and one table bit leave the spine and run around
+  engines 0 and 2 through the 12 um die margin, with up to 8.6 mm of wire
+  for 1.2 mm between their pins, and global routing turned the trunk rule
+  off on 15 clock nets. The spine must therefore be judged at global route
+  too, where its derating (0.3 on Metal2, 0.1 above) and the pin access in
+  its rows count. These detours are open
+  (``runs/top_channel_evidence_c1e.rst``).
 
 Clock trees
 ~~~~~~~~~~~

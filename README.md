@@ -36,7 +36,7 @@ item stands in `signoff/pending`.
 | Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | C1 |
 | Engine setup, slow aged corner | no negative slack | +0.109 ns | C1 |
 | Engine hold, every corner | no negative slack | +0.055 ns | C1 |
-| Engine utilization | 52% | 52% at floorplan, 54.5% placed | E1 |
+| Engine utilization, cells over the core less the macros | 52% | 51.5% at floorplan, 54.5% placed, 58.4% final (292,830 um2 over 501,204 um2) | C1 build |
 | Engine static IR drop | at most 2.0% | 0.057% | E6 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass, slack and electrical open | C1E |
 | Top setup, slow aged corner | no negative slack | +0.136 ns | C1E sign-off |
@@ -45,20 +45,20 @@ item stands in `signoff/pending`.
 | Top slew limits | every pin | 72 pins over 0.8 ns, worst 4.102 ns; one driver at 1,211 fF against 1,200 | C1E sign-off |
 | Top DRC | no marker | none from the kit's main rules (590 rules); extra rules left out, see above | C1E sign-off |
 | Top LVS, equivalence, routing, antenna, gate-level simulation | pass | pass | C1E sign-off |
-| Top static IR drop | at most 1.0% | 0.17% on VSS and 0.10% on VDD, with the top's own cells as the load | C1E sign-off |
-| Top power, workload at typical corner | recorded | 42.3 mW | C1E sign-off |
+| Top static IR drop | at most 1.0% | 0.17% on VSS (2.03 mV) and 0.10% on VDD (1.22 mV), at the workload's 42.3 mW, of which 6.3 mW are the top's own cells and 9.0 mW, the engine's own sign-off figure (C1), are placed at each engine instance | C1E sign-off |
+| Top power, workload at typical corner | recorded | 42.3 mW, of which 36.0 mW are the four engines at 9.0 mW each | C1E sign-off |
 | Flat timing across the hierarchy | no negative slack | register paths between the levels met (+2.932 ns setup in, +0.315 ns hold in at the fast corner); -0.619 ns on a `scan_in` path, -0.255 ns hold on `pixel_data` outputs, -0.271 ns in shift into the engines' scan enables | C1E, `make check-flat-timing` |
 | Clock trunks on Metal4/Metal5 at double width | every trunk segment | engine: 100 faults, 456 um of 25.9 mm off the trunk layers; top: 250 faults on 125 nets | C1, C1E |
 | Row channel width | at most 40 um | 37.8 um | T4 |
-| Row channel load | under 60% | 72.5% at its peak | C1E |
+| Row channel load | under 60% | 72.5% at its peak; routed evidence in `runs/top_channel_evidence_c1e.rst` leaves R9 open | C1E |
 | Scan shift through every chain | every chain | 11 chains, 5,932 flops, each shifts exactly its length | C1E, `make check-scan-top` |
 | Four-state outputs after reset | none unknown | none | C1E, `make check-xcheck` |
 
 The runs are listed in `runs/runs.rst`, with a record for each. The C1 and
 C1E figures were measured on the clean build of commit cab9ef5, with the
 ECO stage of this commit (`flow/top_eco.mk`, `flow/tcl/top_eco.tcl`) run on
-it; nothing else in the flow or the RTL changed since. The E1 and E6 rows
-come from earlier builds of the same engine stages.
+it; nothing else in the flow or the RTL changed since. The E6 row comes
+from an earlier build of the same engine stages.
 
 ## RTL freeze
 
@@ -80,10 +80,17 @@ first clock edge in reset (run T4); the synthesized engine is unchanged.
 
 ## Sizes
 
-| Level | Cells | Note |
-|---|---|---|
-| `azc_engine` | 20,109 synthesized, 23,606 after the ECO | `TAPS_PER_CYCLE = 2`; a trial synthesis with one tap a cycle gave 8,829 cells against 16,868 with two, so 2 is kept as nearest to 17,000 |
-| `vardar_azc` own logic | 5,494 synthesized (298 buffers), 198,289 um2 of cell area in sign-off after the ECO (C1E), 928 diodes at the engine edges | the plan's 13,000 was an estimate; nothing was added to reach it |
+| Level | Estimate | Synthesized | Placed | Final | Note |
+|---|---|---|---|---|---|
+| `azc_engine` | 17,000 | 20,109 (19,015 without buffers and ties) | 23,030 | 23,606 | `TAPS_PER_CYCLE = 2`, which the line rate needs; 2,214 tie cells hold the macros' unused inputs and the reset pins of flops without a reset |
+| `vardar_azc` own cells | 13,000 | 5,494 (5,193) | 8,051 | 9,723 | the top's function needs fewer cells; nothing was added to reach the estimate |
+| Whole block, four engines and the top | 81,000 and 20 macros | 85,930 (81,253) | 100,171 | 104,147 | 20 macros (16 two-port, 4 single-port) |
+
+Synthesized counts are sign-off's (C1, C1E). Placed counts come from the
+placement of the C1 build, final counts from the engine's ECO in C1 and the
+top's in C1E. Both take every standard cell except fill and antenna diodes
+(38 in the engine, 1,148 in the top, 928 of them at the engine edges); the
+kit needs no tap cells. The plan derives the sizes in its section Size.
 
 ## Tools
 
