@@ -37,6 +37,8 @@ $(ENGINE_FINAL_ODB): $(ENGINE_BUILD)/$(ENGINE_FINAL_STAGE).odb
 # GDS
 # KLayout reads the LEFs by paths relative to the DEF's folder, so the technology file is written
 # for build/azc_engine. Streamed from elsewhere, the GDS would lose its vias with only a warning.
+# The file is replaced only when its content changes, because the makefile that it depends on is
+# new in every checkout and would otherwise have the GDS streamed again.
 ENGINE_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 ENGINE_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 ENGINE_SRAMS = RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -47,8 +49,9 @@ ENGINE_LAYOUT_GDS = $(ENGINE_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(
 engine-gds: $(ENGINE_BUILD)/final.gds
 
 $(ENGINE_BUILD)/klayout.lyt: flow/engine_back.mk
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ENGINE_PLATFORM)/sg13g2.lyt --output $@ \
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ENGINE_PLATFORM)/sg13g2.lyt --output $@.new \
 	    --lef-files $(ENGINE_LAYOUT_LEFS) --reference-dir $(ENGINE_BUILD) --map-files $(ENGINE_PLATFORM)/sg13g2.map
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The SRAMs' bit-cell kit cells are empty in the macros' GDS, as the platform allows.
 $(ENGINE_BUILD)/final.gds: $(ENGINE_FINAL_ODB) $(ENGINE_BUILD)/klayout.lyt
