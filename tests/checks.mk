@@ -77,3 +77,25 @@ check-scan-top:
 
 check-scan-bad:
 	$(call checks_must_fail,scan_open,$(CHECKS_SCAN_BAD),SCAN FAIL not stitched yet: chains \[1\])
+
+# HAND-OFF VIEWS
+# The bad abstracts are the hand-off's own, one with a pin moved to Metal3 and one with the notch
+# covered on Metal1.
+PYTHON_EXE ?= python3
+CHECKS_HANDOFF = $(PYTHON_EXE) tests/handoff/check_handoff.py
+CHECKS_HANDOFF_BAD = $(CHECKS_BAD)/handoff
+
+.PHONY: check-handoff check-handoff-bad
+
+check-handoff: handoff
+	$(CHECKS_HANDOFF) --out $(CHECKS_BUILD)/handoff
+
+check-handoff-bad: build/handoff/vardar_azc.lef
+	@mkdir -p $(CHECKS_HANDOFF_BAD)
+	sed '/^  PIN line_valid$$/,/^  END line_valid$$/s/LAYER Metal2 ;/LAYER Metal3 ;/' $< > $(CHECKS_HANDOFF_BAD)/pin_layer.lef
+	sed '/^    LAYER Metal1 ;$$/,/^    LAYER/s/RECT  0.000 1477.980 3036.960 2464.560 ;/RECT  0.000 1477.980 4555.680 2464.560 ;/' \
+	  $< > $(CHECKS_HANDOFF_BAD)/notch.lef
+	$(call checks_must_fail,handoff_pin_layer,$(CHECKS_HANDOFF) --only lef --lef $(CHECKS_HANDOFF_BAD)/pin_layer.lef \
+	  --out $(CHECKS_HANDOFF_BAD)/pin_layer,FAIL pin line_valid layer: Metal3 in the LEF)
+	$(call checks_must_fail,handoff_notch,$(CHECKS_HANDOFF) --only lef --lef $(CHECKS_HANDOFF_BAD)/notch.lef \
+	  --out $(CHECKS_HANDOFF_BAD)/notch,FAIL lef obstruction on Metal1: .* 1 rectangles reach into the notch)

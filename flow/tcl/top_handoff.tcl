@@ -3,37 +3,125 @@ set handoff $::env(HANDOFF_DIR)
 set view $::env(HANDOFF_VIEW)
 file mkdir $handoff
 
+read_db build/vardar_azc/final.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
 # ABSTRACT
+# write_abstract_lef gives the bounding box as SIZE and one obstruction over all of it on every
+# layer, the notch included. Each such obstruction is cut down to the L, and the L is repeated on
+# OVERLAP, so that the chip can place the frame-memory controller in the notch.
 if {$view eq "lef"} {
-    read_db build/vardar_azc/final.odb
-    write_abstract_lef -bloat_occupied_layers $handoff/vardar_azc.lef
+    write_abstract_lef -bloat_occupied_layers $handoff/vardar_azc.lef.box
+
+    set points {}
+    set vector [[$block getDieAreaPolygon] getPoints]
+    for {set i 0} {$i < [$vector size]} {incr i} {
+        set point [$vector get $i]
+        lappend points [list [expr {[$point getX] / double($dbu)}] [expr {[$point getY] / double($dbu)}]]
+    }
+    lappend points [lindex $points 0]
+
+    # One rectangle for each run of the outline between two vertex heights
+    set rectangles {}
+    set heights [lsort -real -unique [lmap point $points {lindex $point 1}]]
+    foreach bottom [lrange $heights 0 end-1] top [lrange $heights 1 end] {
+        set middle [expr {($bottom + $top) / 2.0}]
+        set edges {}
+        foreach first [lrange $points 0 end-1] second [lrange $points 1 end] {
+            lassign $first x1 y1
+            lassign $second x2 y2
+            if {$x1 == $x2 && $middle > min($y1, $y2) && $middle < max($y1, $y2)} { lappend edges $x1 }
+        }
+        foreach {left right} [lsort -real $edges] {
+            lappend rectangles [format "     RECT  %.3f %.3f %.3f %.3f ;" $left $bottom $right $top]
+        }
+    }
+
+    set box [$block getDieArea]
+    set outline [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+    set source [open $handoff/vardar_azc.lef.box]
+    set lines [split [read $source] \n]
+    close $source
+    set result {}
+    set in_obstruction 0
+    set replaced 0
+    foreach line $lines {
+        if {[string trim $line] eq "OBS"} {
+            set in_obstruction 1
+            lappend result $line "    LAYER OVERLAP ;" {*}$rectangles
+            continue
+        }
+        if {$in_obstruction && [string trim $line] eq "END"} { set in_obstruction 0 }
+        if {$in_obstruction && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+            if {[lmap value [list $x1 $y1 $x2 $y2] {expr {double($value)}}] ne $outline} {
+                error "write_abstract_lef gave an obstruction that is not the bounding box: $line"
+            }
+            lappend result {*}$rectangles
+            incr replaced
+            continue
+        }
+        lappend result $line
+    }
+    if {!$replaced} { error "write_abstract_lef gave no obstruction over the bounding box" }
+    set target [open $handoff/vardar_azc.lef w]
+    puts -nonewline $target [join $result \n]
+    close $target
+    file delete $handoff/vardar_azc.lef.box
+    puts "abstract: $replaced layers cut down to [llength $rectangles] rectangles of the L"
     exit
 }
 
 # ONE CORNER
-# Only this corner's Liberty is loaded, the engine's view of the same corner among it.
-set role [dict get {slow_aged slow fast fast} $view]
+# Only this corner's Liberty is loaded, the engine's view of the same corner among it. Sign-off's
+# extraction of the final database is read before the SDC, whose port budgets count from the mean
+# clock arrival.
+set role [dict get {slow_aged slow typ typical fast fast func slow shift slow} $view]
 set corner $grade_corner($role)
-foreach liberty $::env([string toupper $role]_LIB_FILES) {
+foreach liberty $::env(HANDOFF_LIBERTY) {
     read_liberty $liberty
 }
-read_db build/vardar_azc/final.odb
+read_spef $::env(HANDOFF_SPEF_DIR)/$corner.spef
 
 # CONSTRAINTS
-# The functional SDC at this corner, aging derate included, written out flat for each mode.
+# The mode's SDC is written out flat at the slow corner, aging derate included.
 set ::env(SIGNOFF_ROLE) $role
+set ::env(SIGNOFF_MODE) [expr {$view in {func shift} ? $view : "func"}]
 set ::clock_tree_built 1
-foreach mode {func shift} {
-    set ::env(SIGNOFF_MODE) $mode
-    read_sdc constraints/vardar_azc.sdc
-    if {$role eq "slow"} { write_sdc -no_timestamp $handoff/vardar_azc_$mode.sdc }
-}
-set ::env(SIGNOFF_MODE) func
-read_sdc constraints/vardar_azc.sdc
 
-# PARASITICS
-read_spef $::env(HANDOFF_SPEF_DIR)/$corner.spef
-file copy -force $::env(HANDOFF_SPEF_DIR)/$corner.spef $handoff/vardar_azc_$role.spef
+# The timing view gets no driving cell on the clock ports, because write_timing_model adds that
+# cell's delay to every arc of the view.
+if {$view ni {func shift}} {
+    rename set_driving_cell set_driving_cell_on_ports
+    proc set_driving_cell {args} {
+        set clock_ports {}
+        foreach clock [all_clocks] {
+            foreach source [get_property $clock sources] {
+                lappend clock_ports [get_full_name $source]
+            }
+        }
+        set ports {}
+        foreach port [lindex $args end] {
+            if {[get_full_name $port] ni $clock_ports} {
+                lappend ports $port
+            }
+        }
+        if {[llength $ports] > 0} {
+            set_driving_cell_on_ports {*}[lrange $args 0 end-1] $ports
+        }
+    }
+}
+
+tee -quiet -variable sdc_log {read_sdc constraints/vardar_azc.sdc}
+puts $sdc_log
+if {[regexp {WARNING STA-} $sdc_log]} {
+    error "the top SDC names objects that are not in final.odb"
+}
+
+if {$view in {func shift}} {
+    write_sdc -no_timestamp $handoff/vardar_azc_$view.sdc
+    exit
+}
 
 # TIMING VIEW
 write_timing_model -library_name vardar_azc_$view -cell_name vardar_azc $handoff/vardar_azc_$view.lib
