@@ -23,11 +23,13 @@ HANDOFF_FILES = vardar_azc.gds azc_engine.gds vardar_azc.lef \
                 $(foreach role,$(HANDOFF_ROLES),vardar_azc_$(role).spef azc_engine_$(role).spef) \
                 vardar_azc_func.sdc vardar_azc_shift.sdc grade/grade.tcl grade/grade.mk
 
-.PHONY: handoff handoff-table
+.PHONY: handoff handoff-table integration-tables
 
-handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
-	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_FILES) > SHA256SUMS
+handoff: $(HANDOFF_DIR)/SHA256SUMS
 	@echo "handoff: $(words $(HANDOFF_FILES)) files and their checksums in $(HANDOFF_DIR)"
+
+$(HANDOFF_DIR)/SHA256SUMS: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
+	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_FILES) > SHA256SUMS
 
 # LAYOUT, NETLISTS, PARASITICS AND GRADE
 # The top's GDS holds the engine's layout, SRAMs and cells included. The hierarchical netlist is the
@@ -79,3 +81,14 @@ $(HANDOFF_DIR)/vardar_azc_%.sdc: $(HANDOFF_SESSION_INPUTS) $(ENGINE_VIEW_FILES)
 	    HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_slow_aged)" $(HANDOFF_ORFS) run \
 	    RUN_SCRIPT=$(abspath flow/tcl/top_handoff.tcl) RUN_LOG_NAME_STEM=handoff_$*
 	test -s $@
+
+# INTEGRATION TABLES
+# The pin table of the integration notes is generated from the abstract, and the file table with its
+# checksum column left to the release run. handoff-table prints the file table with this build's
+# checksums, to be written into doc/integration_files.rst from the release run.
+integration-tables: $(HANDOFF_DIR)/vardar_azc.lef $(HANDOFF_DIR)/SHA256SUMS
+	python3 scripts/integration_tables.py pins --lef $(HANDOFF_DIR)/vardar_azc.lef > doc/integration_pins.rst
+	python3 scripts/integration_tables.py files --sums $(HANDOFF_DIR)/SHA256SUMS --blank > doc/integration_files.rst
+
+handoff-table: $(HANDOFF_DIR)/SHA256SUMS
+	@python3 scripts/integration_tables.py files --sums $<
