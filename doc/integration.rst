@@ -2,69 +2,236 @@ Integration notes
 =================
 
 Vardar-AZC is delivered as one hardened block, ``vardar_azc``, with four
-hardened copies of ``azc_engine`` inside. These notes cover what chip
-integration needs beyond the interface note.
+hardened copies of ``azc_engine`` inside. The chip places it as a macro
+beside the frame-memory controller, which takes the block's notch. These
+notes give what the chip needs to place, connect and time the block. The
+ports themselves are specified in the Vardar-AZC interface note. Figures come
+from the build of run C1 (engine) and C1E (top) unless a row names another
+run.
 
-Hand-off views
---------------
+Outline
+-------
 
-``make handoff`` builds every view from the signed-off layout into
-``build/handoff``, with a ``SHA256SUMS`` list:
+The block is an L. Its bounding box is 4555.68 x 2464.56 um, with the origin
+at the southwest corner, and the notch at the northeast corner is cut out.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-   * - Layout, engines included
-     - ``vardar_azc.gds``
-   * - Abstract
-     - ``vardar_azc.lef``
-   * - Timing, slow aged corner and fast corner
-     - ``vardar_azc_slow_aged.lib``, ``vardar_azc_fast.lib``
-   * - Netlist, with the engine module that the four engine instances name
-     - ``vardar_azc.v``
-   * - Parasitics of the top, one file a corner
-     - ``vardar_azc_slow.spef``, ``vardar_azc_fast.spef``
-   * - Parasitics of the engine, for each of its four instances
-     - ``azc_engine_slow.spef``, ``azc_engine_fast.spef``
-   * - Constraints, written out flat by OpenSTA
-     - ``vardar_azc_func.sdc``, ``vardar_azc_shift.sdc``
+   * - Part
+     - x (um)
+     - y (um)
+   * - West body, full height
+     - 0 to 3036.96
+     - 0 to 2464.56
+   * - South strip, full width
+     - 0 to 4555.68
+     - 0 to 1477.98
+   * - Notch, left free
+     - 3036.96 to 4555.68
+     - 1477.98 to 2464.56
 
-Each timing view is written in an OpenROAD session of its own with one
-corner loaded. The slow view carries the 1.1235 late derate of the aging
-grade in its delays, so the chip's own timing must not apply the aging
-derate to this block a second time. The parasitics are the sign-off
-command's own extraction of each level.
+The L covers 9,729,408 um2. The notch is 1518.72 x 986.58 um, and its
+north-facing edge at y = 1477.98 carries the range line pins. The abstract
+gives the bounding box as its size, and the L as its OVERLAP shape and as its
+obstruction on every layer, so that a placer lets the frame-memory controller
+into the notch. ``write_abstract_lef`` alone gives the bounding box with
+obstructions over all of it, the notch included, so the hand-off step cuts
+each obstruction down to the L. The block's GDS holds no shape in the notch.
 
-Placement
----------
+The block keeps its cells 12 um from the west and east edges and 11.34 um
+from the south and north edges, so the chip's cells can abut it.
 
-- The outline is an L. The frame-memory controller takes the notch at the
-  northeast corner and abuts the north-facing notch edge, where the range
-  line pins are.
-- Pixels leave on the west edge. The test pins are on the south edge under
-  the spine, and the AHB-Lite pins on the south edge under the east third.
-- Supply pins are on TopMetal2. The chip grid joins them from above.
+Pins
+----
+
+Signal pins are 0.2 um wide and reach 0.72 um into the block from its edge.
+The range line and the core clock and reset are on the notch edge, the
+pixels on the west edge, the test ports on the south edge under the hub
+spine and the AHB-Lite ports on the south edge under the east third. The
+table gives each pin's or bus's position along its edge (x on a horizontal
+edge, y on the west edge) and is generated from the abstract by ``make
+integration-tables``.
+
+.. include:: integration_pins.rst
+
+Every bus is placed in bit order, bit 0 first.
+
+Supply and grid
+---------------
+
+``VDD`` and ``VSS`` are the only supply pins. Each is a set of 33 horizontal
+straps on TopMetal2, 2.2 um wide at a 75.6 um pitch, which run from x = 12
+to x = 4543.68 in the south strip and to x = 3034.96 in the west body. The
+block's grid is TopMetal1 (vertical) and TopMetal2 (horizontal), so the chip
+has no layer above the block and no wire of its own crosses it. The chip's
+grid meets the straps on TopMetal2, at their heights, from the west edge,
+from the east edge of the south strip and from the notch side of the west
+body.
+
+The specification allows 3% static IR drop per rail. Sign-off measured the
+drop inside each level with that level's supply pins held ideal over their
+whole length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Engine (C1)
+     - Top, to the engine pins (C1E)
+     - Block
+     - Left to the chip's grid
+   * - ``VDD``
+     - 0.057%
+     - 0.102%
+     - 0.158%
+     - 2.84% (34.1 mV of 1.2 V)
+   * - ``VSS``
+     - 0.050%
+     - 0.169%
+     - 0.219%
+     - 2.78% (33.4 mV of 1.2 V)
+
+The plan shares the 3% as 2.0% inside an engine and 1.0% for the top, which
+would leave nothing if each level used its whole share. The last column is
+what the measured drops leave. The top's IR check counted its own cells at
+the workload's power and each engine at the 9.001 mW of the engine's own
+sign-off run, added at the engine instance, which is the sign-off command's
+default for a hardened block (no ``power.macro_mw`` is set). The block draws
+42.3 mW on the workload at the typical corner, 36.0 mW of it in the engines.
+
+The chip's share includes the straps' own resistance, because sign-off took
+them as ideal. A strap fed from one end only has about 2,060 squares of
+TopMetal2 (0.0145 ohm per square), or 30 ohm, so each strap should be fed at
+both of its ends.
 
 Clocks and resets
 -----------------
 
-- ``clk`` (100 MHz) and ``hclk`` (75 MHz) are asynchronous. No path between
-  them needs the chip's constraints beyond the block's own.
-- ``rst_n`` may be asserted and released at any time, and must be held for at
-  least 8 ``clk`` cycles. ``hresetn`` must be released on an ``hclk`` edge, as
-  AHB-Lite requires, and held for at least 2 ``hclk`` cycles.
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - func
+     - shift
+     - Mean arrival at the block's registers, slow / typical / fast (ns)
+   * - ``clk``
+     - 10.0 ns (100 MHz)
+     - 40.0 ns
+     - 2.430 / 1.568 / 1.114
+   * - ``hclk``
+     - 13.333 ns (75 MHz)
+     - 40.0 ns
+     - 0.707 / 0.441 / 0.299
+
+- ``clk`` and ``hclk`` are asynchronous. Every path between them is bounded
+  inside the block, so the chip needs no constraint between them beyond its
+  own.
+- ``rst_n`` can be asserted at any time and must be held for at least 8
+  ``clk`` cycles (80 ns). Inside the block its wire is bounded to 10 ns, and
+  it has no hold requirement.
+- ``hresetn`` must be released on an ``hclk`` edge, as AHB-Lite requires, and
+  held for at least 2 ``hclk`` cycles (26.7 ns).
 - Both clocks must run while either reset is asserted.
+
+Port budgets and timing views
+-----------------------------
+
+Each port's budget is the share of the period that the chip may take outside
+the block, counted from the clock's mean arrival at the block's registers
+(the table above). Every input is timed with an ``sg13g2_buf_2`` driver and
+every output with a 20 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - func budget (ns)
+   * - ``line_valid``, ``line_data``, ``line_last``, ``line_ready``
+     - ``clk``
+     - 3.5
+   * - ``pixel_valid``, ``pixel_data``, ``pixel_last``, ``pixel_exponent``,
+       ``pixel_ready``
+     - ``clk``
+     - 5.0
+   * - AHB-Lite ports and ``irq``
+     - ``hclk``
+     - 6.0
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``clk``, chain 10 on ``hclk``
+     - 6.0
+
+In shift mode every port has 10 ns of the 40 ns period.
+
+There is one timing view for each corner, each written in an OpenROAD
+session with that corner alone loaded, from the routed top and the sign-off
+command's extraction. They are meant for the chip's synthesis, placement and
+early timing. The read-back check (``make check-handoff``) found that the
+views carry no derate, because ``write_timing_model`` leaves every
+``set_timing_derate`` out of its arcs. Against sign-off timing of the routed
+top, the slow view is 0.403 ns optimistic from ``clk`` to ``pixel_data[0]``
+and 0.139 ns on setup from ``line_data[0]``, and the typical view 0.131 ns to
+``pixel_data[0]``. This stands open in ``signoff/pending``. Until it is
+closed, the chip signs the block's ports off flat: ``vardar_azc_hier.v``
+linked with both levels' parasitics (the engine's read once for each
+instance with ``-path u_engine0`` to ``u_engine3``) and the mode's SDC, which
+carries the grade's derates (late 1.1235 and early 0.95 on cells at the slow
+corner, 1.05 and 0.95 at the others, 1.05 and 0.95 on nets). Note also that
+the ``clk`` clock tree arcs of the slow and typical views give a minimum above
+the maximum, so the chip should take the clock latency from the table above.
 
 Test
 ----
 
-- ``test_mode`` bypasses both reset synchronizers and opens every clock gate.
-- There are 11 scan chains. Chain 2e + c is chain c of engine e, chains 8 and
-  9 hold the top's ``clk`` flops and chain 10 the ``hclk`` flops. Shift runs
-  at 25 MHz on both clocks.
-- No chain crosses between an engine and the top: the engine chains run from
-  the top's scan ports straight to the engine's scan pins and back, and the
-  top's chains hold top flops of one clock only. So no chain needs a lockup
-  latch, and no chain ends on a synchronizer's first stage.
+``test_mode`` bypasses both reset synchronizers and opens every clock gate.
+Shift runs at 25 MHz on both clocks with ``test_mode`` held high. No chain
+crosses between an engine and the top, so no chain needs a lockup latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Flops
+     - Clock
+     - Content
+   * - 2e + c (e = 0 to 3, c = 0 or 1)
+     - ``scan_in[2e+c]``, ``scan_out[2e+c]``
+     - 559 each
+     - ``clk``
+     - chain c of engine e
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - 679
+     - ``clk``
+     - top flops
+   * - 9
+     - ``scan_in[9]``, ``scan_out[9]``
+     - 678
+     - ``clk``
+     - top flops
+   * - 10
+     - ``scan_in[10]``, ``scan_out[10]``
+     - 103
+     - ``hclk``
+     - top flops
+
+The 11 chains hold 5,932 flops, and each shifts exactly its length in the
+gate-level shift simulation of the top (``make check-scan-top``, C1E). Hold
+in shift mode at the fast corner is open: ``scan_en`` misses hold by
+0.169 ns at the engines' ``scan_en`` pins (C1E), so the chip should give
+``scan_en`` at least that much hold margin until the block closes it.
+
+Hand-off files
+--------------
+
+``make handoff`` writes every file from the final databases of both levels
+and the sign-off command's extraction into ``build/handoff``, with a
+``SHA256SUMS`` list. The top's GDS contains the engines' layout, SRAMs and
+cells included. ``make check-handoff`` reads the abstract and the timing
+views in OpenROAD and the GDS in KLayout, and compares them with the top's
+final database and with sign-off timing. The checksum column is filled from
+the release run by ``make handoff-table > doc/integration_files.rst``.
+
+.. include:: integration_files.rst

@@ -45,7 +45,7 @@ item stands in `signoff/pending`.
 | Top slew limits | every pin | 72 pins over 0.8 ns, worst 4.102 ns; one driver at 1,211 fF against 1,200 | C1E sign-off |
 | Top DRC | no marker | none from the kit's main rules (590 rules); extra rules left out, see above | C1E sign-off |
 | Top LVS, equivalence, routing, antenna, gate-level simulation | pass | pass | C1E sign-off |
-| Top static IR drop | at most 1.0% | 0.17% on VSS and 0.10% on VDD, with the top's own cells as the load | C1E sign-off |
+| Top static IR drop | at most 1.0% | 0.17% on VSS and 0.10% on VDD, with the top's cells at the workload's power and each engine at its own run's 9.0 mW | C1E sign-off |
 | Top power, workload at typical corner | recorded | 42.3 mW | C1E sign-off |
 | Flat timing across the hierarchy | no negative slack | register paths between the levels met (+2.932 ns setup in, +0.315 ns hold in at the fast corner); -0.619 ns on a `scan_in` path, -0.255 ns hold on `pixel_data` outputs, -0.271 ns in shift into the engines' scan enables | C1E, `make check-flat-timing` |
 | Clock trunks on Metal4/Metal5 at double width | every trunk segment | engine: 100 faults, 456 um of 25.9 mm off the trunk layers; top: 250 faults on 125 nets | C1, C1E |
@@ -118,7 +118,9 @@ Other targets:
 | `make check-flat-timing` | flat timing across the hierarchy on both levels' sign-off extraction |
 | `make check-scan`, `make check-scan-top` | scan shift through every chain of the engine and of the top |
 | `make engine-trunk`, `make top-trunk`, `make top-channel` | the clock trunk reports and the row channel load |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC for integration in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty at three corners, both levels' netlists and SPEF, and SDC by mode for integration in `build/handoff` |
+| `make check-handoff`, `make check-handoff-bad` | the hand-off views read back against the top's database and sign-off timing, and on two spoilt abstracts |
+| `make integration-tables`, `make handoff-table` | the integration notes' pin and file tables, and the file table with this build's checksums |
 
 ## Layout
 
