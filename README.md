@@ -125,7 +125,9 @@ Other targets:
 | `make check-flat-timing` | flat timing across the hierarchy on both levels' sign-off extraction |
 | `make check-scan`, `make check-scan-top` | scan shift through every chain of the engine and of the top |
 | `make engine-trunk`, `make top-trunk`, `make top-channel` | the clock trunk reports and the row channel load |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC for integration in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty at three corners, both levels' netlists and SPEF, and SDC by mode for integration in `build/handoff` |
+| `make check-handoff`, `make check-handoff-bad` | the hand-off views read back against the top's database and sign-off timing, and on two spoilt abstracts |
+| `make integration-tables`, `make handoff-table` | the integration notes' pin and file tables, and the file table with this build's checksums |
 
 ## Layout
 
