@@ -1,3 +1,4 @@
+source /opt/signoff/sdc.tcl
 source build/grade/grade.tcl
 
 set mode func
@@ -33,8 +34,9 @@ set_timing_derate -late -net_delay $grade_derate($role,net_late)
 set_timing_derate -early -net_delay $grade_derate($role,net_early)
 
 # PORTS
-set inputs [get_ports {rst_n scan_en data_in}]
-set_input_delay -clock clk -max 2.0 $inputs
-set_input_delay -clock clk -min 0.5 $inputs
-set_output_delay -clock clk -max 2.0 [get_ports data_out]
-set_output_delay -clock clk -min 0.0 [get_ports data_out]
+set core [at_mean_arrival clk]
+set inputs [get_ports {rst_n scan_en scan_in data_in}]
+set_input_delay {*}$core -max 2.0 $inputs
+set_input_delay {*}$core -min 0.5 $inputs
+set_output_delay {*}$core -max 2.0 [get_ports data_out]
+set_output_delay {*}$core -min 0.0 [get_ports data_out]

@@ -52,9 +52,26 @@ def modules(path):
     return set(re.findall(r"^\s*module\s+(\S+?)\s*[(;]", Path(path).read_text(), re.M))
 
 
+def by_mode(entries, option):
+    """{mode: [value, ...]} from MODE:VALUE entries."""
+    found = {}
+    for entry in entries:
+        mode, _, value = entry.partition(":")
+        if not value:
+            raise ValueError(f"{option} {entry!r} is not MODE:VALUE")
+        found.setdefault(mode, []).append(value)
+    return found
+
+
 def check_inputs(arguments, out):
     """Problems with the inputs, the grade's corner names and the SPEF paths of each corner role."""
     problems = []
+    for entry in arguments.held:
+        if not re.fullmatch(r"\w+:\w+=[01X]", entry):
+            problems.append(f"--held {entry!r} is not MODE:PORT=0, 1 or X")
+    for entry in arguments.false_from:
+        if not re.fullmatch(r"\w+:\S+", entry):
+            problems.append(f"--false-from {entry!r} is not MODE:PORTS")
     if shutil.which(arguments.sta) is None:
         problems.append(f"no {arguments.sta} on PATH")
     corners = {}
@@ -103,7 +120,9 @@ def run_session(arguments, mode, role, corner, paths, folder):
                        FLAT_LIBERTY=" ".join(getattr(arguments, f"liberty_{role}")),
                        FLAT_TOP_NETLIST=arguments.top_netlist, FLAT_ENGINE_NETLIST=arguments.engine_netlist,
                        FLAT_TOP_SPEF=str(paths["top"]), FLAT_ENGINE_SPEF=str(paths["engine"]),
-                       FLAT_BOUNDARY_SPEF=str(paths["boundary"]), FLAT_SDC=arguments.sdc)
+                       FLAT_BOUNDARY_SPEF=str(paths["boundary"]), FLAT_SDC=arguments.sdc,
+                       FLAT_HELD=" ".join(by_mode(arguments.held, "--held").get(mode, [])),
+                       FLAT_FALSE_FROM=" ".join(by_mode(arguments.false_from, "--false-from").get(mode, [])))
     with open(folder / "session.log", "w") as log:
         try:
             status = subprocess.run([arguments.sta, "-no_init", "-no_splash", "-exit", str(SESSION)],
@@ -161,6 +180,22 @@ def judge(folder, failure):
     if drivers:
         problems.append(f"{count(drivers, 'partially annotated driver')} (see {report})")
 
+    inside = figure("reference_pins_inside_engines", int)
+    if inside:
+        problems.append(f"{count(inside, 'port budget reference')} inside an engine, the first "
+                        f"{figure('reference_inside_first')}, where the top's sign-off counts from its own registers")
+    mismatches = figure("held_mismatches", int)
+    if mismatches:
+        problems.append(f"{count(mismatches, 'pin')} behind the engine ports not held as in the engine's sign-off, "
+                        f"the first: {figure('held_first')}")
+    if "false_path_endpoints" in figures:
+        unproven = figure("false_path_unproven", int)
+        if unproven:
+            problems.append(f"no false path from the scan inputs: {count(unproven, 'endpoint')} not on an SCD pin "
+                            f"held off by case analysis, the first {figure('false_path_unproven_first')}")
+        elif figure("false_path_endpoints", int) == 0:
+            problems.append("the false path from the scan inputs matches no path")
+
     for check in CHECKS:
         if figures.get(f"{check}_wns_ns") == "none":
             problems.append(f"no {check} check was timed")
@@ -197,6 +232,10 @@ def main():
     parser.add_argument("--liberty-slow", nargs="+", required=True)
     parser.add_argument("--liberty-fast", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--held", nargs="*", default=[],
+                        help="MODE:PORT=VALUE, an engine pin's value in that mode of the engine's sign-off (X: free)")
+    parser.add_argument("--false-from", nargs="*", default=[],
+                        help="MODE:PORTS, scan inputs whose paths end on SCD pins held off in that mode")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=float, default=7200, help="seconds for each sta session")
     parser.add_argument("--sta", default="sta")
@@ -255,6 +294,16 @@ def main():
               f"hold {figures.get('hold_wns_ns', '-')}, recovery {figures.get('recovery_wns_ns', '-')}, "
               f"removal {figures.get('removal_wns_ns', '-')} ns, slew and capacitance violations "
               f"{figures.get('max_slew_violations', '-')} and {figures.get('max_capacitance_violations', '-')}")
+        for clock in sorted(key[len("budget_reference_"):] for key in figures
+                            if key.startswith("budget_reference_") and not key.endswith("_ns")):
+            print(f"flat: {mode} {role}: {clock} budgets from {figures[f'budget_reference_{clock}']} at "
+                  f"{figures.get(f'budget_reference_{clock}_ns', '-')} ns, mean of the top's registers "
+                  f"{figures.get(f'top_mean_{clock}_ns', '-')} ns")
+        if "false_path_endpoints" in figures:
+            ends = count(int(figures["false_path_endpoints"]), "SCD endpoint")
+            print(f"flat: {mode} {role}: false path from the scan inputs to {ends} held off, worst setup and hold "
+                  f"before it {figures.get('false_path_worst_setup_ns', '-')} and "
+                  f"{figures.get('false_path_worst_hold_ns', '-')} ns")
     lines.append(f"result {'FAIL' if problems else 'PASS'}")
     (out / "summary.txt").write_text("\n".join(lines) + "\n")
 
