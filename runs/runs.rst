@@ -148,6 +148,7 @@ figure is taken over by the free test inputs that the sign-off modes hold.
 
 Records: ``engine_place.rst`` (E1), ``engine_route.rst`` (E2, E3),
 ``engine_eco.rst`` (E4, E5, E6),
-``top_place.rst`` (T1, T2), ``top_route.rst`` (T3, T4), ``top_eco.rst`` (T5, C1, C1E) and
+``top_place.rst`` (T1, T2), ``top_route.rst`` (T3, T4), ``top_eco.rst`` (T5, C1, C1E),
+``flat_timing_refs.rst`` (the flat check on C1E with the sign-off's references) and
 ``function.rst`` (F1). The clean-checkout run C1 is in ``clean_signoff_c1.txt``. Report excerpts sit
 beside them as ``.txt`` files, and the pictures as ``.png``.

@@ -47,7 +47,7 @@ item stands in `signoff/pending`.
 | Top LVS, equivalence, routing, antenna, gate-level simulation | pass | pass | C1E sign-off |
 | Top static IR drop | at most 1.0% | 0.17% on VSS and 0.10% on VDD, with the top's own cells as the load | C1E sign-off |
 | Top power, workload at typical corner | recorded | 42.3 mW | C1E sign-off |
-| Flat timing across the hierarchy | no negative slack | register paths between the levels met (+2.932 ns setup in, +0.315 ns hold in at the fast corner); -0.619 ns on a `scan_in` path, -0.255 ns hold on `pixel_data` outputs, -0.271 ns in shift into the engines' scan enables | C1E, `make check-flat-timing` |
+| Flat timing across the hierarchy | no negative slack | func met at both corners (+0.109 ns setup, +0.055 ns hold); -0.271 ns hold in shift at the fast corner, `scan_en` into 764 scan enables of the engines | C1E on the sign-off's references, `make check-flat-timing` |
 | Clock trunks on Metal4/Metal5 at double width | every trunk segment | engine: 100 faults, 456 um of 25.9 mm off the trunk layers; top: 250 faults on 125 nets | C1, C1E |
 | Row channel width | at most 40 um | 37.8 um | T4 |
 | Row channel load | under 60% | 72.5% at its peak | C1E |
