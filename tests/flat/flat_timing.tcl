@@ -192,7 +192,7 @@ if {$::env(FLAT_FALSE_FROM) ne ""} {
             dict set ends $name 1
             if {$excepted($side) eq "none" || [$end slack] < $excepted($side)} {
                 set excepted($side) [$end slack]
-                record false_path_worst_${check}_path "[get_full_name [[[$end path] start_path] pin]] to $name"
+                set excepted($side,path) "[get_full_name [[[$end path] start_path] pin]] to $name"
             }
             set enable [expr {[regexp {^(.*)/SCD$} $name -> cell] ? [sta::find_pin $cell/SCE] : "NULL"}]
             if {($enable eq "NULL" || [sta::pin_sim_logic_value $enable] ne "0") && ![dict exists $unproven $name]} {
@@ -204,7 +204,9 @@ if {$::env(FLAT_FALSE_FROM) ne ""} {
     record false_path_endpoints [dict size $ends]
     record false_path_unproven [dict size $unproven]
     foreach {side check} {max setup min hold} {
-        if {$excepted($side) ne "none"} { record false_path_worst_${check}_ns [ns $excepted($side)] }
+        if {$excepted($side) eq "none"} continue
+        record false_path_worst_${check}_ns [ns $excepted($side)]
+        record false_path_worst_${check}_path $excepted($side,path)
     }
     if {![dict size $unproven] && [dict size $ends]} { set_false_path -from $ports }
 }
