@@ -6,9 +6,8 @@ bound to the engine's netlist, each level on its own sign-off extraction. On
 run C1E (the clean engine of C1 and the top's ECO) it failed in func and
 shift (``flat_timing_c1e.txt``). We compared each session's setup with the
 top's sign-off sessions of the same run and found that the port budgets
-counted from another register. This record is the check run again on the
-same build with the references fixed (``make check-flat-timing
-FLAT_JOBS=2``), at commit bdee659 of the flat check.
+counted from another register. This record is the check of commit f4cee8d
+run again on the same build (``make check-flat-timing FLAT_JOBS=2``).
 
 Cause
 -----
@@ -115,9 +114,9 @@ references, and its figure is the same before and after.
 Flat against hierarchical
 -------------------------
 
-Each path below was timed in a flat session of this commit and in the
-level's own sign-off run of C1E (``build/signoff/vardar_azc``,
-``build/signoff/azc_engine``). The two scan paths were also timed in an
+Each path below was timed with ``report_checks`` added to the end of the
+check's own session (commit bdee659), and in the level's own sign-off run of
+C1E (``build/signoff/vardar_azc``, ``build/signoff/azc_engine``). The two scan paths were also timed in an
 OpenROAD session on the top's sign-off database, engine views and SDC,
 which gives the sign-off's own figure (+0.4216 ns for ``scan_in[3]``).
 
