@@ -14,6 +14,7 @@ UTILIZATION = 0.52
 UTILIZATION_BELOW = 0.005
 UTILIZATION_ABOVE = 0.03
 CHANNEL_MAX_UM = 40.0
+MOUTH_UM = 20.0  # pixel_ready's port buffer may sit this close to the die's west edge in the channel
 ENGINE_HALO_UM = (2.0, 2.0)
 TOP_HALO_UM = (4.8, 3.78)
 BANK = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
@@ -57,6 +58,15 @@ def box(rect):
 
 def bloat(rect, dx, dy):
     return (rect[0] - dx, rect[1] - dy, rect[2] + dx, rect[3] + dy)
+
+
+def inside(a, b):
+    return b[0] <= a[0] and b[1] <= a[1] and a[2] <= b[2] and a[3] <= b[3]
+
+
+def port_buffer(inst):
+    return any(iterm.getNet() is not None and iterm.getNet().getBTerms() for iterm in inst.getITerms()
+               if iterm.getSigType() not in ("POWER", "GROUND"))
 
 
 def standard_cells(block):
@@ -311,12 +321,16 @@ def check_top(block):
     channel_boxes = [(die.xMin(), south_top, west_right, north_bottom), (east_left, south_top, east_right, north_bottom)]
     halo = (TOP_HALO_UM[0] * DBU, TOP_HALO_UM[1] * DBU)
     cells = list(standard_cells(block))
-    in_channel = [inst.getName() for inst in cells if any(overlaps(box(inst.getBBox()), area) for area in channel_boxes)]
+    mouth = (die.xMin(), south_top, die.xMin() + round(MOUTH_UM * DBU), north_bottom)
+    at_mouth = [inst.getName() for inst in cells if inside(box(inst.getBBox()), mouth) and port_buffer(inst)]
+    in_channel = [inst.getName() for inst in cells if any(overlaps(box(inst.getBBox()), area) for area in channel_boxes)
+                  and inst.getName() not in at_mouth]
     in_notch = [inst.getName() for inst in cells if overlaps(box(inst.getBBox()), notch)]
     in_halo = [inst.getName() for inst in cells
                if any(overlaps(box(inst.getBBox()), bloat(b, *halo)) for b in boxes.values())]
     report(not in_channel, "channel keep-out", f"{len(in_channel)} cells in the row channel"
-           + (f", first {in_channel[:3]}" if in_channel else ""))
+           + (f", first {in_channel[:3]}" if in_channel else "")
+           + f", {len(at_mouth)} port buffers at its west mouth")
     report(not in_notch, "notch keep-out", f"{len(in_notch)} cells in the notch"
            + (f", first {in_notch[:3]}" if in_notch else ""))
     report(not in_halo, "macro halos", f"{len(in_halo)} cells within {TOP_HALO_UM[0]} x {TOP_HALO_UM[1]} um of an engine"

@@ -245,6 +245,8 @@ foreach inst $engines {
         set input [expr {[$driver findITerm A] ne "NULL" ? [$driver findITerm A] : [$driver findITerm CLK]}]
         if {$input eq "NULL"} break
         set net [$input getNet]
+        # Never above the clock port buffer
+        if {[llength [$net getBTerms]]} break
         set arrival [get_property [get_pins [$driver getName]/[[$input getMTerm] getName]] arrival_max_rise]
         if {$arrival <= $target - 0.15 && [sinks $net] < 8} {
             set parent $net

@@ -107,7 +107,8 @@ set channel_bottom [expr {$south_y + $engine_height}]
 set channel_top $north_y
 set spine_left [expr {$west_x + $engine_width}]
 set spine_right $east_x
-create_blockage -region [list $core_left $channel_bottom $spine_left $channel_top]
+# The west blockage starts after the 16 sites that hold pixel_ready's port buffer (see the ports).
+create_blockage -region [list [expr {$core_left + 16 * $site_width}] $channel_bottom $spine_left $channel_top]
 create_blockage -region [list $spine_right $channel_bottom $notch_core_left $channel_top]
 
 # ROWS
@@ -188,5 +189,29 @@ place_port_row $pixel_ports Metal3 0 $pixel_start 0 $pixel_pitch -force_to_die_b
 # ran 3.6 mm from engine 0 and missed the functional budget by 1.0 ns at the tree.
 place_port_row $test_ports Metal2 [expr {$spine_left + 20 * 0.48}] 0 $pin_pitch 0 -force_to_die_boundary
 place_port_row $bus_ports Metal2 [expr {$west_width + 20 * 0.48}] 0 $pin_pitch 0 -force_to_die_boundary
+
+# PIXEL_READY PORT BUFFER ROW
+# pixel_ready is the one input among the pixel ports, 1.4 mm from the spine's rows. A row piece at
+# the channel's west mouth, on the row nearest its pin but a row clear of the engines, holds its
+# port buffer, so that the external driver sees only the pin's stub. The piece reaches 96 um into
+# the channel, past a whole TopMetal1 strap pitch, so that the grid joins its rails; the power
+# stage then cuts it back to its first 16 sites. The channel keeps its width, and the rest of its
+# length stays free of cells.
+set ready_box [[$block findBTerm pixel_ready] getBBox]
+set ready_y [expr {([$ready_box yMin] + [$ready_box yMax]) / 2}]
+set mouth_row {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < ($channel_bottom + $row_height) * $dbu || [$box yMax] > ($channel_top - $row_height) * $dbu} continue
+    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $ready_y)}]
+    if {![llength $mouth_row] || $distance < [lindex $mouth_row 0]} { set mouth_row [list $distance $row] }
+}
+set spine_piece [lindex $mouth_row 1]
+set mouth_x [expr {round($core_left * $dbu)}]
+set mouth_sites [expr {int(ceil(84.0 / $site_width))}]
+odb::dbRow_create $block pixel_ready_mouth [$spine_piece getSite] $mouth_x [[$spine_piece getBBox] yMin] \
+    [$spine_piece getOrient] HORIZONTAL $mouth_sites [[$spine_piece getSite] getWidth]
+puts [format "pixel_ready row: x %.2f um, y %.2f um, %d sites" $core_left [expr {[[$spine_piece getBBox] yMin] / double($dbu)}] \
+    $mouth_sites]
 
 write_db $top_build/floorplan.odb

@@ -46,6 +46,16 @@ add_pdn_connect -grid engine -layers {TopMetal1 TopMetal2}
 
 pdngen
 
+# The row for pixel_ready's port buffer keeps its rails and only its first 16 sites.
+foreach row [$block getRows] {
+    if {[$row getName] ne "pixel_ready_mouth"} continue
+    set site [$row getSite]
+    set origin [$row getOrigin]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block pixel_ready_mouth $site {*}$origin $orient HORIZONTAL 16 [$site getWidth]
+}
+
 top_check_supplies -floorplanning
 
 write_db $top_build/pdn.odb

@@ -151,7 +151,15 @@ puts "registers: [llength $fixed] cells fixed in [dict size $used_rows] rows"
 # start on top of them and are pushed out late, when the wire length jumps. At the default
 # max_phi_coef of 1.05 the placer took that for divergence and kept a snapshot with cells still
 # inside an engine, so the density penalty grows more slowly here.
+set mouth_row {}
+foreach row [$block getRows] {
+    if {[$row getName] eq "pixel_ready_mouth"} { set mouth_row $row }
+}
+if {$mouth_row eq ""} { error "the floorplan has no row for pixel_ready's port buffer" }
+set mouth_box [$mouth_row getBBox]
+set mouth_keepout [odb::dbBlockage_create $block [$mouth_box xMin] [$mouth_box yMin] [$mouth_box xMax] [$mouth_box yMax]]
 global_placement -density 0.75 -pad_left 1 -pad_right 1 -max_phi_coef 1.0 -timing_driven
+odb::dbBlockage_destroy $mouth_keepout
 
 # The fixed registers are legalized with the rest.
 foreach inst $fixed { $inst setPlacementStatus PLACED }
@@ -291,11 +299,35 @@ top_check_constraints
 # after the tree.
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
+# pixel_ready's buffer takes the row at the channel's west mouth, and a buf_8 drives the channel
+# to the merge. Every other port buffer is legalized into the rows nearest its pin.
+set ready_loads [[[$block findBTerm pixel_ready] getNet] getITerms]
+if {[llength $ready_loads] != 1} { error "pixel_ready drives [llength $ready_loads] pins, not its port buffer alone" }
+set ready_buffer [[lindex $ready_loads 0] getInst]
+$ready_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+$ready_buffer setOrient [$mouth_row getOrient]
+$ready_buffer setLocation [expr {[$mouth_box xMin] + [[$mouth_row getSite] getWidth]}] [$mouth_box yMin]
+$ready_buffer setPlacementStatus FIRM
+
 # REPAIR
 # Long wires across the die get buffered here, before legalization.
 estimate_parasitics -placement
 repair_design
 report_design_area
+
+# The pixel outputs' port buffers, and repair's buffers on their wires, start in the row channel's
+# west half, where only pixel_ready's row lies, and the legalizer gives up on them there. They go
+# to the spine's west edge at their own height first.
+set moved 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    if {$x < $spine_left && $y >= $channel_bottom && $y < $channel_top} {
+        $inst setLocation [expr {$spine_left + round(6 * $dbu)}] $y
+        incr moved
+    }
+}
+puts "channel: $moved cells moved to the spine's west edge"
 
 # DETAILED PLACEMENT
 set_placement_padding -global -left 1 -right 1
