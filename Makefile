@@ -4,6 +4,8 @@ include tests/checks.mk
 include tests/flat/flat.mk
 
 SIGNOFF_JOBS ?= 4
+# A whole run writes its figures to runs/signoff.csv.
+SIGNOFF_RECORD ?= --record
 
 .PHONY: ci ci-checks ci-function ci-engine ci-top signoff signoff-engine signoff-top rom-check
 
@@ -49,12 +51,12 @@ signoff-engine: signoff-engine-command engine-trunk check-scan
 
 signoff-engine-command: engine-back
 	mkdir -p build/signoff
-	signoff run signoff/azc_engine.toml -j $(SIGNOFF_JOBS); echo $$? > build/signoff/azc_engine.status
+	signoff run signoff/azc_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); echo $$? > build/signoff/azc_engine.status
 
 signoff-top: signoff-top-command check-latency check-xcheck check-scan-top check-flat-timing top-trunk top-channel
 
 signoff-top-command: top-back engine-back
 	mkdir -p build/signoff
-	signoff run signoff/vardar_azc.toml -j $(SIGNOFF_JOBS); echo $$? > build/signoff/vardar_azc.status
+	signoff run signoff/vardar_azc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); echo $$? > build/signoff/vardar_azc.status
 
 check-scan-top: top-final engine-final

@@ -183,6 +183,13 @@ Clocks and modes
   chain runs between an engine and the top's flops. The top has two chains on
   ``clk`` and one on ``hclk``.
 - Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``test_mode``.
+- The flow's own constraints leave ``scan_en`` and ``test_mode`` free and
+  time them against ``clk`` only, so that one repair sees both modes' paths.
+  Shift mode launches ``scan_en`` on ``hclk``, whose tree is about 0.7 ns
+  shallower than ``clk``'s at the engines, so the top's hold is repaired a
+  second time after the tree, in a session that reads the constraints in
+  shift mode. It adds 0.1 ns of hold uncertainty at the engines' clock pins,
+  because the engine's timing view carries no derate on its hold arcs.
 
 Clock-domain crossing
 ---------------------
@@ -382,9 +389,15 @@ Top
   they serve, and the merge on the crossing with the row channel.
 - With the engine's outline, margins of 12 um and the 200 um spine, the die
   is 4555.68 x 2464.56 um with a notch of 1518.72 x 986.58 um.
-- The gap between the rows is a plain channel of at most 40 um. Every
-  east-west top signal uses it, because over the engines the top has only
-  TopMetal1 between the engines' straps.
+- The gap between the rows is a plain channel of at most 40 um (37.8 um).
+  Every east-west top signal uses it, because over the engines the top has
+  only TopMetal1 between the engines' straps.
+- The channel holds one cell, the port buffer of ``pixel_ready``, the only
+  input among the pixel ports. It is a ``sg13g2_buf_8`` on a row piece of 16
+  sites (7.68 um) at the channel's west mouth, x 12.00 to 19.68 um on the
+  channel's lowest row clear of the engines (y 1217.16 um), beside the pin.
+  The external driver then sees only the pin's stub, and the buf_8 drives the
+  1.4 mm to the merge. The rest of the channel has no rows and no cells.
 - The east third, under the notch, holds the line input registers at the
   north-facing notch edge, the sequencer, and the AHB slave at the south
   edge. Range lines run from the notch edge along the row channel to the
@@ -400,6 +413,56 @@ Top
   TopMetal2.
 - Test ports sit on the south edge under the spine, between the engines'
   scan pins, and the AHB-Lite ports on the south edge under the east third.
+
+Long wires
+~~~~~~~~~~
+
+A ``sg13g2_buf_8`` has a driving resistance of about 0.56 kOhm at the slow
+corner (its transition grows by 0.78 ns per pF). Driving a wire with the
+platform's per-layer resistance and capacitance, which are correlated with
+the kit's extraction and include coupling, it reaches the 0.8 ns slew limit
+less the 30% margin that repair keeps (0.56 ns, 20% to 80%) at these lengths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Resistance (Ohm/um)
+     - Capacitance (fF/um)
+     - Longest wire for one buf_8
+   * - Metal2
+     - 2.54
+     - 0.169
+     - 1,110 um
+   * - Metal3
+     - 1.54
+     - 0.183
+     - 1,310 um
+   * - Metal4
+     - 0.63
+     - 0.166
+     - 1,960 um
+   * - Metal5
+     - 0.68
+     - 0.086
+     - 2,860 um
+
+The technology LEF alone (0.103 Ohm per square, no coupling) gives about
+3 mm on every layer, which extraction does not bear out.
+
+- The top has rows only in the spine and the east leg. A wire that crosses a
+  half of the row channel (1,406 um) or runs along an engine can get a
+  repeater only at its ends, so a repeater plan with a wire length below
+  1,406 um puts buffers where no row lies. Run G3 capped repair at 1,000 um:
+  its 974 buffers were legalized far from their places, and global routing
+  read 77 slew misses up to 7.5 ns and 16% more wire, against 14 without the
+  cap. Repair at placement keeps the tool's own cap (1,471 um from the same
+  figures), which lies above the longest run without rows.
+- The long crossings are instead put on the upper layers, where 1.4 mm is
+  within the limit. Global routing weighs wire resistance in its layer
+  assignment for the 30% most critical nets, which took the estimated slew
+  misses from 13 to 9 and setup from -0.860 to -0.139 ns on the same tree
+  (runs G1 and G2).
 
 Spine routing
 ~~~~~~~~~~~~~
@@ -470,8 +533,19 @@ Clock trees
 - Both levels keep IHP's fanout limit of 8 on clock nets, so leaf groups
   hold at most 8 sinks.
 - Every clock net above the leaf buffers is a trunk net, routed on Metal4
-  and Metal5 only with the trunk rule. ``make engine-trunk`` and ``make
-  top-trunk`` list each trunk net's wire by layer.
+  and Metal5 only with the trunk rule. A trunk net is a clock net that drives
+  a clock buffer or a clock gate, the nets out of clock gates and the cells
+  that an ECO adds included. ``make engine-trunk`` and ``make top-trunk``
+  list each trunk net's routed wire by layer and fail on a trunk net without
+  the rule, without wire on Metal4 or Metal5, or with any wire on another
+  layer.
+- A trunk segment is every wire of a trunk net. At a cell pin only the via
+  stack from the pin up to Metal4 is pin access, so the vias and their pads
+  count for nothing, while a wire on Metal2 or Metal3, however short, is a
+  fault. The router does not keep to this at every pin: it lands some stacks
+  a few microns off the pin and joins them on Metal2 or Metal3, and routes
+  nets of a few microns (a clock gate beside its first buffer) below Metal4
+  altogether. Those faults are open.
 - In the engine, the SRAM clock pins hang on the register tree about one
   buffer ahead of their read capture registers.
 - At the top, the tree builder builds the spine's tree only. Over the whole
@@ -483,7 +557,10 @@ Clock trees
   tree where the clock arrives one engine insertion delay (the
   ``max_clock_tree_path`` of the engine's slow view, 2.09 ns) before the top
   register nearest that pin. The engine's registers then see the clock when
-  the top's registers beside its ports do.
+  the top's registers beside its ports do. Where the engines all hang on one
+  tree net, as on the clock port buffer's own net, they share a
+  ``sg13g2_buf_16`` at the centre of their pins in the spine. Fed straight
+  from that net's 5.5 mm of trunk, their buffers had 1.7 ns of input slew.
 - The top's ECO puts a delay cell ahead of each leaf buffer of the spine's
   ungated tree that clocks a port register more than 0.3 ns before the mean
   arrival, so that the port registers stay within the 0.5 ns port skew
