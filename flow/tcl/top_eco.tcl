@@ -33,7 +33,6 @@ set_global_routing_layer_adjustment Metal3 0.1
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
 
 remove_fillers
-global_route -start_incremental
 
 # Every placed cell as routed, to find what the ECO changes
 proc cell_state {inst} {
@@ -292,25 +291,33 @@ dict for {name location} $wanted {
 puts "legalization: $far cells moved more than 20 um"
 
 # WIRES
-# Every net is routed again. Incremental global routing of the changed nets among the routed wires
-# took 81 minutes on C1 and dropped the trunk rule on 15 clock nets to get through the spine,
-# while the whole top routes globally in under a minute.
+# Every net is routed again from scratch. Incremental global routing among the old routes took 81
+# minutes on C1, and 13 to 19 clock nets lost their trunk rule on the way through the spine
+# (GRT-0273), while the whole top routes globally in 20 s with no overflow and every rule kept.
 set changed 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    $net clearGuides
     incr changed
 }
 puts "eco: $changed nets to route again"
 
 utl::teeStringBegin
-global_route -end_incremental -verbose -resistance_aware -critical_nets_percentage 30 \
+global_route -allow_congestion -verbose -resistance_aware -critical_nets_percentage 30 \
     -congestion_report_file $top_reports/eco_congestion.rpt
 set log [utl::teeStringEnd]
-set overflow 0
-if {[regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $log -> horizontal vertical total]} {
-    set overflow $total
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $log -> horizontal vertical overflow]} {
+    error "no congestion table in the global router's log"
 }
+set dropped [regexp -all -line {GRT-0273} $log]
+if {$overflow > 0 || $dropped > 0} {
+    write_db $top_build/eco_failed.odb
+    error "global route left an overflow of $overflow and turned the trunk rule off on $dropped nets"
+}
+
+# Antennas on the global routes first, as in the route stage
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 
 # FILL
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
