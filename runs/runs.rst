@@ -136,6 +136,69 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      - 0
      - 0 (router), 0 (deck, main rules)
      - 198,289
+   * - G1
+     - top
+     - global route on C1's tree, C1's settings
+     - -0.860
+     - not taken
+     - not taken
+     - 0
+     -
+     - not taken
+   * - G2
+     - top
+     - global route, resistance-aware layer assignment
+     - -0.139
+     - not taken
+     - not taken
+     - 0
+     -
+     - not taken
+   * - G3
+     - top
+     - G2 with placement repair capped at 1,000 um of wire
+     - -0.452
+     - not taken
+     - not taken
+     - 0
+     -
+     - not taken
+   * - G4
+     - top
+     - G2 with the shared engine clock buffer and the port buffer of ``pixel_ready``
+     - -0.174
+     - not taken
+     - not taken
+     - 0
+     -
+     - not taken
+   * - E7
+     - engine
+     - detailed route, 1.0 um trunk rule on Metal2 and Metal3
+     - not taken
+     - not taken
+     - not taken
+     - 0
+     - 0 (router)
+     - not taken
+   * - E8
+     - engine
+     - trunk nets routed first alone, stopped in pin access (DRT-0300)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - T6
+     - top
+     - detailed route from C1's placement with this flow's tree and routing; its ECO was ended by a stop of the machine
+     - -0.084
+     - not taken
+     - +0.054
+     - 0
+     - 0 (router)
+     - not taken
    * - F1
      - top RTL
      - bench, coverage, mutants
@@ -149,6 +212,6 @@ figure is taken over by the free test inputs that the sign-off modes hold.
 Records: ``engine_place.rst`` (E1), ``engine_route.rst`` (E2, E3),
 ``engine_eco.rst`` (E4, E5, E6),
 ``top_place.rst`` (T1, T2), ``top_route.rst`` (T3, T4), ``top_eco.rst`` (T5, C1, C1E),
-``top_channel_evidence_c1e.rst`` (the row channel on C1E), ``flat_timing_refs.rst`` (the flat check on C1E
+``top_channel_evidence_c1e.rst`` (the row channel on C1E), ``top_slew.rst`` (G1 to G4, T6), ``trunk_rule.rst`` (E7, E8), ``flat_timing_refs.rst`` (the flat check on C1E
 with the sign-off's references) and ``function.rst`` (F1). The clean-checkout run C1 is in ``clean_signoff_c1.txt``. Report excerpts sit
 beside them as ``.txt`` files, and the pictures as ``.png``.
