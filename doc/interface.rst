@@ -4,15 +4,15 @@ Vardar-AZC interface
 Vardar-AZC forms quick-look SAR imagery from range-compressed lines. The
 frame-memory controller replays the lines of a frame one range tile at a time,
 and the block returns one tile line of pixels for every new line once 30 lines
-of the tile are in. This note gives what is seen at the ports and registers,
-fully enough to verify the block from it.
+of the tile are in. This note specifies the block at its ports and
+registers, fully enough to verify it from the note alone.
 
 Ports
 -----
 
-All data links use valid/ready: a transfer happens on a rising edge of its
-clock where both are high, and a source holds its payload while valid is high
-and ready is low.
+All data links use valid/ready. A transfer takes place on a rising edge of
+its clock at which both are high, and a source holds its payload while valid
+is high and ready is low.
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +139,7 @@ configuration of the tile (see `Tile sequence`_).
 
 The line ends at the sample that carries ``line_last``. A line whose length is
 not B + V sets ``LINE_ERROR``. Samples past B + V are dropped. A short line
-leaves the bins that it did not send with old data.
+leaves old data in the bins that it did not send.
 
 Line flow control
 ~~~~~~~~~~~~~~~~~
@@ -152,17 +152,18 @@ stalled once begun. Between lines it is high when the next line may enter:
 - line m, for m at least 30, enters once output line m - 1 has started,
 - after line LINES - 1 it stays low until the next tile starts.
 
-This keeps the line written, the 30 lines read and one spare in the 32-line
-window, so the sink never loses data and the source never waits once the
-window is full.
+The 32-line window then holds the line being written, the 30 lines being
+read and one spare, so a line never overwrites one that a running output line
+reads.
 
 Pixel computation
 -----------------
 
-Four engines each own a slice of 112 output bins: engine e computes bins
-112e to 112e + 111 that are below B. Bin b of output line n is computed by
-engine e = b div 112 as local pixel k = b - 112e. The window of engine e holds
-local bin j = sample 112e + j of each line, for j from 0 to 127.
+Four engines each own a slice of 112 output bins. Engine e computes bins
+112e to 112e + 111, as far as they are below B. Bin b of output line n is
+computed by engine e = b div 112 as local pixel k = b - 112e. The window of
+engine e holds local bin j = sample 112e + j of each line, for j from 0 to
+127.
 
 Trajectory table
 ~~~~~~~~~~~~~~~~
@@ -236,8 +237,8 @@ Block exponent and output format
 
 Every pixel of an output line is scaled by the line's block exponent E. The
 first output line of a tile (n = 29) uses the committed first-line exponent.
-Every later line takes E from the previous output line of the same tile: with
-m the largest of abs(AI) and abs(AQ) over all pixels of that line,
+Every later line takes E from the previous output line of the same tile.
+With m the largest of abs(AI) and abs(AQ) over all pixels of that line,
 E = max(0, bitlength(m) - 15), where bitlength(0) = 0.
 
 Each of I and Q is then rounded and saturated:
@@ -250,10 +251,11 @@ and y is clamped to -32,768 to 32,767. ``pixel_data`` carries yI and yQ, and
 Pixel order
 ~~~~~~~~~~~
 
-Pixels of an output line leave in engine-interleaved order: for k from 0 to
-min(B, 112) - 1, and for each engine e in turn with 112e + k below B, bin
-112e + k. ``pixel_last`` marks the last pixel in that order. For B = 448 this
-is bin 447, for B = 120 it is bin 111, and for B = 64 it is bin 63.
+Pixels of an output line leave in engine-interleaved order. For k from 0 to
+min(B, 112) - 1, bin 112e + k is sent for each engine e in turn for which
+112e + k is below B. ``pixel_last`` marks the last pixel in that order. For
+B = 448 this is bin 447, for B = 120 it is bin 111, and for B = 64 it is
+bin 63.
 
 Timing
 ~~~~~~
@@ -281,8 +283,8 @@ A tile starts when no tile is running and a commit is pending. At the start
 the next set becomes the active set, the active page flips, and ``PENDING``
 clears. The tile runs until its last output line has left the pixel port,
 including the handshake of its last pixel. ``TILE_DONE`` is then set, and the
-next tile can start in the following cycle. Old pixels therefore always finish
-with the settings and the page of their own tile.
+next tile can start in the following cycle. Every pixel is therefore
+computed with the settings and the page of its own tile.
 
 After reset the active page is 1, so the first tile runs on page 0.
 
@@ -357,8 +359,8 @@ A table word lies at 0x1000 + 0x800 e + 0x400 page + 8 entry + 4 half, for
 engine e, page, entry 0 to 127, and half 0 (bits [31:0]) or 1 (bits [63:32]).
 
 Reserved bits read as 0 and ignore writes. ``irq`` is high while any bit of
-``IRQ_STATUS`` and its enable are both set, and follows the core by two to
-three ``hclk`` cycles.
+``IRQ_STATUS`` and its enable are both set. It follows the core's interrupt
+flag by two to three ``hclk`` cycles.
 
 Transfers and errors
 ~~~~~~~~~~~~~~~~~~~~
@@ -382,8 +384,8 @@ A transfer is answered with ERROR and has no effect when:
 - the core is in reset, or has not been seen ready since either reset (see
   `Resets`_).
 
-Requests that meet
-~~~~~~~~~~~~~~~~~~
+Concurrent requests
+~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -407,8 +409,8 @@ Requests that meet
    * - ``IRQ_STATUS`` clear and a new event on the same bit
      - The event wins, and the bit stays set.
    * - Window write and window read
-     - Never on one address: a line is written only into a slot that no
-       running output line reads.
+     - They never meet on one address, because a line is written only into
+       a slot that no running output line reads.
    * - Read of ``STATUS`` and a tile event
      - ``STATUS`` shows the state in the core cycle in which the read is
        carried out.
@@ -438,11 +440,11 @@ lets the core carry it out whole or not at all.
   answered with ERROR at this point may still have been written. After
   release the block is idle with reset configuration, and ``line_ready``
   stays low until a commit. The first access after the core-ready flag rises
-  is carried out normally. The minimum length is 8 ``clk`` cycles (80 ns): the
-  request must be dropped before the core's request synchronizer leaves
-  reset, which takes three ``hclk`` cycles (40 ns) for the core-ready flag
-  and the slave's reaction, and we add one cycle of each clock for
-  metastability and the jitter of the release.
+  is carried out normally. The minimum length is 8 ``clk`` cycles (80 ns),
+  because the slave must drop its request before the core's request
+  synchronizer leaves reset. The core-ready flag and the slave take up to
+  three ``hclk`` cycles (40 ns) for this, and one cycle of each clock is
+  added for metastability and the jitter of the release.
 
 ``hresetn`` alone
   ``hreadyout`` is high and ``hresp`` OKAY during the reset, and ``irq`` is
@@ -450,9 +452,10 @@ lets the core carry it out whole or not at all.
   A transfer that the core had taken is carried out and its response is lost.
   After release the slave accepts an address phase in the first ``hclk``
   cycle. Transfers are answered with ERROR until the core-ready flag has
-  passed the synchronizer again (two ``hclk`` cycles), and a transfer waits
-  with ``hreadyout`` low until the core has closed a handshake that was
-  still open. The minimum length is 2 ``hclk`` cycles (26.7 ns).
+  passed its synchronizer again, two ``hclk`` cycles after the slave's reset
+  synchronizer has released. A transfer then waits with ``hreadyout`` low
+  until the core has closed a handshake that was still open. The minimum
+  length is 2 ``hclk`` cycles (26.7 ns).
 
 Both together
   Both domains are cleared, and after both are released the block behaves as

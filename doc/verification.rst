@@ -93,7 +93,7 @@ Runs
        inactive page while the running 448-bin tile sends pixels. The run
        fails if any write falls outside the output lines. The next tile runs
        on the loaded page.
-     - Requests that meet (table write and tap reads)
+     - Concurrent requests (table write and tap reads)
    * - ``+test=registers``
      - Reset values, write then read of every RW register, reserved bits,
        every ERROR case of the register map (V = 0 and 17, B = 0 and 449,
@@ -105,7 +105,7 @@ Runs
        RW1C, STATUS ``BUSY``, ``PENDING`` and ``PAGE``, ``NEXT_*`` written
        while a tile runs (OKAY) and while ``PENDING`` is set (ERROR), and
        ``COMMIT`` while ``PENDING`` (no second tile). Then the race below.
-     - Registers, Transfers and errors, Requests that meet
+     - Registers, Transfers and errors, Concurrent requests
    * - ``+test=widths``
      - Tiles of B = 448 (V = 16, 30% of taps at offset 15, so local bin 127
        is read), 120 (engine 1 computes 8 pixels, ``pixel_last`` at bin 111),
