@@ -1,7 +1,7 @@
 Vardar-AZC verification
 =======================
 
-The block is verified at its ports by one self-checking testbench,
+The block is checked at its ports by one self-checking testbench,
 ``vardar_azc_tb``, written from the Vardar-AZC interface note without the RTL.
 It drives ``line_*`` and AHB-Lite as the frame-memory controller and the CPU
 would, takes pixels with or without back-pressure, and compares every pixel,
@@ -30,13 +30,13 @@ which must fail.
 fixed seeds. A file holds the settings, the table writes, the line lengths,
 the samples and the expected pixels. Tiles used in races hold a second
 expected stream for one changed table word. Tables are random within the
-rule o + 1 <= V, with random values in the ignored bits [31:22]. Lines have
-30 to 32 lines per tile, except ``tableload_0`` (38 lines, see below) and
-``lines_0`` (164 lines of one bin, which the lines run commits with fewer
-lines and keeps a prefix of its pixels, since output line n depends only on
-lines n - 29 to n and on the lines before it).
-Amplitudes run from zero to full scale, and first-line exponents from 0 to
-15, so that line exponents of 0 to 9 and 15 and saturated pixels occur. The cases take 1.5 MB.
+rule o + 1 <= V, with random values in the ignored bits [31:22]. Tiles have
+30 to 32 lines, except ``tableload_0`` (38 lines, see below) and ``lines_0``
+(164 lines of one bin). The lines run commits ``lines_0`` with fewer lines and
+checks the matching prefix of its pixels, since output line n and its
+exponent depend only on lines 0 to n. Amplitudes run from zero to full scale,
+and first-line exponents from 0 to 15, so that line exponents of 0 to 9 and
+15 and saturated pixels occur. The cases take 1.5 MB.
 
 Bench
 -----
@@ -79,9 +79,9 @@ Runs
        between first pixels of successive output lines of a 448-bin tile,
        leaving out the first interval of each tile) and ``FIGURE
        last_tile_cycles`` (the same for the 64-bin tile). It also gives the
-       activity for power. Note that the engines are idle while the 30 fill
-       lines of each tile enter, about 14,000 of the 19,000 cycles of a
-       448-bin tile.
+       activity for power, in which the engines are idle while the 30 fill
+       lines of each tile enter (about 14,000 of the 19,000 cycles of a
+       448-bin tile).
      - Pixel computation, Block exponent, Pixel order, Timing, Tile sequence
    * - ``+test=stalls +seed=N``
      - A 448-bin and a 200-bin tile with ``pixel_ready`` low one cycle in four
@@ -97,9 +97,10 @@ Runs
    * - ``+test=registers``
      - Reset values, write then read of every RW register, reserved bits,
        every ERROR case of the register map (V = 0 and 17, B = 0 and 449,
-       LINES of 0 and 29, writes to ID and STATUS, nine unmapped offsets,
-       byte, halfword and doubleword size, misaligned addresses, table reads,
-       writes to the active page), upper ``haddr`` bits ignored, IDLE and
+       LINES of 0 and 29, writes to ID and STATUS, ten unmapped offsets
+       with 0x3000 among them, byte, halfword and doubleword size, misaligned
+       addresses, table reads, writes to the active page), upper ``haddr``
+       bits ignored (a read of 0xFFFFC020), IDLE and
        BUSY transfers, ``TILE_DONE`` and ``LINE_ERROR`` (one line short by a
        bin that no tap reads, one line three samples long) with ``irq`` and
        RW1C, STATUS ``BUSY``, ``PENDING`` and ``PAGE``, ``NEXT_*`` written
@@ -120,7 +121,7 @@ Runs
        8 cycles asserted in each of 12 ``hclk`` cycles of a table write.
        OKAY requires the written word in the next tile, ERROR allows either
        word. Then ``rst_n`` for 40 cycles asserted in each of 10 ``hclk``
-       cycles of a register write: a write still waiting in its data phase
+       cycles of a register write. A write still waiting in its data phase
        must be answered within 7 ``hclk`` cycles of the assertion (3 for the
        core-ready flag, 1 for the slave, 2 for ERROR, 1 to sample it), long
        before the release, and the register must read its reset value.
@@ -171,9 +172,12 @@ across the sweep, and STATUS ``PAGE`` must show the new tile's page.
 Results
 -------
 
-Run with ``make -f tb/bench.mk bench`` (Verilator, ``clk`` at 10 ns) on the RTL
-as it stood at the first complete top. Each run takes 0.2 to 0.5 s of wall
-time, and all twelve together about 3 s.
+The table comes from ``make bench`` (Verilator, ``clk`` at 10 ns) on the RTL
+of the first complete top. Each run takes 0.2 to 0.5 s of wall time, and all
+twelve together about 3 s. The RTL has since gained the skid register on
+``pixel_ready`` (run T3), and the tile, pixel and cycle counts have not been
+taken again. On the RTL of the C1E build, the bench check of the C1E
+sign-off passes all twelve runs and gives the same two throughput figures.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +203,7 @@ time, and all twelve together about 3 s.
      - 2, 4,480
      - 59,940
    * - ``test=registers``
-     - pass (failed before the address map fix)
+     - pass
      - 33, 536
      - 47,630
    * - ``test=widths``
@@ -235,25 +239,25 @@ The workload run prints ``FIGURE line_cycles 1680`` and ``FIGURE
 last_tile_cycles 960``, which gives 9 x 1,680 + 960 = 16,080 cycles a swath
 line against the limit of 17,241.
 
-The registers run first failed on a read of 0xFFFFE020. The interface note
-then decoded ``haddr[12:0]`` but placed the tables of engines 2 and 3 at
-0x2000 and up, which needs ``haddr[13:0]``. The note now decodes
-``haddr[13:0]`` with the tables at 0x1000 to 0x2FFF, and the run reads the
-alias 0xFFFFC020 and checks 0x3000 as unmapped. All eleven runs pass in the
-sign-off bench check.
+The alias read and the unmapped 0x3000 of the registers run hold the slave
+to the ``haddr[13:0]`` decode with the tables at 0x1000 to 0x2FFF (R17 of the
+design review).
 
-The sweeps place the rst_n transition between ERROR and OKAY at 8 ``hclk``
-cycles into a table write, and the hresetn sweep loses the response up to 10
-cycles in. In the 40-cycle ``rst_n`` sweep, writes hit 1 to 4 ``hclk``
-cycles into the transfer get ERROR and later ones OKAY. A table write takes about 17 ``clk`` cycles from address phase to
-response, which is why the table-load tile has 38 lines (nine output lines)
-rather than 32.
+In the table-write sweeps, the ``rst_n`` sweep places the change between
+ERROR and OKAY at 8 ``hclk`` cycles into the write, and the ``hresetn`` sweep
+loses the response up to 10 cycles in. In the 40-cycle ``rst_n`` sweep,
+writes hit 1 to 4 ``hclk`` cycles into the transfer get ERROR and later ones
+OKAY. A table write takes about 17 ``clk`` cycles from address phase to
+response, so a full load of every engine's page (840 writes) needs nine
+output lines of a 448-bin tile, and the table-load tile has 38 lines.
 
 Not covered
 -----------
 
 - The pixel latency (10 cycles, bound 12) runs from an internal window read,
-  which the ports do not show. It needs a probe inside the design.
+  which the ports do not show. The bench does not check it. The latency
+  check (``make check-latency``) measures it with probes on the engines'
+  bank read enables.
 - ``line_ready`` for line m is not timed against the start of output line
   m - 1. Only its effect on the line rate is measured.
 - A short line that leaves old data in a bin that a tap reads is not run,
@@ -270,14 +274,15 @@ Not covered
 Surviving mutants
 -----------------
 
-The mutant check of the sign-off left seven survivors. Three are now caught
-by new checks. The other four cannot change the ports under any legal
-stimulus, so no port test can tell them apart from the design.
+Seven mutants of the sign-off's mutant check need a check aimed at them.
+Three are caught by such checks in ``+test=lines`` and ``+test=reset_core``.
+The other four cannot change the ports under any legal stimulus, so no port
+test can tell them apart from the design.
 
 These three are caught:
 
-- ``u_sequencer.starts_left[15]`` stuck at 0 in its decrement. Caught by
-  ``+test=lines``: with LINES = 32,798 the count of output lines still to
+- ``u_sequencer.starts_left[15]`` stuck at 0 in its decrement. It is caught
+  by ``+test=lines``. With LINES = 32,798 the count of output lines still to
   start has its top bit set, and the mutant stops after the first output line.
 - ``u_sequencer.line_start`` inverted as the decrement condition of
   ``starts_left``. The count then runs freely, and its only effect is to hold
@@ -310,15 +315,18 @@ These four remain, as listed weaknesses:
   own load. The extra loads never reach the merge, so the ports cannot show
   them.
 
-Checks of the layout
---------------------
+Project checks
+--------------
 
-Beside the sign-off command, the project runs its own checks on the built
-levels. The latency, four-state, scan and flat timing checks are each seen to
-fail on a kept bad input (``make ci-checks``), and the floorplan check on a
-bad floorplan (``make check-floorplan-case``). The trunk report has no kept
-bad input, but it fails on both routed levels today (``signoff/pending``).
-The channel load is reported, not judged.
+Beside the sign-off command, the project runs its own checks on the RTL and
+on the built levels. The latency, four-state, scan and flat timing checks are
+each seen to fail on a kept bad input (``make ci-checks``), and the floorplan
+check on a bad floorplan (``make check-floorplan-case``). The hand-off check
+has two bad inputs, copies of the hand-off's abstract with a pin moved to
+Metal3 and with the notch covered on Metal1 (``make check-handoff-bad``).
+The trunk report has no kept bad input. It fails on both routed levels (runs
+C1 and C1E), and both stand open in the sign-off's pending list. The channel
+load is reported, not judged.
 
 .. list-table::
    :header-rows: 1
@@ -350,9 +358,15 @@ The channel load is reported, not judged.
        widths, pin sides and scan stitching
    * - Clock trunks
      - ``make engine-trunk``, ``make top-trunk``
-     - lists the wire of every trunk net by layer, and fails on wire off
-       Metal4 and Metal5 or without the trunk rule
+     - lists the wire of every trunk net by layer, and fails on a trunk net
+       without the trunk rule, without wire on Metal4 or Metal5, or with any
+       wire on another layer
    * - Row channel load
      - ``make top-channel``
      - counts the global-route guides on each horizontal track of the row
        channel at cuts every 50 um
+   * - Hand-off views
+     - ``make check-handoff``
+     - reads the abstract and the timing views in OpenROAD and the GDS in
+       KLayout, and compares them with the top's final database and with
+       sign-off timing
