@@ -1,14 +1,17 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by
-working concrete cases through it: ordinary operation, limits and mode
+The review holds the design against the requirements by working concrete
+cases through it. The cases cover ordinary operation, limits and mode
 changes, budgets across boundaries and corners, and the design's own hazards.
-A second pass over the plan added R12 to R15, and the review of the RTL
-and the first placements against the plan added R16 to R18. Each finding below holds for
-the plan as it was reviewed, and the plan and the interface note carry the
-fix. R9 has a revision line with the routed evidence of run C1E, which does
-not close it.
+R1 to R15 were found in the plan, and R16 to R18 in the RTL and the first top
+placements.
+
+Each failing case describes the design as it was reviewed, and the plan and
+the interface note carry the fix. Figures in the failing cases and fixes are
+those of the review, except in the revision row of R9, which gives the
+routed evidence of run C1E and leaves R9 open. Where later runs changed a
+figure, as for the outline of R7, the plan gives the current one.
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +102,8 @@ not close it.
      - moderate
      - Open. The channel stays at most 40 um wide, and the evidence does not
        meet the 60% load or the trunk rule.
-     - Routed evidence of run C1E (``runs/top_channel_evidence_c1e.rst``)
+     - Routed evidence of run C1E, in the run record "C1E: routed evidence
+       on the row channel"
    * - R10
      - A single line-rate goal fails if one tap a cycle is chosen, and leaves
        out the 64-bin tile.
