@@ -68,10 +68,13 @@ $(HANDOFF_DIR)/vardar_azc_slow_aged.lib $(HANDOFF_DIR)/vardar_azc_func.sdc $(HAN
 $(HANDOFF_DIR)/vardar_azc_typ.lib: $(HANDOFF_TOP_SPEF)/$(HANDOFF_CORNER_typ).spef
 $(HANDOFF_DIR)/vardar_azc_fast.lib: $(HANDOFF_TOP_SPEF)/$(HANDOFF_CORNER_fast).spef
 
-$(HANDOFF_DIR)/vardar_azc_%.lib: $(HANDOFF_SESSION_INPUTS) $(ENGINE_VIEW_FILES)
+# The derated SDF and the view before its load tables are derated stay in HANDOFF_WORK.
+HANDOFF_WORK = build/handoff_work
+
+$(HANDOFF_DIR)/vardar_azc_%.lib: $(HANDOFF_SESSION_INPUTS) $(ENGINE_VIEW_FILES) scripts/derate_view.py
 	rm -f $@
 	HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_VIEW=$* HANDOFF_SPEF_DIR=$(abspath $(HANDOFF_TOP_SPEF)) \
-	    HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_$*)" $(HANDOFF_ORFS) run \
+	    HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_$*)" $(HANDOFF_ORFS) run \
 	    RUN_SCRIPT=$(abspath flow/tcl/top_handoff.tcl) RUN_LOG_NAME_STEM=handoff_$*
 	test -s $@
 

@@ -124,4 +124,26 @@ if {$view in {func shift}} {
 }
 
 # TIMING VIEW
-write_timing_model -library_name vardar_azc_$view -cell_name vardar_azc $handoff/vardar_azc_$view.lib
+# write_timing_model drops every set_timing_derate, so the grade's derates reach the view as annotated
+# delays. The session's delays are written with the outputs unloaded, as write_timing_model times
+# them, scaled to early and late and read back in place of the derates.
+set work $::env(HANDOFF_WORK)
+file mkdir $work
+set_load 0 [all_outputs]
+write_sdf -digits 6 -no_timestamp $work/vardar_azc_$view.sdf
+puts [exec python3 scripts/derate_view.py sdf $work/vardar_azc_$view.sdf $work/vardar_azc_${view}_derated.sdf \
+    --cell $grade_derate($role,cell_early) $grade_derate($role,cell_late) \
+    --net $grade_derate($role,net_early) $grade_derate($role,net_late)]
+unset_timing_derate
+read_sdf $work/vardar_azc_${view}_derated.sdf
+tee -quiet -variable annotation {report_annotated_delay}
+puts $annotation
+if {![regexp -line {^\s+(\d+)\s+\1\s+0\s*$} $annotation]} {
+    error "the derated SDF leaves delays of final.odb unannotated"
+}
+
+# The view's load tables take the driving cell's bare table above the output's own load, so that
+# part gets the late cell derate afterwards.
+write_timing_model -library_name vardar_azc_$view -cell_name vardar_azc $work/vardar_azc_$view.lib
+puts [exec python3 scripts/derate_view.py model $work/vardar_azc_$view.lib $handoff/vardar_azc_$view.lib \
+    --late $grade_derate($role,cell_late)]

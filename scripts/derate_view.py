@@ -1,0 +1,215 @@
+#!/usr/bin/env python3
+
+import argparse
+import bisect
+import re
+import sys
+from pathlib import Path
+
+NUMBER = r"[-+]?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?"
+TRIPLET = re.compile(r"\(([^():]*):([^():]*):([^():]*)\)")
+
+# Arcs of a timing view that are no delay from a pin to an output
+CHECK_TYPES = {"setup_rising", "setup_falling", "hold_rising", "hold_falling", "recovery_rising",
+               "recovery_falling", "removal_rising", "removal_falling", "min_clock_tree_path",
+               "max_clock_tree_path", "min_pulse_width", "minimum_period", "skew_rising", "skew_falling",
+               "nochange_high_high", "nochange_high_low", "nochange_low_high", "nochange_low_low",
+               "non_seq_setup_rising", "non_seq_setup_falling", "non_seq_hold_rising", "non_seq_hold_falling"}
+
+
+def fail(message):
+    sys.exit(f"derate_view.py: {message}")
+
+
+# SDF
+# Each delay triplet of write_sdf is (min::max). The min value is the early one and the max value the
+# late one, as read_sdf annotates them to the early and late analysis.
+def derate_sdf(arguments):
+    def scale(match, early, late):
+        low, typical, high = (text.strip() for text in match.groups())
+        if typical or not re.fullmatch(NUMBER, low) or not re.fullmatch(NUMBER, high):
+            fail(f"a delay triplet that is not (min::max): {match.group(0)}")
+        return f"({float(low) * early:.{arguments.digits}f}::{float(high) * late:.{arguments.digits}f})"
+
+    lines = []
+    counts = {"IOPATH": 0, "INTERCONNECT": 0}
+    check_depth = 0
+    for line in arguments.source.read_text().splitlines():
+        stripped = line.strip()
+        # Timing checks stay with the session, because the grade sets no check derate.
+        if check_depth or stripped.startswith("(TIMINGCHECK"):
+            check_depth += line.count("(") - line.count(")")
+            continue
+        kind = stripped.split()[0].lstrip("(") if stripped else ""
+        if kind in counts:
+            early, late = arguments.cell if kind == "IOPATH" else arguments.net
+            line, found = TRIPLET.subn(lambda match: scale(match, early, late), line)
+            if found == 0:
+                fail(f"no delay triplet in: {stripped}")
+            counts[kind] += 1
+        elif TRIPLET.search(line) and kind not in ("VOLTAGE", "PROCESS", "TEMPERATURE"):
+            fail(f"a delay outside IOPATH and INTERCONNECT: {stripped}")
+        lines.append(line)
+    if check_depth:
+        fail("a TIMINGCHECK group without its end")
+    if not counts["IOPATH"] or not counts["INTERCONNECT"]:
+        fail(f"{arguments.source} has {counts['IOPATH']} cell and {counts['INTERCONNECT']} net delays")
+
+    arguments.target.write_text("\n".join(lines) + "\n")
+    print(f"derate_view sdf: {counts['IOPATH']} cell delays at {arguments.cell[0]:g} early and "
+          f"{arguments.cell[1]:g} late, {counts['INTERCONNECT']} net delays at {arguments.net[0]:g} and "
+          f"{arguments.net[1]:g}")
+
+
+# LIBERTY
+TOKEN = re.compile(r"""
+    (?P<comment>/\*.*?\*/)
+  | (?P<open>(?P<group>\w+)\s*\((?P<args>[^)]*)\)\s*\{)
+  | (?P<close>\})
+  | (?P<simple>(?P<name>\w+)\s*:\s*(?P<value>[^;\n]*?)\s*(?:;|\n))
+  | (?P<complex>(?P<cname>\w+)\s*\((?P<cargs>(?:[^()"]|"[^"]*")*)\)\s*;)
+  | (?P<space>[\s\\]+)
+""", re.S | re.X)
+
+
+class Group:
+    def __init__(self, kind, args, parent):
+        self.kind = kind
+        self.name = args.strip().strip('"')
+        self.parent = parent
+        self.attributes = {}
+        self.complex = {}
+        self.children = []
+
+    def attribute(self, name):
+        group = self
+        while group is not None:
+            if name in group.attributes:
+                return group.attributes[name]
+            group = group.parent
+        return None
+
+
+def parse(text):
+    root = Group("file", "", None)
+    current = root
+    position = 0
+    while position < len(text):
+        match = TOKEN.match(text, position)
+        if not match:
+            fail(f"unparsed Liberty at offset {position}: {text[position:position + 60]!r}")
+        position = match.end()
+        if match.group("open"):
+            group = Group(match.group("group"), match.group("args"), current)
+            current.children.append(group)
+            current = group
+        elif match.group("close"):
+            if current.parent is None:
+                fail("a closing brace without its group")
+            current = current.parent
+        elif match.group("simple"):
+            current.attributes[match.group("name")] = match.group("value").strip().strip('"')
+        elif match.group("complex"):
+            current.complex[match.group("cname")] = (match.group("cargs"), match.start("cargs"), match.end("cargs"))
+    if current is not root:
+        fail("the Liberty ends inside a group")
+    return root
+
+
+def walk(group):
+    yield group
+    for child in group.children:
+        yield from walk(child)
+
+
+def numbers(text):
+    return [float(value) for value in re.findall(NUMBER, text)]
+
+
+def interpolate(axis, values, point):
+    """Linear in the load between the axis points, and beyond its ends, as the table is read."""
+    if len(axis) == 1:
+        return values[0]
+    index = min(max(bisect.bisect_right(axis, point) - 1, 0), len(axis) - 2)
+    share = (point - axis[index]) / (axis[index + 1] - axis[index])
+    return values[index] + share * (values[index + 1] - values[index])
+
+
+# write_timing_model gives each delay arc into an output as the output's arrival at the net's own load,
+# plus the driving cell's table delay at the table's load less its delay at the net's own load. The
+# arrival carries the derate, the increment is the driving cell's bare table, so the increment is
+# scaled here by the late cell derate. The net's own load is the output pin's capacitance.
+def derate_model(arguments):
+    text = arguments.source.read_text()
+    root = parse(text)
+    templates = {group.name: group for group in walk(root) if group.kind == "lu_table_template"}
+    edits = []
+    arcs = 0
+    for timing in (group for group in walk(root) if group.kind == "timing"):
+        pin = timing.parent
+        if timing.attributes.get("timing_type", "combinational") in CHECK_TYPES:
+            continue
+        if pin.attribute("direction") not in ("output", "inout"):
+            fail(f"a delay arc into {pin.kind} {pin.name}, which is no output")
+        capacitance = pin.attribute("capacitance")
+        if capacitance is None:
+            fail(f"output {pin.name} states no capacitance")
+        tables = [table for table in timing.children if table.kind in ("cell_rise", "cell_fall")]
+        if not tables:
+            fail(f"a delay arc into {pin.name} without a delay table")
+        for table in tables:
+            if table.name == "scalar":
+                continue
+            template = templates.get(table.name)
+            if template is None or template.attributes.get("variable_1") != "total_output_net_capacitance" \
+                    or "variable_2" in template.attributes:
+                fail(f"{table.kind} of {pin.name} is not a table over the output load alone")
+            if "index_1" in table.complex:
+                axis = numbers(table.complex["index_1"][0])
+            else:
+                axis = numbers(template.complex["index_1"][0])
+            values_text, start, end = table.complex["values"]
+            values = numbers(values_text)
+            if len(values) != len(axis):
+                fail(f"{table.kind} of {pin.name}: {len(values)} values over {len(axis)} loads")
+            own = interpolate(axis, values, float(capacitance))
+            scaled = [own + arguments.late * (value - own) for value in values]
+            digits = max(len(value.split(".")[1]) if "." in value else 0
+                         for value in re.findall(NUMBER, values_text))
+            edits.append((start, end, '"' + ",".join(f"{value:.{digits}f}" for value in scaled) + '"'))
+        arcs += 1
+    if not arcs:
+        fail(f"{arguments.source} has no delay arc")
+
+    for start, end, replacement in sorted(edits, reverse=True):
+        text = text[:start] + replacement + text[end:]
+    arguments.target.write_text(text)
+    print(f"derate_view model: {len(edits)} load tables of {arcs} delay arcs scaled about their own load "
+          f"at {arguments.late:g}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Carry the grade's derates into a timing view.")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    sdf = commands.add_parser("sdf", help="scale the delays of an SDF from write_sdf")
+    sdf.add_argument("source", type=Path)
+    sdf.add_argument("target", type=Path)
+    sdf.add_argument("--cell", nargs=2, type=float, required=True, metavar=("EARLY", "LATE"))
+    sdf.add_argument("--net", nargs=2, type=float, required=True, metavar=("EARLY", "LATE"))
+    sdf.add_argument("--digits", type=int, default=6)
+
+    model = commands.add_parser("model", help="scale the load increments of a view from write_timing_model")
+    model.add_argument("source", type=Path)
+    model.add_argument("target", type=Path)
+    model.add_argument("--late", type=float, required=True, help="the late cell derate")
+
+    arguments = parser.parse_args()
+    if arguments.command == "sdf":
+        derate_sdf(arguments)
+    else:
+        derate_model(arguments)
+
+
+if __name__ == "__main__":
+    main()
