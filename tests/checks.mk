@@ -82,7 +82,7 @@ check-scan-bad:
 # The bad abstracts are the hand-off's own, one with a pin moved to Metal3 and one with the notch
 # covered on Metal1.
 PYTHON_EXE ?= python3
-CHECKS_HANDOFF = $(PYTHON_EXE) tests/handoff/check_handoff.py
+CHECKS_HANDOFF = $(PYTHON_EXE) tests/handoff/check_handoff.py --threads $(TOP_THREADS)
 CHECKS_HANDOFF_BAD = $(CHECKS_BAD)/handoff
 
 .PHONY: check-handoff check-handoff-bad

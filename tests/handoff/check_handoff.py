@@ -19,17 +19,19 @@ VIEWS = {
     "fast": ("fast", "fast_1p32V_m40C", "azc_engine_fast.lib"),
 }
 
-# One setup arc and one clock-to-output arc on each clock, on three edges of the L
+# One setup arc, one hold arc and one clock-to-output arc on each clock, on three edges of the L
 ARCS = ["setup", "line_data[0]", "clk", "setup", "hwdata[0]", "hclk",
+        "hold", "line_data[0]", "clk", "hold", "hwdata[0]", "hclk",
         "output", "pixel_data[0]", "clk", "output", "hrdata[0]", "hclk"]
 CLOCKS = ["clk", "10.0", "hclk", "13.333"]
 
 # Arcs agree within 0.1 ns or 1% of the clock period, whichever is larger. With the derates left out
-# of both sides, the scalar setup arcs and the clock port's driving cell leave up to 0.085 ns.
+# of both sides, the scalar check arcs and the ports' driving cells leave up to 0.085 ns.
 TOLERANCE_NS = 0.1
 TOLERANCE_SHARE = 0.01
 
 problems = []
+THREADS = 4
 
 
 def fail(text):
@@ -47,7 +49,7 @@ def session(step, out, name, **settings):
     log = out / f"{name}.log"
     with open(log, "w") as output:
         try:
-            subprocess.run(["openroad", "-no_splash", "-no_init", "-threads", "4", "-exit", str(SESSION)],
+            subprocess.run(["openroad", "-no_splash", "-no_init", "-threads", str(THREADS), "-exit", str(SESSION)],
                            env=environment, stdout=output, stderr=subprocess.STDOUT, timeout=1800)
         except subprocess.TimeoutExpired:
             fail(f"{name}: no result after 1800 s (see {log})")
@@ -279,6 +281,7 @@ def check_sums(handoff):
 
 
 def main():
+    global THREADS
     parser = argparse.ArgumentParser(description="Reads each hand-off view with the tool that consumes it.")
     parser.add_argument("--handoff", default="build/handoff")
     parser.add_argument("--lef", help="the abstract to read, by default the hand-off's")
@@ -286,9 +289,12 @@ def main():
     parser.add_argument("--spef-dir", default="build/signoff/vardar_azc/parasitics")
     parser.add_argument("--sdc", default="constraints/vardar_azc.sdc")
     parser.add_argument("--engine-views", default="build/azc_engine/views")
-    parser.add_argument("--only", choices=["lef"], help="read the abstract alone")
+    parser.add_argument("--only", choices=["lef", "timing"],
+                        help="read the abstract alone, or the timing views alone over the abstract")
     parser.add_argument("--out", default="build/checks/handoff")
+    parser.add_argument("--threads", type=int, default=THREADS)
     arguments = parser.parse_args()
+    THREADS = arguments.threads
 
     handoff = Path(arguments.handoff)
     out = Path(arguments.out)
@@ -298,7 +304,7 @@ def main():
         if not Path(path).is_file():
             fail(f"missing {path}")
 
-    if not problems:
+    if not problems and arguments.only != "timing":
         facts = session("lef", out, "lef", HANDOFF_DATABASE=arguments.database, HANDOFF_LEF=lef)
         if facts:
             outline = check_lef(facts)
@@ -306,6 +312,7 @@ def main():
                 check_gds(facts, outline, handoff)
     if arguments.only != "lef":
         check_liberty(handoff, lef, out, arguments)
+    if arguments.only is None:
         check_sums(handoff)
 
     if problems:

@@ -57,7 +57,7 @@ if {$step eq "lef"} {
 proc zero_budgets {} {
     set_clock_uncertainty 0 [all_clocks]
     foreach {kind port clock} $::env(HANDOFF_ARCS) {
-        if {$kind eq "setup"} {
+        if {$kind in {setup hold}} {
             set_input_delay 0 -clock $clock [get_ports $port]
         } else {
             set_output_delay 0 -clock $clock [get_ports $port]
@@ -67,8 +67,9 @@ proc zero_budgets {} {
 
 proc write_slacks {} {
     foreach {kind port clock} $::env(HANDOFF_ARCS) {
-        set side [expr {$kind eq "setup" ? "-from" : "-to"}]
-        set paths [find_timing_paths $side [get_ports $port] -path_delay max -group_path_count 1]
+        set side [expr {$kind in {setup hold} ? "-from" : "-to"}]
+        set delay [expr {$kind eq "hold" ? "min" : "max"}]
+        set paths [find_timing_paths $side [get_ports $port] -path_delay $delay -group_path_count 1]
         if {![llength $paths]} { error "no path $side $port" }
         puts $::facts "$::step $kind $port $clock [get_property [lindex $paths 0] slack]"
     }
