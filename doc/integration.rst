@@ -167,19 +167,58 @@ In shift mode every port has 10 ns of the 40 ns period.
 There is one timing view for each corner, each written in an OpenROAD
 session with that corner alone loaded, from the routed top and the sign-off
 command's extraction. They are meant for the chip's synthesis, placement and
-early timing. The read-back check (``make check-handoff``) found that the
-views carry no derate, because ``write_timing_model`` leaves every
-``set_timing_derate`` out of its arcs. Against sign-off timing of the routed
-top, the slow view is 0.403 ns optimistic from ``clk`` to ``pixel_data[0]``
-and 0.139 ns on setup from ``line_data[0]``, and the typical view 0.131 ns to
-``pixel_data[0]``. This stands open in ``signoff/pending``. Until it is
-closed, the chip signs the block's ports off flat: ``vardar_azc_hier.v``
-linked with both levels' parasitics (the engine's read once for each
-instance with ``-path u_engine0`` to ``u_engine3``) and the mode's SDC, which
-carries the grade's derates (late 1.1235 and early 0.95 on cells at the slow
-corner, 1.05 and 0.95 at the others, 1.05 and 0.95 on nets). Note also that
-the ``clk`` clock tree arcs of the slow and typical views give a minimum above
-the maximum, so the chip should take the clock latency from the table above.
+early timing. Each view carries the grade's derates in its arcs (late 1.1235
+and early 0.95 on cells at the slow corner, 1.05 and 0.95 at the others, 1.05
+and 0.95 on nets), as sign-off applies them to the same paths:
+
+- a delay arc from a clock to an output is the late arrival, launch clock
+  included;
+- a setup arc is late data against the early clock;
+- a hold arc is early data against the late clock;
+- the clock tree arcs give the early insertion as their minimum and the late
+  one as their maximum.
+
+The chip's STA must therefore not derate the block's arcs again. Where the
+chip sets a global cell derate, it sets the block's instance back to 1.0 for
+cell delays, early and late, and likewise for cell checks if it derates them
+(``set_timing_derate -early -cell_delay 1.0`` and ``set_timing_derate -late
+-cell_delay 1.0`` on the instance). The chip's own wires to the block's pins
+keep the chip's net derate. A Liberty arc holds one delay, so each delay arc
+into an output is the latest arrival alone. It serves the chip's setup, and
+hold on paths from the block's outputs is checked flat.
+
+``write_timing_model`` leaves every ``set_timing_derate`` out of its arcs,
+so the derates go in as delays. The view's session writes the top's delays
+as SDF with the outputs unloaded, as ``write_timing_model`` times them. Each
+cell delay is scaled by the cell derate and each net delay by the net derate,
+the early one into the minimum and the late one into the maximum, and the SDF
+is read back in place of the derates. The session stops unless every arc is
+annotated. Slews and timing checks stay as sign-off computes them, so the
+view's arcs are the derated sign-off timing of the same paths.
+``write_timing_model`` builds each output's load table from the driving
+cell's bare Liberty table above the output's own load (the output pin's
+capacitance in the view), so that part is scaled afterwards by the late cell
+derate. Derated copies of the cell and engine Liberty, read with ``-max`` and
+``-min``, were tried first and dropped: the delay calculator takes a driver's
+resistance from the slope of its delay table, so scaled delay tables changed
+the slews as well as the delays.
+
+The view's setup and hold arcs from a data input include the delay of the
+``sg13g2_buf_2`` that the SDC assumes at every input, and the chip adds the
+delay of its own driver. They are therefore pessimistic for setup and
+optimistic for hold by about one such driver delay, so the chip should give
+hold at the block's data inputs that much margin. The clock ports carry no
+assumed driver in the views.
+
+The read-back check (``make check-handoff``) compares one setup, one hold and
+one clock-to-output arc on each clock with sign-off timing of the routed top,
+at every corner. It has not yet passed on a routed top with the derated
+views, which stands open in ``signoff/pending``. Until it does, the chip
+signs the block's ports off flat: ``vardar_azc_hier.v`` linked with both
+levels' parasitics (the engine's read once for each instance with ``-path
+u_engine0`` to ``u_engine3``) and the mode's SDC, which carries the grade's
+derates. The ``clk`` clock tree arcs of the C1E views gave a minimum above the
+maximum, so the chip should take the clock latency from the table above.
 
 Test
 ----
