@@ -188,20 +188,22 @@ into an output is the latest arrival alone. It serves the chip's setup, and
 hold on paths from the block's outputs is checked flat.
 
 ``write_timing_model`` leaves every ``set_timing_derate`` out of its arcs,
-so the derates go in as delays. The view's session writes the top's delays
-as SDF with the outputs unloaded, as ``write_timing_model`` times them. Each
-cell delay is scaled by the cell derate and each net delay by the net derate,
-the early one into the minimum and the late one into the maximum, and the SDF
-is read back in place of the derates. The session stops unless every arc is
-annotated. Slews and timing checks stay as sign-off computes them, so the
-view's arcs are the derated sign-off timing of the same paths.
-``write_timing_model`` builds each output's load table from the driving
-cell's bare Liberty table above the output's own load (the output pin's
-capacitance in the view), so that part is scaled afterwards by the late cell
-derate. Derated copies of the cell and engine Liberty, read with ``-max`` and
-``-min``, were tried first and dropped: the delay calculator takes a driver's
-resistance from the slope of its delay table, so scaled delay tables changed
-the slews as well as the delays.
+so the derates go in as delays. In the view's session, with the outputs
+unloaded as ``write_timing_model`` times them, every delay arc of the top is
+annotated with its own delay times the derate, the cell derate on cell arcs
+and the net derate on wires, the early one into the minimum and the late one
+into the maximum. The session stops unless every arc is annotated. Slews and
+timing checks stay as sign-off computes them, so the view's arcs are the
+derated sign-off timing of the same paths. ``write_timing_model`` builds each
+output's load table from the driving cell's bare Liberty table above the
+output's own load (the output pin's capacitance in the view), so that part is
+scaled afterwards by the late cell derate. Two other ways were tried and
+dropped. Derated copies of the cell and engine Liberty, read with ``-max``
+and ``-min``, changed the slews as well, because the delay calculator takes a
+driver's resistance from the slope of its delay table. A derated SDF read
+back with ``read_sdf`` gave a cell's unconditional delay to its conditional
+arcs as well and merged the input edges of non-unate arcs (the select of
+``sg13g2_mux2_1``, for example).
 
 The view's setup and hold arcs from a data input include the delay of the
 ``sg13g2_buf_2`` that the SDC assumes at every input, and the chip adds the

@@ -68,7 +68,7 @@ $(HANDOFF_DIR)/vardar_azc_slow_aged.lib $(HANDOFF_DIR)/vardar_azc_func.sdc $(HAN
 $(HANDOFF_DIR)/vardar_azc_typ.lib: $(HANDOFF_TOP_SPEF)/$(HANDOFF_CORNER_typ).spef
 $(HANDOFF_DIR)/vardar_azc_fast.lib: $(HANDOFF_TOP_SPEF)/$(HANDOFF_CORNER_fast).spef
 
-# The derated SDF and the view before its load tables are derated stay in HANDOFF_WORK.
+# Each view as write_timing_model gives it, before its load tables are derated, stays in HANDOFF_WORK.
 HANDOFF_WORK = build/handoff_work
 
 $(HANDOFF_DIR)/vardar_azc_%.lib: $(HANDOFF_SESSION_INPUTS) $(ENGINE_VIEW_FILES) scripts/derate_view.py

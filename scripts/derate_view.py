@@ -7,7 +7,6 @@ import sys
 from pathlib import Path
 
 NUMBER = r"[-+]?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?"
-TRIPLET = re.compile(r"\(([^():]*):([^():]*):([^():]*)\)")
 
 # Arcs of a timing view that are no delay from a pin to an output
 CHECK_TYPES = {"setup_rising", "setup_falling", "hold_rising", "hold_falling", "recovery_rising",
@@ -21,47 +20,6 @@ def fail(message):
     sys.exit(f"derate_view.py: {message}")
 
 
-# SDF
-# Each delay triplet of write_sdf is (min::max). The min value is the early one and the max value the
-# late one, as read_sdf annotates them to the early and late analysis.
-def derate_sdf(arguments):
-    def scale(match, early, late):
-        low, typical, high = (text.strip() for text in match.groups())
-        if typical or not re.fullmatch(NUMBER, low) or not re.fullmatch(NUMBER, high):
-            fail(f"a delay triplet that is not (min::max): {match.group(0)}")
-        return f"({float(low) * early:.{arguments.digits}f}::{float(high) * late:.{arguments.digits}f})"
-
-    lines = []
-    counts = {"IOPATH": 0, "INTERCONNECT": 0}
-    check_depth = 0
-    for line in arguments.source.read_text().splitlines():
-        stripped = line.strip()
-        # Timing checks stay with the session, because the grade sets no check derate.
-        if check_depth or stripped.startswith("(TIMINGCHECK"):
-            check_depth += line.count("(") - line.count(")")
-            continue
-        kind = stripped.split()[0].lstrip("(") if stripped else ""
-        if kind in counts:
-            early, late = arguments.cell if kind == "IOPATH" else arguments.net
-            line, found = TRIPLET.subn(lambda match: scale(match, early, late), line)
-            if found == 0:
-                fail(f"no delay triplet in: {stripped}")
-            counts[kind] += 1
-        elif TRIPLET.search(line) and kind not in ("VOLTAGE", "PROCESS", "TEMPERATURE"):
-            fail(f"a delay outside IOPATH and INTERCONNECT: {stripped}")
-        lines.append(line)
-    if check_depth:
-        fail("a TIMINGCHECK group without its end")
-    if not counts["IOPATH"] or not counts["INTERCONNECT"]:
-        fail(f"{arguments.source} has {counts['IOPATH']} cell and {counts['INTERCONNECT']} net delays")
-
-    arguments.target.write_text("\n".join(lines) + "\n")
-    print(f"derate_view sdf: {counts['IOPATH']} cell delays at {arguments.cell[0]:g} early and "
-          f"{arguments.cell[1]:g} late, {counts['INTERCONNECT']} net delays at {arguments.net[0]:g} and "
-          f"{arguments.net[1]:g}")
-
-
-# LIBERTY
 TOKEN = re.compile(r"""
     (?P<comment>/\*.*?\*/)
   | (?P<open>(?P<group>\w+)\s*\((?P<args>[^)]*)\)\s*\{)
@@ -184,31 +142,16 @@ def derate_model(arguments):
     for start, end, replacement in sorted(edits, reverse=True):
         text = text[:start] + replacement + text[end:]
     arguments.target.write_text(text)
-    print(f"derate_view model: {len(edits)} load tables of {arcs} delay arcs scaled about their own load "
+    print(f"derate_view: {len(edits)} load tables of {arcs} delay arcs scaled about their own load "
           f"at {arguments.late:g}")
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Carry the grade's derates into a timing view.")
-    commands = parser.add_subparsers(dest="command", required=True)
-
-    sdf = commands.add_parser("sdf", help="scale the delays of an SDF from write_sdf")
-    sdf.add_argument("source", type=Path)
-    sdf.add_argument("target", type=Path)
-    sdf.add_argument("--cell", nargs=2, type=float, required=True, metavar=("EARLY", "LATE"))
-    sdf.add_argument("--net", nargs=2, type=float, required=True, metavar=("EARLY", "LATE"))
-    sdf.add_argument("--digits", type=int, default=6)
-
-    model = commands.add_parser("model", help="scale the load increments of a view from write_timing_model")
-    model.add_argument("source", type=Path)
-    model.add_argument("target", type=Path)
-    model.add_argument("--late", type=float, required=True, help="the late cell derate")
-
-    arguments = parser.parse_args()
-    if arguments.command == "sdf":
-        derate_sdf(arguments)
-    else:
-        derate_model(arguments)
+    parser = argparse.ArgumentParser(description="Scale the load increments of a view from write_timing_model.")
+    parser.add_argument("source", type=Path)
+    parser.add_argument("target", type=Path)
+    parser.add_argument("--late", type=float, required=True, help="the late cell derate")
+    derate_model(parser.parse_args())
 
 
 if __name__ == "__main__":

@@ -124,26 +124,51 @@ if {$view in {func shift}} {
 }
 
 # TIMING VIEW
-# write_timing_model drops every set_timing_derate, so the grade's derates reach the view as annotated
-# delays. The session's delays are written with the outputs unloaded, as write_timing_model times
-# them, scaled to early and late and read back in place of the derates.
+# write_timing_model drops every set_timing_derate, so the grade's derates go into the delays. Each
+# delay arc of the graph is annotated with its own delay times the derate, cell or net, early into
+# the minimum and late into the maximum, with the outputs unloaded as write_timing_model times them.
+# Timing checks keep their own values, because the grade sets no check derate. A derated SDF is no
+# substitute: read_sdf gives a cell's unconditional IOPATH to its conditional arcs as well, and
+# merges the input edges of non-unate arcs.
 set work $::env(HANDOFF_WORK)
 file mkdir $work
 set_load 0 [all_outputs]
-write_sdf -digits 6 -no_timestamp $work/vardar_azc_$view.sdf
-puts [exec python3 scripts/derate_view.py sdf $work/vardar_azc_$view.sdf $work/vardar_azc_${view}_derated.sdf \
-    --cell $grade_derate($role,cell_early) $grade_derate($role,cell_late) \
-    --net $grade_derate($role,net_early) $grade_derate($role,net_late)]
+sta::find_delays
+set scene [sta::cmd_scene]
+set delay_roles {wire combinational {Reg Clk to Q} {Reg Set/Clr} {Latch En to Q} {Latch D to Q} \
+    {tristate enable} {tristate disable}}
+set check_roles {setup hold recovery removal width period skew nochange}
+set annotated 0
+set vertices [sta::vertex_iterator]
+while {[$vertices has_next]} {
+    set edges [[$vertices next] out_edge_iterator]
+    while {[$edges has_next]} {
+        set edge [$edges next]
+        set edge_role [$edge role]
+        if {$edge_role in $check_roles} continue
+        if {$edge_role ni $delay_roles} { error "an edge of role $edge_role, which the derate does not cover" }
+        set kind [expr {$edge_role eq "wire" ? "net" : "cell"}]
+        foreach arc [$edge timing_arcs] {
+            foreach {analysis side} {min early max late} {
+                set delay [$edge arc_delay $arc $scene $analysis]
+                sta::set_arc_delay $edge $arc $scene $analysis [expr {$delay * $grade_derate($role,${kind}_$side)}]
+                incr annotated
+            }
+        }
+    }
+    $edges finish
+}
+$vertices finish
 unset_timing_derate
-read_sdf $work/vardar_azc_${view}_derated.sdf
+puts "derate: $annotated delays annotated at the $role corner's derates"
 tee -quiet -variable annotation {report_annotated_delay}
 puts $annotation
 if {![regexp -line {^\s+(\d+)\s+\1\s+0\s*$} $annotation]} {
-    error "the derated SDF leaves delays of final.odb unannotated"
+    error "delays of final.odb are left without the derate"
 }
 
 # The view's load tables take the driving cell's bare table above the output's own load, so that
 # part gets the late cell derate afterwards.
 write_timing_model -library_name vardar_azc_$view -cell_name vardar_azc $work/vardar_azc_$view.lib
-puts [exec python3 scripts/derate_view.py model $work/vardar_azc_$view.lib $handoff/vardar_azc_$view.lib \
+puts [exec python3 scripts/derate_view.py $work/vardar_azc_$view.lib $handoff/vardar_azc_$view.lib \
     --late $grade_derate($role,cell_late)]
