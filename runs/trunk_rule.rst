@@ -75,12 +75,58 @@ nets among the routed wires, since the whole top routes globally in 20 s
 with no overflow. This removes the third kind; its figures are in the run
 record of the top's closure.
 
+E9 (engine, clean build through the route stage, then the detailed router
+alone on the routed database). The build repeated C1 exactly at the route
+stage (94 faults, 122.7 um on Metal2, 287.6 um on Metal3, 25.48 mm on Metal4
+and Metal5, setup -0.036 ns, hold -0.167 ns fast and -0.046 ns slow, no DRC
+violations). We compared every trunk net's wire on Metal2 and Metal3 with the
+global route's guides and with the detailed router's preferred access point
+of each of the 369 trunk pins. The gcells are 7.2 um square.
+
+- 43 segments (117.9 um) start at a pin whose access point lies outside the
+  gcell that the global router took for the pin. A ``sg13g2_buf_16`` output
+  spans 7.4 um, so its access point and the guide's pin gcell often differ::
+
+    clknet_1_0_0_clk_regs  access point (709.92, 635.88), pin gcell x 712.8 to 720.0
+    Metal2 (708960 637980) -> (708960 641340) to the Metal5 guide's row
+
+- 125 segments (279.7 um) start at pins whose access point lies in their
+  guide. Most join two pins of one net that lie a row apart, such as sibling
+  buffers placed one above the other (``clkbuf_3_4_0_clk_regs`` and
+  ``clkbuf_3_5_0_clk_regs``, inputs 3.78 um apart at x = 1172.16 um, joined
+  by 3.36 um of Metal2). The rest are stacks moved off the pin, partly where
+  a pin lies under a TopMetal1 strap pair, whose rail stacks put 1.93 um pads
+  on Metal2 to Metal5 at every row edge (``clkbuf_leaf_19_clk_regs``, 12.96 um
+  of Metal3 from a pin under the strap at 1378.3 to 1380.5 um). Only 23 of
+  the 126 pins with a fault lie within 1 um of a strap, so the grid is not
+  the main cause.
+- The short net ``datapath_clk`` (6 segments, 12.6 um) lies under the strap
+  at 704.1 to 706.3 um, with a rail stack between its two pins.
+
+Three changes were tried with only the 97 trunk nets routed again and every
+other net kept, which took about 12 minutes with 3 threads.
+
+- Metal2 and Metal3 guides of the trunk nets removed. The router refuses the
+  nets (DRT-0218, "Guide is not connected to design"), since the guides must
+  join the Metal1 pin to Metal4 layer by layer.
+- Via1 to Via3 stacks drawn as wire at each trunk pin's preferred access
+  point before routing. The router removed them and routed the nets as
+  before, with 100 faults, 150.6 um on Metal2 and 301.0 um on Metal3.
+- The trunk rule given 3 um on Metal2 and Metal3, wider than any wire can
+  lie near a pin. The router still drew wire on both layers. It began with
+  955 violations and after 14 iterations and 45 minutes still had 5, all
+  MINIMUMCUT on Metal3 (two cuts on wire wider than 1.4 um), when it was
+  stopped. Its trunk figures were not measured. A width below 1.4 um is
+  what E7 tried.
+
 Left open
 ---------
 
 - The first two kinds remain on both levels, and the trunk check fails on
   them. Neither a wider rule on the lower layers nor a separate first pass
   got the router to stack straight up at every trunk pin.
-- Not tried yet: moving each trunk buffer by a few sites so that its pins
-  lie under free Metal4 and Metal5 tracks, and routing the trunk nets'
-  pin stacks as fixed wiring before the detailed router runs.
+- Drawn pin stacks (E9) are removed by the detailed router, and the guides
+  on Metal2 and Metal3 cannot be dropped. Not tried yet: running pin access
+  ahead of global routing, so that the global router takes each pin's gcell
+  from the detailed router's own access point, and placing sibling tree
+  buffers apart and clear of the strap pairs at the tree stage.
