@@ -117,10 +117,10 @@ the edge at which the banks take the read address of an issue.
 
 Engine e receives the sequencer's command stream through e more registers
 than engine 0, so it runs e cycles behind. Pixel k of engine e therefore
-reaches the merge one cycle after that of engine e - 1, the merge is idle when
-each arrives, and every pixel takes exactly 10 cycles from the window read of
-its last tap to the port. At most two transport registers may be added where
-the floorplan needs them, which keeps the bound of 12 cycles.
+reaches the merge one cycle after that of engine e - 1, and the merge is idle
+when each arrives. Every pixel takes exactly 10 cycles from the window read of
+its last tap to the port. The specification's bound is 12 cycles, so a
+floorplan can add up to two transport registers on that path.
 
 Pixel starts and back-pressure
 ------------------------------
@@ -129,16 +129,19 @@ The sequencer starts a pixel column only against credits. Each engine has a
 merge FIFO of three entries, and the engine takes part in a column only while
 it holds a free entry for each of its pixels in flight.
 
-Two entries do not keep the full rate. A pixel started at edge D has its last
-issue at D+14, and the command passes the sequencer register, the spine
-register, e stagger registers and the engine's 10 edges, so the pixel leaves
-its FIFO at D+28+e and the credit is back at D+29+e. The column after next
-starts at D+30 and decides on the counters of D+29, which leaves no margin
-for engine 3 and none at all once a table write adds a hold. With three
-entries, engine 3 has 12 cycles to spare. When ``pixel_ready`` is held low the
-FIFOs fill and the starts stop, in every engine at its own slot. Nothing stalls
-behind the window read, because the read capture registers have no logic in
-front of them.
+Three entries are needed for the full rate. A pixel started at edge D has
+its last issue at D+14, and the command passes the sequencer register, the
+spine register, e stagger registers and the engine's 10 edges, so the pixel
+leaves its FIFO at D+28+e and the credit is back at D+29+e. With two entries
+the column after next would need that credit. It starts at D+30 and decides
+on the counters of D+29, which leaves engine 0 no margin and is up to three
+cycles late for engines 1 to 3. With three entries, engine 3 has 12 cycles to
+spare.
+
+When ``pixel_ready`` is held low the FIFOs fill and the starts stop, in every
+engine at its own slot. Back-pressure acts only on the starts and nothing
+behind the window read stalls, so the read capture registers need no enable
+and have no logic in front of them.
 
 A table write takes an engine's table port for one cycle. The sequencer then
 holds the issue of all four engines for one cycle, each in its own slot, and
@@ -147,9 +150,9 @@ step, so the merge order is kept. The core acknowledges a table write only
 after the addressed engine's table macro has taken it, so a core reset just
 after an OKAY cannot lose the write.
 
-Column k takes engine e only when 112e + k is below B. A narrow last tile
-therefore leaves the higher engines idle, and the merge never waits for a
-pixel that nobody computes.
+Column k takes engine e only when 112e + k is below the tile width B. A
+narrow last tile therefore leaves the higher engines idle, and the merge never
+waits for a pixel that no engine computes.
 
 Clocks and modes
 ----------------
