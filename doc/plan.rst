@@ -187,12 +187,13 @@ Clocks and modes
   ``clk`` and one on ``hclk``.
 - Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``test_mode``.
 - The flow's own constraints leave ``scan_en`` and ``test_mode`` free and
-  time them against ``clk`` only, so that one repair sees both modes' paths.
-  Shift mode launches ``scan_en`` on ``hclk``, whose tree is about 0.7 ns
-  shallower than ``clk``'s at the engines, so the top's hold is repaired a
-  second time after the tree, in a session that reads the constraints in
-  shift mode. It adds 0.1 ns of hold uncertainty at the engines' clock pins,
-  because the engine's timing view carries no derate on its hold arcs.
+  time them against ``clk`` only, so that one repair sees the paths of both
+  modes. Shift mode launches ``scan_en`` on ``hclk``, whose tree is about
+  0.7 ns shallower than ``clk``'s at the engines. The top's hold is therefore
+  repaired a second time after the clock tree, in a session that reads the
+  shift-mode constraints. That session adds 0.1 ns of hold uncertainty at the
+  engines' clock pins, because the engine's timing view carries no derate on
+  its hold arcs.
 
 Clock-domain crossing
 ---------------------
@@ -252,9 +253,9 @@ Budgets
   1.0% for the top grid down to the engine pins.
 - 5,800 lines/s at 100 MHz allow 17,241 cycles per swath line, which is nine
   448-bin tile lines and one 64-bin tile line. With no overhead these take
-  9 x 1,680 + 960 = 16,080 cycles. The locked goals are a 448-bin tile line in
-  at most 1,800 cycles, and nine of them plus one 64-bin tile line in at most
-  17,241.
+  9 x 1,680 + 960 = 16,080 cycles. The specification's goals are a 448-bin
+  tile line in at most 1,800 cycles, and nine of them plus one 64-bin tile
+  line in at most 17,241.
 
 Grade
 -----
@@ -263,7 +264,8 @@ Grade
 grade for the flow and the constraints. It only tightens what the PDK gives.
 
 - Cell delays at the slow corner: late 1.05 x 1.07 = 1.1235, early 0.95. At
-  the fast corner: 1.05 and 0.95. Nets: 1.05 and 0.95 at every corner.
+  the typical and fast corners: 1.05 and 0.95. Nets: 1.05 and 0.95 at every
+  corner.
 - Maximum transition 0.8 ns on data nets and 0.35 ns on clock nets, or the
   Liberty's own limit where that is lower.
 - Clock trunks: twice the minimum width and spacing of Metal4 and Metal5, read
