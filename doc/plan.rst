@@ -287,7 +287,7 @@ top's final database from its ECO in run C1E, the design has:
      - Synthesized logic
      - Placed
      - Final
-     - Planned now
+     - Planned
    * - ``azc_engine``
      - 17,000
      - 19,015
@@ -313,15 +313,16 @@ and final counts take every standard cell except fill and antenna diodes
 
 - The engine is over its estimate with ``TAPS_PER_CYCLE`` at 2. One tap a
   cycle would take 3,360 cycles for a 448-bin tile line against the goal of
-  1,800, so 2 stays. A trial synthesis on an earlier commit gave 8,829 cells
-  with one tap against 16,868 with two, and was not repeated on this build.
+  1,800, so the engine keeps two. A synthesis with one tap gave 8,829 cells
+  against 16,868 with two. It was made on an earlier commit and not repeated
+  on this build.
 - After synthesis the engine gains 2,214 tie cells, one for each tied pin.
   1,174 of them hold macro inputs (BIST, bit masks and the data inputs of the
   banks' read ports), and 1,040 the reset pins of flops without a reset,
   because every scan flop of the kit has one. Placement buffering, the clock
   tree (306 buffers) and hold repair (249 delay cells) add the rest.
 - The top's own function needs fewer cells than estimated, and nothing is
-  added to reach the estimate. It grows from 5,193 cells to 9,723 by 1,075
+  added to reach the estimate. The top grows from 5,193 cells to 9,723 by 1,075
   tie cells, the buffers of its long wires, 330 clock buffers and 991 delay
   cells (22 of them the ECO's port clock delays, the rest from hold repair).
 
