@@ -348,16 +348,15 @@ Engine
   the banks only Metal5 is free, so the Metal5 straps leave tracks between
   them for signals and the clock.
 - Utilization is the standard-cell area (without fill and decap) over the
-  core area less the macros. The target is 52%.
-- The floorplan stage sizes the outline from the synthesized cell area. With
-  258,600 um2 of cells (first placement, run E1 of the run table) the core
-  is as wide as two banks and the 20 um gap, and the band between the bank
-  rows comes out at 413 um, so the die is 1406.40 x 1202.04 um.
-- The 52% sizes the outline at the floorplan, and the outline stays while
-  placement, the clock tree, hold repair and the ECO add cells. On the clean
-  build of run C1 the core less the macros is 501,204 um2 (the rows, cut
-  back around the macros, are 469,743 um2 of it). Every standard cell except
-  fill is counted, antenna diodes included.
+  core area less the macros. The floorplan stage sizes the outline for 52%
+  from the synthesized cell area, and the outline stays while placement, the
+  clock tree, hold repair and the ECO add cells. The core is as wide as two
+  banks and the 20 um gap. With 258,600 um2 of cells (run E1, the first
+  placement) the band between the bank rows comes out at 413 um, so the die
+  is 1406.40 x 1202.04 um.
+- On the clean build of run C1 the core less the macros is 501,204 um2 (the
+  rows, cut back around the macros, are 469,743 um2 of it). The table below
+  counts every standard cell except fill, antenna diodes included.
 
   .. list-table::
      :header-rows: 1
