@@ -389,8 +389,9 @@ Top
   (MY), so all four port edges face a vertical hub spine between the columns.
   The spine holds the distributor's per-engine write registers, the command
   stages with the engine stagger, and the pixel merge. These need about
-  128,000 um2 of cells, which is 74% of the rows of an 80 um spine, so the
-  spine is 200 um wide. The registers are placed by script beside the ports
+  128,000 um2 of cells, which would fill 74% of the rows of an 80 um spine,
+  and the buses between the engine ports and the merge run along the spine
+  as well. The spine is therefore 200 um wide. The registers are placed by script beside the ports
   they serve, and the merge on the crossing with the row channel.
 - With the engine's outline, margins of 12 um and the 200 um spine, the die
   is 4555.68 x 2464.56 um with a notch of 1518.72 x 986.58 um.
@@ -405,15 +406,14 @@ Top
   1.4 mm to the merge. The rest of the channel has no rows and no cells.
 - The east third, under the notch, holds the line input registers at the
   north-facing notch edge, the sequencer, and the AHB slave at the south
-  edge. Range lines run from the notch edge along the row channel to the
-  spine, and pixels run from the spine along the same channel to the west
-  edge.
-- The east leg under the notch is mostly empty, because its size is set by
-  the engines and the fixed notch and not by its own logic. Two engines and
-  the spine make the west part 3036.96 um wide and the notch takes a third of
-  the die's width, so the leg is 1518.72 x 1477.98 um, of which the line
-  input, the sequencer, the core registers and the AHB slave fill 52,465 um2
-  (2,748 cells, run C1E) in a strip about 270 um wide along its west edge.
+  edge. It is mostly empty, because its size is set by the engines and the
+  fixed notch and not by its own logic. Two engines and the spine make the
+  west part 3036.96 um wide and the notch takes a third of the die's width,
+  so the east third is 1518.72 x 1477.98 um. The line input, the sequencer,
+  the core registers and the AHB slave fill 52,465 um2 of it (2,748 cells,
+  run C1E), in a strip about 270 um wide along its west edge.
+- Range lines run from the notch edge along the row channel to the spine,
+  and pixels run from the spine along the same channel to the west edge.
 - The top routes on Metal1 to TopMetal1, and its grid is TopMetal1 and
   TopMetal2.
 - Test ports sit on the south edge under the spine, between the engines'
@@ -423,10 +423,11 @@ Long wires
 ~~~~~~~~~~
 
 A ``sg13g2_buf_8`` has a driving resistance of about 0.56 kOhm at the slow
-corner (its transition grows by 0.78 ns per pF). Driving a wire with the
+corner (its transition grows by 0.78 ns per pF). The table gives the wire
+that one buf_8 can drive before its slew reaches 0.56 ns (20% to 80%), which
+is the 0.8 ns limit less the 30% margin that repair keeps. The wire takes the
 platform's per-layer resistance and capacitance, which are correlated with
-the kit's extraction and include coupling, it reaches the 0.8 ns slew limit
-less the 30% margin that repair keeps (0.56 ns, 20% to 80%) at these lengths:
+the kit's extraction and include coupling.
 
 .. list-table::
    :header-rows: 1
@@ -452,17 +453,18 @@ less the 30% margin that repair keeps (0.56 ns, 20% to 80%) at these lengths:
      - 0.086
      - 2,860 um
 
-The technology LEF alone (0.103 Ohm per square, no coupling) gives about
-3 mm on every layer, which extraction does not bear out.
+The technology LEF's figures (0.103 Ohm per square, no coupling) would give
+about 3 mm on every layer, which extraction does not bear out.
 
 - The top has rows only in the spine and the east leg. A wire that crosses a
   half of the row channel (1,406 um) or runs along an engine can get a
   repeater only at its ends, so a repeater plan with a wire length below
-  1,406 um puts buffers where no row lies. Run G3 capped repair at 1,000 um:
-  its 974 buffers were legalized far from their places, and global routing
-  read 77 slew misses up to 7.5 ns and 16% more wire, against 14 without the
-  cap. Repair at placement keeps the tool's own cap (1,471 um from the same
-  figures), which lies above the longest run without rows.
+  1,406 um puts buffers where no row lies. With repair capped at 1,000 um
+  (run G3), its 974 buffers were legalized far from their places, and global
+  routing read 77 slew misses up to 7.5 ns and 16% more wire, against 14
+  without the cap. Repair at placement therefore keeps the tool's own cap
+  (1,471 um from the same figures), which lies above the longest run without
+  rows.
 - The long crossings are instead put on the upper layers, where 1.4 mm is
   within the limit. Global routing weighs wire resistance in its layer
   assignment for the 30% most critical nets, which took the estimated slew
