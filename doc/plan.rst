@@ -456,7 +456,7 @@ the kit's extraction and include coupling.
 The technology LEF's figures (0.103 Ohm per square, no coupling) would give
 about 3 mm on every layer, which extraction does not bear out.
 
-- The top has rows only in the spine and the east leg. A wire that crosses a
+- The top has rows only in the spine and the east third. A wire that crosses a
   half of the row channel (1,406 um) or runs along an engine can get a
   repeater only at its ends, so a repeater plan with a wire length below
   1,406 um puts buffers where no row lies. With repair capped at 1,000 um
@@ -474,8 +474,8 @@ about 3 mm on every layer, which extraction does not bear out.
 Spine routing
 ~~~~~~~~~~~~~
 
-We count the spine's wiring against its tracks as the row channel is
-counted, on the routed top of run C1E. The spine is the gap between the
+We count the spine's wiring against its tracks on the routed top of run
+C1E, in the same way as the row channel's load. The spine is the gap between the
 engine columns, x 1418.40 to 1618.56 um over the core's height (y 11.34 to
 2453.22 um). On the vertical layers the wires that cross a cut across the
 spine are counted at cuts every 10 um, against the tracks across its
@@ -525,14 +525,14 @@ width and spacing. The grid's via stacks take about 1% of Metal2 to Metal5.
   centre). They leave 27 and 28 tracks between the pairs and 7 and 8 at the
   spine's edges for the long north-south buses. Wires of over 200 um along
   the spine number 210 on Metal4, 194 on Metal2 and 24 on TopMetal1.
-- The count does not show what the router met. In C1E, eight nets between
-  the command stages and one table bit leave the spine and run around
-  engines 0 and 2 through the 12 um die margin, with up to 8.6 mm of wire
-  for 1.2 mm between their pins, and global routing turned the trunk rule
-  off on 15 clock nets. The spine must therefore be judged at global route
-  too, where its derating (0.3 on Metal2, 0.1 above) and the pin access in
-  its rows count. These detours are open
-  (``runs/top_channel_evidence_c1e.rst``).
+- Free tracks at every cut do not mean that the router finds a path. In
+  C1E, eight nets between the command stages and one table bit leave the
+  spine and run around engines 0 and 2 through the 12 um die margin, with up
+  to 8.6 mm of wire for 1.2 mm between their pins, and global routing turned
+  the trunk rule off on 15 clock nets. A change to the spine must therefore
+  also be judged at global route, where its derating (0.3 on Metal2, 0.1
+  above) and the pin access in its rows count. These detours are open (run
+  record "C1E: routed evidence on the row channel", section Detours).
 
 Clock trees
 ~~~~~~~~~~~
@@ -552,14 +552,15 @@ Clock trees
   fault. The router does not keep to this at every pin: it lands some stacks
   a few microns off the pin and joins them on Metal2 or Metal3, and routes
   nets of a few microns (a clock gate beside its first buffer) below Metal4
-  altogether. Those faults are open.
+  altogether. Those faults are open (run record "Clock trunk rule", section
+  Left open).
 - In the engine, the SRAM clock pins hang on the register tree about one
   buffer ahead of their read capture registers.
-- At the top, the tree builder builds the spine's tree only. Over the whole
-  L it put its branches on the engines and in the notch, with 6.9 ns of
-  latency at the far registers. The east third's ``clk`` sinks and every
-  ``hclk`` sink get trees of groups of 8 by location, and each clock gate is
-  moved beside its own tree.
+- At the top, the tree builder is given the spine's sinks only, because
+  over the whole L it puts branches on the engines and in the notch (6.9 ns
+  of latency at the far registers in run T3). The east third's ``clk`` sinks
+  and every ``hclk`` sink get trees of groups of 8 by location, and each
+  clock gate is moved beside its own tree.
 - Each engine's ``clk`` pin gets a buffer of its own, fed from the spine's
   tree where the clock arrives one engine insertion delay (the
   ``max_clock_tree_path`` of the engine's slow view, 2.09 ns) before the top
@@ -567,8 +568,10 @@ Clock trees
   the top's registers beside its ports do. Where the engines all hang on one
   tree net, as on the clock port buffer's own net, they share a
   ``sg13g2_buf_16`` at the centre of their pins in the spine. Fed straight
-  from that net's 5.5 mm of trunk, their buffers had 1.7 ns of input slew.
+  from that net's 5.5 mm of trunk, their buffers saw up to 1.7 ns of input
+  slew in run C1E.
 - The top's ECO puts a delay cell ahead of each leaf buffer of the spine's
   ungated tree that clocks a port register more than 0.3 ns before the mean
-  arrival, so that the port registers stay within the 0.5 ns port skew
-  (``runs/top_eco.rst``).
+  arrival, so that the port registers stay within the 0.5 ns port skew (run
+  record "T5, C1 and C1E: the top's ECO and the clean-checkout run", section
+  What the ECO does).
