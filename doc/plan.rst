@@ -6,8 +6,8 @@ processor. It sums 30 presummed, range-compressed lines along the hyperbolic
 migration path of each output pixel, with linear interpolation between
 adjacent range bins and a range-dependent phase rotation of every echo. It is
 closed on IHP SG13G2 at 100 MHz at the slow corner (1.08 V, 125 C) under a
-15-year aging grade. What is seen at the ports and registers is specified in
-the Vardar-AZC interface note, which this plan does not repeat.
+15-year aging grade. The ports and registers are specified in the Vardar-AZC
+interface note.
 
 Units
 -----
