@@ -391,8 +391,9 @@ Top
   stages with the engine stagger, and the pixel merge. These need about
   128,000 um2 of cells, which would fill 74% of the rows of an 80 um spine,
   and the buses between the engine ports and the merge run along the spine
-  as well. The spine is therefore 200 um wide. The registers are placed by script beside the ports
-  they serve, and the merge on the crossing with the row channel.
+  as well. The spine is therefore 200 um wide. The registers are placed by
+  script beside the ports they serve, and the merge on the crossing with the
+  row channel.
 - With the engine's outline, margins of 12 um and the 200 um spine, the die
   is 4555.68 x 2464.56 um with a notch of 1518.72 x 986.58 um.
 - The gap between the rows is a plain channel of at most 40 um (37.8 um).
