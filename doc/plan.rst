@@ -476,8 +476,8 @@ Spine routing
 ~~~~~~~~~~~~~
 
 We count the spine's wiring against its tracks on the routed top of run
-C1E, in the same way as the row channel's load. The spine is the gap between the
-engine columns, x 1418.40 to 1618.56 um over the core's height (y 11.34 to
+C1E, in the same way as the row channel's load. The spine is the gap between
+the engine columns, x 1418.40 to 1618.56 um over the core's height (y 11.34 to
 2453.22 um). On the vertical layers the wires that cross a cut across the
 spine are counted at cuts every 10 um, against the tracks across its
 200.16 um. The horizontal layers only cross the spine, so for them the
