@@ -4,8 +4,8 @@ Vardar-AZC design plan
 Vardar-AZC is the time-domain azimuth correlator of a small-satellite SAR
 processor. It sums 30 presummed, range-compressed lines along the hyperbolic
 migration path of each output pixel, with linear interpolation between
-adjacent range bins and a range-dependent phase rotation of every echo. It is
-closed on IHP SG13G2 at 100 MHz at the slow corner (1.08 V, 125 C) under a
+adjacent range bins and a range-dependent phase rotation of every echo. It is designed
+for IHP SG13G2 at 100 MHz at the slow corner (1.08 V, 125 C) under a
 15-year aging grade. The ports and registers are specified in the Vardar-AZC
 interface note.
 
@@ -186,14 +186,16 @@ Clocks and modes
   chain runs between an engine and the top's flops. The top has two chains on
   ``clk`` and one on ``hclk``.
 - Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``test_mode``.
-- The flow's own constraints leave ``scan_en`` and ``test_mode`` free and
-  time them against ``clk`` only, so that one repair sees the paths of both
-  modes. Shift mode launches ``scan_en`` on ``hclk``, whose tree is about
-  0.7 ns shallower than ``clk``'s at the engines. The top's hold is therefore
-  repaired a second time after the clock tree, in a session that reads the
-  shift-mode constraints. That session adds 0.1 ns of hold uncertainty at the
-  engines' clock pins, because the engine's timing view carries no derate on
-  its hold arcs.
+- The flow's own constraints leave ``scan_en`` and ``test_mode`` free at the
+  functional periods and time each against the registers of its launching
+  clock only, so that one repair sees the paths of both modes. Shift mode
+  also times ``scan_en`` launched on ``hclk`` into the engines' ``clk``
+  registers, and ``hclk``'s tree is about 0.7 ns shallower than ``clk``'s at
+  the engines. The top's hold is therefore repaired a second time after the
+  clock tree, in a session that reads the shift-mode constraints, with a
+  margin of 0.1 ns. That session raises the hold uncertainty at the engines'
+  clock pins from 0.05 to 0.15 ns, because the engine's timing view carries
+  no derate on its hold arcs.
 
 Clock-domain crossing
 ---------------------
@@ -351,8 +353,8 @@ Engine
   core area less the macros. The floorplan stage sizes the outline for 52%
   from the synthesized cell area, and the outline stays while placement, the
   clock tree, hold repair and the ECO add cells. The core is as wide as two
-  banks and the 20 um gap. With 258,600 um2 of cells (run E1, the first
-  placement) the band between the bank rows comes out at 413 um, so the die
+  banks and the 20 um gap. With 258,363 um2 of synthesized cells (the
+  floorplan stage of run C2) the band between the bank rows comes out at 413 um, so the die
   is 1406.40 x 1202.04 um.
 - On the clean build of run C1 the core less the macros is 501,204 um2 (the
   rows, cut back around the macros, are 469,743 um2 of it). The table below
@@ -394,7 +396,8 @@ Top
   as well. The spine is therefore 200 um wide. The registers are placed by
   script beside the ports they serve, and the merge on the crossing with the
   row channel.
-- With the engine's outline, margins of 12 um and the 200 um spine, the die
+- With the engine's outline, margins of 12 um west and east and 11.34 um
+  south and north, and the 200 um spine, the die
   is 4555.68 x 2464.56 um with a notch of 1518.72 x 986.58 um.
 - The gap between the rows is a plain channel of at most 40 um (37.8 um).
   Every east-west top signal uses it, because over the engines the top has
@@ -404,7 +407,8 @@ Top
   sites (7.68 um) at the channel's west mouth, x 12.00 to 19.68 um on the
   channel's lowest row clear of the engines (y 1217.16 um), beside the pin.
   The external driver then sees only the pin's stub, and the buf_8 drives the
-  1.4 mm to the merge. The rest of the channel has no rows and no cells.
+  1.4 mm to the merge. Apart from its crossing with the spine, where the spine's rows
+  continue, the channel has no rows and no cells.
 - The east third, under the notch, holds the line input registers at the
   north-facing notch edge, the sequencer, and the AHB slave at the south
   edge. It is mostly empty, because its size is set by the engines and the
@@ -462,7 +466,7 @@ about 3 mm on every layer, which extraction does not bear out.
   repeater only at its ends, so a repeater plan with a wire length below
   1,406 um puts buffers where no row lies. With repair capped at 1,000 um
   (run G3), its 974 buffers were legalized far from their places, and global
-  routing read 77 slew misses up to 7.5 ns and 16% more wire, against 14
+  routing read 77 slew misses up to 7.5 ns and 16% more wire, against 9
   without the cap. Repair at placement therefore keeps the tool's own cap
   (1,471 um from the same figures), which lies above the longest run without
   rows.
