@@ -63,6 +63,6 @@ Result
      - 0
 
 C2 and C3 are the two clean builds of commit 8efa81d. Their ECOs routed
-9,561 and 9,566 nets again. The ECO's detailed routing still takes most of
-its time (about 75 minutes with two antenna rounds), because every net is
-routed again.
+9,561 and 9,566 nets again. C3's ECO stage took about 100 minutes from its routed
+database, nearly all of it in detailed routing with one antenna round,
+because every net is routed again.
