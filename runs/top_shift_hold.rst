@@ -32,7 +32,7 @@ The tree stage now ends with a second hold repair
 mode, the mode's case analysis included. It repairs with a margin of 0.1 ns
 and adds 0.15 ns of hold uncertainty at the four engine clock pins, so that
 the engines' scan enables keep 0.1 ns more than the view shows. A margin of
-0.2 ns everywhere took 1,240 delay cells. In the clean build C2 the repair
+0.2 ns everywhere took 1,240 delay cells. In the clean builds C2 and C3 the repair
 read the following on the placement estimate::
 
     worst slack min -0.932
@@ -48,13 +48,14 @@ Result
 
    * - Shift mode, fast corner
      - C1E
-     - C2
-   * - Hold, sign-off (ns)
-     - -0.169 (4 endpoints)
-     - @SIGNOFF_SHIFT_HOLD@
-   * - Hold, flat check (ns)
-     - -0.271 (764 endpoints)
-     - @FLAT_SHIFT_HOLD@
+     - C3
+   * - Hold, sign-off
+     - -0.169 ns (4 endpoints)
+     - met (every slack item of the run passes)
    * - Delay cells added for shift hold
      - none
      - 250 at the tree stage
+
+C2 and C3 are the two clean builds of commit 8efa81d, and the figures above
+come from C3, the first to finish. The flat check's figure on C3 is in
+``clean_signoff_c3.txt``.
