@@ -77,6 +77,46 @@ clock buffer and the shift hold repair. At its route stage (OpenRCX
 extraction) it had 27 slew misses, worst 1.10 ns, against 64 and 5
 capacitance misses for C1, and functional setup of -0.084 ns on 2 endpoints
 against -0.310 ns on 20.
-T6's ECO was ended by a stop of the machine during its detailed routing, so
-its sign-off figures are those of the clean build C2, recorded in
-``runs/clean_signoff_c2.txt``.
+T6's ECO was ended by a stop of the machine during its detailed routing.
+
+Result on the clean build
+-------------------------
+
+C3 is a clean build of commit 8efa81d with all of the above in its flow. Its
+route stage read 23 slew misses (worst 1.24 ns at ``wire5275/A``), its ECO
+ended with 6 on its own extraction (worst 0.85 ns), and sign-off reads::
+
+    fail slew/func/slow_1p08V_125C: 13 pins over; worst _5279_/A 0.9449 ns (at most 0.8),
+         _5271_/Y 0.9434 ns (at most 0.8)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner, sign-off
+     - C1
+     - C1E
+     - C3
+   * - Pins over 0.8 ns
+     - 99, worst 6.637 ns
+     - 72, worst 4.102 ns
+     - 13, worst 0.945 ns
+   * - Pins over the capacitance limit
+     - 7
+     - 1
+     - none
+   * - Typical and fast corners
+     - 42 and 31 pins over
+     - 56 and 51 pins over
+     - none over
+
+The 13 pins are on spine nets driven by logic gates (``_5271_``,
+``_5048_``, ``_5243_``), at the inputs of two repeaters (``wire5337``,
+``wire5226``) and on the ``pixel_data[14]`` and ``[23]`` outputs. The ECO
+strengthens buffer and inverter drivers in place and puts a 16-drive buffer
+beside other drivers, in two rounds, judged on its own extraction, which
+reads these nets about 0.1 ns below sign-off's. The miss stays open with
+three attempts recorded (placement repair with a wire cap, G3; layer
+assignment and the port buffer, G2 and G4; the ECO's driver repair, C1E and
+C3). What is left to try is a third ECO round judged against sign-off's own
+extraction with a margin of 0.15 ns, which costs one more detailed route of
+the whole top (about 100 minutes).
