@@ -78,19 +78,19 @@ whole length.
 
    * - Rail
      - Engine (C1)
-     - Top, to the engine pins (C1E)
+     - Top, to the engine pins (C3)
      - Block
      - Left to the chip's grid
    * - ``VDD``
      - 0.057%
-     - 0.102%
-     - 0.158%
+     - 0.10% (1.23 mV)
+     - 0.16%
      - 2.84% (34.1 mV of 1.2 V)
    * - ``VSS``
      - 0.050%
-     - 0.169%
-     - 0.219%
-     - 2.78% (33.4 mV of 1.2 V)
+     - 0.16% (1.86 mV)
+     - 0.21%
+     - 2.79% (33.5 mV of 1.2 V)
 
 The plan shares the 3% as 2.0% inside an engine and 1.0% for the top, which
 would leave nothing if each level used its whole share. The last column is
@@ -260,9 +260,7 @@ crosses between an engine and the top, so no chain needs a lockup latch.
 
 The 11 chains hold 5,932 flops, and each shifts exactly its length in the
 gate-level shift simulation of the top (``make check-scan-top``, C1E). Hold
-in shift mode at the fast corner is open: ``scan_en`` misses hold by
-0.169 ns at the engines' ``scan_en`` pins (C1E), so the chip should give
-``scan_en`` at least that much hold margin until the block closes it.
+in shift mode is met at every corner at sign-off (C3).
 
 Hand-off files
 --------------
