@@ -199,6 +199,24 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      - 0
      - 0 (router)
      - not taken
+   * - C2
+     - both
+     - clean checkout of 8efa81d to GDS, ``make -k signoff handoff``, the second build for reproduction
+     - engine +0.109 (sign-off), top: see ``clean_signoff_c2.txt``
+     - 0
+     - engine +0.055 (sign-off)
+     - 0
+     - 0 (router)
+     - engine 292,830
+   * - C3
+     - both
+     - clean checkout of 8efa81d to GDS, ``make -k signoff handoff``, started with C2; the release build
+     - engine +0.109, top +0.119 (sign-off)
+     - 0
+     - engine +0.055, top +0.074 (sign-off, every mode and corner)
+     - 0
+     - 0 (router), 0 (deck, main rules)
+     - engine 292,830, top 190,403
    * - F1
      - top RTL
      - bench, coverage, mutants
@@ -212,6 +230,6 @@ figure is taken over by the free test inputs that the sign-off modes hold.
 Records: ``engine_place.rst`` (E1), ``engine_route.rst`` (E2, E3),
 ``engine_eco.rst`` (E4, E5, E6),
 ``top_place.rst`` (T1, T2), ``top_route.rst`` (T3, T4), ``top_eco.rst`` (T5, C1, C1E),
-``top_channel_evidence_c1e.rst`` (the row channel on C1E), ``top_slew.rst`` (G1 to G4, T6), ``trunk_rule.rst`` (E7, E8), ``flat_timing_refs.rst`` (the flat check on C1E
-with the sign-off's references) and ``function.rst`` (F1). The clean-checkout run C1 is in ``clean_signoff_c1.txt``. Report excerpts sit
+``top_channel_evidence_c1e.rst`` (the row channel on C1E), ``top_slew.rst`` (G1 to G4, T6), ``trunk_rule.rst`` (E7 to E9), ``top_shift_hold.rst`` and ``top_spine.rst`` (C3), ``flat_timing_refs.rst`` (the flat check on C1E
+with the sign-off's references) and ``function.rst`` (F1). The clean-checkout runs are in ``clean_signoff_c1.txt``, ``clean_signoff_c2.txt`` and ``clean_signoff_c3.txt``, and the release runs in ``release_1_0.rst``. Report excerpts sit
 beside them as ``.txt`` files, and the pictures as ``.png``.

@@ -12,53 +12,85 @@ AHB-Lite slave. It is built for IHP SG13G2 at 100 MHz at the slow corner
 
 ![Routed top after its ECO](runs/top_eco.png)
 
-**Status: not signed off.** Both levels are routed to GDS and built from a
-clean checkout by `make signoff` (run C1, 120 minutes, record in
-`runs/clean_signoff_c1.txt`). The engine's whole sign-off run passes
-(SIGNOFF PASS). The top's whole run after its ECO (C1E) ends SIGNOFF OPEN:
-27 checks pass, among them setup, port skew, equivalence, LVS, DRC, routing,
-antenna, the grid, IR drop, crossings, gate-level simulation, bench,
-coverage and mutants; open are hold in shift mode at the fast corner on the
-engines' `scan_en` pins (-0.169 ns, 4 endpoints) and slew on 72 pins. The
-top's DRC runs the kit's main rules and leaves the extra rules out, as a
-release does above 10,000 cells: one extra-rule run on the flat top had not
-ended after 180 minutes (T4); the engine's own run includes them. Every open
-item stands in `signoff/pending`.
+**Status: release 1.0, not signed off.** Both levels are built from a clean
+checkout by `make signoff` (runs C2 and C3, two clean builds of commit 8efa81d
+started together). The engine passes its whole sign-off run and its release
+run (SIGNOFF PASS). The top's run ends SIGNOFF
+FAIL on the electrical check alone, which `signoff/pending` holds open. 28
+checks pass, among them setup and
+hold in both modes at every corner, port skew, equivalence, LVS, DRC, routing,
+antenna, the grid, IR drop, crossings, gate-level simulation, bench, coverage
+and mutants. Slew fails on 13 pins at the slow corner (worst 0.945 ns against
+0.8 ns). The project's own trunk check fails on both levels. Every open item
+stands in `signoff/pending` and in the release section below.
+
+## Release 1.0
+
+Release 1.0 is the design of commit 8efa81d, built twice from a clean
+checkout (C2 and C3). Later commits up to the tag `v1.0` change only
+documents, run records, the open-item list and the hand-off step's timing
+views, which the release build did not use. The release record is
+`runs/release_1_0.rst`.
+
+Signed off:
+
+- the engine: `make signoff` gives SIGNOFF PASS, and `signoff run --release`
+  passes too (29 checks, C2's build; C3's engine is the same layout).
+
+Not signed off, each open item with its figure and cause:
+
+- top slew: 13 pins over 0.8 ns at the slow corner, worst `_5279_/A` at
+  0.945 ns, on long spine nets driven by logic gates and on two
+  `pixel_data` outputs; the ECO's driver repair is judged on its own
+  extraction, which reads these nets about 0.1 ns below sign-off's
+  (`runs/top_slew.rst`). The top's sign-off run and its release run on C3
+  fail on this item alone.
+- clock trunk rule: the engine has 100 faults on 97 trunk nets and the top 214 on 124, short runs on Metal2 and Metal3 at trunk pins and nets within one global-routing cell (`runs/trunk_rule.rst`, three attempts
+  recorded).
+- row channel load: the row channel beside the spine is loaded to 76.4% against the review's 60% (review R9 stays
+  open).
+- timing views: the top's Liberty views now carry the grade's derates, but
+  the release build wrote them with the earlier, underated step, and the
+  read-back check has not yet passed on a routed top.
+- reproduction: C2 and C3 give the same engine, netlists and views, and
+  identical engine GDS apart from date stamps, but the top diverges from its
+  clock tree stage on, because the tree builder and the mirroring step of
+  detailed placement do not repeat exactly from run to run; the top's files
+  therefore differ between the two builds.
 
 ## Targets and results
 
+The figures come from the clean build C3 of commit 8efa81d (`make -k signoff
+handoff` from a fresh clone into an empty build, record in
+`runs/clean_signoff_c3.txt`), unless a row names another run. The runs are
+listed in `runs/runs.rst`, with a record for each.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Line rate, 448-bin tile line | at most 1,800 cycles | 1,680 | bench `test=workload` |
-| Swath line, 9 x 448 + 64 bins | at most 17,241 cycles | 16,080 (960 for the 64-bin line) | bench `test=workload` |
-| Pixel latency | at most 12 cycles | 10 for every pixel of every engine | `make check-latency` |
-| Bench, coverage, mutants | pass | pass (12 runs) | C1E sign-off |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | C1 |
-| Engine setup, slow aged corner | no negative slack | +0.109 ns | C1 |
-| Engine hold, every corner | no negative slack | +0.055 ns | C1 |
-| Engine utilization, cells over the core less the macros | 52% | 51.5% at floorplan, 54.5% placed, 58.4% final (292,830 um2 over 501,204 um2) | C1 build |
+| Line rate, 448-bin tile line | at most 1,800 cycles | 1,680 | bench `test=workload`, C3 sign-off |
+| Swath line, 9 x 448 + 64 bins | at most 17,241 cycles | 16,080 (960 for the 64-bin line) | bench `test=workload`, C3 sign-off |
+| Pixel latency | at most 12 cycles | 10 for every pixel of every engine | C3, `make check-latency` |
+| Bench, coverage, mutants | pass | pass (12 runs) | C3 sign-off |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and the release run passes, 29 checks | C2, C3 |
+| Engine setup, slow aged corner | no negative slack | +0.109 ns | C3 sign-off |
+| Engine hold, every corner | no negative slack | +0.055 ns | C3 sign-off |
+| Engine utilization, cells over the core less the macros | 52% | 51.5% at floorplan, 54.5% placed, 58.4% final (292,830 um2 over 501,204 um2) | C1 build, the same in C2 and C3 |
 | Engine static IR drop | at most 2.0% | 0.057% | E6 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass, slack and electrical open | C1E |
-| Top setup, slow aged corner | no negative slack | +0.136 ns | C1E sign-off |
-| Top hold, every corner and mode | no negative slack | -0.169 ns in shift at the fast corner, `scan_en` into the engines (4 endpoints); met in func | C1E sign-off |
-| Top port skew | at most 0.5 ns | met | C1E sign-off |
-| Top slew limits | every pin | 72 pins over 0.8 ns, worst 4.102 ns; one driver at 1,211 fF against 1,200 | C1E sign-off |
-| Top DRC | no marker | none from the kit's main rules (590 rules); extra rules left out, see above | C1E sign-off |
-| Top LVS, equivalence, routing, antenna, gate-level simulation | pass | pass | C1E sign-off |
-| Top static IR drop | at most 1.0% | 0.17% on VSS (2.03 mV) and 0.10% on VDD (1.22 mV), at the workload's 42.3 mW, of which 6.3 mW are the top's own cells and 9.0 mW, the engine's own sign-off figure (C1), are placed at each engine instance | C1E sign-off |
-| Top power, workload at typical corner | recorded | 42.3 mW, of which 36.0 mW are the four engines at 9.0 mW each | C1E sign-off |
-| Flat timing across the hierarchy | no negative slack | func met at both corners (+0.109 ns setup, +0.055 ns hold); -0.271 ns hold in shift at the fast corner, `scan_en` into 764 scan enables of the engines | C1E on the sign-off's references, `make check-flat-timing` |
-| Clock trunks on Metal4/Metal5 at double width | every trunk segment | engine: 100 faults, 456 um of 25.9 mm off the trunk layers; top: 250 faults on 125 nets | C1, C1E |
-| Row channel width | at most 40 um | 37.8 um | T4 |
-| Row channel load | under 60% | 72.5% at its peak; routed evidence in `runs/top_channel_evidence_c1e.rst` leaves R9 open | C1E |
-| Scan shift through every chain | every chain | 11 chains, 5,932 flops, each shifts exactly its length | C1E, `make check-scan-top` |
-| Four-state outputs after reset | none unknown | none | C1E, `make check-xcheck` |
-
-The runs are listed in `runs/runs.rst`, with a record for each. The C1 and
-C1E figures were measured on the clean build of commit cab9ef5, with the
-ECO stage of this commit (`flow/top_eco.mk`, `flow/tcl/top_eco.tcl`) run on
-it; nothing else in the flow or the RTL changed since. The E6 row comes
-from an earlier build of the same engine stages.
+| Top sign-off | SIGNOFF PASS | not passed: 28 checks pass, electrical fails on slew | C3 sign-off |
+| Top setup, slow aged corner | no negative slack | +0.119 ns | C3 sign-off |
+| Top hold, every corner and mode | no negative slack | +0.074 ns | C3 sign-off |
+| Top port skew | at most 0.5 ns | met | C3 sign-off |
+| Top slew limits | every pin | 13 pins over 0.8 ns at the slow corner, worst 0.945 ns; none at the typical and fast corners; capacitance met | C3 sign-off |
+| Top DRC | no marker | none from the kit's main rules; the extra rules are left out above 10,000 cells, as a release run does | C3 sign-off |
+| Top LVS, equivalence, routing, antenna, gate-level simulation | pass | pass | C3 sign-off |
+| Top static IR drop | at most 1.0% | 0.16% on VSS (1.86 mV) and 0.10% on VDD (1.23 mV), at the workload's 42.1 mW, with each engine placed at its instance at the 9.0 mW of its own sign-off run | C3 sign-off |
+| Top power, workload at typical corner | recorded | 42.1 mW, of which 36.0 mW are the four engines | C3 sign-off |
+| Flat timing across the hierarchy | no negative slack | met in both modes at both corners: func setup +0.109 ns and hold +0.055 ns; 13 slew pins as at sign-off | C3, `make check-flat-timing` |
+| Clock trunks on Metal4/Metal5 at double width | every trunk segment | engine: 100 faults on 97 nets, 456 um of 26.0 mm off the trunk layers; top: 214 faults on 124 nets, 1,361 um of 20.9 mm | C3 |
+| Row channel width | at most 40 um | 37.8 um | T4, the floorplan is unchanged |
+| Row channel load | under 60% | 76.4% at its peak (136 of 178 tracks); R9 stays open | C3 |
+| Scan shift through every chain | every chain | 11 chains, 5,932 flops, each shifts exactly its length | C3, `make check-scan-top` |
+| Four-state outputs after reset | none unknown | none | RTL, `make check-xcheck` |
 
 ## RTL freeze
 
