@@ -59,8 +59,9 @@ Project checks
      - fail: engine 100 faults on 97 nets, top 214 faults on 124 nets
    * - Row channel load (``make top-channel``)
      - 76.4% at its peak, against the review's 60%
-   * - Hand-off views (``make handoff``)
-     - 19 files and their checksums
+   * - Hand-off views (``make handoff``, ``make check-handoff``)
+     - 19 files and their checksums; the read-back check passes with the
+       derated views
 
 Hand-off files
 --------------
@@ -89,6 +90,20 @@ The checksums of the views that C3's ``make handoff`` wrote at commit
    8eb62ca070814cd423527d058e3935b6a6e2dc5458a323e101471593ae824b2a  vardar_azc_shift.sdc
    6f7acca7a42b85b9132120f19e86107959933f251ac8a9a30cc04ff968a18a81  grade/grade.tcl
    f954a78353a39a2e2f9300eb2e35623c8e634ea15108e3af4161aa91a3dfbc41  grade/grade.mk
+
+The timing views were then written again on the same build at commit
+47fe82e, whose hand-off step puts the grade's derates into the views' arcs.
+Only the three Liberty files changed, and the read-back check passed at
+every corner (``handoff_check_c3.txt``). These are the release's views:
+
+.. code-block:: text
+
+   65d6932ede21c19e5e6e2abc8202d8f1d5f4ca88b698c36db799ea2ca071db12  vardar_azc_slow_aged.lib
+   c93d9df1b8382fa9881bd5d789f5c7647c9e94f51ff099500a6a76ce36888034  vardar_azc_typ.lib
+   eaf7024fc624eec3706de2b414ac45428e1c6ce93a7f75feaac3ff6ba9f44576  vardar_azc_fast.lib
+
+The checksums of every release file are in the integration notes' file
+table.
 
 Reproduction
 ------------

@@ -28,8 +28,10 @@ stands in `signoff/pending` and in the release section below.
 
 Release 1.0 is the design of commit 8efa81d, built twice from a clean
 checkout (C2 and C3). Later commits up to the tag `v1.0` change only
-documents, run records, the open-item list and the hand-off step's timing
-views, which the release build did not use. The release record is
+documents, run records, the open-item list, the hand-off step's timing views
+and their read-back check. The views were written again on C3's build with
+those changes and pass the read-back check at every corner
+(`runs/handoff_check_c3.txt`). The release record is
 `runs/release_1_0.rst`.
 
 Signed off:
@@ -49,9 +51,6 @@ Not signed off, each open item with its figure and cause:
   recorded).
 - row channel load: the row channel beside the spine is loaded to 76.4% against the review's 60% (review R9 stays
   open).
-- timing views: the top's Liberty views now carry the grade's derates, but
-  the release build wrote them with the earlier, underated step, and the
-  read-back check has not yet passed on a routed top.
 - reproduction: C2 and C3 give the same engine, netlists and views, and
   identical engine GDS apart from date stamps, but the top diverges from its
   clock tree stage on, because the tree builder and the mirroring step of
