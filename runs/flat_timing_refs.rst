@@ -243,3 +243,9 @@ Not checked
 - The top's sign-off is optimistic at the engines' test pins by the derate
   described above. The flat check covers those paths; the views are
   unchanged.
+
+On the release build C3 the flat check passes in both modes at the slow and
+fast corners (``clean_signoff_c3.txt``): func setup +0.109 ns and hold
++0.055 ns, shift hold +0.055 ns. The shift hold repair after the tree
+(record "Top hold in shift mode") closed the miss on ``scan_en`` into the
+engines' scan enables.
