@@ -122,3 +122,14 @@ from run to run. The top's GDS, netlist, SPEF, LEF and timing views of the
 two builds therefore differ, and only the engine's files can be
 reproduced. A fix needs the tree stage to repeat: we have not found which
 setting makes the tree builder and the mirroring repeat.
+
+Known weaknesses
+----------------
+
+- The top's place stage fails on views of the placed engine (the path that
+  CI's early checks use for the top's netlist, not the full build): a repair
+  buffer on the ``pixel_ready`` net beside the channel's west mouth could not
+  be legalized (``wire1792``, at about x 34 um, y 1213 um). The full build
+  places the top on the final engine's views and is not affected.
+- The top's ECO routes every net again, so each ECO costs about 100 minutes
+  of detailed routing.

@@ -15,24 +15,22 @@ AHB-Lite slave. It is built for IHP SG13G2 at 100 MHz at the slow corner
 **Status: release 1.0, not signed off.** Both levels are built from a clean
 checkout by `make signoff` (runs C2 and C3, two clean builds of commit 8efa81d
 started together). The engine passes its whole sign-off run and its release
-run (SIGNOFF PASS). The top's run ends SIGNOFF
-FAIL on the electrical check alone, which `signoff/pending` holds open. 28
-checks pass, among them setup and
-hold in both modes at every corner, port skew, equivalence, LVS, DRC, routing,
-antenna, the grid, IR drop, crossings, gate-level simulation, bench, coverage
-and mutants. Slew fails on 13 pins at the slow corner (worst 0.945 ns against
-0.8 ns). The project's own trunk check fails on both levels. Every open item
-stands in `signoff/pending` and in the release section below.
+run (SIGNOFF PASS). The top's run ends SIGNOFF FAIL on the electrical check
+alone, which `signoff/pending` holds open. 28 checks pass, among them setup
+and hold in both modes at every corner, port skew, equivalence, LVS, DRC,
+routing, antenna, the grid, IR drop, crossings, gate-level simulation, bench,
+coverage and mutants. Slew fails on 13 pins at the slow corner (worst 0.945 ns
+against 0.8 ns). The project's own trunk check fails on both levels. Every
+open item stands in `signoff/pending` and in the release section below.
 
 ## Release 1.0
 
-Release 1.0 is the design of commit 8efa81d, built twice from a clean
-checkout (C2 and C3). Later commits up to the tag `v1.0` change only
-documents, run records, the open-item list, the hand-off step's timing views
-and their read-back check. The views were written again on C3's build with
-those changes and pass the read-back check at every corner
-(`runs/handoff_check_c3.txt`). The release record is
-`runs/release_1_0.rst`.
+Release 1.0 is the design of commit 8efa81d, built twice from a clean checkout
+(C2 and C3). Later commits, up to the one that carries this section, change
+only documents, run records, the open-item list, the hand-off step's timing
+views and their read-back check. The views were written again on C3's build
+with those changes and pass the read-back check at every corner
+(`runs/handoff_check_c3.txt`). The release record is `runs/release_1_0.rst`.
 
 Signed off:
 
@@ -41,18 +39,18 @@ Signed off:
 
 Not signed off, each open item with its figure and cause:
 
-- top slew: 13 pins over 0.8 ns at the slow corner, worst `_5279_/A` at
-  0.945 ns, on long spine nets driven by logic gates and on two
-  `pixel_data` outputs; the ECO's driver repair is judged on its own
-  extraction, which reads these nets about 0.1 ns below sign-off's
-  (`runs/top_slew.rst`). The top's sign-off run and its release run on C3
-  fail on this item alone.
-- clock trunk rule: the engine has 100 faults on 97 trunk nets and the top 214 on 124, short runs on Metal2 and Metal3 at trunk pins and nets within one global-routing cell (`runs/trunk_rule.rst`, three attempts
-  recorded).
-- row channel load: the row channel beside the spine is loaded to 76.4% against the review's 60% (review R9 stays
-  open).
-- reproduction: C2 and C3 give the same engine, netlists and views, and
-  identical engine GDS apart from date stamps, but the top diverges from its
+- top slew: 13 pins over 0.8 ns at the slow corner, worst `_5279_/A` at 0.945
+  ns, on long spine nets driven by logic gates and on two `pixel_data`
+  outputs; the ECO's driver repair is judged on its own extraction, which
+  reads these nets about 0.1 ns below sign-off's (`runs/top_slew.rst`). The
+  top's sign-off run and its release run on C3 fail on this item alone.
+- clock trunk rule: the engine has 100 faults on 97 trunk nets and the top 214
+  on 124, short runs on Metal2 and Metal3 at trunk pins and nets within one
+  global-routing cell (`runs/trunk_rule.rst`, three attempts recorded).
+- row channel load: the row channel beside the spine is loaded to 76.4%
+  against the review's 60% (review R9 stays open).
+- reproduction: C2 and C3 give the same engine (netlist, views, and GDS
+  apart from its date stamps) and the same synthesized top, but the top diverges from its
   clock tree stage on, because the tree builder and the mirroring step of
   detailed placement do not repeat exactly from run to run; the top's files
   therefore differ between the two builds.
