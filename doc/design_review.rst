@@ -98,7 +98,9 @@ figure, as for the outline of R7, the plan gives the current one.
        or along the spine, run around the engines through the die margin at
        up to 7.4 times. Global routing turned the trunk rule off on 9 of the
        20 trunk nets in the channel, and 190.3 um of their wire lie on Metal2
-       and Metal3.
+       and Metal3. On the release build C3 the load peaks at 76.4%, the
+       router and sign-off again find no violation, and global routing kept
+       the trunk rule on every clock net. Its detours were not measured.
      - moderate
      - Open. The channel stays at most 40 um wide, and the evidence does not
        meet the 60% load or the trunk rule.
