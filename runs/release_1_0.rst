@@ -5,8 +5,9 @@ Release 1.0 is the design of commit 8efa81d. Two clean clones of that
 commit were built side by side into empty builds with ``make -k signoff
 handoff SIGNOFF_JOBS=6``, both started at 17:17 UTC on 2026-12-24 on the
 same machine (15 cores, shared with other runs). C3 finished at 23:51 UTC
-(6 h 34 min) and is the release build. C2 had reached the top's ECO when
-this record was written. The log excerpts are in ``clean_signoff_c3.txt``
+(6 h 34 min) and is the release build. C2's top ended its ECO at 00:00 UTC
+and its sign-off run was in its DRC check when this record was written
+(``clean_signoff_c2.txt``). The log excerpts are in ``clean_signoff_c3.txt``
 and ``release_1_0_runs.txt``.
 
 Verdicts
@@ -120,7 +121,17 @@ C2 but mirrored 4,258, 4,258 and 4,259 cells in the detailed placement that
 follows (``optimize_mirroring``), so the tree stage does not repeat exactly
 from run to run. The top's GDS, netlist, SPEF, LEF and timing views of the
 two builds therefore differ, and only the engine's files can be
-reproduced. A fix needs the tree stage to repeat: we have not found which
+reproduced. The outcome differs too. C2's top misses what C3's meets::
+
+    FAIL  antenna      0 of 1 items passed
+            fail nets: 1 nets break an antenna rule: net4748 on Metal4 at place3689/A
+                 (ratio 238.52, at most 200.00)
+    fail slew/func/slow_1p08V_125C: 15 pins over; worst _6059_/B 1.149 ns (at most 0.8)
+    fail setup/func/slow_1p08V_125C: -0.029452 ns (at least 0), pixel_ready to
+         u_pixel_merge.skid_data[13]$_DFFE_PP_/D; 1 of 3377 endpoints miss
+
+so a clean rebuild of 1.0 can land on either side of the setup and antenna
+limits, and the release's figures are those of C3. A fix needs the tree stage to repeat: we have not found which
 setting makes the tree builder and the mirroring repeat.
 
 Known weaknesses

@@ -53,7 +53,9 @@ Not signed off, each open item with its figure and cause:
   apart from its date stamps) and the same synthesized top, but the top diverges from its
   clock tree stage on, because the tree builder and the mirroring step of
   detailed placement do not repeat exactly from run to run; the top's files
-  therefore differ between the two builds.
+  therefore differ between the two builds. C2's top also misses func setup
+  by 0.029 ns on `pixel_ready` and one antenna rule (ratio 238.5 against
+  200), which C3 meets, and has 15 slew pins (worst 1.149 ns).
 
 ## Targets and results
 
