@@ -202,7 +202,7 @@ figure is taken over by the free test inputs that the sign-off modes hold.
    * - C2
      - both
      - clean checkout of 8efa81d to GDS, ``make -k signoff handoff``, the second build for reproduction
-     - engine +0.109 (sign-off), top: see ``clean_signoff_c2.txt`` (the top had not finished when it was written)
+     - engine +0.109, top -0.029 (sign-off, 1 endpoint; the top also fails one antenna rule and slew on 15 pins)
      - 0
      - engine +0.055 (sign-off)
      - 0
