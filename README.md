@@ -85,7 +85,7 @@ listed in `runs/runs.rst`, with a record for each.
 | Top static IR drop | at most 1.0% | 0.16% on VSS (1.86 mV) and 0.10% on VDD (1.23 mV), at the workload's 42.1 mW, with each engine placed at its instance at the 9.0 mW of its own sign-off run | C3 sign-off |
 | Top power, workload at typical corner | recorded | 42.1 mW, of which 36.0 mW are the four engines | C3 sign-off |
 | Flat timing across the hierarchy | no negative slack | met in both modes at both corners: func setup +0.109 ns and hold +0.055 ns; 13 slew pins as at sign-off | C3, `make check-flat-timing` |
-| Clock trunks on Metal4/Metal5 at double width | every trunk segment | engine: 100 faults on 97 nets, 456 um of 26.0 mm off the trunk layers; top: 214 faults on 124 nets, 1,361 um of 20.9 mm | C3 |
+| Clock trunks on Metal4/Metal5 at double width | every trunk segment | engine: 100 faults on 97 nets, 456 um of 25.9 mm off the trunk layers; top: 214 faults on 124 nets, 1,361 um of 20.9 mm | C3 |
 | Row channel width | at most 40 um | 37.8 um | T4, the floorplan is unchanged |
 | Row channel load | under 60% | 76.4% at its peak (136 of 178 tracks); R9 stays open | C3 |
 | Scan shift through every chain | every chain | 11 chains, 5,932 flops, each shifts exactly its length | C3, `make check-scan-top` |
