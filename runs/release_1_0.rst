@@ -6,7 +6,7 @@ commit were built side by side into empty builds with ``make -k signoff
 handoff SIGNOFF_JOBS=6``, both started at 17:17 UTC on 2026-12-24 on the
 same machine (15 cores, shared with other runs). C3 finished at 23:51 UTC
 (6 h 34 min) and is the release build. C2's top ended its ECO at 00:00 UTC
-and its sign-off run was in its DRC check when this record was written
+and its sign-off run ended SIGNOFF FAIL, 26 checks passed, antenna, slack and electrical failed
 (``clean_signoff_c2.txt``). The log excerpts are in ``clean_signoff_c3.txt``
 and ``release_1_0_runs.txt``.
 
