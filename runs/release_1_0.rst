@@ -131,7 +131,26 @@ reproduced. The outcome differs too. C2's top misses what C3's meets::
          u_pixel_merge.skid_data[13]$_DFFE_PP_/D; 1 of 3377 endpoints miss
 
 so a clean rebuild of 1.0 can land on either side of the setup and antenna
-limits, and the release's figures are those of C3. A fix needs the tree stage to repeat: we have not found which
+limits, and the release's figures are those of C3.
+
+The hand-off files of the two builds at commit 8efa81d, compared by
+checksum:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files
+     - C2 against C3
+   * - ``azc_engine.v``, ``vardar_azc.lef``, ``grade/grade.tcl``, ``grade/grade.mk``
+     - equal
+   * - ``azc_engine.gds``
+     - equal apart from the date stamps of its library and structure headers
+   * - ``azc_engine_slow.spef``, ``azc_engine_typ.spef``, ``azc_engine_fast.spef``
+     - equal apart from the ``*DATE`` line
+   * - ``vardar_azc.gds``, ``vardar_azc.v``, ``vardar_azc_hier.v``, the top's
+       three SPEF files, three Liberty views and two SDC files
+     - differ, because the top's layout differs from its tree stage on
+ A fix needs the tree stage to repeat: we have not found which
 setting makes the tree builder and the mirroring repeat.
 
 Known weaknesses
