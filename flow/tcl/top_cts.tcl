@@ -373,8 +373,9 @@ estimate_parasitics -placement
 repair_design -match_cell_footprint -slew_margin 30 -cap_margin 20
 repair_timing -setup -repair_tns 100 -match_cell_footprint
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint
+# No mirroring pass, as at placement: on the top it does not repeat from run to run. Without it two
+# runs of this stage from one placement write the same database.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 top_check_supplies

@@ -330,9 +330,12 @@ foreach inst [$block getInsts] {
 puts "channel: $moved cells moved to the spine's west edge"
 
 # DETAILED PLACEMENT
+# No mirroring pass here. Four runs of this stage from one floorplan (the clean builds C2 and C3 and
+# two reruns) placed every cell at the same spot, but optimize_mirroring gave 2 to 12 cells another
+# orientation in each pair of runs, and from there the whole top differed between clean builds. The
+# pass gains under 0.1% of wire. Without it two runs write the same database.
 set_placement_padding -global -left 1 -right 1
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 
