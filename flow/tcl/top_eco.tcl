@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] top_common.tcl]
 source build/grade/grade.tcl
+source [file join [file dirname [info script]] top_eco_procs.tcl]
 top_open $top_build/route.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -35,11 +36,7 @@ set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
 remove_fillers
 
 # Every placed cell as routed, to find what the ECO changes
-proc cell_state {inst} {
-    list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]
-}
-set cells_before [dict create]
-foreach inst [$block getInsts] { dict set cells_before [$inst getName] [cell_state $inst] }
+set cells_before [cell_snapshot]
 
 # SCAN INPUT DELAY CELLS
 # On each scan input's path into an engine, delay cells become plain buffers, nearest the port
@@ -171,64 +168,15 @@ set offsets [port_register_offsets $port_pins]
 puts [format "port registers: %d leaf buffers delayed, worst offset %.3f ns" $delayed [worst_offset $offsets]]
 
 # SLEW AND CAPACITANCE
-# repair_design splits a long net with buffers along its wire, but the top's long nets cross the
-# plain row channel or run over the engines, where no row lies: in a first try its 32 new buffers
-# were legalized 270 to 1,300 um from their places. Each net over 95% of its slew limit gets a
-# stronger driver instead, in two rounds: a buffer or an inverter becomes the 16-drive one of its
-# kind in place, and any other driver gets a sg13g2_buf_16 beside it. A net that an input port
-# drives has no driver on the die and is only listed.
-# Data pins only: the clock nets keep their tree. An output port's net has the port's name.
-proc slew_limit_pins {share} {
-    set limit [expr {$share * $::grade_max_transition_data}]
-    set over {}
-    foreach pin [get_pins -of_objects [get_cells *] -filter "direction==input"] {
-        if {[get_property $pin slew_max] <= $limit} continue
-        set net [get_nets -of_objects $pin]
-        if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
-        lappend over $net
-    }
-    foreach port [get_ports -filter "direction==output"] {
-        if {[get_property $port slew_max] <= $limit} continue
-        set net [get_nets -quiet [get_full_name $port]]
-        if {$net ne ""} { lappend over $net }
-    }
-    return $over
-}
-set strengthened 0
-set beside 0
-set port_driven {}
-for {set round 0} {$round < 2} {incr round} {
-    set done {}
-    foreach net [slew_limit_pins 0.95] {
-        set net_name [get_full_name $net]
-        if {$net_name in $done} continue
-        lappend done $net_name
-        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-        if {$driver eq ""} {
-            if {$net_name ni $port_driven} { lappend port_driven $net_name }
-            continue
-        }
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind drive]} {
-            if {$drive < 16} {
-                $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_16]
-                incr strengthened
-            }
-            continue
-        }
-        if {[[$inst getMaster] isBlock]} continue
-        set loads [get_pins -of_objects $net -filter "direction==input"]
-        if {[llength [[sta::sta_to_db_net $net] getBTerms]]} continue
-        lassign [$inst getLocation] x y
-        insert_buffer -buffer_cell sg13g2_buf_16 -net $net_name -load_pins $loads \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name slew_driver -net_name slew_net
-        incr beside
-    }
-}
+# Drivers are strengthened as top_eco_procs.tcl describes, first on sign-off's extraction of the
+# routed top. The ECO routes every net again, so a net keeps only part of its routed length and
+# layers: on C3, nets that read 0.54 to 0.61 ns here read 0.87 to 0.94 ns at sign-off. This pass
+# therefore acts at 75% of the limit, 0.6 ns, in two rounds, and the slew round that follows the
+# ECO (top_eco_slew.tcl) judges the new routes. A second pass here on the ECO's global routes was
+# tried in run E10: their estimate read 0.34 ns where sign-off read 0.93 ns, its 114 changes doubled
+# the detailed router's first-pass violations (21,403 against 9,324 on C3), and it was dropped.
+for {set round 0} {$round < 2} {incr round} { strengthen_drivers [slew_limit_pins 0.75] 0 }
 puts "slew: $strengthened drivers made 16-drive, $beside buffers beside other drivers"
-puts "slew: nets driven by an input port alone: $port_driven"
 
 # SETUP AND HOLD
 # Setup by sizing alone, for the same reason; hold buffers go beside their endpoints.
@@ -240,55 +188,7 @@ set offsets [port_register_offsets $port_pins]
 puts [format "port registers: worst offset %.3f ns after repair" [worst_offset $offsets]]
 
 # LEGALIZE
-# Cells more than 30 um from every new or changed cell are LOCKED, so that legalization shifts only
-# the neighbours of what the ECO added. With every untouched cell locked, the first try moved the new
-# delay cells 80 to 175 um, since the spine's rows had no gap of their width.
-set changed_boxes {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} continue
-    set box [$inst getBBox]
-    lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set reach [expr {30 * $dbu}]
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    set name [$inst getName]
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} continue
-    set box [$inst getBBox]
-    set near 0
-    foreach changed $changed_boxes {
-        lassign $changed x0 y0 x1 y1
-        if {[$box xMax] > $x0 - $reach && [$box xMin] < $x1 + $reach && [$box yMax] > $y0 - $reach && [$box yMin] < $y1 + $reach} {
-            set near 1
-            break
-        }
-    }
-    if {$near} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-puts "legalization: [llength $changed_boxes] new or changed cells, [llength $locked] cells locked"
-set wanted [dict create]
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} { dict set wanted [$inst getName] [$inst getLocation] }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-# Far moves are listed.
-set far 0
-dict for {name location} $wanted {
-    lassign $location x0 y0
-    lassign [[$block findInst $name] getLocation] x1 y1
-    set moved [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-    if {$moved > 20} {
-        puts [format "legalization: %s moved %.1f um" $name $moved]
-        incr far
-    }
-}
-puts "legalization: $far cells moved more than 20 um"
+legalize_changes $cells_before
 
 # WIRES
 # Every net is routed again from scratch. Incremental global routing among the old routes took 81
@@ -303,18 +203,22 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed nets to route again"
 
-utl::teeStringBegin
-global_route -allow_congestion -verbose -resistance_aware -critical_nets_percentage 30 \
-    -congestion_report_file $top_reports/eco_congestion.rpt
-set log [utl::teeStringEnd]
-if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $log -> horizontal vertical overflow]} {
-    error "no congestion table in the global router's log"
+proc eco_global_route {} {
+    utl::teeStringBegin
+    global_route -allow_congestion -verbose -resistance_aware -critical_nets_percentage 30 \
+        -congestion_report_file $::top_reports/eco_congestion.rpt
+    set log [utl::teeStringEnd]
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $log -> horizontal vertical overflow]} {
+        error "no congestion table in the global router's log"
+    }
+    set dropped [regexp -all -line {GRT-0273} $log]
+    if {$overflow > 0 || $dropped > 0} {
+        write_db $::top_build/eco_failed.odb
+        error "global route left an overflow of $overflow and turned the trunk rule off on $dropped nets"
+    }
+    return $overflow
 }
-set dropped [regexp -all -line {GRT-0273} $log]
-if {$overflow > 0 || $dropped > 0} {
-    write_db $top_build/eco_failed.odb
-    error "global route left an overflow of $overflow and turned the trunk rule off on $dropped nets"
-}
+set overflow [eco_global_route]
 
 # Antennas on the global routes first, as in the route stage
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
@@ -376,6 +280,8 @@ set summary [open $top_reports/eco_summary.txt a]
 puts $summary "overflow $overflow"
 puts $summary "drc $drc"
 puts $summary "scan_input_delay_cells_plain $swapped"
+puts $summary "slew_drivers_16 $strengthened"
+puts $summary "slew_buffers_beside $beside"
 puts $summary "port_clock_delay_cells $delayed"
 puts $summary [format "port_register_offset_ns %.3f" $offset]
 close $summary

@@ -1,0 +1,166 @@
+# Procedures of the top's ECO stages: slew repair by driver strength, and legalization of the
+# changed cells only. Each stage sets ::block and ::dbu, and reads the grade first.
+
+# A cell's master, origin and orientation
+proc cell_state {inst} {
+    list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]
+}
+
+# SLEW AND CAPACITANCE
+# repair_design splits a long net with buffers along its wire, but the top's long nets cross the
+# plain row channel or run over the engines, where no row lies: in a first try its 32 new buffers
+# were legalized 270 to 1,300 um from their places. Each net over a share of its slew limit gets a
+# stronger driver instead: a buffer or an inverter becomes the 16-drive one of its kind in place,
+# and any other driver gets a sg13g2_buf_16 beside it. A net that an input port drives has no
+# driver on the die and is only listed.
+# Data pins only: the clock nets keep their tree. An output port's net has the port's name.
+proc slew_limit_pins {share} {
+    set limit [expr {$share * $::grade_max_transition_data}]
+    set over {}
+    foreach pin [get_pins -of_objects [get_cells *] -filter "direction==input"] {
+        if {[get_property $pin slew_max] <= $limit} continue
+        set net [get_nets -of_objects $pin]
+        if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+        lappend over $net
+    }
+    foreach port [get_ports -filter "direction==output"] {
+        if {[get_property $port slew_max] <= $limit} continue
+        set net [get_nets -quiet [get_full_name $port]]
+        if {$net ne ""} { lappend over $net }
+    }
+    return $over
+}
+set strengthened 0
+set beside 0
+set widened 0
+set port_driven {}
+set wide_rule ""
+set routed 0
+# One pass over the nets above the share of the limit. A net whose driver is already a 16-drive
+# buffer or inverter gets the wide wire rule when widen is set, which halves its resistance.
+proc strengthen_drivers {nets widen} {
+    set done {}
+    set to_widen {}
+    foreach net $nets {
+        set net_name [get_full_name $net]
+        if {$net_name in $done} continue
+        lappend done $net_name
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {$driver eq ""} {
+            if {$net_name ni $::port_driven} { lappend ::port_driven $net_name }
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind drive]} {
+            if {$drive < 16} {
+                $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_16]
+                incr ::strengthened
+            } elseif {$widen} {
+                set db_net [sta::sta_to_db_net $net]
+                if {[$db_net getNonDefaultRule] eq "NULL"} { lappend to_widen $db_net }
+            }
+            continue
+        }
+        if {[[$inst getMaster] isBlock]} continue
+        set loads [get_pins -of_objects $net -filter "direction==input"]
+        if {[llength [[sta::sta_to_db_net $net] getBTerms]]} continue
+        lassign [$inst getLocation] x y
+        if {$::routed} {
+            # After global routing insert_buffer stops on the parasitics' state (EST-0104), so the
+            # buffer is made in the database: it takes every load of the net onto a new net.
+            set db_net [sta::sta_to_db_net $net]
+            set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_16] slew_route_driver_$::beside]
+            set new_net [odb::dbNet_create $::block slew_route_net_$::beside]
+            foreach iterm [$db_net getITerms] {
+                if {[$iterm isInputSignal]} { $iterm connect $new_net }
+            }
+            [$buffer findITerm A] connect $db_net
+            [$buffer findITerm X] connect $new_net
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+        } else {
+            insert_buffer -buffer_cell sg13g2_buf_16 -net $net_name -load_pins $loads \
+                -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+                -buffer_name slew_driver -net_name slew_net
+        }
+        incr ::beside
+    }
+    # The rule changes last: after one, the resizer stops on the parasitics' state (EST-0104).
+    foreach db_net $to_widen {
+        $db_net setNonDefaultRule $::wide_rule
+        puts "slew: [$db_net getName] on the wide wire rule"
+        incr ::widened
+    }
+}
+
+# LEGALIZE
+# Cells more than 30 um from every new or changed cell are LOCKED, so that legalization shifts only
+# the neighbours of what the ECO added. With every untouched cell locked, the first try moved the new
+# delay cells 80 to 175 um, since the spine's rows had no gap of their width. Changes count against
+# a snapshot of every cell's master, origin and orientation.
+proc cell_snapshot {} {
+    set cells [dict create]
+    foreach inst [$::block getInsts] { dict set cells [$inst getName] [cell_state $inst] }
+    return $cells
+}
+proc legalize_changes {before} {
+    set changed_boxes {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
+        set box [$inst getBBox]
+        lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set reach [expr {30 * $::dbu}]
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} continue
+        set box [$inst getBBox]
+        set near 0
+        foreach changed $changed_boxes {
+            lassign $changed x0 y0 x1 y1
+            if {[$box xMax] > $x0 - $reach && [$box xMin] < $x1 + $reach && [$box yMax] > $y0 - $reach && [$box yMin] < $y1 + $reach} {
+                set near 1
+                break
+            }
+        }
+        if {$near} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    puts "legalization: [llength $changed_boxes] new or changed cells, [llength $locked] cells locked"
+    set wanted [dict create]
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} { dict set wanted [$inst getName] [$inst getLocation] }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+    # Far moves are listed.
+    set far 0
+    dict for {name location} $wanted {
+        lassign $location x0 y0
+        lassign [[$::block findInst $name] getLocation] x1 y1
+        set moved [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($::dbu)}]
+        if {$moved > 20} {
+            puts [format "legalization: %s moved %.1f um" $name $moved]
+            incr far
+        }
+    }
+    puts "legalization: $far cells moved more than 20 um"
+}
+
+# The wide wire rule for slow nets whose driver is already 16-drive: twice the width on Metal3 to
+# Metal5 at the default spacing, which halves the resistance of the long runs. Metal2 keeps its
+# width: with it in the rule, the router left 20 shorts on Metal2 at the cells' pins.
+proc slew_wide_rule {} {
+    set rule [$::block findNonDefaultRule slew_wide]
+    if {$rule eq "NULL"} {
+        create_ndr -name slew_wide -width {Metal3 0.4 Metal4 0.4 Metal5 0.4}
+        set rule [$::block findNonDefaultRule slew_wide]
+    }
+    return $rule
+}
