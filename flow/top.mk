@@ -102,8 +102,8 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/stamps/cts.inputs
 
 # FINAL DATABASE AND GDS
 # The engines' GDS is the engine's own final layout, with its SRAMs and cells inside.
-# The final database is the slew round's patch of the ECO's routed one.
-TOP_FINAL_STAGE = eco_slew
+# The final database is the ECO's patch of the routed one.
+TOP_FINAL_STAGE = eco
 TOP_LAYOUT_LEFS = $(ENGINE_LAYOUT_LEFS) $(ENGINE_VIEWS)/azc_engine.lef
 TOP_LAYOUT_GDS = $(ENGINE_PLATFORM)/gds/sg13g2_stdcell.gds $(ENGINE_BUILD)/final.gds
 

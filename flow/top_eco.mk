@@ -1,12 +1,11 @@
 # TOP ECO
 # A patch of the routed top, timed on sign-off's extraction of that database: the scan inputs'
-# padding, the port registers' clock, and repair of slew, setup and hold. A slew round then patches
-# the ECO's routed database, judged on the ECO's own extraction, and routes only what it changes.
+# padding, the port registers' clock, and repair of slew, setup and hold.
 TOP_ROUTE_SIGNOFF = build/signoff_back/vardar_azc_route
 TOP_ECO_PARASITICS ?= $(TOP_ROUTE_SIGNOFF)/parasitics
 TOP_ECO_SPEFS = $(TOP_ECO_PARASITICS)/slow_1p08V_125C.spef $(TOP_ECO_PARASITICS)/fast_1p32V_m40C.spef
 
-.PHONY: top-eco top-eco-slew top-route-parasitics
+.PHONY: top-eco top-route-parasitics
 
 # Sign-off's own extraction of the routed database, one SPEF a corner
 top-route-parasitics: $(TOP_ECO_SPEFS)
@@ -26,14 +25,4 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/stamps/eco.inputs
 	rm -f $@
 	TOP_ECO_PARASITICS=$(abspath $(TOP_ECO_PARASITICS)) $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/tcl/top_eco.tcl) \
 	    RUN_LOG_NAME_STEM=top_eco
-	test -s $@
-
-top-eco-slew: $(TOP_BUILD)/eco_slew.odb
-
-$(TOP_BUILD)/stamps/eco_slew.inputs: $(TOP_BUILD)/eco.odb flow/tcl/top_eco_slew.tcl flow/tcl/top_eco_procs.tcl \
-                                     $(TOP_STAGE_COMMON)
-
-$(TOP_BUILD)/eco_slew.odb: $(TOP_BUILD)/stamps/eco_slew.inputs
-	rm -f $@
-	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/tcl/top_eco_slew.tcl) RUN_LOG_NAME_STEM=top_eco_slew
 	test -s $@

@@ -171,11 +171,13 @@ puts [format "port registers: %d leaf buffers delayed, worst offset %.3f ns" $de
 # Drivers are strengthened as top_eco_procs.tcl describes, first on sign-off's extraction of the
 # routed top. The ECO routes every net again, so a net keeps only part of its routed length and
 # layers: on C3, nets that read 0.54 to 0.61 ns here read 0.87 to 0.94 ns at sign-off. This pass
-# therefore acts at 75% of the limit, 0.6 ns, in two rounds, and the slew round that follows the
-# ECO (top_eco_slew.tcl) judges the new routes. A second pass here on the ECO's global routes was
-# tried in run E10: their estimate read 0.34 ns where sign-off read 0.93 ns, its 114 changes doubled
-# the detailed router's first-pass violations (21,403 against 9,324 on C3), and it was dropped.
-for {set round 0} {$round < 2} {incr round} { strengthen_drivers [slew_limit_pins 0.75] 0 }
+# therefore acts at 75% of the limit, 0.6 ns, in two rounds. A second pass on the ECO's global
+# routes was tried in run E10: their estimate read 0.34 ns where sign-off read 0.93 ns, and its 114
+# changes doubled the detailed router's first-pass violations (21,403 against 9,324 on C3). A slew
+# round on the routed ECO, which routed only the nets on changed cells, was tried in run S1: the
+# router took about 85 minutes in two rounds for 13 changed cells and left an antenna violation.
+# Both were dropped.
+for {set round 0} {$round < 2} {incr round} { strengthen_drivers [slew_limit_pins 0.75] }
 puts "slew: $strengthened drivers made 16-drive, $beside buffers beside other drivers"
 
 # SETUP AND HOLD

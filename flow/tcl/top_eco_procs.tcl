@@ -32,15 +32,10 @@ proc slew_limit_pins {share} {
 }
 set strengthened 0
 set beside 0
-set widened 0
 set port_driven {}
-set wide_rule ""
-set routed 0
-# One pass over the nets above the share of the limit. A net whose driver is already a 16-drive
-# buffer or inverter gets the wide wire rule when widen is set, which halves its resistance.
-proc strengthen_drivers {nets widen} {
+# One pass over the given nets
+proc strengthen_drivers {nets} {
     set done {}
-    set to_widen {}
     foreach net $nets {
         set net_name [get_full_name $net]
         if {$net_name in $done} continue
@@ -56,9 +51,6 @@ proc strengthen_drivers {nets widen} {
             if {$drive < 16} {
                 $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_16]
                 incr ::strengthened
-            } elseif {$widen} {
-                set db_net [sta::sta_to_db_net $net]
-                if {[$db_net getNonDefaultRule] eq "NULL"} { lappend to_widen $db_net }
             }
             continue
         }
@@ -66,31 +58,10 @@ proc strengthen_drivers {nets widen} {
         set loads [get_pins -of_objects $net -filter "direction==input"]
         if {[llength [[sta::sta_to_db_net $net] getBTerms]]} continue
         lassign [$inst getLocation] x y
-        if {$::routed} {
-            # After global routing insert_buffer stops on the parasitics' state (EST-0104), so the
-            # buffer is made in the database: it takes every load of the net onto a new net.
-            set db_net [sta::sta_to_db_net $net]
-            set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_16] slew_route_driver_$::beside]
-            set new_net [odb::dbNet_create $::block slew_route_net_$::beside]
-            foreach iterm [$db_net getITerms] {
-                if {[$iterm isInputSignal]} { $iterm connect $new_net }
-            }
-            [$buffer findITerm A] connect $db_net
-            [$buffer findITerm X] connect $new_net
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-        } else {
-            insert_buffer -buffer_cell sg13g2_buf_16 -net $net_name -load_pins $loads \
-                -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
-                -buffer_name slew_driver -net_name slew_net
-        }
+        insert_buffer -buffer_cell sg13g2_buf_16 -net $net_name -load_pins $loads \
+            -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+            -buffer_name slew_driver -net_name slew_net
         incr ::beside
-    }
-    # The rule changes last: after one, the resizer stops on the parasitics' state (EST-0104).
-    foreach db_net $to_widen {
-        $db_net setNonDefaultRule $::wide_rule
-        puts "slew: [$db_net getName] on the wide wire rule"
-        incr ::widened
     }
 }
 
@@ -153,14 +124,3 @@ proc legalize_changes {before} {
     puts "legalization: $far cells moved more than 20 um"
 }
 
-# The wide wire rule for slow nets whose driver is already 16-drive: twice the width on Metal3 to
-# Metal5 at the default spacing, which halves the resistance of the long runs. Metal2 keeps its
-# width: with it in the rule, the router left 20 shorts on Metal2 at the cells' pins.
-proc slew_wide_rule {} {
-    set rule [$::block findNonDefaultRule slew_wide]
-    if {$rule eq "NULL"} {
-        create_ndr -name slew_wide -width {Metal3 0.4 Metal4 0.4 Metal5 0.4}
-        set rule [$::block findNonDefaultRule slew_wide]
-    }
-    return $rule
-}
