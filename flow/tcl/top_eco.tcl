@@ -168,17 +168,18 @@ set offsets [port_register_offsets $port_pins]
 puts [format "port registers: %d leaf buffers delayed, worst offset %.3f ns" $delayed [worst_offset $offsets]]
 
 # SLEW AND CAPACITANCE
-# Drivers are strengthened as top_eco_procs.tcl describes, first on sign-off's extraction of the
-# routed top. The ECO routes every net again, so a net keeps only part of its routed length and
-# layers: on C3, nets that read 0.54 to 0.61 ns here read 0.87 to 0.94 ns at sign-off. This pass
-# therefore acts at 75% of the limit, 0.6 ns, in two rounds. A second pass on the ECO's global
-# routes was tried in run E10: their estimate read 0.34 ns where sign-off read 0.93 ns, and its 114
-# changes doubled the detailed router's first-pass violations (21,403 against 9,324 on C3). A slew
-# round on the routed ECO, which routed only the nets on changed cells, was tried in run S1: the
-# router took about 85 minutes in two rounds for 13 changed cells and left an antenna violation.
-# Both were dropped.
-for {set round 0} {$round < 2} {incr round} { strengthen_drivers [slew_limit_pins 0.75] }
+# Drivers are strengthened as top_eco_procs.tcl describes, on sign-off's extraction of the routed
+# top, at 95% of the limit, in two rounds. The ECO then routes every net again, so a net keeps only
+# part of its routed length and layers: on C3, nets that read 0.54 to 0.61 ns here read 0.87 to
+# 0.94 ns at sign-off. A pass at 0.6 ns (runs E11 and D1) left 8 and 4 slew pins instead of 13, but
+# its two and a half times as many changes came with a func setup miss of 0.070 and 0.193 ns on the
+# sequencer's paths, where the pass at 95% met setup in C3 (+0.119 ns) and missed by 0.029 ns in C2.
+# A second pass on the ECO's global routes (E10) and a slew round on the routed ECO (S1) were tried
+# too: the global routes' estimate read 0.34 ns where sign-off read 0.93 ns, and the round's 13
+# changed cells took the router about 85 minutes in two rounds and left an antenna violation.
+for {set round 0} {$round < 2} {incr round} { strengthen_drivers [slew_limit_pins 0.95] }
 puts "slew: $strengthened drivers made 16-drive, $beside buffers beside other drivers"
+puts "slew: nets driven by an input port alone: $port_driven"
 
 # SETUP AND HOLD
 # Setup by sizing alone, for the same reason; hold buffers go beside their endpoints.
