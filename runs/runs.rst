@@ -217,6 +217,60 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      - 0
      - 0 (router), 0 (deck, main rules)
      - engine 292,830, top 190,403
+   * - P1, P2
+     - top
+     - place and tree stages twice from C3's floorplan, before and after optimize_mirroring was taken out
+     - 
+     -
+     -
+     -
+     -
+     - 
+   * - E10
+     - top
+     - ECO on C3's routed top with a second slew pass on its global routes; stopped in detailed routing
+     - 
+     -
+     -
+     - 0
+     - 21,403 (router, first pass)
+     - 
+   * - S1
+     - top
+     - slew round on C3's routed ECO, only changed nets routed again; stopped after two router rounds
+     - 
+     -
+     -
+     - 0
+     - 1 antenna net left
+     - 
+   * - E11
+     - top
+     - ECO on C3's routed top, slew pass at 0.6 ns; sign-off's parasitics, electrical, slack and antenna only
+     - -0.070 (sign-off)
+     - -0.146
+     - +0.086 (ECO's extraction)
+     - 0
+     - 0 (router)
+     - 
+   * - D1
+     - top
+     - ``make top-back`` from C3's engine and synthesized top at b8a3ab2, ECO at a9fa826 (pass at 0.6 ns), then ``make -k signoff-top handoff`` at 4ebb5af
+     - -0.193 (sign-off)
+     - -0.489
+     - see ``d1_signoff.txt``
+     - 0
+     - 0 (router)
+     - 
+   * - D2
+     - top
+     - as D1, started with it, to ``make top-back`` only; its files equal D1's
+     - 
+     -
+     -
+     - 0
+     - 0 (router)
+     - 
    * - F1
      - top RTL
      - bench, coverage, mutants
@@ -230,6 +284,6 @@ figure is taken over by the free test inputs that the sign-off modes hold.
 Records: ``engine_place.rst`` (E1), ``engine_route.rst`` (E2, E3),
 ``engine_eco.rst`` (E4, E5, E6),
 ``top_place.rst`` (T1, T2), ``top_route.rst`` (T3, T4), ``top_eco.rst`` (T5, C1, C1E),
-``top_channel_evidence_c1e.rst`` (the row channel on C1E), ``top_slew.rst`` (G1 to G4, T6), ``trunk_rule.rst`` (E7 to E9), ``top_shift_hold.rst`` and ``top_spine.rst`` (C3), ``flat_timing_refs.rst`` (the flat check on C1E
+``top_channel_evidence_c1e.rst`` (the row channel on C1E), ``top_slew.rst`` (G1 to G4, T6, E10, S1, E11), ``top_repeat.rst`` (P1, P2, D1, D2), ``trunk_rule.rst`` (E7 to E9), ``top_shift_hold.rst`` and ``top_spine.rst`` (C3), ``flat_timing_refs.rst`` (the flat check on C1E
 with the sign-off's references) and ``function.rst`` (F1). The clean-checkout runs are in ``clean_signoff_c1.txt``, ``clean_signoff_c2.txt`` and ``clean_signoff_c3.txt``, and the release runs in ``release_1_0.rst``. Report excerpts sit
 beside them as ``.txt`` files, and the pictures as ``.png``.

@@ -120,3 +120,88 @@ assignment and the port buffer, G2 and G4; the ECO's driver repair, C1E and
 C3). What is left to try is a third ECO round judged against sign-off's own
 extraction with a margin of 0.15 ns, which costs one more detailed route of
 the whole top (about 100 minutes).
+
+After release 1.0
+-----------------
+
+Sign-off's extraction of C3's routed top, which the ECO reads, put the 13
+pins that later failed between 0.54 and 0.73 ns (``_5271_/Y`` 0.608,
+``_5048_/Y`` 0.725, ``wire5337/A`` 0.718, the two ``pixel_data`` port
+buffers 0.54 and 0.55 ns), all under the ECO's threshold of 0.76 ns. The ECO
+then routes every net again, and the same nets came back longer or on a
+thinner layer: ``net3396`` (``wire3397`` to ``wire5337``) ran 1,616 um on
+Metal5 after the route stage and 1,547 um on Metal3 after the ECO, and the
+2-input NAND ``_5271_`` drove 270 um after the route stage and 409 um after
+the ECO. The miss is therefore a margin that the ECO's full reroute eats,
+not a net that no driver can serve. Three further attempts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change, on C3's routed top
+     - Outcome
+   * - E10
+     - the ECO's pass at 0.6 ns, and a second pass on the ECO's own global
+       routes at 0.56 ns, with a wide rule (twice the width) on nets whose
+       driver is already 16-drive
+     - the global-route estimate read 0.34 ns at ``wire5337/A`` where
+       sign-off had read 0.93 ns; the second pass made 114 changes and
+       the detailed router's first pass found 21,403 violations against
+       9,324 for C3; stopped
+   * - S1
+     - a slew round on C3's routed ECO: the ECO's own extraction judged at
+       0.65 ns (it read C3's slowest nets 0.1 ns below sign-off), drivers
+       strengthened, and only the nets on changed cells routed again
+     - 18 nets over 0.65 ns, 13 cells changed and 5 nets widened; the
+       detailed router took about 85 minutes in two rounds (one for
+       antennas) and still left an antenna violation; stopped
+   * - E11
+     - the ECO's pass alone, at 0.6 ns, in two rounds
+     - 97 drivers made 16-drive and 47 buffers beside other drivers
+       (C3's ECO: 40 and 2); sign-off (parasitics, electrical, slack and
+       antenna only) reads 8 slew pins, worst ``wire5280/A`` at 0.908 ns,
+       against C3's 13 at 0.945 ns, but func setup misses by 0.070 ns on 3
+       endpoints (``u_core_regs.word[8]`` to ``u_sequencer.starts_left[6]``),
+       where the ECO's own extraction read +0.159 ns
+
+E11's 8 remaining pins are all inputs of repeaters on the long crossings of
+the row channel and of the spine (``wire5280``, ``place4238``,
+``wire5338``, ...), whose drivers are already 16-drive: a stronger driver
+cannot serve them, only a wire of lower resistance, which is what S1's wide
+rule gave and could not route in time.
+
+D1 is the top built with E11's change, from its own placement (record
+``top_repeat.rst``). Its sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner, sign-off
+     - C3 (pass at 0.76 ns)
+     - E11 (pass at 0.6 ns, C3's route)
+     - D1 (pass at 0.6 ns)
+   * - ECO changes (16-drive, buffers beside)
+     - 40, 2
+     - 97, 47
+     - 101, 54
+   * - Slew pins over 0.8 ns
+     - 13, worst 0.945 ns
+     - 8, worst 0.908 ns
+     - 4, worst 0.881 ns (``pixel_data[11]``)
+   * - Func setup
+     - +0.119 ns
+     - -0.070 ns, 3 endpoints
+     - -0.193 ns, 3 endpoints
+
+Both misses of setup end at ``u_sequencer.starts_left[6]``. In D1 the path
+starts at ``u_core_regs.word[10]``, whose clock comes through the capture
+gate ``u_core_regs.u_capture_gate`` (a ``sg13g2_slgcp_1`` with 0.70 ns of
+output slew), and runs through about 20 gates and four ``buf_1`` repeaters
+from placement. The ECO's own extraction read +0.159 ns for E11 where
+sign-off read -0.070 ns. The ECO routes every net again, and the more cells
+it changes, the further its routes part from those it judged. The flow's ECO
+is therefore back at 95% of the limit. What limits the slew target is the
+ECO's full reroute; an ECO that keeps the route stage's wires needs a router
+round that converges on a few changed cells, which S1 did not. E10 and S1
+were dropped (the code is in commit a9fa826).

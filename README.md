@@ -21,7 +21,8 @@ and hold in both modes at every corner, port skew, equivalence, LVS, DRC,
 routing, antenna, the grid, IR drop, crossings, gate-level simulation, bench,
 coverage and mutants. Slew fails on 13 pins at the slow corner (worst 0.945 ns
 against 0.8 ns). The project's own trunk check fails on both levels. Every
-open item stands in `signoff/pending` and in the release section below.
+open item stands in `signoff/pending` and in the release section below; the
+work since the release is in the section After release 1.0.
 
 ## Release 1.0
 
@@ -55,7 +56,36 @@ Not signed off, each open item with its figure and cause:
   detailed placement do not repeat exactly from run to run; the top's files
   therefore differ between the two builds. C2's top also misses func setup
   by 0.029 ns on `pixel_ready` and one antenna rule (ratio 238.5 against
-  200), which C3 meets, and has 15 slew pins (worst 1.149 ns).
+  200), which C3 meets, and has 15 slew pins (worst 1.149 ns). The step that
+  did not repeat was the mirroring pass of the top's place stage; it has been
+  taken out since (section After release 1.0), so a later build repeats, but
+  release 1.0's own top cannot be rebuilt byte for byte.
+
+## After release 1.0
+
+Two changes to the top's flow, and the runs behind them:
+
+- The top's build now repeats. Release 1.0's two clean builds parted at the
+  top's place stage, where `optimize_mirroring` gave a handful of cells
+  another orientation from run to run; the top's place and tree stages no
+  longer call it. Two builds of the top from the same engine and synthesized
+  netlist (D1 and D2) then gave the same databases, DEF and netlists, SPEF
+  equal apart from its date line, and GDS equal apart from its date stamps
+  (`runs/top_repeat.rst`).
+- The top's slew misses were attacked three more ways (`runs/top_slew.rst`):
+  a second ECO pass on the ECO's own global routes (E10, stopped: the
+  estimate reads far below sign-off), a slew round on the routed ECO that
+  routes only the changed nets (S1, stopped: the router took about 85 minutes
+  for 13 changed cells and left an antenna violation), and the ECO's pass at
+  0.6 ns instead of 0.76 ns (E11 on C3's routed top, and the build D1). D1's
+  top sign-off reads 4 slew pins (worst 0.881 ns) against C3's 13, but misses
+  func setup by 0.193 ns on three sequencer endpoints, and E11 missed the
+  same endpoints by 0.070 ns, so the ECO's pass is back at 0.76 ns. The cause
+  of both misses is that the ECO routes every net again.
+
+The flow at the head of the repository is release 1.0's with the mirroring
+pass removed; no top has been built with exactly this flow yet.
+D1's whole top sign-off is in `runs/d1_signoff.txt`.
 
 ## Targets and results
 
