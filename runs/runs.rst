@@ -258,7 +258,7 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      - ``make top-back`` from C3's engine and synthesized top at b8a3ab2, ECO at a9fa826 (pass at 0.6 ns), then ``make -k signoff-top handoff`` at 4ebb5af
      - -0.193 (sign-off)
      - -0.489
-     - see ``d1_signoff.txt``
+     - +0.101 (sign-off, every mode and corner)
      - 0
      - 0 (router)
      - 

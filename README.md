@@ -83,9 +83,16 @@ Two changes to the top's flow, and the runs behind them:
   same endpoints by 0.070 ns, so the ECO's pass is back at 0.76 ns. The cause
   of both misses is that the ECO routes every net again.
 
+D1's top sign-off ends SIGNOFF FAIL with 27 checks passed and two failed,
+slack (func setup -0.193 ns) and electrical (4 slew pins); hold is +0.101
+ns, power 42.1 mW. Its own checks: latency, four-state and scan shift pass,
+flat timing fails on the same setup paths (-0.193 ns, as at sign-off), the
+trunk report has 231 faults on 123 trunk nets, and the row channel peaks at
+74.7%. The engine, unchanged, passes its sign-off again (28 checks, setup
++0.109 ns, hold +0.055 ns). Record: `runs/d1_signoff.txt`.
+
 The flow at the head of the repository is release 1.0's with the mirroring
 pass removed; no top has been built with exactly this flow yet.
-D1's whole top sign-off is in `runs/d1_signoff.txt`.
 
 ## Targets and results
 
