@@ -149,9 +149,13 @@ checksum:
      - equal apart from the ``*DATE`` line
    * - ``vardar_azc.gds``, ``vardar_azc.v``, ``vardar_azc_hier.v``, the top's
        three SPEF files, three Liberty views and two SDC files
-     - differ, because the top's layout differs from its tree stage on
- A fix needs the tree stage to repeat: we have not found which
-setting makes the tree builder and the mirroring repeat.
+     - differ, because the top's layout differs from its place stage on
+
+Later finding (record ``top_repeat.rst``): the two builds' top placements
+already differ, in the orientation of 9 cells, and the tree stage repeats
+when it starts from one placement. The step that does not repeat is the
+mirroring pass at the end of the top's place stage, which has since been
+taken out of the top's flow.
 
 Known weaknesses
 ----------------

@@ -51,15 +51,14 @@ Not signed off, each open item with its figure and cause:
 - row channel load: the row channel beside the spine is loaded to 76.4%
   against the review's 60% (review R9 stays open).
 - reproduction: C2 and C3 give the same engine (netlist, views, and GDS
-  apart from its date stamps) and the same synthesized top, but the top diverges from its
-  clock tree stage on, because the tree builder and the mirroring step of
-  detailed placement do not repeat exactly from run to run; the top's files
-  therefore differ between the two builds. C2's top also misses func setup
-  by 0.029 ns on `pixel_ready` and one antenna rule (ratio 238.5 against
-  200), which C3 meets, and has 15 slew pins (worst 1.149 ns). The step that
-  did not repeat was the mirroring pass of the top's place stage; it has been
-  taken out since (section After release 1.0), so a later build repeats, but
-  release 1.0's own top cannot be rebuilt byte for byte.
+  apart from its date stamps) and the same synthesized top, but their top
+  placements differ in the orientation of 9 cells, because the mirroring
+  pass of the top's place stage does not repeat from run to run, and every
+  later file of the top differs. C2's top also misses func setup by 0.029 ns
+  on `pixel_ready` and one antenna rule (ratio 238.5 against 200), which C3
+  meets, and has 15 slew pins (worst 1.149 ns). The pass has been taken out
+  since (section After release 1.0), so a later build repeats, but release
+  1.0's own top cannot be rebuilt byte for byte.
 
 ## After release 1.0
 
