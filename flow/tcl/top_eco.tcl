@@ -35,8 +35,9 @@ set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
 
 remove_fillers
 
-# Every placed cell as routed, to find what the ECO changes
+# Every placed cell and every net's guides as routed, to find what the ECO changes
 set cells_before [cell_snapshot]
+set guides_before [guide_snapshot]
 
 # SCAN INPUT DELAY CELLS
 # On each scan input's path into an engine, delay cells become plain buffers, nearest the port
@@ -194,9 +195,12 @@ puts [format "port registers: worst offset %.3f ns after repair" [worst_offset $
 legalize_changes $cells_before
 
 # WIRES
-# Every net is routed again from scratch. Incremental global routing among the old routes took 81
-# minutes on C1, and 13 to 19 clock nets lost their trunk rule on the way through the spine
-# (GRT-0273), while the whole top routes globally in 20 s with no overflow and every rule kept.
+# Every net is routed again globally, and every net whose pins the ECO left alone then takes back
+# the route stage's guides. Incremental global routing among the old routes took 81 minutes on C1,
+# and 13 to 19 clock nets lost their trunk rule on the way through the spine (GRT-0273). A full
+# reroute on the new routes alone (C3, D1) moved long nets to thinner layers (net3396 from 1,616 um
+# on Metal5 to 1,547 um on Metal3), and slews that sign-off had read at 0.54 to 0.73 ns on the
+# routed top came back at 0.87 to 0.94 ns.
 set changed 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -225,6 +229,7 @@ set overflow [eco_global_route]
 
 # Antennas on the global routes first, as in the route stage
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+restore_guides $guides_before
 
 # FILL
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
@@ -234,10 +239,10 @@ check_placement -verbose
 # DETAILED ROUTE
 detailed_route -output_drc $top_reports/eco_drc.rpt -verbose 1
 
-# Antenna rounds as in the route stage
+# Antenna rounds, one repair iteration each, as the repair allows on detailed routes
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     detailed_route -output_drc $top_reports/eco_drc.rpt -verbose 1

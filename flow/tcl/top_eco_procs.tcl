@@ -124,3 +124,61 @@ proc legalize_changes {before} {
     puts "legalization: $far cells moved more than 20 um"
 }
 
+# ROUTE GUIDES
+# A net whose pins stay exactly as routed keeps the route stage's guides, and with them its layers.
+# Guides are written back in their original order.
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] {*}[cell_state $inst]]
+    }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    return [lsort $pins]
+}
+proc guide_snapshot {} {
+    set nets [dict create]
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} continue
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set via [$guide getViaLayer]
+            lappend guides [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] \
+                [$guide isJumper]]
+        }
+        dict set nets [$net getName] [list [net_signature $net] $guides]
+    }
+    return $nets
+}
+proc restore_guides {snapshot} {
+    set tech [[ord::get_db] getTech]
+    set box [odb::Rect]
+    set kept 0
+    set rerouted 0
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {![dict exists $snapshot $name]} {
+            incr rerouted
+            continue
+        }
+        lassign [dict get $snapshot $name] signature guides
+        if {![llength $guides] || $signature ne [net_signature $net]} {
+            incr rerouted
+            continue
+        }
+        $net clearGuides
+        foreach guide [lreverse $guides] {
+            lassign $guide layer via x0 y0 x1 y1 congested term jumper
+            set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
+            $box init $x0 $y0 $x1 $y1
+            set new [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer $box $congested]
+            $new setIsConnectedToTerm $term
+            $new setIsJumper $jumper
+        }
+        incr kept
+    }
+    puts "guides: $kept nets keep the route stage's guides, $rerouted take the ECO's global routes"
+}
