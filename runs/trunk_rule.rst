@@ -119,14 +119,52 @@ other net kept, which took about 12 minutes with 3 threads.
   stopped. Its trunk figures were not measured. A width below 1.4 um is
   what E7 tried.
 
+E13 (engine, the route stage again from D1's clock-tree database, with the
+detailed router's pin access ahead of global routing). The global router
+then takes each pin's gcell from the access point: on the clock-tree
+database, 34 of the 369 trunk pins have their preferred access point outside
+the net's Metal1 guide without pin access, and none with it. The trunk
+check still fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine, route stage
+     - D1
+     - E13
+   * - Faults (nets)
+     - 94 (66)
+     - 85 (62)
+   * - Metal2, Metal3 (um)
+     - 122.7, 287.6
+     - 137.5, 319.0
+   * - Metal4 + Metal5 (mm)
+     - 25.48
+     - 26.28
+   * - Router violations, overflow
+     - 0, 0
+     - 0, 0
+   * - Setup, slow corner (ns)
+     - -0.036
+     - +0.093
+   * - Route stage time (min)
+     - 38
+     - 45
+
+The 456 um left on Metal2 and Metal3 fall into three kinds: 167 um of stacks
+that land a median 2.8 um from the access point inside the right gcell (the
+router puts the Metal4 track elsewhere in it), 131 um that join two pins of
+one net inside the guides (sibling buffers a row apart, ``datapath_clk``),
+and 158 um on Metal3 where the net has no Metal3 guide at all (48.8 um in
+``clknet_5_24_0_datapath_clk``). The drop from 94 to 85 faults lies within
+the spread of earlier runs (94 to 100), so E13 is not taken into the flow.
+
 Left open
 ---------
 
 - The first two kinds remain on both levels, and the trunk check fails on
-  them. Neither a wider rule on the lower layers nor a separate first pass
-  got the router to stack straight up at every trunk pin.
-- Drawn pin stacks (E9) are removed by the detailed router, and the guides
-  on Metal2 and Metal3 cannot be dropped. Not tried yet: running pin access
-  ahead of global routing, so that the global router takes each pin's gcell
-  from the detailed router's own access point, and placing sibling tree
-  buffers apart and clear of the strap pairs at the tree stage.
+  them. Neither a wider rule on the lower layers, a separate first pass,
+  drawn pin stacks (E9) nor pin access ahead of global routing (E13) got the
+  router to stack straight up at every trunk pin.
+- Not tried yet: placing sibling tree buffers apart and clear of the strap
+  pairs at the tree stage.
