@@ -23,22 +23,27 @@ def read_nets(path):
     return nets
 
 
-def wire_lengths(tokens, units):
-    lengths = defaultdict(float)
-    rule = None
+# Wire pieces of a net as (layer, start, end, taper) in DEF units. A via and its pads are no piece,
+# so the via stack at a pin is free pin access.
+def wire_segments(tokens):
     layer = None
+    taper = False
     previous = None
     index = 0
     while index < len(tokens):
         token = tokens[index]
         if token == "NONDEFAULTRULE":
-            rule = tokens[index + 1]
             index += 2
             continue
         if token in ("ROUTED", "NEW", "FIXED", "COVER"):
             layer = tokens[index + 1]
+            taper = False
             previous = None
             index += 2
+            continue
+        if token == "TAPER" and layer:
+            taper = True
+            index += 1
             continue
         if token == "RECT":
             index += 7
@@ -49,14 +54,28 @@ def wire_lengths(tokens, units):
             x = previous[0] if values[0] == "*" else float(values[0])
             y = previous[1] if values[1] == "*" else float(values[1])
             if previous is not None:
-                lengths[layer] += (abs(x - previous[0]) + abs(y - previous[1])) / units
+                yield layer, previous, (x, y), taper
             previous = (x, y)
             index = close + 1
             continue
         if token == "+" and index + 1 < len(tokens) and tokens[index + 1] not in ("ROUTED", "FIXED", "COVER"):
             layer = None
         index += 1
-    return rule, lengths
+
+
+def net_rule(tokens):
+    rule = None
+    for index, token in enumerate(tokens[:-1]):
+        if token == "NONDEFAULTRULE":
+            rule = tokens[index + 1]
+    return rule
+
+
+def wire_lengths(tokens, units):
+    lengths = defaultdict(float)
+    for layer, start, end, _ in wire_segments(tokens):
+        lengths[layer] += (abs(end[0] - start[0]) + abs(end[1] - start[1])) / units
+    return net_rule(tokens), lengths
 
 
 def main():
