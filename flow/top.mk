@@ -171,3 +171,17 @@ $(TOP_BUILD)/reports/route_channel_load.rpt: $(TOP_BUILD)/final.odb flow/tcl/top
 	TOP_CHANNEL_DB=$(abspath $<) TOP_CHANNEL_REPORT=$(abspath $@) $(TOP_ORFS) run \
 	    RUN_SCRIPT=$(abspath flow/tcl/top_channel.tcl) RUN_LOG_NAME_STEM=top_channel
 	test -s $@
+
+# ROW CHANNEL EVIDENCE
+# Router violations, the trunk rule and detours in the routed top's row channel. The DRC report
+# and the logs are those of the stage that made the final database.
+TOP_CHANNEL_LEFS = $(ENGINE_PLATFORM)/lef/sg13g2_stdcell.lef $(ENGINE_VIEWS)/azc_engine.lef
+.PHONY: top-channel-evidence
+top-channel-evidence: $(TOP_BUILD)/reports/route_channel_evidence.txt
+
+$(TOP_BUILD)/reports/route_channel_evidence.txt: $(TOP_BUILD)/final.odb scripts/channel_evidence.py scripts/trunk_report.py
+	python3 scripts/channel_evidence.py $(TOP_BUILD)/final.def $(TOP_BUILD)/reports/$(TOP_FINAL_STAGE)_drc.rpt \
+	    $(TOP_BUILD)/reports/$(TOP_FINAL_STAGE)_trunk_nets.txt $(addprefix --lef ,$(TOP_CHANNEL_LEFS)) \
+	    --route-log $(TOP_LOGS)/top_route.log --route-log $(TOP_LOGS)/top_$(TOP_FINAL_STAGE).log > $@.new; \
+	    status=$$?; tail -1 $@.new; test $$status -eq 0
+	mv $@.new $@
