@@ -15,9 +15,9 @@ CHECKS_SCAN_TOP_BASE ?= 8
 CHECKS_SCAN_TOP_ENGINE ?= build/azc_engine/final.v
 
 .PHONY: checks check-latency check-latency-bad check-xcheck check-xcheck-bad check-scan check-scan-bad \
-        check-scan-top
+        check-scan-top check-channel-bad
 
-checks: check-latency check-latency-bad check-xcheck check-xcheck-bad check-scan check-scan-bad
+checks: check-latency check-latency-bad check-xcheck check-xcheck-bad check-scan check-scan-bad check-channel-bad
 
 # A copy of rtl/ with a patch of tests/faults applied
 define checks_fault_tree
@@ -77,6 +77,22 @@ check-scan-top:
 
 check-scan-bad:
 	$(call checks_must_fail,scan_open,$(CHECKS_SCAN_BAD),SCAN FAIL not stitched yet: chains \[1\])
+
+# ROW CHANNEL EVIDENCE
+# The bad top holds one fault of each criterion, and the verdict must name them all. A missing
+# router report must fail as well.
+CHECKS_CHANNEL = python3 scripts/channel_evidence.py tests/cases/channel_bad.def
+CHECKS_CHANNEL_INPUTS = tests/cases/channel_bad_trunk_nets.txt --lef $(ENGINE_PLATFORM)/lef/sg13g2_stdcell.lef \
+                        --lef tests/cases/channel_bad_engine.lef --route-log tests/cases/channel_bad_route.log
+CHECKS_CHANNEL_FAULTS = channel evidence: FAIL on router violations in the band; trunk nets on clock_trunk; \
+                        trunk wire on Metal4 and Metal5; trunk wire at the rule width; detours on pixel nets; \
+                        detours on line nets
+
+check-channel-bad:
+	$(call checks_must_fail,channel_bad,$(CHECKS_CHANNEL) tests/cases/channel_bad_drc.rpt $(CHECKS_CHANNEL_INPUTS),\
+	  $(CHECKS_CHANNEL_FAULTS))
+	$(call checks_must_fail,channel_no_drc,$(CHECKS_CHANNEL) $(CHECKS_BAD)/channel_no_drc.rpt $(CHECKS_CHANNEL_INPUTS),\
+	  no file $(CHECKS_BAD)/channel_no_drc.rpt)
 
 # HAND-OFF VIEWS
 # The bad abstracts are the hand-off's own, one with a pin moved to Metal3 and one with the notch
