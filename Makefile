@@ -14,7 +14,8 @@ SIGNOFF_RECORD ?= --record
 # sign-off and floorplan check, and the top's constraints on its synthesized netlist.
 ci: rom-check model-check ci-checks ci-function ci-engine ci-top
 
-ci-checks: check-latency check-latency-bad check-xcheck check-xcheck-bad check-scan-bad check-flat-timing-bad
+ci-checks: check-latency check-latency-bad check-xcheck check-xcheck-bad check-scan-bad check-flat-timing-bad \
+           check-channel-bad
 
 ci-function: grade
 	signoff run signoff/vardar_azc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
@@ -53,7 +54,8 @@ signoff-engine-command: engine-back
 	mkdir -p build/signoff
 	signoff run signoff/azc_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); echo $$? > build/signoff/azc_engine.status
 
-signoff-top: signoff-top-command check-latency check-xcheck check-scan-top check-flat-timing top-trunk top-channel
+signoff-top: signoff-top-command check-latency check-xcheck check-scan-top check-flat-timing top-trunk top-channel \
+            top-channel-evidence
 
 signoff-top-command: top-back engine-back
 	mkdir -p build/signoff
