@@ -475,6 +475,13 @@ about 3 mm on every layer, which extraction does not bear out.
   assignment for the 30% most critical nets, which took the estimated slew
   misses from 13 to 9 and setup from -0.860 to -0.139 ns on the same tree
   (runs G1 and G2).
+- The table does not hold in the row channel itself, where the crossings lie
+  side by side. On D1's routed top sign-off reads a 1.49 mm crossing on
+  Metal5 at 1.47 kOhm and 0.48 pF, 0.37 pF of it coupling, which is 0.98
+  Ohm/um and 0.36 fF/um after the grade's 1.12. A 16-drive driver then gives
+  0.84 ns, so a crossing of the channel's east half needs a wider wire or
+  wider spacing to meet 0.8 ns, and the ECO's pass cannot reach it by driver
+  strength alone (run record of the top's slew, E12B).
 
 Spine routing
 ~~~~~~~~~~~~~

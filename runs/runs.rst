@@ -271,6 +271,33 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      - 0
      - 0 (router)
      - 
+   * - D3
+     - top
+     - ECO at 95% on D1's routed top (commit b2fcd93); stopped in the first antenna round after the detailed route (GRT-0183)
+     - 
+     -
+     -
+     - 0
+     - 
+     - 
+   * - E12A
+     - top
+     - ECO on D1's routed top with the route stage's guides kept, pass at 95%; its first antenna round had not ended after three and a half hours
+     - 
+     -
+     -
+     - 0
+     - 
+     - 
+   * - E12B
+     - top
+     - as E12A with the pass at 85%, then ``make -k signoff-top``
+     - +0.074 (sign-off)
+     - 0.000
+     - +0.110 (sign-off)
+     - 0
+     - 0 (router)
+     - 190,430
    * - E13
      - engine
      - route stage from D1's clock-tree database, pin access ahead of global routing
@@ -293,6 +320,6 @@ figure is taken over by the free test inputs that the sign-off modes hold.
 Records: ``engine_place.rst`` (E1), ``engine_route.rst`` (E2, E3),
 ``engine_eco.rst`` (E4, E5, E6),
 ``top_place.rst`` (T1, T2), ``top_route.rst`` (T3, T4), ``top_eco.rst`` (T5, C1, C1E),
-``top_channel_evidence_c1e.rst`` (the row channel on C1E), ``top_slew.rst`` (G1 to G4, T6, E10, S1, E11), ``top_repeat.rst`` (P1, P2, D1, D2), ``trunk_rule.rst`` (E7 to E9, E13), ``top_shift_hold.rst`` and ``top_spine.rst`` (C3), ``flat_timing_refs.rst`` (the flat check on C1E
+``top_channel_evidence_c1e.rst`` (the row channel on C1E), ``top_slew.rst`` (G1 to G4, T6, E10, S1, E11, D3, E12A, E12B), ``top_repeat.rst`` (P1, P2, D1, D2), ``trunk_rule.rst`` (E7 to E9, E13), ``top_shift_hold.rst`` and ``top_spine.rst`` (C3), ``flat_timing_refs.rst`` (the flat check on C1E
 with the sign-off's references) and ``function.rst`` (F1). The clean-checkout runs are in ``clean_signoff_c1.txt``, ``clean_signoff_c2.txt`` and ``clean_signoff_c3.txt``, and the release runs in ``release_1_0.rst``. Report excerpts sit
 beside them as ``.txt`` files, and the pictures as ``.png``.

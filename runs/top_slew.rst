@@ -205,3 +205,82 @@ is therefore back at 95% of the limit. What limits the slew target is the
 ECO's full reroute; an ECO that keeps the route stage's wires needs a router
 round that converges on a few changed cells, which S1 did not. E10 and S1
 were dropped (the code is in commit a9fa826).
+
+Route guides kept through the ECO
+---------------------------------
+
+The ECO at 95% crashed on D1's routed top (D3): the first antenna round
+after the detailed route asked the global router to reroute 49 nets, and it
+stopped with ``[ERROR GRT-0183] Net net3392: heap underflow during 3D maze
+routing``, right after it had turned the trunk rule off on
+``clknet_3_1_0_clk``. The repair had been given five iterations, where it
+warns that one is all it takes on detailed routes.
+
+E12A and E12B change the ECO's wiring. Every net is still routed globally,
+but every net whose pins the ECO left alone then takes back the route
+stage's guides, in their order, so that the detailed router draws it on the
+layers that sign-off had judged. The antenna rounds after the detailed
+route run one repair iteration each. E12A keeps the pass at 95% of the
+limit, E12B takes 85%. Both start from D1's routed top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO on D1's route
+     - E12B (pass at 85%)
+   * - Changed cells, 16-drive drivers, buffers beside
+     - 114, 60, 14
+   * - Nets on the route stage's guides, on new global routes
+     - 7,354, 2,173
+   * - Global route
+     - no overflow, no rule turned off
+   * - Detailed routes, antenna nets after each
+     - 46 min, 43; 56 min, 2; 10 min, 0
+   * - ECO time
+     - 2 h 27 min
+   * - Sign-off
+     - SIGNOFF FAIL, 28 checks pass, electrical fails
+   * - Slew pins over 0.8 ns
+     - 9, worst ``ANTENNA_197/A`` 0.939 ns
+   * - Func setup, hold
+     - +0.074 ns, +0.110 ns
+   * - Flat timing, trunk, channel load
+     - pass; 241 faults on 123 nets; 78.7%
+
+E12A's first antenna round spent over an hour in the detailed router's
+last iterations on a few tiles and had not ended when E14 was started; it
+was left running and is not counted.
+
+The nine pins lie on seven nets, and show two causes.
+
+- Five nets were changed by the ECO and routed anew, since a net with any
+  changed cell lost its guides. The worst, ``net5274`` (``wire5282`` to
+  ``place4293``, 1.47 mm from the east third to the spine), got a diode
+  91 um off its load from the ECO's antenna repair on the new global routes.
+  ``net5170`` went from 1,555 um on Metal5 to 1,465 um on Metal3 after its
+  driver moved 4 um in legalization. The other three are the nets whose
+  drivers the pass had made 16-drive (``wire5227``, ``wire4790``) or a port
+  buffer that legalization moved (``pixel_data[21]``).
+- Two nets kept their guides, and the same guides read up to 0.13 ns more at
+  sign-off than on the route stage (``place4083/A`` 0.805 ns, under 0.68 ns
+  there, since the pass left its driver alone).
+
+Load of the channel's crossings
+-------------------------------
+
+Sign-off's extraction of D1's routed top puts 47 nets over 0.76 ns, 61 over
+0.68 ns and 102 over 0.6 ns, nearly all of them two-pin crossings of 1.4 to
+1.6 mm from the east third to the spine, driven by ``buf_8`` repeaters from
+placement (up to 1.03 ns) and ``pixel_data`` port buffers. Their load is
+mostly coupling. ``net4782``, 1.49 mm on Metal5 with a 16-drive driver,
+reads 0.844 ns at sign-off::
+
+    *C_UNIT 1.12 PF
+    *D_NET *8085 0.480976     1,471 Ohm in all; 0.111 pF to ground, 0.370 pF coupling
+
+That is 0.36 fF/um after the grade's 1.12, where the plan's table (section
+Long wires) gives 0.086 fF/um for Metal5, and 0.98 Ohm/um with the vias and
+Metal4 jogs against 0.68. At that load a buf_16 gains little over a buf_8:
+the wire's own delay sets the slew. What lowers it is a wider wire (half the
+resistance) or more space to the neighbours (less coupling), and the channel
+holds 145 signal nets in its east half (E12B) on 178 horizontal tracks.

@@ -170,15 +170,11 @@ puts [format "port registers: %d leaf buffers delayed, worst offset %.3f ns" $de
 
 # SLEW AND CAPACITANCE
 # Drivers are strengthened as top_eco_procs.tcl describes, on sign-off's extraction of the routed
-# top, at 95% of the limit, in two rounds. The ECO then routes every net again, so a net keeps only
-# part of its routed length and layers: on C3, nets that read 0.54 to 0.61 ns here read 0.87 to
-# 0.94 ns at sign-off. A pass at 0.6 ns (runs E11 and D1) left 8 and 4 slew pins instead of 13, but
-# its two and a half times as many changes came with a func setup miss of 0.070 and 0.193 ns on the
-# sequencer's paths, where the pass at 95% met setup in C3 (+0.119 ns) and missed by 0.029 ns in C2.
-# A second pass on the ECO's global routes (E10) and a slew round on the routed ECO (S1) were tried
-# too: the global routes' estimate read 0.34 ns where sign-off read 0.93 ns, and the round's 13
-# changed cells took the router about 85 minutes in two rounds and left an antenna violation.
-for {set round 0} {$round < 2} {incr round} { strengthen_drivers [slew_limit_pins 0.95] }
+# top, at 85% of the limit, in two rounds. A net whose pins stay put keeps its wires' layers (see
+# WIRES), but the same guides still came back up to 0.13 ns slower at sign-off (E12B). A pass at
+# 0.6 ns under a full reroute (E11, D1) left fewer slew pins, but its two and a half times as many
+# changes missed func setup by 0.070 and 0.193 ns on the sequencer's paths.
+for {set round 0} {$round < 2} {incr round} { strengthen_drivers [slew_limit_pins 0.85] }
 puts "slew: $strengthened drivers made 16-drive, $beside buffers beside other drivers"
 puts "slew: nets driven by an input port alone: $port_driven"
 

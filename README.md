@@ -62,7 +62,7 @@ Not signed off, each open item with its figure and cause:
 
 ## After release 1.0
 
-Two changes to the top's flow, and the runs behind them:
+Changes to the flow since, and the runs behind them:
 
 - The top's build now repeats. Release 1.0's two clean builds parted at the
   top's place stage, where `optimize_mirroring` gave a handful of cells
@@ -81,6 +81,25 @@ Two changes to the top's flow, and the runs behind them:
   func setup by 0.193 ns on three sequencer endpoints, and E11 missed the
   same endpoints by 0.070 ns, so the ECO's pass is back at 0.76 ns. The cause
   of both misses is that the ECO routes every net again.
+- The ECO now gives every net whose pins it left alone the route stage's
+  guides back after its global route, and its pass works at 85% of the limit
+  (0.68 ns). At 95% the former ECO stopped on D1's route in the global
+  router's antenna reroute (D3, GRT-0183); the antenna rounds after the
+  detailed route now run one repair iteration each. On D1's route (E12B) the
+  top's sign-off gives 28 passing checks, setup +0.074 ns and hold +0.110
+  ns, and 9 slew pins (worst 0.939 ns), all on 1.4 to 1.5 mm crossings of the
+  row channel whose load is mostly coupling to their neighbours
+  (`runs/top_slew.rst`). No clean build has been made with this flow yet.
+- The row channel's routed evidence for review R9 is now a check of its own
+  (`make top-channel-evidence`, in `make signoff`): router violations in the
+  channel, the trunk rule on every clock net in it, and detours of the pixel
+  and line nets. On E12B it fails on two of them: 242.3 um of trunk wire on
+  Metal2 and Metal3 in 22 trunk nets (the ECO's short delay-cell nets among
+  them), and 20 of 68 line nets at up to 1.40 times their shortest path, so
+  R9 stays open. There is no router violation in the channel and no pixel
+  net detours.
+- Pin access ahead of the engine's global routing (E13) took its trunk
+  faults from 94 to 85 only (`runs/trunk_rule.rst`).
 
 D1's top sign-off ends SIGNOFF FAIL with 27 checks passed and two failed,
 slack (func setup -0.193 ns) and electrical (4 slew pins); hold is +0.101
