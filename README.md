@@ -89,7 +89,8 @@ Changes to the flow since, and the runs behind them:
   top's sign-off gives 28 passing checks, setup +0.074 ns and hold +0.110
   ns, and 9 slew pins (worst 0.939 ns), all on 1.4 to 1.5 mm crossings of the
   row channel whose load is mostly coupling to their neighbours
-  (`runs/top_slew.rst`). No clean build has been made with this flow yet.
+  (`runs/top_slew.rst`, picture `runs/top_eco_e12b.png`). No clean build has
+  been made with this flow yet.
 - The row channel's routed evidence for review R9 is now a check of its own
   (`make top-channel-evidence`, in `make signoff`): router violations in the
   channel, the trunk rule on every clock net in it, and detours of the pixel
