@@ -284,3 +284,40 @@ Metal4 jogs against 0.68. At that load a buf_16 gains little over a buf_8:
 the wire's own delay sets the slew. What lowers it is a wider wire (half the
 resistance) or more space to the neighbours (less coupling), and the channel
 holds 145 signal nets in its east half (E12B) on 178 horizontal tracks.
+
+TopMetal2 for the crossings (G5)
+--------------------------------
+
+TopMetal2 is the top's grid layer, with strap pairs every 75.6 um, and the
+engines' abstract leaves it free. Its sheet resistance (0.0145 Ohm per
+square, 2 um wide) would make a 1.5 mm crossing a few ohms. G5 opened it to
+signals in global routing on D1's clock tree, with the route stage's
+settings otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route on D1's tree
+     - Signals to TopMetal1
+     - Signals to TopMetal2
+     - To TopMetal2, every net resistance-aware
+   * - Overflow
+     - 0
+     - 0
+     - 0
+   * - Nets over 1,000 um, with a TopMetal2 guide
+     - 307, none
+     - 307, 2
+     - 307, 2
+   * - Estimated slew over 0.6 ns on them
+     - 58
+     - 59
+     - 59
+
+The router keeps the crossings in the channel: over the engines only
+TopMetal2 is free, so a route over an engine would have to leave the
+channel's line in its two-dimensional stage, which costs wire that the
+channel's free tracks do not force. Taking the crossings to TopMetal2 over
+the engines would need their guides or a layer range of their own at the
+route stage, which this router has only for clock nets. It was not tried
+further.
