@@ -282,13 +282,13 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      - 
    * - E12A
      - top
-     - ECO on D1's routed top with the route stage's guides kept, pass at 95%; its first antenna round had not ended after three and a half hours
-     - 
-     -
-     -
+     - ECO on D1's routed top with the route stage's guides kept, pass at 95%, then ``make -k signoff-top``
+     - +0.339 (sign-off)
+     - 0.000
+     - +0.105 (sign-off)
      - 0
-     - 
-     - 
+     - 0 (router)
+     - 189,710
    * - E12B
      - top
      - as E12A with the pass at 85%, then ``make -k signoff-top``

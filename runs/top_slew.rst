@@ -227,29 +227,38 @@ limit, E12B takes 85%. Both start from D1's routed top.
    :header-rows: 1
 
    * - ECO on D1's route
+     - E12A (pass at 95%)
      - E12B (pass at 85%)
    * - Changed cells, 16-drive drivers, buffers beside
+     - 96, 47, 5
      - 114, 60, 14
    * - Nets on the route stage's guides, on new global routes
+     - 8,004, 1,514
      - 7,354, 2,173
    * - Global route
      - no overflow, no rule turned off
+     - no overflow, no rule turned off
    * - Detailed routes, antenna nets after each
+     - 45 min, 32; 126 min, 4; then 1 and 0
      - 46 min, 43; 56 min, 2; 10 min, 0
    * - ECO time
+     - 3 h 38 min
      - 2 h 27 min
    * - Sign-off
      - SIGNOFF FAIL, 28 checks pass, electrical fails
+     - SIGNOFF FAIL, 28 checks pass, electrical fails
    * - Slew pins over 0.8 ns
+     - 23, worst ``place4289/A`` 1.531 ns
      - 9, worst ``ANTENNA_197/A`` 0.939 ns
    * - Func setup, hold
+     - +0.339 ns, +0.105 ns
      - +0.074 ns, +0.110 ns
    * - Flat timing, trunk, channel load
+     - pass; 234 faults on 123 nets; 74.7%
      - pass; 241 faults on 123 nets; 78.7%
 
-E12A's first antenna round spent over an hour in the detailed router's
-last iterations on a few tiles and had not ended when E14 was started; it
-was left running and is not counted.
+E12A's first antenna round spent 38 and 51 minutes on single tiles in the
+detailed router's later iterations. The pass at 85% is taken into the flow.
 
 The nine pins lie on seven nets, and show two causes.
 
