@@ -85,7 +85,8 @@ Changes to the flow since, and the runs behind them:
   guides back after its global route, and its pass works at 85% of the limit
   (0.68 ns). At 95% the former ECO stopped on D1's route in the global
   router's antenna reroute (D3, GRT-0183); the antenna rounds after the
-  detailed route now run one repair iteration each. On D1's route (E12B) the
+  detailed route now run one repair iteration each. With kept guides the pass
+  at 95% left 23 slew pins (E12A, worst 1.531 ns). On D1's route (E12B) the
   top's sign-off gives 28 passing checks, setup +0.074 ns and hold +0.110
   ns, and 9 slew pins (worst 0.939 ns), all on 1.4 to 1.5 mm crossings of the
   row channel whose load is mostly coupling to their neighbours
