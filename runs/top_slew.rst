@@ -330,3 +330,24 @@ channel's free tracks do not force. Taking the crossings to TopMetal2 over
 the engines would need their guides or a layer range of their own at the
 route stage, which this router has only for clock nets. It was not tried
 further.
+
+Long-wire rule in the ECO (E14)
+-------------------------------
+
+E14 gave the crossings a wider wire. On D1's routed top, every net over
+1,000 um whose sign-off slew was over 60% of the limit (0.48 ns) took a rule
+of twice the width (0.4 um) on Metal2 to Metal5 and was routed again, the
+pass ran at 60%, and a net whose cells were only resized or shifted kept its
+guides where each pin still lay on one.
+
+- 125 nets took the rule, 162 drivers were made 16-drive and 126 buffers
+  went beside other drivers; 315 cells changed, and 4,512 nets took new
+  global routes (E12B: 2,173). Global routing ended without overflow.
+- The detailed router did not converge: 42,316 violations after its first
+  pass, then 22,621 and 21,316 (E12B: 12,781, 4,622, 3,838). It was stopped
+  after 100 minutes of detailed routing, so nothing of E14 was measured at
+  sign-off.
+
+The wide nets run side by side in the channel, where 145 signal nets share
+178 tracks, and half a track more for each of 125 of them leaves the router
+no room.
