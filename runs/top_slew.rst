@@ -345,7 +345,7 @@ guides where each pin still lay on one.
   global routes (E12B: 2,173). Global routing ended without overflow.
 - The detailed router did not converge: 42,316 violations after its first
   pass, then 22,621 and 21,316 (E12B: 12,781, 4,622, 3,838). It was stopped
-  after 100 minutes of detailed routing, so nothing of E14 was measured at
+  after about 95 minutes of detailed routing, so nothing of E14 was measured at
   sign-off.
 
 The wide nets run side by side in the channel, where 145 signal nets share
