@@ -112,7 +112,9 @@ trunk report has 231 faults on 123 trunk nets, and the row channel peaks at
 +0.109 ns, hold +0.055 ns). Record: `runs/d1_signoff.txt`.
 
 The flow at the head of the repository is release 1.0's with the mirroring
-pass removed; no top has been built with exactly this flow yet.
+pass removed and E12B's ECO (its script differs from E12B's in comments
+only). Its top has been built from D1's routed database, not yet from a
+clean checkout.
 
 ## Targets and results
 
