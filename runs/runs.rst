@@ -307,6 +307,15 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      - 0
      - 
      - 
+   * - E15
+     - top
+     - ECO on D1's routed top as E12B, with 53 long crossings drawn on TopMetal2 by their guides; not finished when recorded
+     - 
+     -
+     -
+     - 0
+     - 0 (router, first pass)
+     - 
    * - G5
      - top
      - global route on D1's tree with signals allowed on TopMetal2; 2 of 307 long nets take it
@@ -338,6 +347,6 @@ figure is taken over by the free test inputs that the sign-off modes hold.
 Records: ``engine_place.rst`` (E1), ``engine_route.rst`` (E2, E3),
 ``engine_eco.rst`` (E4, E5, E6),
 ``top_place.rst`` (T1, T2), ``top_route.rst`` (T3, T4), ``top_eco.rst`` (T5, C1, C1E),
-``top_channel_evidence_c1e.rst`` (the row channel on C1E), ``top_slew.rst`` (G1 to G4, T6, E10, S1, E11, D3, E12A, E12B, E14, G5), ``top_repeat.rst`` (P1, P2, D1, D2), ``trunk_rule.rst`` (E7 to E9, E13), ``top_shift_hold.rst`` and ``top_spine.rst`` (C3), ``flat_timing_refs.rst`` (the flat check on C1E
+``top_channel_evidence_c1e.rst`` (the row channel on C1E), ``top_slew.rst`` (G1 to G4, T6, E10, S1, E11, D3, E12A, E12B, E14, E15, G5), ``top_repeat.rst`` (P1, P2, D1, D2), ``trunk_rule.rst`` (E7 to E9, E13), ``top_shift_hold.rst`` and ``top_spine.rst`` (C3), ``flat_timing_refs.rst`` (the flat check on C1E
 with the sign-off's references) and ``function.rst`` (F1). The clean-checkout runs are in ``clean_signoff_c1.txt``, ``clean_signoff_c2.txt`` and ``clean_signoff_c3.txt``, and the release runs in ``release_1_0.rst``. Report excerpts sit
 beside them as ``.txt`` files, and the pictures as ``.png``.

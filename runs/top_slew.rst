@@ -351,3 +351,17 @@ guides where each pin still lay on one.
 The wide nets run side by side in the channel, where 145 signal nets share
 178 tracks, and half a track more for each of 125 of them leaves the router
 no room.
+
+Crossings drawn on TopMetal2 (E15)
+----------------------------------
+
+E15 is E12B's ECO with the crossings written onto TopMetal2 by their guides,
+which G5 showed the global router would not do. Every east-west net of two
+or three pins, spanning over 1,000 um, whose sign-off slew on the routed top
+is over 60% of the limit gets a gcell row of its own between the grid's
+TopMetal2 straps, within 8 rows of its load so that the load's TopMetal1 drop
+stays short under the antenna rule, with TopMetal1 risers beside each pin.
+On D1's route 98 nets qualified and 53 found a row. The detailed router's
+first pass behaved as in E12B (12,318 violations, then 3,918, ending at 0),
+with 36 antenna nets after it. E15 was still in its first antenna round when
+this record was written, so it has no sign-off figure yet.
