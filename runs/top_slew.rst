@@ -363,5 +363,31 @@ TopMetal2 straps, within 8 rows of its load so that the load's TopMetal1 drop
 stays short under the antenna rule, with TopMetal1 risers beside each pin.
 On D1's route 98 nets qualified and 53 found a row. The detailed router's
 first pass behaved as in E12B (12,318 violations, then 3,918, ending at 0),
-with 36 antenna nets after it. E15 was still in its first antenna round when
-this record was written, so it has no sign-off figure yet.
+with 36 antenna nets after it, then 4 and 0 after two antenna rounds. The
+ECO took 2 h 16 min. Sign-off's parasitics, electrical and slack checks on
+it read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner, sign-off
+     - E12B
+     - E15
+   * - Nets with TopMetal2 wire
+     - none
+     - 49, 70.1 mm in all
+   * - Slew pins over 0.8 ns
+     - 9, worst 0.939 ns
+     - 4, worst ``place4297/A`` 0.916 ns
+   * - Func setup, hold
+     - +0.074 ns, +0.110 ns
+     - +0.008 ns, +0.037 ns
+
+Of the four pins, ``place4297/A`` is on ``net5273``, a crossing that found no
+free row near its load and ran 1,664 um on Metal3; ``pixel_data[21]`` is a
+port net, which the selection leaves out, driven by a ``buf_4`` over 1,428 um
+of Metal3; the other two (``_5362_/B1``, ``_5361_/Y``, 0.806 ns) are on a
+short logic net. The crossings that took TopMetal2 no longer appear. E15's
+other checks were not run, and its change is not yet in the flow: it belongs
+in the route stage, ahead of the first detailed route, with rows for every
+crossing and the port nets' buffers sized as well.
