@@ -309,7 +309,7 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      - 
    * - E15
      - top
-     - ECO on D1's routed top as E12B, with 53 long crossings drawn on TopMetal2 by their guides; sign-off's parasitics, electrical and slack only (4 slew pins, worst 0.916 ns)
+     - ECO on D1's routed top as E12B, with 53 long crossings drawn on TopMetal2 by their guides; 4 slew pins (worst 0.916 ns); the whole sign-off fails routing too, since the specification keeps signals off TopMetal2
      - +0.008 (sign-off)
      - 0.000
      - +0.037 (sign-off)

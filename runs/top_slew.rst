@@ -298,7 +298,9 @@ TopMetal2 for the crossings (G5)
 --------------------------------
 
 TopMetal2 is the top's grid layer, with strap pairs every 75.6 um, and the
-engines' abstract leaves it free. Its sheet resistance (0.0145 Ohm per
+engines' abstract leaves it free. The specification keeps it for the grid
+(the top routes signals on Metal1 to TopMetal1), so G5 and E15 below only
+measure what the layer would give. Its sheet resistance (0.0145 Ohm per
 square, 2 um wide) would make a 1.5 mm crossing a few ohms. G5 opened it to
 signals in global routing on D1's clock tree, with the route stage's
 settings otherwise:
@@ -387,7 +389,17 @@ Of the four pins, ``place4297/A`` is on ``net5273``, a crossing that found no
 free row near its load and ran 1,664 um on Metal3; ``pixel_data[21]`` is a
 port net, which the selection leaves out, driven by a ``buf_4`` over 1,428 um
 of Metal3; the other two (``_5362_/B1``, ``_5361_/Y``, 0.806 ns) are on a
-short logic net. The crossings that took TopMetal2 no longer appear. E15's
-other checks were not run, and its change is not yet in the flow: it belongs
-in the route stage, ahead of the first detailed route, with rows for every
-crossing and the port nets' buffers sized as well.
+short logic net. The crossings that took TopMetal2 no longer appear.
+
+E15 is nevertheless ruled out. The specification has the top route signals
+on Metal1 to TopMetal1 and keeps TopMetal2 for the grid, and the whole
+sign-off run on E15 fails its routing check on exactly these nets::
+
+    fail top_layer: 49 nets above TopMetal1: net3387 on TopMetal2 at 3027.020 1514.000 um, ...
+
+That run ended SIGNOFF FAIL with 27 checks passed, routing and electrical
+failed. The same holds for G5, which only showed what the global router
+would do with the layer. E15 measures what a crossing gains from a wire of
+low resistance and little coupling; within the specification's layers that
+leaves the wider wire of E14, which needs fewer nets in the channel or
+tracks that it does not have.

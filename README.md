@@ -102,8 +102,10 @@ Changes to the flow since, and the runs behind them:
   net detours.
 - Drawing the worst 49 crossings on TopMetal2, the grid's layer, which the
   engines leave free (E15, in the ECO on D1's route), took the slew pins from
-  9 to 4 (worst 0.916 ns) with setup +0.008 ns and hold +0.037 ns. It is not
-  yet in the flow (`runs/top_slew.rst`).
+  9 to 4 (worst 0.916 ns) with setup +0.008 ns and hold +0.037 ns. The
+  specification keeps the top's signals on Metal1 to TopMetal1, and sign-off's
+  routing check fails on those 49 nets, so E15 is ruled out and only
+  measures what a wire of low resistance gains (`runs/top_slew.rst`).
 - Pin access ahead of the engine's global routing (E13) took its trunk
   faults from 94 to 85 only (`runs/trunk_rule.rst`).
 
