@@ -38,13 +38,14 @@ rom-check:
 
 # SIGN-OFF
 # Every level from the committed files to GDS, then the command and the project's own checks on each
-# level, engine first. A level's verdict is kept in build/signoff/NAME.status, so that its own checks
-# still run after a failing verdict, and make signoff fails at the end if either verdict failed. Run
-# it with make -k to see every miss in one pass. The targets run in the order listed, so the flat
-# timing check reads both levels' extraction of this run.
+# level. A level's verdict is kept in build/signoff/NAME.status, so that its own checks still run
+# after a failing verdict, and make signoff fails at the end if either verdict failed. Run it with
+# make -k to see every miss in one pass. Under make -j2 the engine's sign-off runs beside the top's
+# flow, which needs only the engine's final database; .WAIT keeps every own check behind both
+# sign-off runs, so that the flat timing check reads both levels' extraction of this run.
 .PHONY: signoff-engine-command signoff-top-command
 
-signoff: signoff-engine signoff-top
+signoff: signoff-engine-command top-back .WAIT signoff-engine signoff-top
 	@for level in azc_engine vardar_azc; do echo "signoff $$level: exit status $$(cat build/signoff/$$level.status)"; done
 	@test "$$(cat build/signoff/azc_engine.status build/signoff/vardar_azc.status)" = "$$(printf '0\n0')"
 
@@ -54,7 +55,7 @@ signoff-engine-command: engine-back
 	mkdir -p build/signoff
 	signoff run signoff/azc_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); echo $$? > build/signoff/azc_engine.status
 
-signoff-top: signoff-top-command check-latency check-xcheck check-scan-top check-flat-timing top-trunk top-channel \
+signoff-top: signoff-top-command .WAIT check-latency check-xcheck check-scan-top check-flat-timing top-trunk top-channel \
             top-channel-evidence
 
 signoff-top-command: top-back engine-back

@@ -1,5 +1,5 @@
 TOP_BUILD = build/vardar_azc
-TOP_THREADS = 4
+TOP_THREADS = 8
 TOP_CONFIG = flow/top/config.mk
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) NUM_CORES=$(TOP_THREADS)
 TOP_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/vardar_azc/base

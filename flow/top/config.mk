@@ -33,7 +33,7 @@ export LIB_FILES = $(SLOW_LIB_FILES) \
 export ABC_CLOCK_PERIOD_IN_PS = 10000
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
-export NUM_CORES = 4
+export NUM_CORES = 8
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = Metal2
