@@ -3,9 +3,9 @@ Vardar-AZC interface
 
 Vardar-AZC forms quick-look SAR imagery from range-compressed lines. The
 frame-memory controller replays the lines of a frame one range tile at a time,
-and the block returns one tile line of pixels for every new line once 30 lines
-of the tile are in. This note specifies the block at its ports and
-registers, fully enough to verify it from the note alone.
+and the block returns one tile line of pixels for each new line once 30 lines
+of the tile are in. The block is specified here at its ports and registers,
+completely enough to verify it from this note alone.
 
 Ports
 -----
@@ -145,7 +145,7 @@ Line flow control
 ~~~~~~~~~~~~~~~~~
 
 ``line_ready`` is low while no tile is running. During a tile it stays high
-from the first sample of a line to its ``line_last``, so a line is never
+from the first sample of a line to its ``line_last``, and a line is not
 stalled once begun. Between lines it is high when the next line may enter:
 
 - lines 0 to 29 of a tile enter freely,
@@ -153,17 +153,17 @@ stalled once begun. Between lines it is high when the next line may enter:
 - after line LINES - 1 it stays low until the next tile starts.
 
 The 32-line window then holds the line being written, the 30 lines being
-read and one spare, so a line never overwrites one that a running output line
-reads.
+read and one spare. A line therefore cannot overwrite one that a running
+output line reads.
 
 Pixel computation
 -----------------
 
-Four engines each own a slice of 112 output bins. Engine e computes bins
-112e to 112e + 111, as far as they are below B. Bin b of output line n is
-computed by engine e = b div 112 as local pixel k = b - 112e. The window of
-engine e holds local bin j = sample 112e + j of each line, for j from 0 to
-127.
+The output bins are shared among four engines in slices of 112. Engine e
+computes bins 112e to 112e + 111, as far as they are below B. Bin b of output
+line n is computed by engine e = b div 112 as local pixel k = b - 112e. The
+window of engine e holds local bin j = sample 112e + j of each line, for j
+from 0 to 127.
 
 Trajectory table
 ~~~~~~~~~~~~~~~~
@@ -193,8 +193,8 @@ An entry is 64 bits, and each 32-bit half describes one tap:
      - Ignored
 
 The low half (bits [31:0]) is tap 2p and the high half (bits [63:32]) is tap
-2p + 1. Software must keep o + 1 at most V, so that every bin read was sent
-in the line.
+2p + 1. Software must keep o + 1 at most V, so that each bin that a tap reads
+was sent in the line.
 
 Taps
 ~~~~
@@ -230,15 +230,15 @@ with cos(phase) = sin((phase + 256) mod 1024). With c and s from the table,
     rQ = floor((xI s + xQ c) / 2048)
 
 and the pixel's accumulators AI and AQ are the sums of rI and rQ over the 30
-taps. They fit in 24 bits, so no sum wraps.
+taps. They fit in 24 bits, and no sum wraps.
 
 Block exponent and output format
 --------------------------------
 
-Every pixel of an output line is scaled by the line's block exponent E. The
-first output line of a tile (n = 29) uses the committed first-line exponent.
-Every later line takes E from the previous output line of the same tile.
-With m the largest of abs(AI) and abs(AQ) over all pixels of that line,
+All pixels of an output line are scaled by the block exponent E of the line.
+The first output line of a tile (n = 29) uses the committed first-line
+exponent. Each later line takes E from the previous output line of the same
+tile. With m the largest of abs(AI) and abs(AQ) over all pixels of that line,
 E = max(0, bitlength(m) - 15), where bitlength(0) = 0.
 
 Each of I and Q is then rounded and saturated:
@@ -261,12 +261,13 @@ Timing
 ~~~~~~
 
 Engine e runs e cycles behind engine 0, so its pixels reach the merge one
-cycle apart. With ``pixel_ready`` high, every pixel reaches the port 10
+cycle apart. With ``pixel_ready`` high, each pixel reaches the port 10
 ``clk`` cycles after the window read of its last tap. The bound is 12 cycles.
 
 A pixel takes 15 cycles in each engine, so four engines give four pixels
 every 15 cycles. An output line of a 448-bin tile takes 1,680 cycles and one
-of a 64-bin tile 960 cycles. A table write costs every engine one cycle.
+of a 64-bin tile 960 cycles. A table write delays all four engines by one
+cycle.
 
 ``pixel_ready`` may be held low for any time. The engines then stop starting
 pixels, and no pixel is lost or repeated.
@@ -283,8 +284,8 @@ A tile starts when no tile is running and a commit is pending. At the start
 the next set becomes the active set, the active page flips, and ``PENDING``
 clears. The tile runs until its last output line has left the pixel port,
 including the handshake of its last pixel. ``TILE_DONE`` is then set, and the
-next tile can start in the following cycle. Every pixel is therefore
-computed with the settings and the page of its own tile.
+next tile can start in the following cycle. Each pixel is therefore computed
+with the settings and the page of the tile that it belongs to.
 
 After reset the active page is 1, so the first tile runs on page 0.
 
@@ -393,14 +394,14 @@ Concurrent requests
    * - Requests
      - Outcome
    * - Table write and tap reads on one table
-     - The write takes the table port for one cycle. Every engine holds its
-       tap issue for one cycle in its own slot, so the pixels are unchanged
+     - The write takes the table port for one cycle. All engines hold their
+       tap issue for one cycle, each in its slot. The pixels are unchanged
        and only delayed.
    * - Table write and a tile start
      - The page is checked when the core carries out the write. Before the
-       start the write is to the inactive page and is OKAY; after it the
-       same page is active and the write gets ERROR. The active page never
-       changes while a tile uses it.
+       start the write is to the inactive page and is OKAY. After the start
+       the same page is active, and the write gets ERROR. The active page
+       does not change while a tile uses it.
    * - ``NEXT_*`` write and a tile start
      - While ``PENDING`` is set the write gets ERROR. Once the tile has
        started it is OKAY and counts for the next commit only.
@@ -409,8 +410,8 @@ Concurrent requests
    * - ``IRQ_STATUS`` clear and a new event on the same bit
      - The event wins, and the bit stays set.
    * - Window write and window read
-     - They never meet on one address, because a line is written only into
-       a slot that no running output line reads.
+     - They do not meet on one address, because a line is written only
+       into a slot that no running output line reads.
    * - Read of ``STATUS`` and a tile event
      - ``STATUS`` shows the state in the core cycle in which the read is
        carried out.
@@ -418,8 +419,8 @@ Concurrent requests
 Resets
 ------
 
-``rst_n`` resets the core domain: the engines' pipelines (not the window or
-table contents), the distributor, the merge, the sequencer and the
+``rst_n`` resets the core domain, which holds the engines' pipelines (not the
+window or table contents), the distributor, the merge, the sequencer and the
 configuration registers. ``hresetn`` resets the AHB slave. Each is asserted
 asynchronously. ``rst_n`` is released through a two-stage synchronizer on
 ``clk``. The AHB address-phase and response registers are reset by
@@ -429,8 +430,8 @@ synchronizer on ``hclk``.
 
 The crossing carries one request and one acknowledge level in a four-phase
 handshake. Its address and data registers have no reset and are stable
-whenever the other side samples them, so a reset in any cycle of a transfer
-lets the core carry it out whole or not at all.
+whenever the other side samples them. A reset in any cycle of a transfer
+therefore lets the core carry it out whole or not at all.
 
 ``rst_n`` alone
   ``line_ready`` and ``pixel_valid`` go low at once. The AHB slave sees the
@@ -440,11 +441,13 @@ lets the core carry it out whole or not at all.
   answered with ERROR at this point may still have been written. After
   release the block is idle with reset configuration, and ``line_ready``
   stays low until a commit. The first access after the core-ready flag rises
-  is carried out normally. The minimum length is 8 ``clk`` cycles (80 ns),
-  because the slave must drop its request before the core's request
-  synchronizer leaves reset. The core-ready flag and the slave take up to
-  three ``hclk`` cycles (40 ns) for this, and one cycle of each clock is
-  added for metastability and the jitter of the release.
+  is carried out normally.
+
+  The minimum length is 8 ``clk`` cycles (80 ns), because the slave must
+  drop its request before the core's request synchronizer leaves reset. The
+  core-ready flag and the slave take up to three ``hclk`` cycles (40 ns) for
+  this, and one cycle of each clock is added for metastability and the
+  jitter of the release.
 
 ``hresetn`` alone
   ``hreadyout`` is high and ``hresp`` OKAY during the reset, and ``irq`` is
@@ -454,8 +457,9 @@ lets the core carry it out whole or not at all.
   cycle. Transfers are answered with ERROR until the core-ready flag has
   passed its synchronizer again, two ``hclk`` cycles after the slave's reset
   synchronizer has released. A transfer then waits with ``hreadyout`` low
-  until the core has closed a handshake that was still open. The minimum
-  length is 2 ``hclk`` cycles (26.7 ns).
+  until the core has closed a handshake that was still open.
+
+  The minimum length is 2 ``hclk`` cycles (26.7 ns).
 
 Both together
   Both domains are cleared, and after both are released the block behaves as
