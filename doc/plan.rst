@@ -4,8 +4,8 @@ Vardar-AZC design plan
 Vardar-AZC is the time-domain azimuth correlator of a small-satellite SAR
 processor. It sums 30 presummed, range-compressed lines along the hyperbolic
 migration path of each output pixel, with linear interpolation between
-adjacent range bins and a range-dependent phase rotation of every echo. It is designed
-for IHP SG13G2 at 100 MHz at the slow corner (1.08 V, 125 C) under a
+adjacent range bins and a range-dependent phase rotation of each echo. It is
+designed for IHP SG13G2 at 100 MHz at the slow corner (1.08 V, 125 C) under a
 15-year aging grade. The ports and registers are specified in the Vardar-AZC
 interface note.
 
@@ -62,7 +62,7 @@ bit 0) and bin parity (bin bit 0). A bank word address is
 ``{slot[4:1], bin[6:1]}``, so a bank holds 16 slots of 64 bins. Port A reads
 for the taps and port B writes incoming samples. Tile line m is written into
 slot m mod 32. An output line reads 30 slots, one slot is written and one is
-spare, so a read and a write never meet on one address. The bank wrapper
+spare, and a read and a write do not meet on one address. The bank wrapper
 asserts this, because the macro has no collision logic.
 
 The two taps of an issue read lines of opposite parity, and each tap reads two
@@ -91,7 +91,8 @@ the edge at which the banks take the read address of an issue.
    * - W-2
      - table address taken by the table macro
    * - W-1
-     - table word register; bank addresses and sine/cosine lookup follow
+     - table word register, followed by bank addresses and sine/cosine
+       lookup
    * - W
      - window read on the four banks
    * - W+1
@@ -116,11 +117,11 @@ the edge at which the banks take the read address of an issue.
      - ``pixel_*`` output register
 
 Engine e receives the sequencer's command stream through e more registers
-than engine 0, so it runs e cycles behind. Pixel k of engine e therefore
+than engine 0, and it runs e cycles behind. Pixel k of engine e therefore
 reaches the merge one cycle after that of engine e - 1, and the merge is idle
-when each arrives. Every pixel takes exactly 10 cycles from the window read of
-its last tap to the port. The specification's bound is 12 cycles, so a
-floorplan can add up to two transport registers on that path.
+when each arrives. Each pixel takes 10 cycles from the window read of its last
+tap to the port. The specification's bound is 12 cycles, which leaves room
+for up to two transport registers on that path in the floorplan.
 
 Pixel starts and back-pressure
 ------------------------------
@@ -138,21 +139,21 @@ on the counters of D+29, which leaves engine 0 no margin and is up to three
 cycles late for engines 1 to 3. With three entries, engine 3 has 12 cycles to
 spare.
 
-When ``pixel_ready`` is held low the FIFOs fill and the starts stop, in every
-engine at its own slot. Back-pressure acts only on the starts and nothing
-behind the window read stalls, so the read capture registers need no enable
+When ``pixel_ready`` is held low the FIFOs fill and the starts stop, in each
+engine at its slot. Back-pressure acts only on the starts, and nothing behind
+the window read stalls. The read capture registers therefore need no enable
 and have no logic in front of them.
 
-A table write takes an engine's table port for one cycle. The sequencer then
-holds the issue of all four engines for one cycle, each in its own slot, and
-presents the write to the addressed engine in that slot. The engines stay in
-step, so the merge order is kept. The core acknowledges a table write only
-after the addressed engine's table macro has taken it, so a core reset just
-after an OKAY cannot lose the write.
+A table write takes the table port of one engine for one cycle. The
+sequencer then holds the issue of all four engines for one cycle, each in its
+slot, and presents the write to the addressed engine in that slot. The engines
+stay in step, and the merge order is kept. The core acknowledges a table write
+only after the table macro of the addressed engine has taken it, so that a
+core reset just after an OKAY cannot lose the write.
 
 Column k takes engine e only when 112e + k is below the tile width B. A
-narrow last tile therefore leaves the higher engines idle, and the merge never
-waits for a pixel that no engine computes.
+narrow last tile therefore leaves the higher engines idle, and the merge does
+not wait for a pixel that no engine computes.
 
 Clocks and modes
 ----------------
@@ -181,21 +182,21 @@ Clocks and modes
   ``test_mode`` at 1, and ``scan_en`` is timed against its port budget.
 - The engines have ``clk`` alone. All configuration reaches them from the core
   side of the crossing.
-- Every flop is a scan flop. Chains stay within one clock domain. Each engine
-  has two chains, which the top passes straight to its own scan ports, so no
-  chain runs between an engine and the top's flops. The top has two chains on
-  ``clk`` and one on ``hclk``.
+- All flops are scan flops, and chains stay within one clock domain. Each
+  engine has two chains, which the top connects straight to scan ports of the
+  block. No chain runs between an engine and the top's flops. The top has two
+  chains on ``clk`` and one on ``hclk``.
 - Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``test_mode``.
-- The flow's own constraints leave ``scan_en`` and ``test_mode`` free at the
+- The flow's constraints leave ``scan_en`` and ``test_mode`` free at the
   functional periods and time each against the registers of its launching
-  clock only, so that one repair sees the paths of both modes. Shift mode
-  also times ``scan_en`` launched on ``hclk`` into the engines' ``clk``
-  registers, and ``hclk``'s tree is about 0.7 ns shallower than ``clk``'s at
-  the engines. The top's hold is therefore repaired a second time after the
-  clock tree, in a session that reads the shift-mode constraints, with a
-  margin of 0.1 ns. That session raises the hold uncertainty at the engines'
-  clock pins from 0.05 to 0.15 ns, because the engine's timing view carries
-  no derate on its hold arcs.
+  clock only. One repair then sees the paths of both modes.
+- Shift mode also times ``scan_en`` launched on ``hclk`` into the engines'
+  ``clk`` registers, and the ``hclk`` tree is about 0.7 ns shallower than the
+  ``clk`` tree at the engines. The top's hold is therefore repaired a second
+  time after the clock tree, in a session that reads the shift-mode
+  constraints, with a margin of 0.1 ns. That session raises the hold
+  uncertainty at the engines' clock pins from 0.05 to 0.15 ns, because the
+  engine's timing view carries no derate on its hold arcs.
 
 Clock-domain crossing
 ---------------------
@@ -212,10 +213,11 @@ carried out whole or not at all.
 Each crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of
 10 ns with ``set_false_path -hold``.
 
-The slave keeps a core-ready flag, a synchronizer on ``hclk`` of a ``clk``
-flop that is set once the core has left reset. The synchronizer is reset by
-the AHB side alone, so a core reset reaches ``hclk`` only through its data
-input. While the flag is low every transfer is answered with ERROR.
+The slave keeps a core-ready flag, which is a synchronizer on ``hclk`` of a
+``clk`` flop that is set once the core has left reset. The synchronizer is
+reset by the AHB side alone, and a core reset reaches ``hclk`` only through
+its data input. While the flag is low, all transfers are answered with
+ERROR.
 
 Resets
 ------
@@ -231,9 +233,9 @@ The minimum length of ``rst_n`` is 8 ``clk`` cycles. After ``rst_n`` falls the
 core-ready flag needs two ``hclk`` edges to fall, and the slave drops its
 request at the third, 40 ns after the reset at most. The core's request
 synchronizer must not leave reset before that. Its release comes two ``clk``
-edges after ``rst_n`` rises, so 20 ns of reset would do, and we add one cycle
-of each clock against metastability. The minimum length of ``hresetn`` is
-2 ``hclk`` cycles, since every ``hclk`` flop clears asynchronously and the
+edges after ``rst_n`` rises, which makes 20 ns of reset enough, and we add one
+cycle of each clock against metastability. The minimum length of ``hresetn``
+is 2 ``hclk`` cycles, because all ``hclk`` flops clear asynchronously and the
 core half returns to idle through the handshake after the release.
 
 Budgets
@@ -248,7 +250,7 @@ Budgets
 - The table read is 5.15 x 1.1235 = 5.79 ns, which is not critical.
 - Engine port paths are registered on both sides. The engine gets 3.5 ns of
   each cycle for its input and output paths, and the top the remaining 6.5 ns
-  for the spine register, the wire across the row channel and its own clock
+  for the spine register, the wire across the row channel and the top's clock
   insertion. The engine's constraints therefore carry 6.5 ns of input and
   output delay.
 - The static IR drop of 3% per rail is shared as 2.0% inside an engine and
@@ -269,7 +271,7 @@ grade for the flow and the constraints. It only tightens what the PDK gives.
   the typical and fast corners: 1.05 and 0.95. Nets: 1.05 and 0.95 at every
   corner.
 - Maximum transition 0.8 ns on data nets and 0.35 ns on clock nets, or the
-  Liberty's own limit where that is lower.
+  Liberty limit where that is lower.
 - Clock trunks: twice the minimum width and spacing of Metal4 and Metal5, read
   from the technology LEF.
 
@@ -277,7 +279,7 @@ Size
 ----
 
 The specification estimates each engine at about 17,000 cells and the top at
-about 13,000, so about 81,000 placed, with 16 two-port and 4 single-port
+about 13,000, about 81,000 placed in all, with 16 two-port and 4 single-port
 macros. Counted on the clean build, with the engine from run C1 and the
 top's final database from its ECO in run C1E, the design has:
 
@@ -296,7 +298,7 @@ top's final database from its ECO in run C1E, the design has:
      - 23,030
      - 23,606
      - 23,600
-   * - ``vardar_azc`` own cells
+   * - ``vardar_azc`` without the engines
      - 13,000
      - 5,193
      - 8,051
@@ -310,21 +312,21 @@ top's final database from its ECO in run C1E, the design has:
      - 104,000 and 20 macros
 
 Synthesized logic is sign-off's count without buffers and tie cells. Placed
-and final counts take every standard cell except fill and antenna diodes
+and final counts take all standard cells except fill and antenna diodes
 (38 in the engine, 1,148 in the top). The kit needs no tap cells.
 
 - The engine is over its estimate with ``TAPS_PER_CYCLE`` at 2. One tap a
   cycle would take 3,360 cycles for a 448-bin tile line against the goal of
-  1,800, so the engine keeps two. A synthesis with one tap gave 8,829 cells
-  against 16,868 with two. It was made on an earlier commit and not repeated
-  on this build.
+  1,800, and the engine keeps two. A synthesis with one tap gave 8,829 cells
+  against 16,868 with two. That synthesis is from an earlier commit and was
+  not repeated on this build.
 - After synthesis the engine gains 2,214 tie cells, one for each tied pin.
   1,174 of them hold macro inputs (BIST, bit masks and the data inputs of the
   banks' read ports), and 1,040 the reset pins of flops without a reset,
-  because every scan flop of the kit has one. Placement buffering, the clock
+  because all scan flops of the kit have one. Placement buffering, the clock
   tree (306 buffers) and hold repair (249 delay cells) add the rest.
-- The top's own function needs fewer cells than estimated, and nothing is
-  added to reach the estimate. The top grows from 5,193 cells to 9,723 by 1,075
+- The top's logic needs fewer cells than estimated, and nothing is added to
+  reach the estimate. The top grows from 5,193 cells to 9,723 by 1,075
   tie cells, the buffers of its long wires, 330 clock buffers and 991 delay
   cells (22 of them the ECO's port clock delays, the rest from hold repair).
 
@@ -338,8 +340,8 @@ Engine
   the south row in MX with its pins facing up, and the logic band lies
   between them. A 20 um gap between the two banks of a row carries a Metal4
   clock and power trunk.
-- The read capture and write data registers line the two pin edges. The
-  interpolators sit under their own bank pair, and rotation and accumulation
+- The read capture and write data registers line the two pin edges. Each
+  interpolator is placed under its bank pair, and rotation and accumulation
   in the band centre.
 - The table macro sits in the band against the west edge, away from the
   ports, with its pins facing the band centre.
@@ -347,18 +349,18 @@ Engine
   and Metal5, facing the top's hub.
 - Signals route on Metal1 to Metal5. The grid is Metal5 horizontal straps and
   TopMetal1 vertical straps, with the block's supply pins on TopMetal1. Over
-  the banks only Metal5 is free, so the Metal5 straps leave tracks between
+  the banks only Metal5 is free, and the Metal5 straps leave tracks between
   them for signals and the clock.
 - Utilization is the standard-cell area (without fill and decap) over the
   core area less the macros. The floorplan stage sizes the outline for 52%
   from the synthesized cell area, and the outline stays while placement, the
   clock tree, hold repair and the ECO add cells. The core is as wide as two
   banks and the 20 um gap. With 258,363 um2 of synthesized cells (the
-  floorplan stage of run C2) the band between the bank rows comes out at 413 um, so the die
-  is 1406.40 x 1202.04 um.
+  floorplan stage of run C2) the band between the bank rows comes out at
+  413 um, and the die is 1406.40 x 1202.04 um.
 - On the clean build of run C1 the core less the macros is 501,204 um2 (the
   rows, cut back around the macros, are 469,743 um2 of it). The table below
-  counts every standard cell except fill, antenna diodes included.
+  counts all standard cells except fill, antenna diodes included.
 
   .. list-table::
      :header-rows: 1
@@ -400,23 +402,23 @@ Top
   south and north, and the 200 um spine, the die
   is 4555.68 x 2464.56 um with a notch of 1518.72 x 986.58 um.
 - The gap between the rows is a plain channel of at most 40 um (37.8 um).
-  Every east-west top signal uses it, because over the engines the top has
+  All east-west top signals use it, because over the engines the top has
   only TopMetal1 between the engines' straps.
-- The channel holds one cell, the port buffer of ``pixel_ready``, the only
-  input among the pixel ports. It is a ``sg13g2_buf_8`` on a row piece of 16
-  sites (7.68 um) at the channel's west mouth, x 12.00 to 19.68 um on the
-  channel's lowest row clear of the engines (y 1217.16 um), beside the pin.
-  The external driver then sees only the pin's stub, and the buf_8 drives the
-  1.4 mm to the merge. Apart from its crossing with the spine, where the spine's rows
-  continue, the channel has no rows and no cells.
+- Apart from its crossing with the spine, where the spine's rows continue,
+  the channel has no rows and no cells except the port buffer of
+  ``pixel_ready``, the only input among the pixel ports. The buffer is a
+  ``sg13g2_buf_8`` on a row piece of 16 sites (7.68 um) at the channel's west
+  mouth, beside the pin, at x 12.00 to 19.68 um on the channel's lowest row
+  clear of the engines (y 1217.16 um). The external driver then sees only the
+  pin's stub, and the buf_8 drives the 1.4 mm to the merge.
 - The east third, under the notch, holds the line input registers at the
   north-facing notch edge, the sequencer, and the AHB slave at the south
   edge. It is mostly empty, because its size is set by the engines and the
-  fixed notch and not by its own logic. Two engines and the spine make the
-  west part 3036.96 um wide and the notch takes a third of the die's width,
-  so the east third is 1518.72 x 1477.98 um. The line input, the sequencer,
-  the core registers and the AHB slave fill 52,465 um2 of it (2,748 cells,
-  run C1E), in a strip about 270 um wide along its west edge.
+  fixed notch and not by the logic it holds. Two engines and the spine make
+  the west part 3036.96 um wide, and the notch takes a third of the die's
+  width. The east third is therefore 1518.72 x 1477.98 um. The line input,
+  the sequencer, the core registers and the AHB slave fill 52,465 um2 of it
+  (2,748 cells, run C1E), in a strip about 270 um wide along its west edge.
 - Range lines run from the notch edge along the row channel to the spine,
   and pixels run from the spine along the same channel to the west edge.
 - The top routes on Metal1 to TopMetal1, and its grid is TopMetal1 and
@@ -461,27 +463,28 @@ the kit's extraction and include coupling.
 The technology LEF's figures (0.103 Ohm per square, no coupling) would give
 about 3 mm on every layer, which extraction does not bear out.
 
-- The top has rows only in the spine and the east third. A wire that crosses a
-  half of the row channel (1,406 um) or runs along an engine can get a
-  repeater only at its ends, so a repeater plan with a wire length below
-  1,406 um puts buffers where no row lies. With repair capped at 1,000 um
-  (run G3), its 974 buffers were legalized far from their places, and global
-  routing read 77 slew misses up to 7.5 ns and 16% more wire, against 9
-  without the cap. Repair at placement therefore keeps the tool's own cap
-  (1,471 um from the same figures), which lies above the longest run without
-  rows.
-- The long crossings are instead put on the upper layers, where 1.4 mm is
+- The top has rows only in the spine and the east third. A wire that crosses
+  a half of the row channel (1,406 um) or runs along an engine can get a
+  repeater only at its ends. A repeater plan with a wire length below
+  1,406 um therefore puts buffers where no row lies, and repair at placement
+  keeps the tool's default cap (1,471 um from the same figures), which lies
+  above the longest run without rows. A cap of 1,000 um (run G3) gave 974
+  buffers that were legalized far from their places, and global routing then
+  read 77 slew misses up to 7.5 ns and 16% more wire, against 9 without the
+  cap.
+- The long crossings are put on the upper layers instead, where 1.4 mm is
   within the limit. Global routing weighs wire resistance in its layer
-  assignment for the 30% most critical nets, which took the estimated slew
-  misses from 13 to 9 and setup from -0.860 to -0.139 ns on the same tree
+  assignment for the 30% most critical nets. On the same tree this took the
+  estimated slew misses from 13 to 9 and setup from -0.860 to -0.139 ns
   (runs G1 and G2).
 - The table does not hold in the row channel itself, where the crossings lie
   side by side. On D1's routed top sign-off reads a 1.49 mm crossing on
   Metal5 at 1.47 kOhm and 0.48 pF, 0.37 pF of it coupling, which is 0.98
   Ohm/um and 0.36 fF/um after the grade's 1.12. A 16-drive driver then gives
-  0.84 ns, so a crossing of the channel's east half needs a wider wire or
-  wider spacing to meet 0.8 ns, and the ECO's pass cannot reach it by driver
-  strength alone (run record of the top's slew, E12B).
+  0.84 ns. A crossing of the channel's east half therefore needs a wider wire
+  or wider spacing to meet 0.8 ns, and the ECO's pass cannot reach it by
+  driver strength alone (run E12B in the run record "Top slew and
+  capacitance", section Load of the channel's crossings).
 
 Spine routing
 ~~~~~~~~~~~~~
@@ -537,51 +540,52 @@ width and spacing. The grid's via stacks take about 1% of Metal2 to Metal5.
   centre). They leave 27 and 28 tracks between the pairs and 7 and 8 at the
   spine's edges for the long north-south buses. Wires of over 200 um along
   the spine number 210 on Metal4, 194 on Metal2 and 24 on TopMetal1.
-- Free tracks at every cut do not mean that the router finds a path. In
+- Free tracks at each cut do not mean that the router finds a path. In
   C1E, eight nets between the command stages and one table bit leave the
   spine and run around engines 0 and 2 through the 12 um die margin, with up
-  to 8.6 mm of wire for 1.2 mm between their pins, and global routing turned
-  the trunk rule off on 15 clock nets. A change to the spine must therefore
-  also be judged at global route, where its derating (0.3 on Metal2, 0.1
-  above) and the pin access in its rows count. These detours are open (run
-  record "C1E: routed evidence on the row channel", section Detours).
+  to 8.6 mm of wire for 1.2 mm between their pins. Global routing in C1E also
+  turned the trunk rule off on 15 clock nets. A change to the spine must
+  therefore also be judged at global route, where its derating (0.3 on
+  Metal2, 0.1 above) and the pin access in its rows count. These detours are
+  open (run record "C1E: routed evidence on the row channel", section
+  Detours).
 
 Clock trees
 ~~~~~~~~~~~
 
-- Both levels keep IHP's fanout limit of 8 on clock nets, so leaf groups
+- Both levels keep the IHP fanout limit of 8 on clock nets, and leaf groups
   hold at most 8 sinks.
-- Every clock net above the leaf buffers is a trunk net, routed on Metal4
+- All clock nets above the leaf buffers are trunk nets, routed on Metal4
   and Metal5 only with the trunk rule. A trunk net is a clock net that drives
-  a clock buffer or a clock gate, the nets out of clock gates and the cells
-  that an ECO adds included. ``make engine-trunk`` and ``make top-trunk``
-  list each trunk net's routed wire by layer and fail on a trunk net without
-  the rule, without wire on Metal4 or Metal5, or with any wire on another
-  layer.
-- A trunk segment is every wire of a trunk net. At a cell pin only the via
-  stack from the pin up to Metal4 is pin access, so the vias and their pads
-  count for nothing, while a wire on Metal2 or Metal3, however short, is a
-  fault. The router does not keep to this at every pin: it lands some stacks
-  a few microns off the pin and joins them on Metal2 or Metal3, and routes
-  nets of a few microns (a clock gate beside its first buffer) below Metal4
-  altogether. Those faults are open (run record "Clock trunk rule", section
-  Left open).
+  a clock buffer or a clock gate, including the nets out of clock gates and
+  the cells that an ECO adds. ``make engine-trunk`` and ``make top-trunk``
+  list the routed wire of each trunk net by layer. They fail on a trunk net
+  without the rule, without wire on Metal4 or Metal5, or with any wire on
+  another layer.
+- All wires of a trunk net are trunk segments. At a cell pin only the via
+  stack from the pin up to Metal4 is pin access. The vias and their pads
+  count for nothing there, while a wire on Metal2 or Metal3, however short,
+  is a fault. The router does not keep to this at all pins. It lands some
+  stacks a few microns off the pin and joins them on Metal2 or Metal3, and it
+  routes nets of a few microns (a clock gate beside its first buffer) below
+  Metal4 altogether. Those faults are open (run record "Clock trunk rule",
+  section Left open).
 - In the engine, the SRAM clock pins hang on the register tree about one
   buffer ahead of their read capture registers.
 - At the top, the tree builder is given the spine's sinks only, because
   over the whole L it puts branches on the engines and in the notch (6.9 ns
-  of latency at the far registers in run T3). The east third's ``clk`` sinks
-  and every ``hclk`` sink get trees of groups of 8 by location, and each
-  clock gate is moved beside its own tree.
-- Each engine's ``clk`` pin gets a buffer of its own, fed from the spine's
-  tree where the clock arrives one engine insertion delay (the
+  of latency at the far registers in run T3). The ``clk`` sinks of the east
+  third and all ``hclk`` sinks get trees of groups of 8 by location, and each
+  clock gate is moved beside the tree that it drives.
+- The ``clk`` pin of each engine gets a dedicated buffer, fed from the
+  spine's tree where the clock arrives one engine insertion delay (the
   ``max_clock_tree_path`` of the engine's slow view, 2.09 ns) before the top
   register nearest that pin. The engine's registers then see the clock when
-  the top's registers beside its ports do. Where the engines all hang on one
-  tree net, as on the clock port buffer's own net, they share a
-  ``sg13g2_buf_16`` at the centre of their pins in the spine. Fed straight
-  from that net's 5.5 mm of trunk, their buffers saw up to 1.7 ns of input
-  slew in run C1E.
+  the top's registers beside its ports do. Where the engine buffers all hang
+  on one tree net, as on the net of the clock port buffer, they are fed
+  through a shared ``sg13g2_buf_16`` at the centre of their pins in the
+  spine. Fed straight from that net's 5.5 mm of trunk, the engine buffers saw
+  up to 1.7 ns of input slew (run C1E).
 - The top's ECO puts a delay cell ahead of each leaf buffer of the spine's
   ungated tree that clocks a port register more than 0.3 ns before the mean
   arrival, so that the port registers stay within the 0.5 ns port skew (run
