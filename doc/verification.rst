@@ -6,7 +6,7 @@ The block is checked at its ports by one self-checking testbench,
 It drives ``line_*`` and AHB-Lite as the frame-memory controller and the CPU
 would, takes pixels with or without back-pressure, and compares every pixel,
 ``pixel_last`` and ``pixel_exponent`` with a stream that the reference model
-has computed beforehand. The bench never looks inside ``dut``.
+has computed beforehand. The bench does not look inside ``dut``.
 
 Reference model and cases
 -------------------------
@@ -27,25 +27,27 @@ model-check`` runs it and then runs it again with one wrong expected value,
 which must fail.
 
 ``model/gen_cases.py`` writes one file per tile into ``tests/cases``, with
-fixed seeds. A file holds the settings, the table writes, the line lengths,
-the samples and the expected pixels. Tiles used in races hold a second
-expected stream for one changed table word. Tables are random within the
-rule o + 1 <= V, with random values in the ignored bits [31:22]. Tiles have
-30 to 32 lines, except ``tableload_0`` (38 lines, see below) and ``lines_0``
-(164 lines of one bin). The lines run commits ``lines_0`` with fewer lines and
-checks the matching prefix of its pixels, since output line n and its
-exponent depend only on lines 0 to n. Amplitudes run from zero to full scale,
-and first-line exponents from 0 to 15, so that line exponents of 0 to 9 and
-15 and saturated pixels occur. The cases take 1.5 MB.
+fixed seeds. A file holds the settings, the table writes, the line lengths, the
+samples and the expected pixels. Tiles used in races hold a second expected
+stream for one changed table word.
+
+Tables are random within the rule o + 1 <= V, with random values in the ignored
+bits [31:22]. Tiles have 30 to 32 lines, except ``tableload_0`` (38 lines, see
+below) and ``lines_0`` (164 lines of one bin). The lines run commits
+``lines_0`` with fewer lines and checks the matching prefix of its pixels. This
+is valid because output line n and its exponent depend only on lines 0 to n.
+Amplitudes run from zero to full scale, and first-line exponents from 0 to 15,
+so that line exponents of 0 to 9 and 15 and saturated pixels occur. The cases
+take 1.5 MB.
 
 Bench
 -----
 
 The bench runs ``clk`` at ``+period_ns`` and ``hclk`` at 13.333 ns. Its
 AHB-Lite master issues single NONSEQ transfers and checks the response form
-(OKAY, or the two-cycle ERROR) and the read data. The line source offers every
-sample of a committed tile and may leave gaps. The pixel sink compares each
-pixel as it is taken. Beside the pixel check, the bench checks at every
+(OKAY, or the two-cycle ERROR) and the read data. The line source offers all
+samples of a committed tile and may leave gaps. The pixel sink compares each
+pixel as it is taken. Beside the pixel check, the bench checks at each
 ``clk`` edge that:
 
 - ``line_ready`` stays high from the first sample of a line to its
@@ -58,7 +60,7 @@ pixel as it is taken. Beside the pixel check, the bench checks at every
 - during ``hresetn``, ``hreadyout`` is high, ``hresp`` is OKAY and ``irq`` is
   low.
 
-Every run has a watchdog of 3 ms and a bound on every wait. The last line is
+Each run has a watchdog of 3 ms and a bound on each wait. The last line is
 ``BENCH PASS`` only when no check has failed, otherwise ``BENCH FAIL`` with the
 first failure. Each run also prints the tiles and pixels that it checked.
 
@@ -89,14 +91,14 @@ Runs
        200-bin tile also has gaps in ``line_valid``.
      - Timing, Ports
    * - ``+test=tableload``
-     - All 105 entries, both halves, of every engine are written into the
-       inactive page while the running 448-bin tile sends pixels. The run
+     - All 105 entries, both halves, of all four engines are written into
+       the inactive page while the running 448-bin tile sends pixels. The run
        fails if any write falls outside the output lines. The next tile runs
        on the loaded page.
      - Concurrent requests (table write and tap reads)
    * - ``+test=registers``
-     - Reset values, write then read of every RW register, reserved bits,
-       every ERROR case of the register map (V = 0 and 17, B = 0 and 449,
+     - Reset values, write then read of each RW register, reserved bits,
+       all ERROR cases of the register map (V = 0 and 17, B = 0 and 449,
        LINES of 0 and 29, writes to ID and STATUS, ten unmapped offsets
        with 0x3000 among them, byte, halfword and doubleword size, misaligned
        addresses, table reads, writes to the active page), upper ``haddr``
@@ -146,7 +148,7 @@ Runs
      - Resets
    * - ``+test=lines``
      - Sixteen 1-bin tiles with LINES of 149 to 164, ``pixel_ready`` high,
-       no source gaps and no table write while a tile runs. Every output line
+       no source gaps and no table write while a tile runs. Each output line
        after the first must start exactly 15 cycles after the one before
        (Timing: 15 cycles a pixel). Then LINES = 32,798, so that
        LINES - 29 has its top bit set: 135 output lines are checked, STATUS
@@ -155,9 +157,9 @@ Runs
        settings and a short tile.
      - Tiles and lines, Line flow control, Timing, Resets
    * -
-     - Read-after-reset rule for every reset above: the first access after
+     - Read-after-reset rule for each reset above. The first access after
        release is a write of ``IRQ_ENABLE``. ERROR must leave the old value,
-       OKAY must show the new one on read back.
+       and OKAY must show the new one on read back.
      - Resets, Transfers and errors
 
 The race in ``+test=registers`` holds back the last pixel of a running tile
@@ -172,12 +174,12 @@ across the sweep, and STATUS ``PAGE`` must show the new tile's page.
 Results
 -------
 
-The table comes from ``make bench`` (Verilator, ``clk`` at 10 ns) on the RTL
-of the first complete top. Each run takes 0.2 to 0.5 s of wall time, and all
-twelve together about 3 s. The RTL has since gained the skid register on
-``pixel_ready`` (run T3), and the tile, pixel and cycle counts have not been
-taken again. On the RTL of the C1E build, the bench check of the C1E
-sign-off passes all twelve runs and gives the same two throughput figures.
+On the RTL of the C1E build, the bench check of the C1E sign-off passes all
+twelve runs and gives the two throughput figures quoted below. The tile, pixel
+and cycle counts in the table are from ``make bench`` (Verilator, ``clk`` at
+10 ns) on the RTL of the first complete top, which is without the skid register
+on ``pixel_ready`` (run T3). They have not been taken again on the later RTL.
+Each run takes 0.2 to 0.5 s of wall time, and all twelve together about 3 s.
 
 .. list-table::
    :header-rows: 1
@@ -236,8 +238,8 @@ sign-off passes all twelve runs and gives the same two throughput figures.
      - 48,603
 
 The workload run prints ``FIGURE line_cycles 1680`` and ``FIGURE
-last_tile_cycles 960``, which gives 9 x 1,680 + 960 = 16,080 cycles a swath
-line against the limit of 17,241.
+last_tile_cycles 960``. A swath line therefore takes 9 x 1,680 + 960 = 16,080
+cycles against the limit of 17,241.
 
 The alias read and the unmapped 0x3000 of the registers run hold the slave
 to the ``haddr[13:0]`` decode with the tables at 0x1000 to 0x2FFF (R17 of the
@@ -246,10 +248,12 @@ design review).
 In the table-write sweeps, the ``rst_n`` sweep places the change between
 ERROR and OKAY at 8 ``hclk`` cycles into the write, and the ``hresetn`` sweep
 loses the response up to 10 cycles in. In the 40-cycle ``rst_n`` sweep,
-writes hit 1 to 4 ``hclk`` cycles into the transfer get ERROR and later ones
-OKAY. A table write takes about 17 ``clk`` cycles from address phase to
-response, so a full load of every engine's page (840 writes) needs nine
-output lines of a 448-bin tile, and the table-load tile has 38 lines.
+writes that the reset hits 1 to 4 ``hclk`` cycles into the transfer get
+ERROR, and later ones get OKAY.
+
+A table write takes about 17 ``clk`` cycles from address phase to response.
+A full load of the pages of all four engines (840 writes) therefore needs
+nine output lines of a 448-bin tile, and the table-load tile has 38 lines.
 
 Not covered
 -----------
@@ -262,10 +266,10 @@ Not covered
   m - 1. Only its effect on the line rate is measured.
 - A short line that leaves old data in a bin that a tap reads is not run,
   because the slot that holds the old data is not given at the ports. Short
-  lines are run only where the missing bin is never read.
+  lines are run only where no tap reads the missing bin.
 - An ``IRQ_STATUS`` clear in the same cycle as a new event, and a STATUS read
   in the cycle of a tile event, cannot be placed from the bus with cycle
-  accuracy. The latter is checked only within bounds.
+  accuracy. The STATUS read is checked only within bounds.
 - LINES above 164 run only as a register value (65,535 written and read
   back) and as the LINES = 32,798 tile that a reset ends after 135 output
   lines. No tile runs to the end of more than 164 lines.
@@ -276,7 +280,7 @@ Surviving mutants
 
 Seven mutants of the sign-off's mutant check need a check aimed at them.
 Three are caught by such checks in ``+test=lines`` and ``+test=reset_core``.
-The other four cannot change the ports under any legal stimulus, so no port
+The other four cannot change the ports under any legal stimulus, and no port
 test can tell them apart from the design.
 
 These three are caught:
@@ -311,14 +315,14 @@ These four remain, as listed weaknesses:
   tile end, ``OUTPUT_LINES``, ``TILE_DONE``) is held in the same reset.
 - ``u_engine1.pixel_done`` stuck at 1 as the load of ``acc_i``. The output
   register then also loads between pixels, but the merge takes ``acc_i`` only
-  in the cycle after ``acc_valid``, when it holds the value of the pixel's
-  own load. The extra loads never reach the merge, so the ports cannot show
+  in the cycle after ``acc_valid``, when it holds the value loaded for that
+  pixel. The extra loads do not reach the merge, and the ports cannot show
   them.
 
 Project checks
 --------------
 
-Beside the sign-off command, the project runs its own checks on the RTL and
+Beside the sign-off command, the project runs further checks on the RTL and
 on the built levels. The latency, four-state, scan and flat timing checks are
 each seen to fail on a kept bad input (``make ci-checks``), and the floorplan
 check on a bad floorplan (``make check-floorplan-case``). The hand-off check
@@ -336,21 +340,21 @@ load is reported, not judged.
      - What it does
    * - Pixel latency
      - ``make check-latency``
-     - counts the cycles from each pixel's last tap to the port, for every
-       engine
+     - counts the cycles from each pixel's last tap to the port, for all
+       four engines
    * - Four-state outputs
      - ``make check-xcheck``
      - runs a short Icarus simulation and fails on any unknown control
        output after reset
    * - Scan shift
      - ``make check-scan``, ``make check-scan-top``
-     - shifts a pattern through every chain of the stitched netlist, the
-       engines' chains included at the top, and checks that each arrives
-       after exactly its chain's length
+     - shifts a pattern through each chain of the stitched netlist, the
+       engines' chains included at the top, and checks that each pattern
+       arrives after as many shifts as its chain has flops
    * - Flat timing
      - ``make check-flat-timing``
-     - times the top's final netlist with every engine bound to the
-       engine's final netlist, on each level's sign-off extraction, in both
+     - times the top's final netlist with each engine instance bound to
+       the engine's final netlist, on each level's sign-off extraction, in both
        modes at the slow aged and the fast corner (``tests/flat``)
    * - Floorplan
      - ``make engine-check``
@@ -358,7 +362,7 @@ load is reported, not judged.
        widths, pin sides and scan stitching
    * - Clock trunks
      - ``make engine-trunk``, ``make top-trunk``
-     - lists the wire of every trunk net by layer, and fails on a trunk net
+     - lists the wire of each trunk net by layer, and fails on a trunk net
        without the trunk rule, without wire on Metal4 or Metal5, or with any
        wire on another layer
    * - Row channel load
