@@ -2,16 +2,16 @@ Design review
 =============
 
 The review holds the design against the requirements by working concrete
-cases through it. The cases cover ordinary operation, limits and mode
-changes, budgets across boundaries and corners, and the design's own hazards.
-R1 to R15 were found in the plan, and R16 to R18 in the RTL and the first top
-placements.
+cases through it: ordinary operation, limits and mode changes, budgets across
+boundaries and corners, and the hazards of the design itself. R1 to R15 come
+from the plan, and R16 to R18 from the RTL and the first top placements.
 
-Each failing case describes the design as it was reviewed, and the plan and
-the interface note carry the fix. Figures in the failing cases and fixes are
-those of the review, except in the revision row of R9, which gives the
-routed evidence of run C1E and leaves R9 open. Where later runs changed a
-figure, as for the outline of R7, the plan gives the current one.
+Each failing case describes the design as it was reviewed, and the design
+plan and the interface note carry the fix. Figures in the failing cases and
+fixes are those of the review, except in the revision row of R9, which gives
+the routed evidence of runs C1E and C3 and leaves R9 open. Where the built
+design has a different figure, as for the outline of R7, the design plan
+gives the built one.
 
 .. list-table::
    :header-rows: 1
@@ -27,25 +27,25 @@ figure, as for the outline of R7, the plan gives the current one.
        one pixel a cycle, so engine 3's pixel reached the port after 13
        cycles, over the bound of 12.
      - serious
-     - Engine e runs e cycles behind engine 0, so every pixel meets an idle
-       merge and takes exactly 10 cycles.
-     - Latency measurement script on the RTL, every engine and pixel
-       position
+     - Engine e runs e cycles behind engine 0. Each pixel then meets an
+       idle merge and takes 10 cycles.
+     - Pixel latency check on the RTL, for all engines and pixel positions
    * - R2
      - A page load of up to 210 table writes into one engine during a tile
        gave that engine as many bubbles, so its pixels fell behind the other
        engines and the merge order broke.
      - serious
      - A table write holds the issue of all four engines for one cycle, each
-       in its own slot.
+       in its slot.
      - Bench run ``test=tableload``
    * - R3
-     - A posted write answered OKAY could land after the page swap in the now
-       active page, and a read could overtake a queued write.
+     - A posted write answered OKAY could land after the page swap in the
+       page that had just become active, and a read could overtake a queued
+       write.
      - serious
-     - Transfers are not posted. One handshake at a time, ``hreadyout`` low
-       until the core's outcome is back, and the core refuses writes to the
-       active page.
+     - Transfers are not posted. One handshake is open at a time,
+       ``hreadyout`` stays low until the core's outcome is back, and the core
+       refuses writes to the active page.
      - Bench run ``test=registers``
    * - R4
      - With a FIFO pointer pair across the clocks, a reset of one side made
@@ -92,15 +92,17 @@ figure, as for the outline of R7, the plan gives the current one.
      - Global-route congestion of the top's placement run
    * - R9, revision
      - On the routed top of run C1E the channel's guide load peaks at 72.5%.
-       The router and sign-off find no violation in it and the pixels cross
-       without a detour, but 18 line nets cross at up to 1.56 times their
-       Manhattan distance, and 24 nets between the east third and the spine,
-       or along the spine, run around the engines through the die margin at
-       up to 7.4 times. Global routing turned the trunk rule off on 9 of the
-       20 trunk nets in the channel, and 190.3 um of their wire lie on Metal2
-       and Metal3. On the release build C3 the load peaks at 76.4%, the
-       router and sign-off again find no violation, and global routing kept
-       the trunk rule on every clock net. Its detours were not measured.
+       The router and sign-off find no violation in it, and the pixels cross
+       without a detour. However, 18 line nets cross at up to 1.56 times
+       their Manhattan distance, and 24 nets between the east third and the
+       spine, or along the spine, run around the engines through the die
+       margin at up to 7.4 times. Global routing turned the trunk rule off on
+       9 of the 20 trunk nets in the channel, and 190.3 um of their wire lie
+       on Metal2 and Metal3.
+
+       On the release build C3 the load peaks at 76.4%. The router and
+       sign-off again find no violation, and global routing kept the trunk
+       rule on all clock nets. The detours of C3 were not measured.
      - moderate
      - Open. The channel stays at most 40 um wide, and the evidence does not
        meet the 60% load or the trunk rule.
@@ -159,8 +161,8 @@ figure, as for the outline of R7, the plan gives the current one.
    * - R16
      - The plan kept two merge FIFO entries an engine. Counted with the
        sequencer, spine and stagger registers, the credit of engine 3 comes
-       back in the very cycle of the next start, and any hold makes it late,
-       so engines 1 to 3 would lose cycles every column.
+       back in the very cycle of the next start, and any hold makes it late.
+       Engines 1 to 3 would then lose cycles in each column.
      - moderate
      - Three entries an engine, with 12 cycles of margin for engine 3.
      - Bench run ``test=workload`` (line_cycles 1,680) and ``test=tableload``
