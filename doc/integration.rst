@@ -3,11 +3,9 @@ Integration notes
 
 Vardar-AZC is delivered as one hardened block, ``vardar_azc``, with four
 hardened copies of ``azc_engine`` inside. The chip places it as a macro
-beside the frame-memory controller, which takes the block's notch. These
-notes give what the chip needs to place, connect and time the block. The
-ports themselves are specified in the Vardar-AZC interface note. Figures come
-from the build of run C1 (engine) and C1E (top) unless a row names another
-run.
+beside the frame-memory controller, which takes the block's notch. The ports
+are specified in the Vardar-AZC interface note. Figures come from the build
+of run C1 (engine) and C1E (top) unless another run is named.
 
 Outline
 -------
@@ -34,10 +32,10 @@ at the southwest corner, and the notch at the northeast corner is cut out.
 The L covers 9,729,408 um2. The notch is 1518.72 x 986.58 um, and its
 north-facing edge at y = 1477.98 carries the range line pins. The abstract
 gives the bounding box as its size, and the L as its OVERLAP shape and as its
-obstruction on every layer, so that a placer lets the frame-memory controller
-into the notch. ``write_abstract_lef`` alone gives the bounding box with
-obstructions over all of it, the notch included, so the hand-off step cuts
-each obstruction down to the L. The block's GDS holds no shape in the notch.
+obstruction on each layer, so that a placer lets the frame-memory controller
+into the notch. ``write_abstract_lef`` alone puts obstructions over the whole
+bounding box, the notch included, and the hand-off step cuts each
+obstruction down to the L. The block's GDS holds no shape in the notch.
 
 The block keeps its cells 12 um from the west and east edges and 11.34 um
 from the south and north edges, so the chip's cells can abut it.
@@ -63,11 +61,11 @@ Supply and grid
 ``VDD`` and ``VSS`` are the only supply pins. Each is a set of 33 horizontal
 straps on TopMetal2, 2.2 um wide at a 75.6 um pitch, which run from x = 12
 to x = 4543.68 in the south strip and to x = 3034.96 in the west body. The
-block's grid is TopMetal1 (vertical) and TopMetal2 (horizontal), so the chip
-has no layer above the block and no wire of its own crosses it. The chip's
-grid meets the straps on TopMetal2, at their heights, from the west edge,
-from the east edge of the south strip and from the notch side of the west
-body.
+block's grid is TopMetal1 (vertical) and TopMetal2 (horizontal). The chip
+therefore has no layer above the block, and none of its wires cross it. The
+chip's grid meets the straps on TopMetal2, at their heights, from the west
+edge, from the east edge of the south strip and from the notch side of the
+west body.
 
 The specification allows 3% static IR drop per rail. Sign-off measured the
 drop inside each level with that level's supply pins held ideal over their
@@ -92,18 +90,20 @@ whole length.
      - 0.21%
      - 2.79% (33.5 mV of 1.2 V)
 
-The plan shares the 3% as 2.0% inside an engine and 1.0% for the top, which
-would leave nothing if each level used its whole share. The last column is
-what the measured drops leave. The top's IR check counted its own cells at
-the workload's power and each engine at the 9.001 mW of the engine's own
-sign-off run, added at the engine instance, which is the sign-off command's
-default for a hardened block (no ``power.macro_mw`` is set). The block draws
-42.3 mW on the workload at the typical corner, 36.0 mW of it in the engines.
+The design plan shares the 3% as 2.0% inside an engine and 1.0% for the top,
+which would leave nothing if each level used its whole share. The last column
+is what the measured drops leave.
 
-The chip's share includes the straps' own resistance, because sign-off took
+The top's IR check counted the top's cells at the workload's power and each
+engine at the 9.001 mW of the engine's sign-off run, added at the engine
+instance. This is the sign-off command's default for a hardened block (no
+``power.macro_mw`` is set). The block draws 42.3 mW on the workload at the
+typical corner, 36.0 mW of it in the engines.
+
+The chip's share includes the resistance of the straps, because sign-off took
 them as ideal. A strap fed from one end only has about 2,060 squares of
-TopMetal2 (0.0145 ohm per square), or 30 ohm, so each strap should be fed at
-both of its ends.
+TopMetal2 (0.0145 ohm per square), or 30 ohm. Each strap should therefore be
+fed at both of its ends.
 
 Clocks and resets
 -----------------
@@ -124,9 +124,9 @@ Clocks and resets
      - 40.0 ns
      - 0.707 / 0.441 / 0.299
 
-- ``clk`` and ``hclk`` are asynchronous. Every path between them is bounded
-  inside the block, so the chip needs no constraint between them beyond its
-  own.
+- ``clk`` and ``hclk`` are asynchronous. All paths between them are bounded
+  inside the block, and the chip needs no constraint between them for the
+  block.
 - ``rst_n`` can be asserted at any time and must be held for at least 8
   ``clk`` cycles (80 ns). Inside the block its wire is bounded to 10 ns, and
   it has no hold requirement.
@@ -139,8 +139,8 @@ Port budgets and timing views
 
 Each port's budget is the share of the period that the chip may take outside
 the block, counted from the clock's mean arrival at the block's registers
-(the table above). Every input is timed with an ``sg13g2_buf_2`` driver and
-every output with a 20 fF load.
+(the table above). Inputs are timed with an ``sg13g2_buf_2`` driver and
+outputs with a 20 fF load.
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +162,7 @@ every output with a 20 fF load.
      - ``clk``, chain 10 on ``hclk``
      - 6.0
 
-In shift mode every port has 10 ns of the 40 ns period.
+In shift mode each port has 10 ns of the 40 ns period.
 
 There is one timing view for each corner, each written in an OpenROAD
 session with that corner alone loaded, from the routed top and the sign-off
@@ -171,43 +171,46 @@ early timing. Each view carries the grade's derates in its arcs (late 1.1235
 and early 0.95 on cells at the slow corner, 1.05 and 0.95 at the others, 1.05
 and 0.95 on nets), as sign-off applies them to the same paths:
 
-- a delay arc from a clock to an output is the late arrival, launch clock
-  included;
-- a setup arc is late data against the early clock;
-- a hold arc is early data against the late clock;
-- the clock tree arcs give the early insertion as their minimum and the late
+- A delay arc from a clock to an output is the late arrival, launch clock
+  included.
+- A setup arc is late data against the early clock.
+- A hold arc is early data against the late clock.
+- The clock tree arcs give the early insertion as their minimum and the late
   one as their maximum.
 
 The chip's STA must therefore not derate the block's arcs again. Where the
 chip sets a global cell derate, it sets the block's instance back to 1.0 for
 cell delays, early and late, and likewise for cell checks if it derates them
 (``set_timing_derate -early -cell_delay 1.0`` and ``set_timing_derate -late
--cell_delay 1.0`` on the instance). The chip's own wires to the block's pins
+-cell_delay 1.0`` on the instance). The chip's wires to the block's pins
 keep the chip's net derate. A Liberty arc holds one delay, so each delay arc
 into an output is the latest arrival alone. It serves the chip's setup, and
 hold on paths from the block's outputs is checked flat.
 
-``write_timing_model`` leaves every ``set_timing_derate`` out of its arcs,
-so the derates go in as delays. In the view's session, with the outputs
-unloaded as ``write_timing_model`` times them, every delay arc of the top is
-annotated with its own delay times the derate, the cell derate on cell arcs
-and the net derate on wires, the early one into the minimum and the late one
-into the maximum. The session stops unless every arc is annotated. Slews and
-timing checks stay as sign-off computes them, so the view's arcs are the
-derated sign-off timing of the same paths. ``write_timing_model`` builds each
-output's load table from the driving cell's bare Liberty table above the
-output's own load (the output pin's capacitance in the view), so that part is
-scaled afterwards by the late cell derate. Two other ways were tried and
-dropped. Derated copies of the cell and engine Liberty, read with ``-max``
-and ``-min``, changed the slews as well, because the delay calculator takes a
-driver's resistance from the slope of its delay table. A derated SDF read
-back with ``read_sdf`` gave a cell's unconditional delay to its conditional
-arcs as well and merged the input edges of non-unate arcs (the select of
+``write_timing_model`` leaves all ``set_timing_derate`` settings out of its
+arcs, and the derates therefore go in as annotated delays. In the view's
+session the outputs are unloaded, as ``write_timing_model`` times them. Each
+delay arc of the top is annotated with its delay times the derate (the cell
+derate on cell arcs and the net derate on wires), the early one into the
+minimum and the late one into the maximum. The session stops unless all arcs
+are annotated. Slews and timing checks stay as sign-off computes them, and
+the view's arcs are the derated sign-off timing of the same paths.
+
+``write_timing_model`` builds the load table of each output from the driving
+cell's bare Liberty table above the output's load in the view (the output
+pin's capacitance). That part is scaled afterwards by the late cell derate.
+
+Derated copies of the cell and engine Liberty (read with ``-max`` and
+``-min``) are not used. The delay calculator takes a driver's resistance from
+the slope of its delay table, and the copies would therefore change the slews
+as well. A derated SDF read back with ``read_sdf`` is not used either,
+because it gives a cell's unconditional delay to its conditional arcs as well
+and merges the input edges of non-unate arcs (the select of
 ``sg13g2_mux2_1``, for example).
 
 The view's setup and hold arcs from a data input include the delay of the
-``sg13g2_buf_2`` that the SDC assumes at every input, and the chip adds the
-delay of its own driver. The chip should therefore keep 0.1 ns of margin on
+``sg13g2_buf_2`` that the SDC assumes at each input, and the chip adds the
+delay of its driver. The chip should therefore keep 0.1 ns of margin on
 setup and hold at the block's data inputs. The clock ports carry no assumed
 driver in the views.
 
@@ -216,18 +219,19 @@ one clock-to-output arc on each clock with sign-off timing of the routed top,
 at every corner, and passes on the release build C3 (tolerance 0.1 ns). The
 largest differences there are 0.094 ns on the hold arc from
 ``line_data[0]`` and 0.084 ns on the setup arc from ``line_data[0]``, both
-at the slow corner. The clock-to-output arcs agree within 0.03 ns. The chip
-can also sign the block's ports off flat: ``vardar_azc_hier.v`` linked with
-both levels' parasitics (the engine's read once for each instance with
-``-path u_engine0`` to ``u_engine3``) and the mode's SDC, which carries the
-grade's derates.
+at the slow corner. The clock-to-output arcs agree within 0.03 ns.
+
+The chip can also sign the block's ports off flat. For this it links
+``vardar_azc_hier.v`` with both levels' parasitics (the engine's read once for
+each instance with ``-path u_engine0`` to ``u_engine3``) and reads the mode's
+SDC, which carries the grade's derates.
 
 Test
 ----
 
-``test_mode`` bypasses both reset synchronizers and opens every clock gate.
-Shift runs at 25 MHz on both clocks with ``test_mode`` held high. No chain
-crosses between an engine and the top, so no chain needs a lockup latch.
+``test_mode`` bypasses both reset synchronizers and opens all clock gates.
+Shift runs at 25 MHz on both clocks with ``test_mode`` held high. Because no
+chain crosses between an engine and the top, no chain needs a lockup latch.
 
 .. list-table::
    :header-rows: 1
@@ -258,14 +262,15 @@ crosses between an engine and the top, so no chain needs a lockup latch.
      - ``hclk``
      - top flops
 
-The 11 chains hold 5,932 flops, and each shifts exactly its length in the
-gate-level shift simulation of the top (``make check-scan-top``, C1E). Hold
-in shift mode is met at every corner at sign-off (C3).
+The 11 chains hold 5,932 flops. In the gate-level shift simulation of the top
+(``make check-scan-top``, C1E), each chain shifts a pattern through in as many
+cycles as it has flops. Hold in shift mode is met at all corners at sign-off
+(C3).
 
 Hand-off files
 --------------
 
-``make handoff`` writes every file from the final databases of both levels
+``make handoff`` writes all files from the final databases of both levels
 and the sign-off command's extraction into ``build/handoff``, with a
 ``SHA256SUMS`` list. The top's GDS contains the engines' layout, SRAMs and
 cells included. ``make check-handoff`` reads the abstract and the timing
