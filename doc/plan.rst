@@ -480,11 +480,17 @@ about 3 mm on every layer, which extraction does not bear out.
 - The table does not hold in the row channel itself, where the crossings lie
   side by side. On D1's routed top sign-off reads a 1.49 mm crossing on
   Metal5 at 1.47 kOhm and 0.48 pF, 0.37 pF of it coupling, which is 0.98
-  Ohm/um and 0.36 fF/um after the grade's 1.12. A 16-drive driver then gives
-  0.84 ns. A crossing of the channel's east half therefore needs a wider wire
-  or wider spacing to meet 0.8 ns, and the ECO's pass cannot reach it by
-  driver strength alone (run E12B in the run record "Top slew and
-  capacitance", section Load of the channel's crossings).
+  Ohm/um and 0.36 fF/um in the extraction's capacitance unit of 1.12 pF. A
+  16-drive driver then gives 0.84 ns. A crossing of the channel's east half
+  therefore needs a wider wire or wider spacing to meet 0.8 ns, and the ECO's
+  pass cannot reach it by driver strength alone (run E12B in the run record
+  "Top slew and capacitance", section Load of the channel's crossings).
+- Neither fits the channel as it is. A rule of twice the width on the 125
+  longest crossings still left 21,316 violations after three passes of the
+  detailed router, which was then stopped (run E14), and the one horizontal layer with room for them, TopMetal2,
+  carries the grid and is closed to the top's signals by the specification
+  (run E15). The crossings therefore stay at the minimum rule on Metal5, and
+  the slew miss on them is an open item.
 
 Spine routing
 ~~~~~~~~~~~~~
