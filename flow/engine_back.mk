@@ -49,6 +49,7 @@ ENGINE_LAYOUT_GDS = $(ENGINE_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(
 engine-gds: $(ENGINE_BUILD)/final.gds
 
 $(ENGINE_BUILD)/klayout.lyt: flow/engine_back.mk
+	mkdir -p $(@D)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ENGINE_PLATFORM)/sg13g2.lyt --output $@.new \
 	    --lef-files $(ENGINE_LAYOUT_LEFS) --reference-dir $(ENGINE_BUILD) --map-files $(ENGINE_PLATFORM)/sg13g2.map
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi

@@ -117,6 +117,7 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/$(TOP_FINAL_STAGE).odb
 
 # Replaced only when its content changes, as for the engine
 $(TOP_BUILD)/klayout.lyt: flow/top.mk $(ENGINE_VIEWS)/azc_engine.lef
+	mkdir -p $(@D)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ENGINE_PLATFORM)/sg13g2.lyt --output $@.new \
 	    --lef-files $(TOP_LAYOUT_LEFS) --reference-dir $(TOP_BUILD) --map-files $(ENGINE_PLATFORM)/sg13g2.map
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
