@@ -334,6 +334,33 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      - 0
      - 0 (router)
      - 
+   * - R1
+     - both
+     - clean build of commit 43b8764 with ``make -j2 -k signoff``, hand-off and release runs; release 1.1
+     - +0.074 (sign-off, top); +0.109 (engine)
+     - 0.000
+     - +0.110 (sign-off, top); +0.055 (engine)
+     - 0
+     - 0 (router)
+     - 190,427 (top)
+   * - R2
+     - top
+     - second build of the top at commit 2a81a3e on C3's engine; the same databases as R1
+     - +0.074 (sign-off)
+     - 0.000
+     - +0.110 (sign-off)
+     - 0
+     - 0 (router)
+     - 190,427
+   * - E16
+     - top
+     - ECO on R2's route keeping the guides of nets whose cells were only resized or shifted, with drivers of nets over 1 mm strengthened from 60% of the slew limit; started at the end of the session, not yet measured
+     -
+     -
+     -
+     -
+     -
+     -
    * - F1
      - top RTL
      - bench, coverage, mutants
@@ -348,5 +375,5 @@ Records: ``engine_place.rst`` (E1), ``engine_route.rst`` (E2, E3),
 ``engine_eco.rst`` (E4, E5, E6),
 ``top_place.rst`` (T1, T2), ``top_route.rst`` (T3, T4), ``top_eco.rst`` (T5, C1, C1E),
 ``top_channel_evidence_c1e.rst`` (the row channel on C1E), ``top_slew.rst`` (G1 to G4, T6, E10, S1, E11, D3, E12A, E12B, E14, E15, G5), ``top_repeat.rst`` (P1, P2, D1, D2), ``trunk_rule.rst`` (E7 to E9, E13), ``top_shift_hold.rst`` and ``top_spine.rst`` (C3), ``flat_timing_refs.rst`` (the flat check on C1E
-with the sign-off's references) and ``function.rst`` (F1). The clean-checkout runs are in ``clean_signoff_c1.txt``, ``clean_signoff_c2.txt`` and ``clean_signoff_c3.txt``, and the release runs in ``release_1_0.rst``. Report excerpts sit
+with the sign-off's references) and ``function.rst`` (F1). The clean-checkout runs are in ``clean_signoff_c1.txt``, ``clean_signoff_c2.txt``, ``clean_signoff_c3.txt`` and ``clean_signoff_r1.txt``, and the release runs in ``release_1_0.rst`` and ``release_1_1.rst`` (R1, R2). Report excerpts sit
 beside them as ``.txt`` files, and the pictures as ``.png``.
