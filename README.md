@@ -64,7 +64,10 @@ is `runs/release_1_1.rst`.
 The release repeats. R1's engine has the same netlist, DEF, LEF and timing
 views as the engine of the two clean builds of release 1.0 (C2 and C3), and
 its GDS differs from theirs only in date stamps. A second build of the top
-from the same commit (R2, on C3's engine) gave the same netlists and DEF at every stage, and a GDS equal to R1's apart from its date stamps. The top's routed
+from the same commit (R2, on C3's engine) gave the same netlists and DEF at every stage, and a GDS equal to
+R1's apart from its date stamps. Of the 19 hand-off files, 12 are equal, and
+the six SPEF files and two GDS files differ only in their date lines and
+stamps. The top's routed
 database is also the same as that of D1, built from the same flow with four
 threads in place of eight.
 
@@ -82,8 +85,9 @@ Signed off:
 Not signed off, each open item with its figure and cause:
 
 - Top slew: 9 pins over 0.8 ns at the slow corner, worst
-  0.939 ns, all on the 1.4 to 1.5 mm crossings of the row channel
-  between the east third and the spine. Their load is mostly coupling to the
+  0.939 ns, all on 1.4 to 1.5 mm runs along the row channel, eight of them
+  between the east third and the spine and one (`pixel_data[21]`) from the
+  spine to the west edge. Their load is mostly coupling to the
   neighbouring crossings (0.48 pF on a 1.49 mm Metal5 crossing, 0.37 pF of it
   coupling), so a 16-drive driver still gives 0.84 ns. Nets that the ECO
   changes are routed anew and some come back on Metal3. A rule of twice the
