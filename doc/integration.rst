@@ -216,10 +216,13 @@ driver in the views.
 
 The read-back check (``make check-handoff``) compares one setup, one hold and
 one clock-to-output arc on each clock with sign-off timing of the routed top,
-at every corner, and passes on the release build C3 (tolerance 0.1 ns). The
-largest differences there are 0.094 ns on the hold arc from
-``line_data[0]`` and 0.084 ns on the setup arc from ``line_data[0]``, both
-at the slow corner. The clock-to-output arcs agree within 0.03 ns.
+at every corner, with a tolerance of 0.1 ns. On the release build R1 it
+fails at the slow aged corner, where the arcs from ``line_data[0]`` differ
+from sign-off timing by 0.112 ns (setup, the view pessimistic) and 0.119 ns
+(hold, the view optimistic). All other arcs agree within 0.094 ns, and the
+clock-to-output arcs within 0.03 ns. At the slow corner the chip should
+therefore keep 0.12 ns of hold margin at ``line_data``, beyond the margin
+given above, until the cause is traced.
 
 The chip can also sign the block's ports off flat. For this it links
 ``vardar_azc_hier.v`` with both levels' parasitics (the engine's read once for

@@ -113,7 +113,7 @@ Project checks
    * - Row channel evidence (``make top-channel-evidence``)
      - fail: no router violation and no pixel detour, but 242 um of trunk wire on Metal2 and Metal3 in 22 trunk nets, and 20 of 68 line nets over 1.10 times their shortest path (worst 1.40)
    * - Hand-off views (``make handoff``)
-     - 19 files and their checksums; the read-back check (``make check-handoff``) was still going when this record was written
+     - 19 files and their checksums. The read-back check (``make check-handoff``, ``handoff_check_r1.txt``) fails: at the slow aged corner the setup and hold arcs from ``line_data[0]`` differ from sign-off timing by 0.112 and 0.119 ns, against its tolerance of 0.1 ns (0.084 and 0.094 ns on C3). Every other arc agrees, and the LEF and GDS read back
 
 Reproduction
 ------------

@@ -104,6 +104,12 @@ Not signed off, each open item with its figure and cause:
   violation and no pixel detour in the channel, but 242 um of trunk wire on Metal2 and Metal3 in 22 trunk nets and 20 of 68 line nets at up to 1.40 times their shortest path, so review R9
   stays open.
 
+- Hand-off views: the read-back check (`make check-handoff`) fails on R1 at
+  the slow aged corner, where the setup and hold arcs from `line_data[0]`
+  differ from sign-off timing by 0.112 and 0.119 ns against its tolerance of
+  0.1 ns (0.084 and 0.094 ns on release 1.0's C3). Every other arc agrees at
+  every corner. The cause is not yet traced (`runs/handoff_check_r1.txt`).
+
 A weakness that is not a miss: the top's func setup margin is small. R1
 meets it by 0.074 ns, but the ECO's slew pass at 0.6 ns missed it by up to
 0.193 ns on the sequencer's paths (D1), so the pass is held at 85% of the
