@@ -38,9 +38,9 @@ stages' own logs are kept in the build.
    * - Top sign-off, then the project's checks
      - 19:09 to 19:45, checks to 19:50:16
    * - Hand-off views and the top's release run
-     - 19:50 to 19:53 (hand-off), 19:45 on (release run)
+     - 19:50 to 19:53 (hand-off), 19:45 to 20:23 (release run)
 
-The engine's release run ran beside the top's ECO on the other cores.
+The engine's release run ran beside the top's ECO on the other cores. Both release runs are excerpted in ``release_1_1_runs.txt``.
 
 Verdicts
 --------
@@ -56,7 +56,7 @@ Verdicts
      - SIGNOFF OPEN, 28 checks pass, electrical open (9 slew pins at the slow corner, worst ``ANTENNA_197/A`` at 0.939 ns)
    * - ``signoff run --release`` (R1)
      - SIGNOFF PASS, 29 checks, 18:03 to 18:23 UTC
-     - SIGNOFF FAIL, 29 checks pass, electrical fails as above (on R2's build, 18:39 to 19:19 UTC; R1's own run was still going when this record was written)
+     - SIGNOFF FAIL, 29 checks pass, electrical fails as above, 19:45 to 20:23 UTC (R2's build gave the same, 18:39 to 19:19 UTC)
 
 The top's run keeps the open-item row of the electrical check, so its
 verdict is SIGNOFF OPEN: every check that fails is on the list. A release
