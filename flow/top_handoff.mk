@@ -71,9 +71,15 @@ $(HANDOFF_DIR)/vardar_azc_fast.lib: $(HANDOFF_TOP_SPEF)/$(HANDOFF_CORNER_fast).s
 # Each view as write_timing_model gives it, before its load tables are derated, stays in HANDOFF_WORK.
 HANDOFF_WORK = build/handoff_work
 
+# Each timing view in two sessions: the data inputs' slews under the SDC's driving cell, then the view
+# without it (see flow/tcl/top_handoff.tcl).
 $(HANDOFF_DIR)/vardar_azc_%.lib: $(HANDOFF_SESSION_INPUTS) $(ENGINE_VIEW_FILES) scripts/derate_view.py
-	rm -f $@
-	HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_VIEW=$* HANDOFF_SPEF_DIR=$(abspath $(HANDOFF_TOP_SPEF)) \
+	rm -f $@ $(HANDOFF_WORK)/vardar_azc_$*.slews.tcl
+	HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_VIEW=$* HANDOFF_PHASE=slews HANDOFF_SPEF_DIR=$(abspath $(HANDOFF_TOP_SPEF)) \
+	    HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_$*)" $(HANDOFF_ORFS) run \
+	    RUN_SCRIPT=$(abspath flow/tcl/top_handoff.tcl) RUN_LOG_NAME_STEM=handoff_$*_slews
+	test -s $(HANDOFF_WORK)/vardar_azc_$*.slews.tcl
+	HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_VIEW=$* HANDOFF_PHASE=view HANDOFF_SPEF_DIR=$(abspath $(HANDOFF_TOP_SPEF)) \
 	    HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_$*)" $(HANDOFF_ORFS) run \
 	    RUN_SCRIPT=$(abspath flow/tcl/top_handoff.tcl) RUN_LOG_NAME_STEM=handoff_$*
 	test -s $@
