@@ -208,21 +208,26 @@ because it gives a cell's unconditional delay to its conditional arcs as well
 and merges the input edges of non-unate arcs (the select of
 ``sg13g2_mux2_1``, for example).
 
-The view's setup and hold arcs from a data input include the delay of the
-``sg13g2_buf_2`` that the SDC assumes at each input, and the chip adds the
-delay of its driver. The chip should therefore keep 0.1 ns of margin on
-setup and hold at the block's data inputs. The clock ports carry no assumed
-driver in the views.
+Each view is written with no driving cell on any port, because
+``write_timing_model`` counts a port's driving cell into every arc and the
+chip then adds the delay of its own driver. The view's arcs are scalar in the
+input slew; each input, the clocks included, is characterized at the slews
+that the ``sg13g2_buf_2`` assumed by the SDC gives at the port (0.02 to
+0.25 ns at the slow corner, by the pin's load). Where the chip's driver gives a much slower edge
+at a pin, the first cell behind the pin is slower than the view says, so the
+chip should keep its input slews near those of the SDC's driver or time those
+ports flat. The engine's views, which the top reads, are written the same
+way.
 
 The read-back check (``make check-handoff``) compares one setup, one hold and
 one clock-to-output arc on each clock with sign-off timing of the routed top,
-at every corner, with a tolerance of 0.1 ns. On the release build R1 it
-fails at the slow aged corner, where the arcs from ``line_data[0]`` differ
-from sign-off timing by 0.112 ns (setup, the view pessimistic) and 0.119 ns
-(hold, the view optimistic). All other arcs agree within 0.094 ns, and the
-clock-to-output arcs within 0.03 ns. At the slow corner the chip should
-therefore keep 0.12 ns of hold margin at ``line_data``, beyond the margin
-given above, until the cause is traced.
+at every corner, with a tolerance of 0.05 ns. Views written this way on
+release 1.1's databases (run V1) agree within 0.007 ns on the setup and hold
+arcs and within 0.029 ns on the clock-to-output arcs. The views of release
+1.1 itself still held the driving cell: their arcs from ``line_data[0]`` at
+the slow aged corner were 0.112 ns pessimistic on setup and 0.119 ns
+optimistic on hold, and a chip that uses them keeps that margin at the data
+inputs.
 
 The chip can also sign the block's ports off flat. For this it links
 ``vardar_azc_hier.v`` with both levels' parasitics (the engine's read once for

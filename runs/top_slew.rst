@@ -403,3 +403,39 @@ would do with the layer. E15 measures what a crossing gains from a wire of
 low resistance and little coupling; within the specification's layers that
 leaves the wider wire of E14, which needs fewer nets in the channel or
 tracks that it does not have.
+
+Guides kept on resized and shifted cells (E16)
+----------------------------------------------
+
+E16 is E12B's ECO, run on R2's route, with two changes: a net whose cells
+were only resized or shifted keeps the route stage's guides where every pin
+still overlaps a guide on its layer, and every driver of a net over 1 mm
+whose sign-off slew is over 60% of the limit is made 16-drive. The run,
+with its figures from the ECO's log:
+
+- 66 drivers of long nets made 16-drive (126 in all with the 85% pass, and
+  14 buffers beside other drivers), 180 new or changed cells; the
+  legalizer moved 268 cells by more than 20 um (E12B: 46).
+- Global routing without overflow; its antenna repair put 76 jumpers on
+  73 nets and 2 diodes. 7,175 nets kept the route stage's guides, 587 of
+  them with cells resized or shifted on them, and 2,352 took the ECO's
+  routes (E12B: 7,354 and 2,173).
+- Detailed routing converged: 12,242 violations after the first pass, then
+  5,282, 4,849, 514, 77 and 0.
+- 37 nets broke the antenna rule after it (E12B: 43). The first antenna
+  round's repair turned the trunk rule off on ``clknet_3_1_0_clk`` to
+  reroute the 37 nets (GRT-0273) and then stopped on ``net5280`` with
+  GRT-0183, a heap underflow in the global router's maze stage, after
+  60 minutes.
+
+So E16 wrote no database and nothing of it was measured at sign-off. Its
+driver change would not have closed the crossings either: on R1 a 16-drive
+driver already leaves ``wire5216/A`` at 0.844 ns, because the load of a
+1.5 mm crossing is mostly coupling to its neighbours (see the load of the
+channel's crossings above). A wider wire or wider spacing on the crossings
+that need it costs half a track each in the channel, where 140 of 178
+horizontal tracks are taken in R1; E14 showed that 125 such nets do not
+route, and the 47 nets over 0.76 ns on D1 alone would take the channel
+to about 92% (163.5 of 178 tracks). The slew pins therefore stay open with
+R1's figures.
+

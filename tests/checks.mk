@@ -96,7 +96,9 @@ check-channel-bad:
 
 # HAND-OFF VIEWS
 # The bad abstracts are the hand-off's own, one with a pin moved to Metal3 and one with the notch
-# covered on Metal1.
+# covered on Metal1. The bad timing view is the hand-off's slow aged view with the setup arc of
+# line_data[0] 0.077 ns longer, the delay of the SDC's driving cell that release 1.1's views counted
+# into that arc.
 PYTHON_EXE ?= python3
 CHECKS_HANDOFF = $(PYTHON_EXE) tests/handoff/check_handoff.py --threads $(TOP_THREADS)
 CHECKS_HANDOFF_BAD = $(CHECKS_BAD)/handoff
@@ -106,8 +108,16 @@ CHECKS_HANDOFF_BAD = $(CHECKS_BAD)/handoff
 check-handoff: handoff
 	$(CHECKS_HANDOFF) --out $(CHECKS_BUILD)/handoff
 
-check-handoff-bad: build/handoff/vardar_azc.lef
-	@mkdir -p $(CHECKS_HANDOFF_BAD)
+check-handoff-bad: build/handoff/vardar_azc.lef build/handoff/SHA256SUMS
+	@mkdir -p $(CHECKS_HANDOFF_BAD)/views
+	for file in $$(awk '{print $$2}' build/handoff/SHA256SUMS); do \
+	  mkdir -p $(CHECKS_HANDOFF_BAD)/views/$$(dirname $$file); ln -sf $(abspath build/handoff)/$$file $(CHECKS_HANDOFF_BAD)/views/$$file; done
+	rm -f $(CHECKS_HANDOFF_BAD)/views/vardar_azc_slow_aged.lib
+	awk '/pin\("line_data\[0\]"\)/ { pin = 1 } pin && /timing_type : setup_rising/ { arc = 1 } \
+	  arc && /values\("/ { match($$0, /"[-0-9.]+"/); value = substr($$0, RSTART + 1, RLENGTH - 2) + 0.077; \
+	    sub(/"[-0-9.]+"/, "\"" sprintf("%.5f", value) "\""); if (++shifted == 2) { arc = 0; pin = 0 } } { print }' \
+	  build/handoff/vardar_azc_slow_aged.lib > $(CHECKS_HANDOFF_BAD)/views/vardar_azc_slow_aged.lib
+	! cmp -s build/handoff/vardar_azc_slow_aged.lib $(CHECKS_HANDOFF_BAD)/views/vardar_azc_slow_aged.lib
 	sed '/^  PIN line_valid$$/,/^  END line_valid$$/s/LAYER Metal2 ;/LAYER Metal3 ;/' $< > $(CHECKS_HANDOFF_BAD)/pin_layer.lef
 	sed '/^    LAYER Metal1 ;$$/,/^    LAYER/s/RECT  0.000 1477.980 3036.960 2464.560 ;/RECT  0.000 1477.980 4555.680 2464.560 ;/' \
 	  $< > $(CHECKS_HANDOFF_BAD)/notch.lef
@@ -115,3 +125,5 @@ check-handoff-bad: build/handoff/vardar_azc.lef
 	  --out $(CHECKS_HANDOFF_BAD)/pin_layer,FAIL pin line_valid layer: Metal3 in the LEF)
 	$(call checks_must_fail,handoff_notch,$(CHECKS_HANDOFF) --only lef --lef $(CHECKS_HANDOFF_BAD)/notch.lef \
 	  --out $(CHECKS_HANDOFF_BAD)/notch,FAIL lef obstruction on Metal1: .* 1 rectangles reach into the notch)
+	$(call checks_must_fail,handoff_arc,$(CHECKS_HANDOFF) --only timing --handoff $(CHECKS_HANDOFF_BAD)/views \
+	  --out $(CHECKS_HANDOFF_BAD)/arc,FAIL slow_aged setup arc line_data\[0\] on clk)

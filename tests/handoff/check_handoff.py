@@ -25,10 +25,12 @@ ARCS = ["setup", "line_data[0]", "clk", "setup", "hwdata[0]", "hclk",
         "output", "pixel_data[0]", "clk", "output", "hrdata[0]", "hclk"]
 CLOCKS = ["clk", "10.0", "hclk", "13.333"]
 
-# Arcs agree within 0.1 ns or 1% of the clock period, whichever is larger. With the derates left out
-# of both sides, the scalar check arcs and the ports' driving cells leave up to 0.085 ns.
-TOLERANCE_NS = 0.1
-TOLERANCE_SHARE = 0.01
+# Arcs agree within 0.05 ns or 0.5% of the clock period, whichever is larger. Views written with no
+# driving cell, at the inputs' slews, agreed within 0.029 ns at every corner on release 1.1's
+# databases; the views of release 1.1 itself, which counted the driving cell into their arcs, were
+# up to 0.119 ns off.
+TOLERANCE_NS = 0.05
+TOLERANCE_SHARE = 0.005
 
 problems = []
 THREADS = 4
