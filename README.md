@@ -104,11 +104,22 @@ Not signed off, each open item with its figure and cause:
   violation and no pixel detour in the channel, but 242 um of trunk wire on Metal2 and Metal3 in 22 trunk nets and 20 of 68 line nets at up to 1.40 times their shortest path, so review R9
   stays open.
 
-- Hand-off views: the read-back check (`make check-handoff`) fails on R1 at
-  the slow aged corner, where the setup and hold arcs from `line_data[0]`
-  differ from sign-off timing by 0.112 and 0.119 ns against its tolerance of
-  0.1 ns (0.084 and 0.094 ns on release 1.0's C3). Every other arc agrees at
-  every corner. The cause is not yet traced (`runs/handoff_check_r1.txt`).
+- Hand-off timing views of release 1.1: the read-back check (`make
+  check-handoff`) fails on R1 at the slow aged corner, where the setup and
+  hold arcs from `line_data[0]` differ from sign-off timing by 0.112 and
+  0.119 ns. The cause is traced (`runs/timing_views.rst`):
+  `write_timing_model` counted the SDC's driving cell at each input into the
+  view's arcs (0.077 ns on `line_data[0]`), and the chip adds its own driver
+  again; the clock port's ideal edge in the view's session added 0.041 ns.
+  The flow now writes every timing view, of both levels, with no driving
+  cell, at the slews that the SDC's driver gives at each input. Written so on
+  R1's databases (run V1), the top's views agree with sign-off timing within
+  0.029 ns, and the check's tolerance is now 0.05 ns. The engine's views had
+  the same fault (setup arcs up to 0.095 ns pessimistic and hold arcs as much
+  optimistic at the slow corner, 0.034 ns at the fast corner), and the top's
+  flow and sign-off read them; R1's flat timing check, which uses no view,
+  passed. Since the engine's views are an input of every stage of the top's
+  flow, the fix rebuilds the top.
 
 A weakness that is not a miss: the top's func setup margin is small. R1
 meets it by 0.074 ns, but the ECO's slew pass at 0.6 ns missed it by up to
@@ -117,8 +128,9 @@ limit.
 
 An ECO that keeps the route stage's guides also on nets whose cells were only
 resized or shifted, and strengthens the drivers of nets over 1 mm from 60% of
-the limit (E16, not in the flow), was started at the end of R1 and is not
-yet measured.
+the limit (E16, not in the flow), routed without violations but stopped in
+its first antenna round with a global-router error (GRT-0183), so nothing of
+it was measured (`runs/top_slew.rst`).
 
 ## RTL freeze
 
@@ -186,7 +198,7 @@ Other targets:
 | `make check-scan`, `make check-scan-top` | scan shift through every chain of the engine and of the top |
 | `make engine-trunk`, `make top-trunk`, `make top-channel` | the clock trunk reports and the row channel load |
 | `make handoff` | GDS, LEF, Liberty at three corners, both levels' netlists and SPEF, and SDC by mode for integration in `build/handoff` |
-| `make check-handoff`, `make check-handoff-bad` | the hand-off views read back against the top's database and sign-off timing, and on two spoilt abstracts |
+| `make check-handoff`, `make check-handoff-bad` | the hand-off views read back against the top's database and sign-off timing, and on two spoilt abstracts and a spoilt timing view |
 | `make integration-tables`, `make handoff-table` | the integration notes' pin and file tables, and the file table with this build's checksums |
 
 ## Layout
