@@ -213,11 +213,17 @@ Each view is written with no driving cell on any port, because
 chip then adds the delay of its own driver. The view's arcs are scalar in the
 input slew; each input, the clocks included, is characterized at the slews
 that the ``sg13g2_buf_2`` assumed by the SDC gives at the port (0.02 to
-0.25 ns at the slow corner, by the pin's load). Where the chip's driver gives a much slower edge
-at a pin, the first cell behind the pin is slower than the view says, so the
-chip should keep its input slews near those of the SDC's driver or time those
-ports flat. The engine's views, which the top reads, are written the same
-way.
+0.25 ns at the slow corner, by the pin's load). Where the chip's driver gives
+a much slower edge at a pin, the first cell behind the pin is slower than the
+view says, so the chip should keep its input slews near those of the SDC's
+driver or time those ports flat.
+
+The engine's own views, which the top's flow and sign-off read, are still
+written with the SDC's driving cell at the engine's data inputs, which makes
+their hold arcs up to 0.034 ns optimistic at the fast corner. Paths from the
+top's ports into an engine (``scan_in``, ``scan_en``) carry that into the
+top's views. The flat check, which times both netlists without a view,
+passes on the release build.
 
 The read-back check (``make check-handoff``) compares one setup, one hold and
 one clock-to-output arc on each clock with sign-off timing of the routed top,
@@ -284,6 +290,8 @@ and the sign-off command's extraction into ``build/handoff``, with a
 cells included. ``make check-handoff`` reads the abstract and the timing
 views in OpenROAD and the GDS in KLayout, and compares them with the top's
 final database and with sign-off timing. The checksum column is filled from
-the release run by ``make handoff-table > doc/integration_files.rst``.
+the release run by ``make handoff-table > doc/integration_files.rst``. It
+holds release 1.1's files from run R1, with the three timing views as the
+current flow writes them from R1's databases (run V1).
 
 .. include:: integration_files.rst

@@ -170,7 +170,9 @@ Hand-off files
 --------------
 
 The checksums of the views that R1's ``make handoff`` wrote at commit
-43b8764, which are also in the integration notes' file table:
+43b8764. The integration notes' file table holds them too, apart from the
+three timing views, which it takes from run V1: the same databases, with
+the views written without a driving cell (``timing_views.rst``):
 
 .. code-block:: text
 

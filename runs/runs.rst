@@ -370,6 +370,15 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      -
      -
      -
+   * - R3
+     - top
+     - the top rebuilt from a clean checkout on engine views written without a driving cell, on R1's engine databases; SIGNOFF FAIL (setup), 11 slew pins; not adopted
+     - -0.005 (sign-off)
+     - -0.005
+     - +0.094 (sign-off)
+     - 0
+     - 0 (router)
+     - 191,190
    * - F1
      - top RTL
      - bench, coverage, mutants

@@ -56,16 +56,12 @@ hidden there.
 Fix
 ---
 
-Each timing view, of either level, is written with no driving cell on any
-port. Its arcs are scalar in the input slew, so each input, the clocks too,
-gets ``set_input_transition`` at the slews that the SDC's driving cell gives
-at the port. Those are measured in a session of their own before the view's
+The top's timing views are written with no driving cell on any port. Their
+arcs are scalar in the input slew, so each input, the clocks too, gets
+``set_input_transition`` at the slews that the SDC's driving cell gives at
+the port. Those are measured in a session of their own before the view's
 session, since a driving cell cannot be taken back in OpenSTA
-(``flow/tcl/engine_views.tcl``, ``flow/tcl/top_handoff.tcl``).
-
-On R1's engine the new views' setup arcs are 0.051 to 0.095 ns shorter and
-their hold arcs as much longer at the slow corner, and 0.016 to 0.035 ns at
-the fast corner (220 arcs each).
+(``flow/tcl/top_handoff.tcl``).
 
 V1: the top's views on release 1.1's databases
 ----------------------------------------------
@@ -78,9 +74,51 @@ within 0.029 ns. The check's tolerance is now 0.05 ns (or 0.5% of the
 period), and its bad timing view, the slow aged view with the setup arc of
 ``line_data[0]`` made 0.077 ns longer, fails it.
 
-R3: the top rebuilt on the new engine views
--------------------------------------------
+R3: the top rebuilt on engine views written the same way
+--------------------------------------------------------
 
-The engine's views are an input of every stage of the top's flow, so the fix
-rebuilds the top. R3 rebuilds it from the clean checkout of the fix on R1's
-engine databases, which a clean build makes equal (R1 against C3).
+The same change to ``flow/tcl/engine_views.tcl`` (phase "slews", then the
+view with no driving cell) makes the engine's setup arcs 0.051 to 0.095 ns
+shorter and its hold arcs as much longer at the slow corner, and 0.016 to
+0.035 ns at the fast corner (220 arcs each, on R1's engine). The engine's
+views are an input of every stage of the top's flow, so the change rebuilds
+the top. R3 rebuilt it from a clean checkout of that change, on R1's engine
+databases; the engine's ECO and final stages ran again in R3 and gave
+databases equal to R1's byte for byte.
+
+R3's top ends SIGNOFF FAIL with 27 checks passed (``clean_signoff_r3.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, sign-off
+     - R1 (release 1.1)
+     - R3
+   * - Func setup, slow aged corner
+     - +0.074 ns
+     - -0.005 ns, ``u_core_regs.word[8]`` to ``u_sequencer.starts_left[6]``
+   * - Hold, every corner and mode
+     - +0.110 ns
+     - +0.094 ns
+   * - Slew pins over 0.8 ns
+     - 9 at the slow corner, worst 0.939 ns
+     - 11 at the slow corner, worst ``place4123/A`` 1.001 ns; 2 at the
+       typical corner, worst 0.809 ns
+   * - Cell area, power
+     - 190,427 um2, 42.1 mW
+     - 191,190 um2, 42.1 mW
+   * - Row channel load
+     - 78.7%
+     - 77.0%
+   * - Top trunk faults
+     - 241 on 123 nets
+     - 233 on 123 nets
+
+The setup miss is on the path on which D1 missed too; the slew pins are on
+the channel's long crossings, as in every earlier build. The changed views
+moved the top's placement and routing, and this build landed worse on both.
+
+The change to the engine's views is therefore not in the flow. Release 1.1's
+top keeps the views with the driving cell, whose hold arcs at the engine's
+data inputs are up to 0.034 ns optimistic at the fast corner; the flat check,
+which times both netlists with their parasitics and no view, passed on R1.

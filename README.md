@@ -58,8 +58,10 @@ a row names another run. The runs are listed in `runs/runs.rst`.
 ## Release 1.1
 
 Release 1.1 is the design of commit 43b8764, built by run R1. Later
-commits change only documents, run records and the open-item list. The record
-is `runs/release_1_1.rst`.
+commits change documents, run records, the open-item list, the hand-off
+check, and the way the top's three timing views are written (run V1); the
+databases and the other 16 hand-off files are unchanged. The record is
+`runs/release_1_1.rst`.
 
 The release repeats. R1's engine has the same netlist, DEF, LEF and timing
 views as the engine of the two clean builds of release 1.0 (C2 and C3), and
@@ -111,15 +113,20 @@ Not signed off, each open item with its figure and cause:
   `write_timing_model` counted the SDC's driving cell at each input into the
   view's arcs (0.077 ns on `line_data[0]`), and the chip adds its own driver
   again; the clock port's ideal edge in the view's session added 0.041 ns.
-  The flow now writes every timing view, of both levels, with no driving
-  cell, at the slews that the SDC's driver gives at each input. Written so on
-  R1's databases (run V1), the top's views agree with sign-off timing within
-  0.029 ns, and the check's tolerance is now 0.05 ns. The engine's views had
-  the same fault (setup arcs up to 0.095 ns pessimistic and hold arcs as much
-  optimistic at the slow corner, 0.034 ns at the fast corner), and the top's
-  flow and sign-off read them; R1's flat timing check, which uses no view,
-  passed. Since the engine's views are an input of every stage of the top's
-  flow, the fix rebuilds the top.
+  The flow now writes the top's timing views with no driving cell, at the
+  slews that the SDC's driver gives at each input. Written so on R1's
+  databases (run V1), they agree with sign-off timing within 0.029 ns, and
+  the check, whose tolerance is now 0.05 ns, passes. Nothing else in the
+  flow changed, so a clean build gives R1's databases (R1 and R2 agree at
+  every stage) with these three views.
+- The engine's own views have the same fault: their setup arcs are up to
+  0.095 ns pessimistic and their hold arcs as much optimistic at the slow
+  corner (0.034 ns at the fast corner, where hold is judged), and the top's
+  flow and sign-off read them. R1's flat timing check, which uses no view,
+  passes. Written the same way, they rebuild the top. That build (R3) missed
+  func setup by 0.005 ns and left 11 slew pins (worst 1.001 ns), against
+  R1's +0.074 ns and 9 pins, so the change is not in the flow
+  (`runs/timing_views.rst`).
 
 A weakness that is not a miss: the top's func setup margin is small. R1
 meets it by 0.074 ns, but the ECO's slew pass at 0.6 ns missed it by up to
