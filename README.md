@@ -105,7 +105,6 @@ Not signed off, each open item with its figure and cause:
   The routed evidence check (`make top-channel-evidence`) finds no router
   violation and no pixel detour in the channel, but 242 um of trunk wire on Metal2 and Metal3 in 22 trunk nets and 20 of 68 line nets at up to 1.40 times their shortest path, so review R9
   stays open.
-
 - Hand-off timing views of release 1.1: the read-back check (`make
   check-handoff`) fails on R1 at the slow aged corner, where the setup and
   hold arcs from `line_data[0]` differ from sign-off timing by 0.112 and
@@ -131,7 +130,9 @@ Not signed off, each open item with its figure and cause:
 A weakness that is not a miss: the top's func setup margin is small. R1
 meets it by 0.074 ns, but the ECO's slew pass at 0.6 ns missed it by up to
 0.193 ns on the sequencer's paths (D1), so the pass is held at 85% of the
-limit.
+limit. A rebuild of the top with only the engine's views changed (R3) missed
+it by 0.005 ns on the same sequencer path: small changes upstream move the
+top's placement enough to take the margin away.
 
 An ECO that keeps the route stage's guides also on nets whose cells were only
 resized or shifted, and strengthens the drivers of nets over 1 mm from 60% of
