@@ -114,9 +114,12 @@ R3's top ends SIGNOFF FAIL with 27 checks passed (``clean_signoff_r3.txt``):
      - 241 on 123 nets
      - 233 on 123 nets
 
-The setup miss is on the path on which D1 missed too; the slew pins are on
-the channel's long crossings, as in every earlier build. The changed views
-moved the top's placement and routing, and this build landed worse on both.
+R3's top views, read back with the current check, agree with sign-off
+timing within 0.007 ns on the setup and hold arcs and within 0.028 ns on the
+clock-to-output arcs. The setup miss is on the path on which D1 missed too;
+the slew pins are on the channel's long crossings, as in every earlier build.
+The changed views moved the top's placement and routing, and this build
+landed worse on both.
 
 The change to the engine's views is therefore not in the flow. Release 1.1's
 top keeps the views with the driving cell, whose hold arcs at the engine's
