@@ -173,6 +173,18 @@ $(TOP_BUILD)/reports/route_channel_load.rpt: $(TOP_BUILD)/final.odb flow/tcl/top
 	    RUN_SCRIPT=$(abspath flow/tcl/top_channel.tcl) RUN_LOG_NAME_STEM=top_channel
 	test -s $@
 
+# ROW CHANNEL NETS
+# What the channel's east half carries, by unit, at a cut halfway between the spine and the notch
+# corner. A report that explains the load; nothing passes or fails on it.
+TOP_CHANNEL_CUT_UM ?= 2000
+.PHONY: top-channel-nets
+top-channel-nets: $(TOP_BUILD)/reports/route_channel_nets.rpt
+
+$(TOP_BUILD)/reports/route_channel_nets.rpt: $(TOP_BUILD)/final.odb flow/tcl/top_channel_nets.tcl
+	TOP_CHANNEL_DB=$(abspath $<) TOP_CHANNEL_NETS_REPORT=$(abspath $@) TOP_CHANNEL_CUT_UM=$(TOP_CHANNEL_CUT_UM) \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/tcl/top_channel_nets.tcl) RUN_LOG_NAME_STEM=top_channel_nets
+	test -s $@
+
 # ROW CHANNEL EVIDENCE
 # Router violations, the trunk rule and detours in the routed top's row channel. The DRC report
 # and the logs are those of the stage that made the final database.

@@ -294,6 +294,41 @@ the wire's own delay sets the slew. What lowers it is a wider wire (half the
 resistance) or more space to the neighbours (less coupling), and the channel
 holds 145 signal nets in its east half (E12B) on 178 horizontal tracks.
 
+What the east half carries is set by where the units sit. ``make
+top-channel-nets`` traces every net that crosses the cut at x = 2000 um back
+through its buffers to the cell or port that drives it and forward to what
+it reaches. On R1's final database 129 nets cross there
+(``top_channel_nets_r1.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Nets
+   * - core registers to the four engines' table ports (32-bit table word,
+       its address and half)
+     - 36
+   * - line stream: the line input registers to the distributor's write
+       registers in the spine, or the ``line_data`` ports to input registers
+       placed in the spine
+     - 29
+   * - sequencer to the first command stage and its glue
+     - 26
+   * - pixel merge to the core side's glue (credits, line and tile status)
+     - 12
+   * - the top's own glue logic on both sides
+     - 15
+   * - core registers to glue and to ``scan_out``, and two clock nets
+     - 11
+
+Moving the core registers and the sequencer into the spine would take about
+95 of these out of the channel, but the register crossing between the AHB
+slave, whose ports lie on the south edge under the east third, and the core
+registers would then cross it instead: a 12-bit word address, 32 bits of
+write data, 32 of read data and six handshake and status wires, 82 in all.
+The channel's east half would hold about 116 nets, and every one of them
+would still be a crossing of 1.4 mm or more.
+
 TopMetal2 for the crossings (G5)
 --------------------------------
 
