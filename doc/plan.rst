@@ -487,7 +487,11 @@ about 3 mm on every layer, which extraction does not bear out.
   "Top slew and capacitance", section Load of the channel's crossings).
 - Neither fits the channel as it is. A rule of twice the width on the 125
   longest crossings still left 21,316 violations after three passes of the
-  detailed router, which was then stopped (run E14), and the one horizontal layer with room for them, TopMetal2,
+  detailed router, which was then stopped (run E14). On only the 42 that a
+  16-drive driver leaves over 0.67 ns it left 2,003 after seven passes (run
+  E17): a 0.4 um wire needs 0.24 um to its neighbours and so takes two or
+  three tracks of 0.42 um, and the east half already holds 129 nets. The one
+  horizontal layer with room for them, TopMetal2,
   carries the grid and is closed to the top's signals by the specification
   (run E15). The crossings therefore stay at the minimum rule on Metal5, and
   the slew miss on them is an open item.

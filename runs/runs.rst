@@ -361,6 +361,15 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      -
      -
      -
+   * - E17
+     - top
+     - ECO on R1's route giving twice the width only to the 42 long nets still over 0.67 ns with a 16-drive driver; detailed routing did not converge (33,087 violations after the first pass, 2,003 after the seventh) and was stopped, so nothing was measured
+     -
+     -
+     -
+     -
+     -
+     -
    * - V1
      - top views
      - the top's timing views written without a driving cell on R1's databases and read back: setup and hold arcs within 0.007 ns of sign-off timing, clock-to-output within 0.029 ns
@@ -392,6 +401,6 @@ figure is taken over by the free test inputs that the sign-off modes hold.
 Records: ``engine_place.rst`` (E1), ``engine_route.rst`` (E2, E3),
 ``engine_eco.rst`` (E4, E5, E6),
 ``top_place.rst`` (T1, T2), ``top_route.rst`` (T3, T4), ``top_eco.rst`` (T5, C1, C1E),
-``top_channel_evidence_c1e.rst`` (the row channel on C1E), ``top_slew.rst`` (G1 to G4, T6, E10, S1, E11, D3, E12A, E12B, E14, E15, G5, E16), ``top_repeat.rst`` (P1, P2, D1, D2), ``trunk_rule.rst`` (E7 to E9, E13), ``top_shift_hold.rst`` and ``top_spine.rst`` (C3), ``flat_timing_refs.rst`` (the flat check on C1E
+``top_channel_evidence_c1e.rst`` (the row channel on C1E), ``top_slew.rst`` (G1 to G4, T6, E10, S1, E11, D3, E12A, E12B, E14, E15, G5, E16, E17), ``top_repeat.rst`` (P1, P2, D1, D2), ``trunk_rule.rst`` (E7 to E9, E13), ``top_shift_hold.rst`` and ``top_spine.rst`` (C3), ``flat_timing_refs.rst`` (the flat check on C1E
 with the sign-off's references) and ``function.rst`` (F1), ``timing_views.rst`` (V1, R3). The clean-checkout runs are in ``clean_signoff_c1.txt``, ``clean_signoff_c2.txt``, ``clean_signoff_c3.txt`` and ``clean_signoff_r1.txt``, and the release runs in ``release_1_0.rst`` and ``release_1_1.rst`` (R1, R2). Report excerpts sit
 beside them as ``.txt`` files, and the pictures as ``.png``.

@@ -386,8 +386,8 @@ guides where each pin still lay on one.
   sign-off.
 
 The wide nets run side by side in the channel, where 145 signal nets share
-178 tracks, and half a track more for each of 125 of them leaves the router
-no room.
+178 tracks, and each of 125 of them takes at least one track more (see
+E17 for the count), which leaves the router no room.
 
 Crossings drawn on TopMetal2 (E15)
 ----------------------------------
@@ -468,9 +468,43 @@ driver change would not have closed the crossings either: on R1 a 16-drive
 driver already leaves ``wire5216/A`` at 0.844 ns, because the load of a
 1.5 mm crossing is mostly coupling to its neighbours (see the load of the
 channel's crossings above). A wider wire or wider spacing on the crossings
-that need it costs half a track each in the channel, where 140 of 178
-horizontal tracks are taken in R1; E14 showed that 125 such nets do not
-route, and the 47 nets over 0.76 ns on D1 alone would take the channel
-to about 92% (163.5 of 178 tracks). The slew pins therefore stay open with
-R1's figures.
+that need it costs at least one more track each in the channel (E17
+below), where 140 of 178 horizontal tracks are taken in R1; E14 showed that
+125 such nets do not route.
+
+Long-wire rule on wire-bound nets only (E17)
+--------------------------------------------
+
+E17 is the ECO of the flow as it stands (R1's), run on R1's route with six
+threads, with one change: after the driver pass, a net of over 1,000 um
+whose slew at sign-off's extraction is still over 0.67 ns with its 16-drive
+driver is bound by its wire, and only such a net takes the long-wire rule of
+twice the width (0.4 um on Metal2 to Metal5) and is routed again. The
+threshold is the 0.8 ns limit less the 0.13 ns that a reroute of unchanged
+guides added at sign-off in E12B. Up to the rule the ECO repeated R1's (60
+drivers made 16-drive, 14 buffers beside other drivers, and the same 231
+scan-enable endpoints, which the flow's constraints time at the functional
+period, in its setup pass).
+
+- 42 nets took the rule, at 0.674 to 0.912 ns before the reroute, against
+  E14's 125. Global routing ended without overflow and turned no rule off;
+  7,361 nets kept the route stage's guides and 2,166 took new ones (R1's
+  ECO: 7,354 and 2,173).
+- The detailed router did not converge: 33,087 violations after its first
+  pass, then 12,444, 11,539, 3,296, 2,579, 2,213 and 2,003 (R1's ECO on the
+  same cells: 12,781, 4,622, 3,838, 237, 4, then 0 after its eighth pass).
+  It was stopped in its eighth pass, at about 1,900, after 2 h 20 min, so
+  nothing of E17 was measured at sign-off.
+
+The count of tracks explains it. Metal3 and Metal5 have a 0.42 um pitch,
+a 0.2 um wire and 0.21 um spacing, but a wire of 0.39 um or wider needs
+0.24 um to a long neighbour (the technology LEF's spacing table). A 0.4 um
+wire on a track therefore leaves 0.12 um to the wires on the tracks on
+either side and takes three tracks; placed between two tracks it takes two.
+The channel's east half holds 129 nets on 178 tracks in R1
+(``top_channel_nets_r1.txt``), so 42 wide nets need 42 to 84 tracks more,
+171 to 213 of 178. No rule that widens or spaces the crossings fits as many
+nets as need it; only fewer crossings would (see what the east half
+carries, in the load section above). The slew pins therefore stay open
+with R1's figures.
 

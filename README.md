@@ -139,6 +139,12 @@ resized or shifted, and strengthens the drivers of nets over 1 mm from 60% of
 the limit (E16, not in the flow), routed without violations but stopped in
 its first antenna round with a global-router error (GRT-0183), so nothing of
 it was measured (`runs/top_slew.rst`).
+An ECO that gives twice the width only to the 42 long nets that a 16-drive
+driver still leaves over 0.67 ns (E17, not in the flow) did not converge in
+detailed routing and was stopped: such a wire takes two or three of the row
+channel's tracks, whose east half already holds 129 nets on 178, of which
+36 carry table words to the engines, 29 the line stream and 26 the
+sequencer's commands (`runs/top_slew.rst`, `make top-channel-nets`).
 
 ## RTL freeze
 
