@@ -319,6 +319,33 @@ These four remain, as listed weaknesses:
   pixel. The extra loads do not reach the merge, and the ports cannot show
   them.
 
+The engine's own sign-off draws its mutants inside ``u_engine0`` and runs
+the same bench. Its draw leaves four survivors, all on the write enable of
+the window banks (``rtl/azc_engine.sv``, lines 63 and 251), which the bars
+allow for (29 of 30 and 17 of 20 caught):
+
+- ``window_write`` stuck at 1 (mutant 15 of the draw over all modules), and
+  the same inside the write enables of banks (line 0, bin 0) and (line 0,
+  bin 1) (mutants 110 and 102);
+- the write enable of bank (line 1, bin 1) stuck at 1 (mutant 101).
+
+Each makes a bank write in cycles without a window write, at the address
+and with the data of the last one. The distributor loads the engine's slot,
+bin and data only with a write, in clock-gated registers, and the engine
+registers them without an enable. An extra write into the bank that the
+last write addressed writes again the word that is already there. One into
+another bank lands either on the line being written, at a bin that its own
+write reaches later and before any read, or, after a write into an even
+slot, on the odd slot beside it, which holds the spare line that no running
+output line reads (interface note, section Line flow control), and which is
+written in full before it is read. Before the first write after a reset
+the registers hold no defined value; that case rests on the tile's fill,
+which writes every slot and bin that the taps read before they read it. By
+this reasoning no port can show these four under the top's stimulus; the
+mutant check cannot prove it, since its proof cuts out the banks. An engine
+bench of its own, with the window bus changing between writes, would catch
+them. The project has none, and this is a listed weakness.
+
 Project checks
 --------------
 

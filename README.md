@@ -127,6 +127,12 @@ Not signed off, each open item with its figure and cause:
   R1's +0.074 ns and 9 pins, so the change is not in the flow
   (`runs/timing_views.rst`).
 
+A weakness that is not a miss: the engine's mutant draw leaves four
+survivors on the window banks' write enable, which the bars allow for. They
+rewrite a word that is already there or one that no running output line
+reads, so no port of the top can show them; only an engine bench of its own
+could, and the project has none (verification note, section Surviving mutants).
+
 A weakness that is not a miss: the top's func setup margin is small. R1
 meets it by 0.074 ns, but the ECO's slew pass at 0.6 ns missed it by up to
 0.193 ns on the sequencer's paths (D1), so the pass is held at 85% of the
