@@ -227,10 +227,10 @@ passes on the release build.
 
 The read-back check (``make check-handoff``) compares one setup, one hold and
 one clock-to-output arc on each clock with sign-off timing of the routed top,
-at every corner, with a tolerance of 0.05 ns. Views written this way on
-release 1.1's databases (run V1) agree within 0.007 ns on the setup and hold
-arcs and within 0.029 ns on the clock-to-output arcs. The views of release
-1.1 itself still held the driving cell: their arcs from ``line_data[0]`` at
+at every corner, with a tolerance of 0.05 ns. Release 1.2's views (run R4)
+agree within 0.007 ns on the setup and hold arcs and within 0.029 ns on the
+clock-to-output arcs, as the same views written on release 1.1's databases
+did (run V1). The views of release 1.1 itself still held the driving cell: their arcs from ``line_data[0]`` at
 the slow aged corner were 0.112 ns pessimistic on setup and 0.119 ns
 optimistic on hold, and a chip that uses them keeps that margin at the data
 inputs.
@@ -291,7 +291,6 @@ cells included. ``make check-handoff`` reads the abstract and the timing
 views in OpenROAD and the GDS in KLayout, and compares them with the top's
 final database and with sign-off timing. The checksum column is filled from
 the release run by ``make handoff-table > doc/integration_files.rst``. It
-holds release 1.1's files from run R1, with the three timing views as the
-current flow writes them from R1's databases (run V1).
+holds release 1.2's files from run R4.
 
 .. include:: integration_files.rst

@@ -10,9 +10,9 @@ L-shaped top with a line distributor, a pixel merge, a sequencer and an
 AHB-Lite slave. It is built for IHP SG13G2 at 100 MHz at the slow corner
 (1.08 V, 125 C) under a 15-year aging grade.
 
-![Routed top after its ECO, run R1](runs/top_eco.png)
+![Routed top after its ECO, run R4](runs/top_eco.png)
 
-**Status: release 1.1, not signed off.** Run R1 built both levels from a
+**Status: release 1.2, not signed off.** Run R4 built both levels from a
 clean checkout into an empty build with `make -j2 -k signoff` and then `make
 handoff`. The engine passes its whole sign-off run (SIGNOFF PASS) and its
 release run. The top's run ends SIGNOFF OPEN: 28 checks pass, and
@@ -20,58 +20,67 @@ the one that fails, electrical, is on the open-item list, because slew is over
 0.8 ns on 9 pins at the slow corner (worst 0.939 ns).
 The project's own trunk check fails on both levels, and the row channel's
 load stays above the review's 60%. Each open item is listed below with its
-figure and cause.
+figure and cause. The hand-off views read back within 0.05 ns of sign-off
+timing.
 
 ## Targets and results
 
-The figures come from run R1, a clean build of commit 43b8764 (record in
-`runs/release_1_1.rst`, log excerpts in `runs/clean_signoff_r1.txt`), unless
-a row names another run. The runs are listed in `runs/runs.rst`.
+The figures come from run R4, a clean build of commit a65ddb7 (record in
+`runs/release_1_2.rst`, log excerpts in `runs/clean_signoff_r4.txt`), unless
+a row names another run. R4 built the same databases as R1, the clean build
+of release 1.1, at every stage, and its sign-off runs printed the same
+figures. The runs are listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Line rate, 448-bin tile line | at most 1,800 cycles | 1,680 | bench `test=workload`, R1 sign-off |
-| Swath line, 9 x 448 + 64 bins | at most 17,241 cycles | 16,080 (960 for the 64-bin line) | bench `test=workload`, R1 sign-off |
-| Pixel latency | at most 12 cycles | 10 for every pixel of every engine | R1, `make check-latency` |
-| Bench, coverage, mutants | pass | pass (12 runs) | R1 sign-off |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; the release run passes too | R1 |
-| Engine setup, slow aged corner | no negative slack | +0.109 ns | R1 sign-off |
-| Engine hold, every corner | no negative slack | +0.055 ns | R1 sign-off |
-| Engine utilization, cells over the core less the macros | 52% | 51.5% at floorplan, 54.5% placed, 58.4% final (292,830 um2 over 501,204 um2) | C1 build; R1's engine is the same layout |
-| Engine static IR drop | at most 2.0% | 0.057% on VDD (0.68 mV) | R1 sign-off |
-| Top sign-off | SIGNOFF PASS | not passed: 28 checks pass, electrical fails on slew (open item) | R1 sign-off |
-| Top setup, slow aged corner | no negative slack | +0.074 ns | R1 sign-off |
-| Top hold, every corner and mode | no negative slack | +0.110 ns | R1 sign-off |
-| Top port skew | at most 0.5 ns | met | R1 sign-off |
-| Top slew limits | every pin | 9 pins over 0.8 ns at the slow corner, worst 0.939 ns; none at the typical and fast corners; capacitance met | R1 sign-off |
-| Top DRC | no marker | none from the kit's main rules; the extra rules are left out above 10,000 cells, as a release run does | R1 sign-off |
-| Top LVS, equivalence, routing, antenna, gate-level simulation | pass | pass | R1 sign-off |
-| Top static IR drop | at most 1.0% | 0.13% on VSS (1.58 mV) and 0.09% on VDD (1.03 mV), at the workload's 42.1 mW, with each engine placed at its instance at the 9.0 mW of its own sign-off run | R1 sign-off |
-| Top power, workload at typical corner | recorded | 42.1 mW, of which 36.0 mW are the four engines | R1 sign-off |
-| Flat timing across the hierarchy | no negative slack | met in both modes at both corners: func setup +0.074 ns and hold +0.055 ns; 9 slew pins as at sign-off | R1, `make check-flat-timing` |
-| Clock trunks on Metal4/Metal5 at double width | every trunk segment | engine: 100 faults on 97 nets, 456 um of 25.9 mm off the trunk layers; top: 241 faults on 123 nets, 1,592 um of 21.0 mm | R1, `make engine-trunk`, `make top-trunk` |
+| Line rate, 448-bin tile line | at most 1,800 cycles | 1,680 | bench `test=workload`, R4 sign-off |
+| Swath line, 9 x 448 + 64 bins | at most 17,241 cycles | 16,080 (960 for the 64-bin line) | bench `test=workload`, R4 sign-off |
+| Pixel latency | at most 12 cycles | 10 for every pixel of every engine | R4, `make check-latency` |
+| Bench, coverage, mutants | pass | pass (12 runs) | R4 sign-off |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; the release run passes too | R4 |
+| Engine setup, slow aged corner | no negative slack | +0.109 ns | R4 sign-off |
+| Engine hold, every corner | no negative slack | +0.055 ns | R4 sign-off |
+| Engine utilization, cells over the core less the macros | 52% | 51.5% at floorplan, 54.5% placed, 58.4% final (292,830 um2 over 501,204 um2) | C1 build; R4's engine is the same layout |
+| Engine static IR drop | at most 2.0% | 0.057% on VDD (0.68 mV) | R4 sign-off |
+| Top sign-off | SIGNOFF PASS | not passed: 28 checks pass, electrical fails on slew (open item) | R4 sign-off |
+| Top setup, slow aged corner | no negative slack | +0.074 ns | R4 sign-off |
+| Top hold, every corner and mode | no negative slack | +0.110 ns | R4 sign-off |
+| Top port skew | at most 0.5 ns | met | R4 sign-off |
+| Top slew limits | every pin | 9 pins over 0.8 ns at the slow corner, worst 0.939 ns; none at the typical and fast corners; capacitance met | R4 sign-off |
+| Top DRC | no marker | none from the kit's main rules; the extra rules are left out above 10,000 cells, as a release run does | R4 sign-off |
+| Top LVS, equivalence, routing, antenna, gate-level simulation | pass | pass | R4 sign-off |
+| Top static IR drop | at most 1.0% | 0.13% on VSS (1.58 mV) and 0.09% on VDD (1.03 mV), at the workload's 42.1 mW, with each engine placed at its instance at the 9.0 mW of its own sign-off run | R4 sign-off |
+| Top power, workload at typical corner | recorded | 42.1 mW, of which 36.0 mW are the four engines | R4 sign-off |
+| Flat timing across the hierarchy | no negative slack | met in both modes at both corners: func setup +0.074 ns and hold +0.055 ns; 9 slew pins as at sign-off | R4, `make check-flat-timing` |
+| Clock trunks on Metal4/Metal5 at double width | every trunk segment | engine: 100 faults on 97 nets, 456 um of 25.9 mm off the trunk layers; top: 241 faults on 123 nets, 1,592 um of 21.0 mm | R4, `make engine-trunk`, `make top-trunk` |
 | Row channel width | at most 40 um | 37.8 um | T4, the floorplan is unchanged |
-| Row channel load | under 60% | 78.7% at its peak (140 of 178 tracks); R9 stays open | R1, `make top-channel` |
-| Scan shift through every chain | every chain | 2 chains of 559 flops in the engine; 11 chains, 5,932 flops, at the top; each shifts exactly its length | R1, `make check-scan`, `make check-scan-top` |
-| Four-state outputs after reset | none unknown | none | R1, `make check-xcheck` |
+| Row channel load | under 60% | 78.7% at its peak (140 of 178 tracks); R9 stays open | R4, `make top-channel` |
+| Scan shift through every chain | every chain | 2 chains of 559 flops in the engine; 11 chains, 5,932 flops, at the top; each shifts exactly its length | R4, `make check-scan`, `make check-scan-top` |
+| Four-state outputs after reset | none unknown | none | R4, `make check-xcheck` |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the design of commit 43b8764, built by run R1. Later
-commits change documents, run records, the open-item list, the hand-off
-check, and the way the top's three timing views are written (run V1); the
-databases and the other 16 hand-off files are unchanged. The record is
-`runs/release_1_1.rst`.
+Release 1.2 is the design of commit a65ddb7, built by run R4 from a clean
+checkout. Its databases are those of release 1.1 (run R1, commit 43b8764):
+R4's synthesized netlists, route and ECO DEF, final netlists and the
+engine's LEF and timing views have R1's checksums, and its SPEF and GDS
+differ from R1's only in date lines and stamps. What changed is the way the
+top's three timing views are written, without the driving cell that the
+constraints put on each input (record `runs/timing_views.rst`), and the
+hand-off check's tolerance of 0.05 ns; the views agree with sign-off timing
+within 0.029 ns. Later commits change documents, run records, the open-item
+list and a report (`make top-channel-nets`). The record is
+`runs/release_1_2.rst`.
 
-The release repeats. R1's engine has the same netlist, DEF, LEF and timing
-views as the engine of the two clean builds of release 1.0 (C2 and C3), and
-its GDS differs from theirs only in date stamps. A second build of the top
-from the same commit (R2, on C3's engine) gave the same netlists and DEF at every stage, and a GDS equal to
-R1's apart from its date stamps. Of the 19 hand-off files, 12 are equal, and
-the six SPEF files and two GDS files differ only in their date lines and
-stamps. The top's routed
-database is also the same as that of D1, built from the same flow with four
-threads in place of eight.
+Release 1.1 is superseded by 1.2: its timing views counted the driving cell
+into their arcs, and its read-back check failed on them by up to 0.119 ns
+(record `runs/release_1_1.rst`). Its design repeated over three builds. R1's
+engine has the same netlist, DEF, LEF and timing views as the engine of the
+two clean builds of release 1.0 (C2 and C3), and its GDS differs from
+theirs only in date stamps. A second build of the top from 1.1's commit
+(R2, on C3's engine) gave the same netlists and DEF at every stage, and the
+top's routed database is also that of D1, built from the same flow with
+four threads in place of eight.
 
 Release 1.0 (commit 8efa81d) is superseded. Its two clean builds gave the same
 engine but different tops, because a mirroring pass in the top's place stage
@@ -84,6 +93,15 @@ Signed off:
 - the engine: `make signoff` gives SIGNOFF PASS, and `signoff run --release`
   passes too.
 
+Fixed in release 1.2, the hand-off timing views. The views of release 1.1
+counted the SDC's driving cell at each input into their arcs, and their
+read-back check failed by up to 0.119 ns at the slow aged corner
+(`runs/timing_views.rst`). The flow now writes them with no driving cell,
+at the slews that the SDC's driver gives at each input; R4's views agree
+with sign-off timing within 0.007 ns on setup and hold and 0.029 ns on
+clock-to-output, and the check (tolerance 0.05 ns) passes
+(`runs/handoff_check_r4.txt`).
+
 Not signed off, each open item with its figure and cause:
 
 - Top slew: 9 pins over 0.8 ns at the slow corner, worst
@@ -93,7 +111,8 @@ Not signed off, each open item with its figure and cause:
   neighbouring crossings (0.48 pF on a 1.49 mm Metal5 crossing, 0.37 pF of it
   coupling), so a 16-drive driver still gives 0.84 ns. Nets that the ECO
   changes are routed anew and some come back on Metal3. A rule of twice the
-  width on the long crossings did not route (E14), and TopMetal2 is closed to
+  width on the long crossings did not route (E14), nor on only the 42 that a
+  16-drive driver leaves over 0.67 ns (E17), and TopMetal2 is closed to
   the top's signals by the specification (E15). Record `runs/top_slew.rst`.
   The top's sign-off run ends SIGNOFF OPEN and its release run SIGNOFF FAIL
   on this item alone.
@@ -105,24 +124,11 @@ Not signed off, each open item with its figure and cause:
   The routed evidence check (`make top-channel-evidence`) finds no router
   violation and no pixel detour in the channel, but 242 um of trunk wire on Metal2 and Metal3 in 22 trunk nets and 20 of 68 line nets at up to 1.40 times their shortest path, so review R9
   stays open.
-- Hand-off timing views of release 1.1: the read-back check (`make
-  check-handoff`) fails on R1 at the slow aged corner, where the setup and
-  hold arcs from `line_data[0]` differ from sign-off timing by 0.112 and
-  0.119 ns. The cause is traced (`runs/timing_views.rst`):
-  `write_timing_model` counted the SDC's driving cell at each input into the
-  view's arcs (0.077 ns on `line_data[0]`), and the chip adds its own driver
-  again; the clock port's ideal edge in the view's session added 0.041 ns.
-  The flow now writes the top's timing views with no driving cell, at the
-  slews that the SDC's driver gives at each input. Written so on R1's
-  databases (run V1), they agree with sign-off timing within 0.029 ns, and
-  the check, whose tolerance is now 0.05 ns, passes. Nothing else in the
-  flow changed, so a clean build gives R1's databases (R1 and R2 agree at
-  every stage) with these three views.
 - The engine's own views have the same fault: their setup arcs are up to
   0.095 ns pessimistic and their hold arcs as much optimistic at the slow
   corner (0.034 ns at the fast corner, where hold is judged), and the top's
-  flow and sign-off read them. R1's flat timing check, which uses no view,
-  passes. Written the same way, they rebuild the top. That build (R3) missed
+  flow and sign-off read them. The flat timing check, which uses no view,
+  passes (R1, R4). Written the same way, they rebuild the top. That build (R3) missed
   func setup by 0.005 ns and left 11 slew pins (worst 1.001 ns), against
   R1's +0.074 ns and 9 pins, so the change is not in the flow
   (`runs/timing_views.rst`).
