@@ -35,8 +35,8 @@ E17 ran beside it on 6 threads (record ``top_slew.rst``).
      - 06:48 to 07:21:39, checks to 07:26:48
    * - Hand-off views and their read-back check
      - 07:26:48 to 07:32:26
-   * - Top release run
-     - from 07:22:40, beside the hand-off
+   * - Top release run, beside the project's checks and the hand-off
+     - 07:22:40 to 07:59:56
 
 Verdicts
 --------
@@ -52,11 +52,11 @@ Verdicts
      - SIGNOFF OPEN, 28 checks pass, electrical open (9 slew pins at the slow corner, worst ``ANTENNA_197/A`` at 0.939 ns)
    * - ``signoff run --release`` (R4)
      - SIGNOFF PASS, 29 checks
-     - running when this record was first written; see ``release_1_2_runs.txt``
+     - SIGNOFF FAIL, 29 checks pass, electrical fails as above, 07:22 to 07:59:56 UTC
 
 The top's run keeps the open-item row of the electrical check, so its
 verdict is SIGNOFF OPEN: every check that fails is on the list. A release
-run allows no open item. ``runs/signoff.csv``, written again by R4's
+run allows no open item, and fails on the same check. ``runs/signoff.csv``, written again by R4's
 ``--record``, is unchanged: R4 printed R1's figures on both levels.
 
 .. list-table::

@@ -140,7 +140,7 @@ reads, so no port of the top can show them; only an engine bench of its own
 could, and the project has none (verification note, section Surviving mutants).
 
 A weakness that is not a miss: the top's func setup margin is small. R1
-meets it by 0.074 ns, but the ECO's slew pass at 0.6 ns missed it by up to
+and R4 meet it by 0.074 ns, but the ECO's slew pass at 0.6 ns missed it by up to
 0.193 ns on the sequencer's paths (D1), so the pass is held at 85% of the
 limit. A rebuild of the top with only the engine's views changed (R3) missed
 it by 0.005 ns on the same sequencer path: small changes upstream move the
@@ -151,6 +151,7 @@ resized or shifted, and strengthens the drivers of nets over 1 mm from 60% of
 the limit (E16, not in the flow), routed without violations but stopped in
 its first antenna round with a global-router error (GRT-0183), so nothing of
 it was measured (`runs/top_slew.rst`).
+
 An ECO that gives twice the width only to the 42 long nets that a 16-drive
 driver still leaves over 0.67 ns (E17, not in the flow) did not converge in
 detailed routing and was stopped: such a wire takes two or three of the row
