@@ -184,11 +184,16 @@ set pixel_pitch [expr {2 * 0.42}]
 set pixel_start [expr {($channel_bottom + $channel_top) / 2 - ([llength $pixel_ports] - 1) * $pixel_pitch / 2}]
 place_port_row $pixel_ports Metal3 0 $pixel_start 0 $pixel_pitch -force_to_die_boundary
 
-# Test ports on the south edge under the spine, between the engines' scan pins, and the AHB-Lite
-# slave on the south edge under the east third. Under the east third the engine chains' outputs
-# ran 3.6 mm from engine 0 and missed the functional budget by 1.0 ns at the tree.
+# Test and AHB-Lite ports share the south edge under the spine, which holds the AHB slave and the
+# core side. Under the east third the engine chains' outputs ran 3.6 mm from engine 0 and missed the
+# functional budget by 1.0 ns at the tree, and the core side's buses crossed the row channel.
 place_port_row $test_ports Metal2 [expr {$spine_left + 20 * 0.48}] 0 $pin_pitch 0 -force_to_die_boundary
-place_port_row $bus_ports Metal2 [expr {$west_width + 20 * 0.48}] 0 $pin_pitch 0 -force_to_die_boundary
+set bus_pitch [expr {2 * 0.48}]
+set bus_start [expr {$spine_left + 20 * 0.48 + [llength $test_ports] * $pin_pitch + 10 * 0.48}]
+if {$bus_start + [llength $bus_ports] * $bus_pitch > $spine_right - 20 * 0.48} {
+    error "the test and AHB-Lite ports do not fit on the spine's south edge"
+}
+place_port_row $bus_ports Metal2 $bus_start 0 $bus_pitch 0 -force_to_die_boundary
 
 # PIXEL_READY PORT BUFFER ROW
 # pixel_ready is the one input among the pixel ports, 1.4 mm from the spine's rows. A row piece at

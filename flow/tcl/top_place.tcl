@@ -18,7 +18,6 @@ set spine_left [tcl::mathfunc::min {*}[lmap box $engine_boxes {$box xMax}]]
 set spine_right [tcl::mathfunc::max {*}[lmap box $engine_boxes {$box xMin}]]
 set channel_bottom [tcl::mathfunc::min {*}[lmap box $engine_boxes {$box yMax}]]
 set channel_top [tcl::mathfunc::max {*}[lmap box $engine_boxes {$box yMin}]]
-set channel_right [tcl::mathfunc::max {*}[lmap box $engine_boxes {$box xMax}]]
 set channel_centre [expr {($channel_bottom + $channel_top) / 2}]
 
 set spine_rows {}
@@ -132,18 +131,16 @@ place_band $spine_rows $spine_left $spine_right $channel_centre $channel_centre 
 place_band $spine_rows $spine_left $spine_right $channel_centre $spine_low $channel_centre [dict get $fifos 2] [dict get $fifos 3]
 lappend fixed {*}$merge {*}[concat {*}[dict values $fifos]]
 
-# EAST REGISTERS
-# The sequencer and the core registers sit at the east end of the row channel, through which their
-# command and table buses leave. Placed freely they went south to the AHB slave, and their wires to
-# the spine ran straight over engine 3, where the top has no horizontal tracks.
-set east_rows {}
-foreach row [$block getRows] {
-    if {[[$row getBBox] xMin] >= $channel_right} { lappend east_rows $row }
-}
-set east_left [tcl::mathfunc::min {*}[lmap row $east_rows {[$row getBBox] xMin}]]
-set east_cells [concat [cells_named {^u_sequencer\.}] [cells_named {^u_core_regs\.}]]
-place_band $east_rows $east_left [expr {$east_left + round(240 * $dbu)}] $channel_centre $spine_low $spine_high $east_cells
-lappend fixed {*}$east_cells
+# CORE SIDE
+# The AHB slave sits at the spine's south end beside its ports, and the core registers and the
+# sequencer nearest the channel crossing, halfway between the four engines' table and command pins.
+# In the east third their table, command and status buses crossed the row channel's east half on
+# about 100 nets of 1.4 mm or more, where no row can take a repeater.
+set bus_cells [cells_named {^u_ahb_slave\.}]
+place_band $spine_rows $spine_left $spine_right $spine_low $spine_low $channel_centre $bus_cells
+set core_cells [concat [cells_named {^u_sequencer\.}] [cells_named {^u_core_regs\.}]]
+place_band $spine_rows $spine_left $spine_right $channel_centre $spine_low $spine_high $core_cells
+lappend fixed {*}$bus_cells {*}$core_cells
 puts "registers: [llength $fixed] cells fixed in [dict size $used_rows] rows"
 
 # GLOBAL PLACEMENT
