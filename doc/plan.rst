@@ -392,12 +392,14 @@ Top
   the north row and 2 and 3 in the south row. The east column is mirrored
   (MY), so all four port edges face a vertical hub spine between the columns.
   The spine holds the distributor's per-engine write registers, the command
-  stages with the engine stagger, and the pixel merge. These need about
-  128,000 um2 of cells, which would fill 74% of the rows of an 80 um spine,
-  and the buses between the engine ports and the merge run along the spine
-  as well. The spine is therefore 200 um wide. The registers are placed by
-  script beside the ports they serve, and the merge on the crossing with the
-  row channel.
+  stages with the engine stagger, the pixel merge, and the core side: the AHB
+  slave at its south end and the core registers and the sequencer beside the
+  merge. The distributor, command stages and merge need about 128,000 um2 of
+  cells, which would fill 74% of the rows of an 80 um spine, and the buses
+  between the engine ports and the merge run along the spine as well. The
+  spine is therefore 200 um wide. The registers are placed by script beside
+  the ports they serve, the merge on the crossing with the row channel, and
+  the core side as described under "Core side" below.
 - With the engine's outline, margins of 12 um west and east and 11.34 um
   south and north, and the 200 um spine, the die
   is 4555.68 x 2464.56 um with a notch of 1518.72 x 986.58 um.
@@ -412,19 +414,54 @@ Top
   clear of the engines (y 1217.16 um). The external driver then sees only the
   pin's stub, and the buf_8 drives the 1.4 mm to the merge.
 - The east third, under the notch, holds the line input registers at the
-  north-facing notch edge, the sequencer, and the AHB slave at the south
-  edge. It is mostly empty, because its size is set by the engines and the
-  fixed notch and not by the logic it holds. Two engines and the spine make
-  the west part 3036.96 um wide, and the notch takes a third of the die's
-  width. The east third is therefore 1518.72 x 1477.98 um. The line input,
-  the sequencer, the core registers and the AHB slave fill 52,465 um2 of it
-  (2,748 cells, run C1E), in a strip about 270 um wide along its west edge.
+  north-facing notch edge, where the core clock and reset enter too. It is
+  mostly empty, because its size is set by the engines and the fixed notch
+  and not by the logic it holds. Two engines and the spine make the west
+  part 3036.96 um wide, and the notch takes a third of the die's width, so
+  the east third is 1518.72 x 1477.98 um.
 - Range lines run from the notch edge along the row channel to the spine,
   and pixels run from the spine along the same channel to the west edge.
 - The top routes on Metal1 to TopMetal1, and its grid is TopMetal1 and
   TopMetal2.
-- Test ports sit on the south edge under the spine, between the engines'
-  scan pins, and the AHB-Lite ports on the south edge under the east third.
+- Test ports and then the AHB-Lite ports sit on the south edge under the
+  spine, the AHB-Lite ports at a pitch of 0.96 um (two Metal2 tracks).
+
+Core side
+~~~~~~~~~
+
+The architecture put the sequencer, the core registers and the AHB slave in
+the east third. Every bus from there to the engines and the merge then
+crosses the row channel's east half, 1,406 um beside engine 1 or 3 with no
+row for a repeater. On the routed top of run R1, 129 nets cross the channel
+at x = 2000 um. Traced to their units, 36 are the table word, address and
+half from the core registers to the engines, 29 the line stream, 26 the
+sequencer's commands, 12 the merge's credits and status back to the core
+side, 15 glue and 11 others. Their load is mostly coupling to the
+neighbouring crossings, so a 1.5 mm crossing stays above the 0.8 ns slew
+limit even with a 16-drive driver, and a wider wire or wider spacing on the
+crossings that need it takes more tracks than the channel has (section Long
+wires).
+
+We therefore move the core side into the spine:
+
+- The AHB-Lite ports move from the south edge under the east third to the
+  south edge under the spine. The requirements place AHB-Lite on the south
+  edge, and this keeps it there.
+- The AHB slave's registers are placed by script at the spine's south end,
+  beside their ports.
+- The core registers and the sequencer are placed by script on the free
+  rows nearest the channel crossing, around the merge. From there the table
+  bus and the commands run north and south along the spine to the four
+  engines' pins, where the spine's rows take repeaters.
+- The register crossing between the AHB slave and the core registers (a
+  12-bit word address, 32 bits each of write and read data and six
+  handshake and status wires) runs along the spine, about 1.1 mm, and keeps
+  its 10 ns maximum delay.
+- Only the line stream, its handshake, the core reset and the clock trunk
+  then cross the channel's east half, about 40 nets against 129.
+
+The engines, the spine's position and width, the channel and the outline do
+not change.
 
 Long wires
 ~~~~~~~~~~

@@ -188,12 +188,31 @@ place_port_row $pixel_ports Metal3 0 $pixel_start 0 $pixel_pitch -force_to_die_b
 # core side. Under the east third the engine chains' outputs ran 3.6 mm from engine 0 and missed the
 # functional budget by 1.0 ns at the tree, and the core side's buses crossed the row channel.
 place_port_row $test_ports Metal2 [expr {$spine_left + 20 * 0.48}] 0 $pin_pitch 0 -force_to_die_boundary
+
+# The AHB-Lite pins take every other Metal2 track. They skip the spine's TopMetal1 straps (the power
+# stage's pairs of 2.2 um at 4.0 um and a 75.6 um pitch, one pair on the spine's centre), whose via
+# stacks close the Metal2 tracks above them in every row, and hclk keeps a free position on either
+# side for its trunk rule.
 set bus_pitch [expr {2 * 0.48}]
-set bus_start [expr {$spine_left + 20 * 0.48 + [llength $test_ports] * $pin_pitch + 10 * 0.48}]
-if {$bus_start + [llength $bus_ports] * $bus_pitch > $spine_right - 20 * 0.48} {
-    error "the test and AHB-Lite ports do not fit on the spine's south edge"
+set spine_centre [expr {($spine_left + $spine_right) / 2}]
+set straps {}
+foreach pair {-1 0 1} {
+    set centre [expr {$spine_centre + $pair * 75.6}]
+    lappend straps [list [expr {$centre - 4.2}] [expr {$centre - 2.0}]] [list [expr {$centre + 2.0}] [expr {$centre + 4.2}]]
 }
-place_port_row $bus_ports Metal2 $bus_start 0 $bus_pitch 0 -force_to_die_boundary
+proc under_strap {x} {
+    foreach strap $::straps {
+        if {$x > [lindex $strap 0] - 0.5 && $x < [lindex $strap 1] + 0.5} { return 1 }
+    }
+    return 0
+}
+set x [expr {$spine_left + 20 * 0.48 + [llength $test_ports] * $pin_pitch + 10 * 0.48}]
+foreach name $bus_ports {
+    while {[under_strap $x]} { set x [expr {$x + $bus_pitch}] }
+    place_pin -pin_name $name -layer Metal2 -location [list $x 0] -force_to_die_boundary
+    set x [expr {$x + ($name eq "hclk" ? 2 : 1) * $bus_pitch}]
+}
+if {$x > $spine_right - 20 * 0.48} { error "the test and AHB-Lite ports do not fit on the spine's south edge" }
 
 # PIXEL_READY PORT BUFFER ROW
 # pixel_ready is the one input among the pixel ports, 1.4 mm from the spine's rows. A row piece at

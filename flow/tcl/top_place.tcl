@@ -133,13 +133,14 @@ lappend fixed {*}$merge {*}[concat {*}[dict values $fifos]]
 
 # CORE SIDE
 # The AHB slave sits at the spine's south end beside its ports, and the core registers and the
-# sequencer nearest the channel crossing, halfway between the four engines' table and command pins.
-# In the east third their table, command and status buses crossed the row channel's east half on
-# about 100 nets of 1.4 mm or more, where no row can take a repeater.
+# sequencer on the free rows nearest the channel crossing on its south side, so that the register
+# crossing stays south of the spine's busiest cuts. In the east third their table, command and
+# status buses crossed the row channel's east half on about 100 nets of 1.4 mm or more, where no
+# row can take a repeater.
 set bus_cells [cells_named {^u_ahb_slave\.}]
 place_band $spine_rows $spine_left $spine_right $spine_low $spine_low $channel_centre $bus_cells
 set core_cells [concat [cells_named {^u_sequencer\.}] [cells_named {^u_core_regs\.}]]
-place_band $spine_rows $spine_left $spine_right $channel_centre $spine_low $spine_high $core_cells
+place_band $spine_rows $spine_left $spine_right $channel_centre $spine_low $channel_centre $core_cells
 lappend fixed {*}$bus_cells {*}$core_cells
 puts "registers: [llength $fixed] cells fixed in [dict size $used_rows] rows"
 
