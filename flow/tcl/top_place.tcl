@@ -133,14 +133,16 @@ lappend fixed {*}$merge {*}[concat {*}[dict values $fifos]]
 
 # CORE SIDE
 # The AHB slave sits at the spine's south end beside its ports, and the core registers and the
-# sequencer on the free rows nearest the channel crossing on its south side, so that the register
-# crossing stays south of the spine's busiest cuts. In the east third their table, command and
-# status buses crossed the row channel's east half on about 100 nets of 1.4 mm or more, where no
-# row can take a repeater.
+# sequencer halfway between it and the window ports of engines 2 and 3, in the part of the spine
+# that the engines' registers leave free. Beside the channel crossing, among the merge's FIFOs,
+# they overflowed the spine's vertical tracks in global routing. In the east third their table,
+# command and status buses crossed the row channel's east half on about 100 nets of 1.4 mm or more,
+# where no row can take a repeater.
 set bus_cells [cells_named {^u_ahb_slave\.}]
 place_band $spine_rows $spine_left $spine_right $spine_low $spine_low $channel_centre $bus_cells
 set core_cells [concat [cells_named {^u_sequencer\.}] [cells_named {^u_core_regs\.}]]
-place_band $spine_rows $spine_left $spine_right $channel_centre $spine_low $channel_centre $core_cells
+set core_centre [expr {($spine_low + [port_band [lindex $engines 2] {^win_}]) / 2}]
+place_band $spine_rows $spine_left $spine_right $core_centre $spine_low $channel_centre $core_cells
 lappend fixed {*}$bus_cells {*}$core_cells
 puts "registers: [llength $fixed] cells fixed in [dict size $used_rows] rows"
 
