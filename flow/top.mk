@@ -142,7 +142,7 @@ engine-check: $(ENGINE_VIEW_BUILD)/place.odb
 
 # The bad case must fail, and for each of the faults that it holds.
 FLOORPLAN_CASE_FAULTS = "macro orientation" "row channel" "channel keep-out" "notch keep-out" \
-                        "pin side pixel_\*" "port edge u_engine1" "scan chain scan_in\[0\]: not stitched yet"
+                        "pin side pixel_\*" "pin place h\* irq" "port edge u_engine1" "scan chain scan_in\[0\]: not stitched yet"
 
 check-floorplan-case:
 	if $(TOP_ORFS) run RUN_SCRIPT="$(TOP_CHECK) $(abspath tests/cases/floorplan_bad.def) \

@@ -17,6 +17,7 @@ CHANNEL_MAX_UM = 40.0
 MOUTH_UM = 20.0  # pixel_ready's port buffer may sit this close to the die's west edge in the channel
 ENGINE_HALO_UM = (2.0, 2.0)
 TOP_HALO_UM = (4.8, 3.78)
+STRAP_CLEARANCE_UM = 0.31
 BANK = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 ENGINE = "azc_engine"
 TOP = "vardar_azc"
@@ -348,6 +349,23 @@ def check_top(block):
                  if not bterm.getBPins() or not all(on_side(pin) for pin in pin_boxes(bterm))]
         report(group and not wrong, f"pin side {' '.join(patterns)}",
                f"{len(group) - len(wrong)} of {len(group)} on the {side}" + (f", off it {wrong[:4]}" if wrong else ""))
+
+    # AHB-Lite pins lie under the spine and clear of its TopMetal1 straps, whose via stacks close the
+    # Metal2 tracks above them in every row.
+    straps = [box(wire) for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")
+              for swire in net.getSWires() for wire in swire.getWires()
+              if not wire.isVia() and wire.getTechLayer().getName() == "TopMetal1" and wire.getDX() < wire.getDY()]
+    clearance = round(STRAP_CLEARANCE_UM * DBU)
+    bus = ports(block, ["h*", "irq"])
+    outside = [bterm.getName() for bterm in bus
+               if not all(west_right <= pin[0] and pin[2] <= east_left for pin in pin_boxes(bterm))]
+    under = [bterm.getName() for bterm in bus
+             if any(strap[0] - clearance < pin[2] and pin[0] < strap[2] + clearance
+                    for pin in pin_boxes(bterm) for strap in straps)]
+    report(bus and not outside and not under, "pin place h* irq",
+           f"{len(bus) - len(outside)} of {len(bus)} under the spine, {len(under)} under its {len(straps)} TopMetal1 straps"
+           + (f", outside the spine {outside[:4]}" if outside else "")
+           + (f", under a strap {under[:4]}" if under else ""))
 
     for inst in engines:
         master = inst.getMaster()

@@ -144,11 +144,28 @@ set core_cells [concat [cells_named {^u_sequencer\.}] [cells_named {^u_core_regs
 set core_centre [expr {($spine_low + [port_band [lindex $engines 2] {^win_}]) / 2}]
 place_band $spine_rows $spine_left $spine_right $core_centre $spine_low $channel_centre $core_cells
 lappend fixed {*}$bus_cells {*}$core_cells
+
+# LINE HANDSHAKE
+# The line handshake registers stay beside the range-line ports at the notch edge, so that the path
+# from line_valid into line_ready stays within its 3.5 ns port budget. Left to follow the core side
+# into the spine, that path crossed the row channel and missed by up to 1.4 ns at global route.
+set channel_right [tcl::mathfunc::max {*}[lmap box $engine_boxes {$box xMax}]]
+set east_rows {}
+foreach row [$block getRows] {
+    if {[[$row getBBox] xMin] >= $channel_right} { lappend east_rows $row }
+}
+set east_left [tcl::mathfunc::min {*}[lmap row $east_rows {[$row getBBox] xMin}]]
+set east_top [tcl::mathfunc::max {*}[lmap row $east_rows {[$row getBBox] yMax}]]
+set handshake_cells [cells_named {^u_line_dist\.(line_ready|line_credit)}]
+place_band $east_rows $east_left [expr {$east_left + round(240 * $dbu)}] $east_top $spine_low $east_top $handshake_cells
+lappend fixed {*}$handshake_cells
 puts "registers: [llength $fixed] cells fixed in [dict size $used_rows] rows"
 
 # GLOBAL PLACEMENT
-# The placement is timing driven at a target density of 0.75. The cells that feed the engines
-# start on top of them and are pushed out late, when the wire length jumps. At the default
+# The placement is timing driven at a target density of 0.6. At 0.75 the spine's cells packed
+# between the south engines' ports and the merge, and its vertical tracks overflowed there. The
+# cells that feed the engines start on top of them and are pushed out late, when the wire length
+# jumps. At the default
 # max_phi_coef of 1.05 the placer took that for divergence and kept a snapshot with cells still
 # inside an engine, so the density penalty grows more slowly here.
 set mouth_row {}
@@ -158,7 +175,7 @@ foreach row [$block getRows] {
 if {$mouth_row eq ""} { error "the floorplan has no row for pixel_ready's port buffer" }
 set mouth_box [$mouth_row getBBox]
 set mouth_keepout [odb::dbBlockage_create $block [$mouth_box xMin] [$mouth_box yMin] [$mouth_box xMax] [$mouth_box yMax]]
-global_placement -density 0.75 -pad_left 1 -pad_right 1 -max_phi_coef 1.0 -timing_driven
+global_placement -density 0.6 -pad_left 1 -pad_right 1 -max_phi_coef 1.0 -timing_driven
 odb::dbBlockage_destroy $mouth_keepout
 
 # The fixed registers are legalized with the rest.

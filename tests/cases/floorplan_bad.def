@@ -14,7 +14,7 @@ COMPONENTS 6 ;
 - cell_in_notch sg13g2_buf_1 + PLACED ( 300000 200000 ) N ;
 END COMPONENTS
 
-PINS 6 ;
+PINS 7 ;
 - clk + NET clk + DIRECTION INPUT + USE SIGNAL
   + LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( 260000 139640 ) N ;
 - line_valid + NET line_valid + DIRECTION INPUT + USE SIGNAL
@@ -27,15 +27,23 @@ PINS 6 ;
   + LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( 282000 360 ) N ;
 - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
   + LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( 284000 360 ) N ;
+- hclk + NET hclk + DIRECTION INPUT + USE SIGNAL
+  + LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( 122000 360 ) N ;
 END PINS
 
-NETS 6 ;
+SPECIALNETS 1 ;
+- VDD ( * VDD ) + USE POWER
+  + ROUTED TopMetal1 2200 + SHAPE STRIPE ( 122000 12000 ) ( 122000 222000 ) ;
+END SPECIALNETS
+
+NETS 7 ;
 - clk ( PIN clk ) ;
 - line_valid ( PIN line_valid ) ;
 - pixel_data[0] ( PIN pixel_data[0] ) ;
 - haddr[0] ( PIN haddr[0] ) ;
 - scan_in[0] ( PIN scan_in[0] ) ;
 - scan_out[0] ( PIN scan_out[0] ) ;
+- hclk ( PIN hclk ) ;
 END NETS
 
 END DESIGN
