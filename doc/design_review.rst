@@ -4,7 +4,9 @@ Design review
 The review holds the design against the requirements by working concrete
 cases through it: ordinary operation, limits and mode changes, budgets across
 boundaries and corners, and the hazards of the design itself. R1 to R15 come
-from the plan, and R16 to R18 from the RTL and the first top placements.
+from the plan, R16 to R18 from the RTL and the first top placements, and R19
+to R22 from a review of the changed floorplan that moves the core side into
+the spine (design plan, section Core side).
 
 Each failing case describes the design as it was reviewed, and the design
 plan and the interface note carry the fix. Figures in the failing cases and
@@ -183,3 +185,60 @@ gives the built one.
      - A 200 um spine, with the spine registers placed by script beside the
        ports they serve.
      - Top placement run T2 (functional setup met at placement)
+   * - R19
+     - The plan counted about 40 nets across the row channel's east half
+       after the move, as R1's 129 less those of the units that move. The
+       distributor's line and sample-position registers (``lines_left``,
+       ``samples_left``, ``line_length``, ``overlap``, ``line_credit``,
+       ``line_ready``) were not placed by script. Left at the notch edge,
+       their tile settings and status (about 35 wires) would cross as well,
+       and the path from ``line_valid`` into ``line_ready`` was not counted
+       against its 3.5 ns budget.
+     - moderate
+     - The placer takes the position registers into the spine with the core
+       side (all but 6 of the distributor's cells outside the write
+       registers, run E18B). ``line_ready`` and ``line_credit`` are placed by
+       script at the notch edge beside the range-line ports, because in the
+       spine the path from ``line_valid`` missed by up to 1.41 ns at global
+       route (run E18C).
+     - Global route of the change's placement (channel load by cut, setup),
+       and ``make top-channel-nets`` on its routed top
+   * - R20
+     - The register crossing adds 82 nets of about 1.1 mm along the spine,
+       and the plan gave no track count for them. With the core registers on
+       the free rows nearest the channel, part of the crossing would pass
+       the spine's busiest cuts north of the channel, where Metal4 and
+       Metal2 would exceed the global router's derated capacity.
+     - moderate
+     - The core registers and the sequencer are placed halfway between the
+       AHB slave and the window ports of engines 2 and 3, so the crossing
+       stays in the south end of the spine, and the placement's target
+       density is 0.6 so that the spine's cells spread along it. The change
+       is judged at global route against the same stage on release 1.2's
+       placement (overflow, channel load, setup).
+     - Global route of runs G0 and E18 to E18E, in the run record "Top slew
+       and capacitance", section Core side in the spine
+   * - R21
+     - The integration notes and their pin table put the AHB-Lite ports
+       under the east third from ``hclk`` at x = 3046.56 um, at a 1.92 um
+       pitch. After the change a chip following them would bring its
+       AHB-Lite wiring 1.57 mm too far east, and the ``hclk`` arrival that
+       its budgets count from belongs to the old tree.
+     - moderate
+     - The integration notes name the spine and the 0.96 um pitch, and the
+       pin table and clock arrivals are generated again from the change's
+       release run.
+     - ``make integration-tables`` and ``make check-handoff`` on the
+       change's release run
+   * - R22
+     - At a 0.96 um pitch five AHB-Lite pins lay under the TopMetal1 strap
+       pair on the spine's centre, whose via stacks close the Metal2 tracks
+       above them in every row, and ``hclk``, whose port net is a trunk net,
+       sat 0.96 um from its neighbour.
+     - minor
+     - The floorplan stage skips pin positions within 0.5 um of a TopMetal1
+       strap and leaves a free position on either side of ``hclk``. The
+       floorplan check holds the AHB-Lite pins under the spine and 0.31 um
+       clear of its straps.
+     - Floorplan check (``pin place h* irq``, failed on its bad case) and
+       the detailed route of the change's top

@@ -445,20 +445,34 @@ wires).
 We therefore move the core side into the spine:
 
 - The AHB-Lite ports move from the south edge under the east third to the
-  south edge under the spine. The requirements place AHB-Lite on the south
-  edge, and this keeps it there.
+  south edge under the spine, after the test ports. The requirements place
+  AHB-Lite on the south edge, and this keeps it there. The pins take every
+  other Metal2 track, skip the TopMetal1 straps, whose via stacks close the
+  Metal2 tracks above them in every row, and leave a free pin position on
+  either side of ``hclk`` for its trunk rule.
 - The AHB slave's registers are placed by script at the spine's south end,
   beside their ports.
-- The core registers and the sequencer are placed by script on the free
-  rows nearest the channel crossing, around the merge. From there the table
-  bus and the commands run north and south along the spine to the four
+- The core registers and the sequencer are placed by script halfway between
+  the AHB slave and the window ports of engines 2 and 3, where the engines'
+  own registers leave the spine free. The register crossing between them
+  and the AHB slave (a 12-bit word address, 32 bits each of write and read
+  data and six handshake and status wires) then stays in the spine's south
+  end. The table bus and the commands run along the spine to the four
   engines' pins, where the spine's rows take repeaters.
-- The register crossing between the AHB slave and the core registers (a
-  12-bit word address, 32 bits each of write and read data and six
-  handshake and status wires) runs along the spine, about 1.1 mm, and keeps
-  its 10 ns maximum delay.
+- The distributor's line handshake (``line_ready`` and ``line_credit``)
+  stays at the notch edge beside the range-line ports, so that the path from
+  ``line_valid`` into ``line_ready`` keeps within its 3.5 ns budget. The
+  rest of the distributor follows the core side into the spine.
+- The placement's target density is 0.6. The core side adds about 50,000 um2
+  to the spine, and at 0.75 the placer packed the spine's cells between the
+  ports of engines 2 and 3 and the merge, where its vertical tracks
+  overflowed.
 - Only the line stream, its handshake, the core reset and the clock trunk
-  then cross the channel's east half, about 40 nets against 129.
+  then cross the channel's east half.
+
+The run record "Top slew and capacitance" (section Core side in the spine)
+gives the global-route figures of each step against release 1.2's
+placement.
 
 The engines, the spine's position and width, the channel and the outline do
 not change.

@@ -334,17 +334,28 @@ report_design_area
 
 # The pixel outputs' port buffers, and repair's buffers on their wires, start in the row channel's
 # west half, where only pixel_ready's row lies, and the legalizer gives up on them there. They go
-# to the spine's west edge at their own height first.
-set moved 0
+# to the spine's west edge at their own height first. Repair's buffers on the range lines start in
+# the east half, and go to the nearer of the spine's east edge and the east third.
+set moved_west 0
+set moved_east 0
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
     lassign [$inst getLocation] x y
-    if {$x < $spine_left && $y >= $channel_bottom && $y < $channel_top} {
+    if {$y < $channel_bottom || $y >= $channel_top} continue
+    if {$x < $spine_left} {
         $inst setLocation [expr {$spine_left + round(6 * $dbu)}] $y
-        incr moved
+        incr moved_west
+    } elseif {$x >= $spine_right && $x < $channel_right} {
+        set width [[$inst getMaster] getWidth]
+        if {$x - $spine_right < $channel_right - $x} {
+            $inst setLocation [expr {$spine_right - $width - round(6 * $dbu)}] $y
+        } else {
+            $inst setLocation [expr {$channel_right + round(18 * $dbu)}] $y
+        }
+        incr moved_east
     }
 }
-puts "channel: $moved cells moved to the spine's west edge"
+puts "channel: $moved_west cells moved to the spine's west edge, $moved_east out of the east half"
 
 # DETAILED PLACEMENT
 # No mirroring pass here. Four runs of this stage from one floorplan (the clean builds C2 and C3 and
