@@ -334,14 +334,15 @@ report_design_area
 
 # The pixel outputs' port buffers, and repair's buffers on their wires, start in the row channel's
 # west half, where only pixel_ready's row lies, and the legalizer gives up on them there. They go
-# to the spine's west edge at their own height first. Repair's buffers on the range lines start in
-# the east half, and go to the nearer of the spine's east edge and the east third.
+# to the spine's west edge at their own height first, and so do those that reach into the channel
+# from over an engine. Repair's buffers in the east half go to the nearer of the spine's east edge
+# and the east third.
 set moved_west 0
 set moved_east 0
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
     lassign [$inst getLocation] x y
-    if {$y < $channel_bottom || $y >= $channel_top} continue
+    if {[[$inst getBBox] yMax] <= $channel_bottom || $y >= $channel_top} continue
     if {$x < $spine_left} {
         $inst setLocation [expr {$spine_left + round(6 * $dbu)}] $y
         incr moved_west
