@@ -189,20 +189,20 @@ place_port_row $pixel_ports Metal3 0 $pixel_start 0 $pixel_pitch -force_to_die_b
 # functional budget by 1.0 ns at the tree, and the core side's buses crossed the row channel.
 place_port_row $test_ports Metal2 [expr {$spine_left + 20 * 0.48}] 0 $pin_pitch 0 -force_to_die_boundary
 
-# The AHB-Lite pins take every other Metal2 track. They skip the spine's TopMetal1 straps (the power
-# stage's pairs of 2.2 um at 4.0 um and a 75.6 um pitch, one pair on the spine's centre), whose via
+# The AHB-Lite pins take every other Metal2 track. They skip the spine's TopMetal1 straps, whose via
 # stacks close the Metal2 tracks above them in every row, and hclk keeps a free position on either
-# side for its trunk rule.
+# side for its trunk rule. The power stage sets a strap pair of 2.2 um at 4.0 um every 75.6 um,
+# with the first strap's centre 4.2 um west of the spine's centre.
 set bus_pitch [expr {2 * 0.48}]
 set spine_centre [expr {($spine_left + $spine_right) / 2}]
-set straps {}
+set strap_centres {}
 foreach pair {-1 0 1} {
-    set centre [expr {$spine_centre + $pair * 75.6}]
-    lappend straps [list [expr {$centre - 4.2}] [expr {$centre - 2.0}]] [list [expr {$centre + 2.0}] [expr {$centre + 4.2}]]
+    set first [expr {$spine_centre - 4.2 + $pair * 75.6}]
+    lappend strap_centres $first [expr {$first + 2.2 + 4.0}]
 }
 proc under_strap {x} {
-    foreach strap $::straps {
-        if {$x > [lindex $strap 0] - 0.5 && $x < [lindex $strap 1] + 0.5} { return 1 }
+    foreach centre $::strap_centres {
+        if {abs($x - $centre) < 1.1 + 0.5} { return 1 }
     }
     return 0
 }
