@@ -146,9 +146,10 @@ place_band $spine_rows $spine_left $spine_right $core_centre $spine_low $channel
 lappend fixed {*}$bus_cells {*}$core_cells
 
 # LINE HANDSHAKE
-# The line handshake registers stay beside the range-line ports at the notch edge, so that the path
-# from line_valid into line_ready stays within its 3.5 ns port budget. Left to follow the core side
-# into the spine, that path crossed the row channel and missed by up to 1.4 ns at global route.
+# The line handshake and line count registers stay beside the range-line ports at the notch edge,
+# because line_valid reaches line_ready through the count's decrement within its 3.5 ns port
+# budget only there. With the count in the spine the path crossed the row channel twice and missed
+# by 1.35 ns at global route.
 set channel_right [tcl::mathfunc::max {*}[lmap box $engine_boxes {$box xMax}]]
 set east_rows {}
 foreach row [$block getRows] {
@@ -156,7 +157,7 @@ foreach row [$block getRows] {
 }
 set east_left [tcl::mathfunc::min {*}[lmap row $east_rows {[$row getBBox] xMin}]]
 set east_top [tcl::mathfunc::max {*}[lmap row $east_rows {[$row getBBox] yMax}]]
-set handshake_cells [cells_named {^u_line_dist\.(line_ready|line_credit)}]
+set handshake_cells [cells_named {^u_line_dist\.(line_ready|line_credit|lines_left)}]
 place_band $east_rows $east_left [expr {$east_left + round(240 * $dbu)}] $east_top $spine_low $east_top $handshake_cells
 lappend fixed {*}$handshake_cells
 puts "registers: [llength $fixed] cells fixed in [dict size $used_rows] rows"
