@@ -15,7 +15,7 @@ SIGNOFF_RECORD ?= --record
 ci: rom-check model-check ci-checks ci-function ci-engine ci-top
 
 ci-checks: check-latency check-latency-bad check-xcheck check-xcheck-bad check-scan-bad check-flat-timing-bad \
-           check-channel-bad
+           check-channel-bad check-antenna-strict-bad
 
 ci-function: grade
 	signoff run signoff/vardar_azc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_function

@@ -51,6 +51,13 @@ table gives each pin's or bus's position along its edge (x on a horizontal
 edge, y on the west edge) and is generated from the abstract by ``make
 integration-tables``.
 
+The table is that of release 1.2. The flow after it moves the AHB-Lite
+ports to the south edge under the spine, after the test ports, at a pitch
+of 0.96 um with gaps at the grid's TopMetal1 straps (``hclk`` at
+x = 1478.88 um to ``hrdata[31]`` at x = 1602.72 um in run E18F). The chip's
+AHB-Lite wiring must then enter there. The table, the clock arrivals and
+the file list are generated again from the next release run.
+
 .. include:: integration_pins.rst
 
 Every bus is placed in bit order, bit 0 first.

@@ -508,3 +508,100 @@ nets as need it; only fewer crossings would (see what the east half
 carries, in the load section above). The slew pins therefore stay open
 with R1's figures.
 
+
+Core side in the spine (E18)
+----------------------------
+
+Every attempt above left the crossings where they were. The crossings
+themselves come from where the units sit: with the AHB slave, the core
+registers and the sequencer in the east third, their table, command and
+status buses cross the row channel's east half (what the east half
+carries, above). E18 moves the core side into the spine and the AHB-Lite
+ports to the south edge under it (design plan, section Core side). The
+changed plan was reviewed before any layout was built, and the review's
+findings R19 to R22 are in the design review table.
+
+Each step is judged at global route on its own placement (``make
+top-groute``: the route stage's layers with the placement's heavier
+derating of 0.65, 0.5 and 0.15, ten rounds of rip-up, estimated
+parasitics), against the same stage on release 1.2's placement (G0). The
+east half's load is the count at x = 2037 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Overflow
+     - East half
+     - Peak (x = 1587 um)
+     - Func setup (ns)
+     - Wire (m)
+   * - G0
+     - release 1.2's placement
+     - 571
+     - 126 of 178
+     - 177
+     - met
+     - 1.438
+   * - E18
+     - core registers and sequencer on the rows nearest the channel
+       crossing (north of it, as the free rows fell)
+     - 15,267
+     - 39
+     - 186
+     - -0.473
+     - 1.495
+   * - E18B
+     - core side south of the crossing only (review R20), pins off the
+       straps (R22)
+     - 1,489
+     - 41
+     - 161
+     - -1.855
+     - 1.218
+   * - E18C
+     - core side halfway between the AHB slave and the window ports of
+       engines 2 and 3
+     - 2,074
+     - 36
+     - 147
+     - -1.410
+     - 1.245
+   * - E18D
+     - E18C at a target density of 0.6
+     - 882
+     - 41
+     - 133
+     - -0.078
+     - 1.196
+   * - E18E
+     - E18D with ``line_ready`` and ``line_credit`` at the notch edge
+     - 1,065
+     - 48
+     - 130
+     - -1.347
+     - 1.230
+
+- The east half drops from 126 nets to 36 to 48 in every variant, and the
+  whole top's wire by about 15%.
+- With the core side beside the crossing (E18), the register crossing and
+  the table bus ran the length of the spine and its vertical tracks
+  overflowed, mostly in the spine and over the engines beside it where the
+  router spilled. Held south of the crossing (E18B to E18D), the overflow
+  sits in the spine between the ports of engines 2 and 3 and the merge,
+  where the placer packs the spine's cells at a target density of 0.75. At
+  0.6 (E18D) they spread along the spine.
+- Every setup miss is the path from ``line_valid`` into ``line_ready``,
+  through the line count's 16-bit decrement, whose registers follow the core
+  side into the spine. In E18E only ``line_ready`` and ``line_credit`` were
+  held at the notch edge, so the path crossed the channel twice and missed
+  by 1.347 ns. E18F holds the line count there as well.
+- Two first attempts at E18E failed in detailed placement on two repair
+  buffers at the channel's west mouth, which reached into the channel from
+  over engine 2 and were not moved out of it. The stage now moves every
+  cell that overlaps the channel, and those in its east half go to the
+  nearer of the spine and the east third. The first E18E also put four
+  AHB-Lite pins under straps, because the floorplan took the power stage's
+  strap offset for the strap's edge where it is the strap's centre. The
+  floorplan check caught them (``pin place h* irq``).

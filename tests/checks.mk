@@ -15,7 +15,7 @@ CHECKS_SCAN_TOP_BASE ?= 8
 CHECKS_SCAN_TOP_ENGINE ?= build/azc_engine/final.v
 
 .PHONY: checks check-latency check-latency-bad check-xcheck check-xcheck-bad check-scan check-scan-bad \
-        check-scan-top check-channel-bad
+        check-scan-top check-channel-bad check-antenna-strict check-antenna-strict-bad
 
 checks: check-latency check-latency-bad check-xcheck check-xcheck-bad check-scan check-scan-bad check-channel-bad
 
@@ -127,3 +127,24 @@ check-handoff-bad: build/handoff/vardar_azc.lef build/handoff/SHA256SUMS
 	  --out $(CHECKS_HANDOFF_BAD)/notch,FAIL lef obstruction on Metal1: .* 1 rectangles reach into the notch)
 	$(call checks_must_fail,handoff_arc,$(CHECKS_HANDOFF) --only timing --handoff $(CHECKS_HANDOFF_BAD)/views \
 	  --out $(CHECKS_HANDOFF_BAD)/arc,FAIL slow_aged setup arc line_data\[0\] on clk)
+
+# STRICT ANTENNA RULE
+# The kit's antenna deck takes a net as protected once any diffusion joins it, even one that only a
+# higher metal reaches, so it passes long top wires into an engine whose driver sits outside. This
+# copy of the deck counts real diodes only. It is made from the kit's deck at run time and takes
+# about 30 minutes on the top's GDS.
+CHECKS_ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+CHECKS_ANTENNA_GDS ?= build/vardar_azc/final.gds
+
+check-antenna-strict: $(CHECKS_ANTENNA_GDS)
+	@mkdir -p $(CHECKS_BUILD)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(CHECKS_ANTENNA_DECKS)'|" \
+	    $(CHECKS_ANTENNA_DECKS)/antenna.drc > $(CHECKS_BUILD)/antenna_strict.drc
+	rm -f $(CHECKS_BUILD)/antenna_strict.lyrdb
+	klayout -b -r $(CHECKS_BUILD)/antenna_strict.drc -rd input=$(CHECKS_ANTENNA_GDS) -rd topcell=vardar_azc \
+	    -rd report=$(CHECKS_BUILD)/antenna_strict.lyrdb > $(CHECKS_BUILD)/antenna_strict.log 2>&1
+	python3 tests/antenna/antenna_report.py $(CHECKS_BUILD)/antenna_strict.lyrdb
+
+check-antenna-strict-bad:
+	$(call checks_must_fail,antenna_strict,python3 tests/antenna/antenna_report.py tests/cases/antenna_bad.lyrdb,1 gate shapes over)
