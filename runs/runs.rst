@@ -397,6 +397,24 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      - 0
      - 0 (router)
      - 190,427 (top)
+   * - G0
+     - top
+     - global route of R4's placement at the placement's derating, the reference for E18 to E18F; 571 overflow, 126 nets across the row channel's east half
+     - met (functional)
+     -
+     -
+     - 571
+     -
+     -
+   * - E18 to E18E
+     - top
+     - the core side (AHB slave, core registers, sequencer) in the spine and the AHB-Lite ports under it, judged at global route in five steps; 36 to 48 nets across the channel's east half; the line handshake's budget and the spine's vertical tracks decided the placement
+     - -1.855 to -0.078 (functional, global route)
+     -
+     -
+     - 882 to 15,267
+     -
+     -
    * - F1
      - top RTL
      - bench, coverage, mutants
@@ -410,6 +428,6 @@ figure is taken over by the free test inputs that the sign-off modes hold.
 Records: ``engine_place.rst`` (E1), ``engine_route.rst`` (E2, E3),
 ``engine_eco.rst`` (E4, E5, E6),
 ``top_place.rst`` (T1, T2), ``top_route.rst`` (T3, T4), ``top_eco.rst`` (T5, C1, C1E),
-``top_channel_evidence_c1e.rst`` (the row channel on C1E), ``top_slew.rst`` (G1 to G4, T6, E10, S1, E11, D3, E12A, E12B, E14, E15, G5, E16, E17), ``top_repeat.rst`` (P1, P2, D1, D2), ``trunk_rule.rst`` (E7 to E9, E13), ``top_shift_hold.rst`` and ``top_spine.rst`` (C3), ``flat_timing_refs.rst`` (the flat check on C1E
+``top_channel_evidence_c1e.rst`` (the row channel on C1E), ``top_slew.rst`` (G1 to G4, T6, E10, S1, E11, D3, E12A, E12B, E14, E15, G5, E16, E17, G0, E18 to E18F), ``top_repeat.rst`` (P1, P2, D1, D2), ``trunk_rule.rst`` (E7 to E9, E13), ``top_shift_hold.rst`` and ``top_spine.rst`` (C3), ``flat_timing_refs.rst`` (the flat check on C1E
 with the sign-off's references) and ``function.rst`` (F1), ``timing_views.rst`` (V1, R3). The clean-checkout runs are in ``clean_signoff_c1.txt``, ``clean_signoff_c2.txt``, ``clean_signoff_c3.txt``, ``clean_signoff_r1.txt`` and ``clean_signoff_r4.txt``, and the release runs in ``release_1_0.rst``, ``release_1_1.rst`` (R1, R2) and ``release_1_2.rst`` (R4). Report excerpts sit
 beside them as ``.txt`` files, and the pictures as ``.png``.

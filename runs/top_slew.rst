@@ -582,6 +582,13 @@ east half's load is the count at x = 2037 um.
      - 130
      - -1.347
      - 1.230
+   * - E18F
+     - E18E with the line count at the notch edge too
+     - 1,247
+     - 49
+     - 134
+     - met
+     - 1.273
 
 - The east half drops from 126 nets to 36 to 48 in every variant, and the
   whole top's wire by about 15%.
@@ -592,9 +599,9 @@ east half's load is the count at x = 2037 um.
   sits in the spine between the ports of engines 2 and 3 and the merge,
   where the placer packs the spine's cells at a target density of 0.75. At
   0.6 (E18D) they spread along the spine.
-- Every setup miss is the path from ``line_valid`` into ``line_ready``,
-  through the line count's 16-bit decrement, whose registers follow the core
-  side into the spine. In E18E only ``line_ready`` and ``line_credit`` were
+- Every setup miss starts at ``line_valid`` and ends at ``line_ready`` or
+  the line count ``lines_left``, since ``line_ready`` is computed from the
+  count's 16-bit decrement. Both followed the core side into the spine. In E18E only ``line_ready`` and ``line_credit`` were
   held at the notch edge, so the path crossed the channel twice and missed
   by 1.347 ns. E18F holds the line count there as well.
 - Two first attempts at E18E failed in detailed placement on two repair

@@ -168,6 +168,44 @@ foreach leaf $leaves {
 set offsets [port_register_offsets $port_pins]
 puts [format "port registers: %d leaf buffers delayed, worst offset %.3f ns" $delayed [worst_offset $offsets]]
 
+# The clock tree stage delays the east third's tree by a chain of buffers ahead of its root until
+# its registers' mean meets the spine's, on placement estimates. With the line count and handshake
+# registers in the east third, that chain left them 0.533 ns late on sign-off's extraction, over
+# the 0.5 ns port skew (run E18F). Buffers come off the chain's root end until the latest port
+# register is within 0.3 ns of the mean, each taking its own measured delay off the east tree.
+set late 0.0
+dict for {pin offset} $offsets { set late [expr {max($late, $offset * 1e9)}] }
+set chain {}
+foreach inst [$block getInsts] {
+    if {[string match east_clock_delay* [$inst getName]]} { lappend chain $inst }
+}
+set removed {}
+set taken 0.0
+if {$late > 0.3} {
+    # Root end first: the chain runs from the clock port buffer to the east tree's root.
+    set ordered {}
+    foreach inst $chain {
+        set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+        lappend ordered [list $inst $arrival]
+    }
+    foreach entry [lsort -real -decreasing -index 1 $ordered] {
+        if {$taken >= $late - 0.3} break
+        set name [[lindex $entry 0] getName]
+        set delay [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+        lappend removed $name
+        set taken [expr {$taken + $delay}]
+    }
+}
+if {[llength $removed]} {
+    foreach name $removed {
+        if {[$block findInst $name] eq "NULL"} { error "east clock chain: $name is not in the database" }
+    }
+    remove_buffers {*}$removed
+}
+set offsets [port_register_offsets $port_pins]
+puts [format "port registers: %d of %d east clock delay buffers removed (%.3f ns), worst offset %.3f ns" \
+    [llength $removed] [llength $chain] $taken [worst_offset $offsets]]
+
 # SLEW AND CAPACITANCE
 # Drivers are strengthened as top_eco_procs.tcl describes, on sign-off's extraction of the routed
 # top, at 85% of the limit, in two rounds. A net whose pins stay put keeps its wires' layers (see
@@ -254,12 +292,15 @@ global_connect
 top_check_supplies
 
 # TRUNK NETS
-# The clock tree stage's list, and the nets from the new delay cells into their leaf buffers
+# The clock tree stage's list, less the nets that went with the east chain's buffers, and the nets
+# from the new delay cells into their leaf buffers
 set cts_list [open $top_reports/cts_trunk_nets.txt]
 set trunk [split [string trim [read $cts_list]] "\n"]
 close $cts_list
 set trunk_list [open $top_reports/eco_trunk_nets.txt w]
-foreach name [concat $trunk $new_trunk] { puts $trunk_list $name }
+foreach name [concat $trunk $new_trunk] {
+    if {[$block findNet $name] ne "NULL"} { puts $trunk_list $name }
+}
 close $trunk_list
 
 # OUTPUTS
