@@ -132,7 +132,7 @@ check-handoff-bad: build/handoff/vardar_azc.lef build/handoff/SHA256SUMS
 # The kit's antenna deck takes a net as protected once any diffusion joins it, even one that only a
 # higher metal reaches, so it passes long top wires into an engine whose driver sits outside. This
 # copy of the deck counts real diodes only. It is made from the kit's deck at run time and takes
-# about 30 minutes on the top's GDS.
+# about 30 minutes on the top's GDS. The deck reads a relative report path from the GDS's folder.
 CHECKS_ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 CHECKS_ANTENNA_GDS ?= build/vardar_azc/final.gds
 
@@ -142,8 +142,8 @@ check-antenna-strict: $(CHECKS_ANTENNA_GDS)
 	    -e "s|^ *script_dir = .*|script_dir = '$(CHECKS_ANTENNA_DECKS)'|" \
 	    $(CHECKS_ANTENNA_DECKS)/antenna.drc > $(CHECKS_BUILD)/antenna_strict.drc
 	rm -f $(CHECKS_BUILD)/antenna_strict.lyrdb
-	klayout -b -r $(CHECKS_BUILD)/antenna_strict.drc -rd input=$(CHECKS_ANTENNA_GDS) -rd topcell=vardar_azc \
-	    -rd report=$(CHECKS_BUILD)/antenna_strict.lyrdb > $(CHECKS_BUILD)/antenna_strict.log 2>&1
+	klayout -b -r $(CHECKS_BUILD)/antenna_strict.drc -rd input=$(abspath $(CHECKS_ANTENNA_GDS)) -rd topcell=vardar_azc \
+	    -rd report=$(abspath $(CHECKS_BUILD)/antenna_strict.lyrdb) > $(CHECKS_BUILD)/antenna_strict.log 2>&1
 	python3 tests/antenna/antenna_report.py $(CHECKS_BUILD)/antenna_strict.lyrdb
 
 check-antenna-strict-bad:
