@@ -544,8 +544,11 @@ about 3 mm on every layer, which extraction does not bear out.
   three tracks of 0.42 um, and the east half already holds 129 nets. The one
   horizontal layer with room for them, TopMetal2,
   carries the grid and is closed to the top's signals by the specification
-  (run E15). The crossings therefore stay at the minimum rule on Metal5, and
-  the slew miss on them is an open item.
+  (run E15). The crossings therefore stay at the minimum rule on Metal5.
+- With the core side in the spine (section Core side) the east half holds 41
+  nets on the routed top of run E18F, mostly the line stream, and sign-off
+  finds no slew pin on them. The pixel outputs, which run 1.4 mm along the
+  west half from the merge to the west edge, keep the slew miss.
 
 Spine routing
 ~~~~~~~~~~~~~
@@ -647,6 +650,13 @@ Clock trees
   through a shared ``sg13g2_buf_16`` at the centre of their pins in the
   spine. Fed straight from that net's 5.5 mm of trunk, the engine buffers saw
   up to 1.7 ns of input slew (run C1E).
+- The east third's tree is shallower than the spine's, so the clock tree
+  stage puts buffers ahead of its root until its registers' mean arrival is
+  within 0.1 ns of the spine's, on placement estimates. The ECO takes
+  buffers off that chain again, on sign-off's extraction, until the latest
+  port register is within 0.3 ns of the mean of the top's registers. With
+  the line count at the notch edge the chain had left it 0.533 ns late, over
+  the 0.5 ns port skew (run E18F).
 - The top's ECO puts a delay cell ahead of each leaf buffer of the spine's
   ungated tree that clocks a port register more than 0.3 ns before the mean
   arrival, so that the port registers stay within the 0.5 ns port skew (run

@@ -352,7 +352,10 @@ Project checks
 Beside the sign-off command, the project runs further checks on the RTL and
 on the built levels. The latency, four-state, scan and flat timing checks are
 each seen to fail on a kept bad input (``make ci-checks``), and the floorplan
-check on a bad floorplan (``make check-floorplan-case``). The hand-off check
+check on a bad floorplan (``make check-floorplan-case``), whose faults
+include AHB-Lite pins outside the spine and under a TopMetal1 strap. The
+strict antenna check's report reader fails on a kept report with one gate
+over the limit (``make check-antenna-strict-bad``). The hand-off check
 has two bad inputs, copies of the hand-off's abstract with a pin moved to
 Metal3 and with the notch covered on Metal1 (``make check-handoff-bad``).
 The trunk report has no kept bad input. It fails on both routed levels (runs
@@ -401,3 +404,8 @@ load is reported, not judged.
      - reads the abstract and the timing views in OpenROAD and the GDS in
        KLayout, and compares them with the top's final database and with
        sign-off timing
+   * - Strict antenna rule
+     - ``make check-antenna-strict``
+     - runs the kit's antenna deck on the top's GDS with the protection by a
+       driver's diffusion taken out, so that only real diodes protect a
+       gate, and fails on any gate over the ratio of 200 (about 30 minutes)

@@ -612,3 +612,57 @@ east half's load is the count at x = 2037 um.
   AHB-Lite pins under straps, because the floorplan took the power stage's
   strap offset for the strap's edge where it is the strap's centre. The
   floorplan check caught them (``pin place h* irq``).
+
+E18F through the flow
+~~~~~~~~~~~~~~~~~~~~~
+
+E18F went on through the clock tree, routing, the ECO and sign-off with
+eight threads, on release 1.2's synthesized netlist and engine databases
+(the same inputs as a clean build of this commit).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - R4 (release 1.2)
+     - E18F
+   * - Route stage: global route
+     - 8 rounds of rip-up, no overflow
+     - 10 rounds, no overflow, no rule turned off
+   * - Route stage: detailed route, violations by pass
+     - 9,655, 3,203, 2,879, 180, 3, 0
+     - 8,207, 3,379, 3,617, 147, 0
+   * - Route stage: slew pins over 0.8 ns (OpenRCX)
+     - 33, worst 1.21 ns
+     - 1, worst 0.87 ns
+   * - Route stage: setup (all paths), hold
+     - -0.463 ns, +0.040 ns
+     - +0.101 ns, +0.099 ns
+   * - ECO: 16-drive drivers, buffers beside, nets on new routes
+     - 60, 14, 2,173
+     - 9, 10, 587
+   * - ECO time
+     - 1 h 45 min
+     - 52 min
+   * - Row channel's east half at x = 2000 um, routed
+     - 129 nets (R1)
+     - 41 nets (``top_channel_nets_e18f.txt``)
+
+E18F's sign-off ran every check. Electrical, clocks and lvs did not pass:
+
+- Slew: 4 pins over 0.8 ns at the slow corner, worst ``pixel_data[6]`` at
+  0.877 ns, all on the pixel outputs, which run 1.4 mm along the channel's
+  west half from the merge to the west edge. No crossing of the east half
+  is left among them.
+- Port skew: 0.533 ns against 0.5 ns, at the line count registers. The
+  clock tree stage delays the east third's tree by a chain of buffers until
+  its registers' mean meets the spine's on placement estimates (23 buffers,
+  against R4's 12, because the spine's mean rose with the core side in it).
+  On sign-off's extraction the east third's registers then arrive at
+  2.77 ns against a mean of 2.25 ns over the top's registers.
+- LVS stopped on the engine (``nothing shows that this macro is clean``).
+  The experiment's checkout was newer than its copied build, so the GDS
+  stage streamed the engine's GDS again, with new date stamps, and the
+  engine's copied sign-off record no longer matched it. The layout is the
+  same (the engine's final DEF and netlist keep their checksums), and a
+  clean build signs off the engine on the GDS that the top reads.
