@@ -415,6 +415,24 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      - 882 to 15,267
      -
      -
+   * - E18F
+     - top
+     - E18E with the line count at the notch edge, from the floorplan through sign-off on R4's synthesis and engine; 4 slew pins (pixel outputs), port skew 0.533 ns over, LVS stopped on a re-streamed engine GDS; DRC stopped for memory
+     - +0.101 (route stage)
+     - 0.000
+     - +0.099 (route stage)
+     - 0
+     - 0 (router)
+     -
+   * - E18G
+     - top
+     - E18F's ECO again with the east clock chain trimmed; sign-off: 28 checks pass, electrical open on 4 pixel-output slew pins (worst 0.882 ns), record fails on the moved figures; channel load 48.9%
+     - +0.089 (sign-off)
+     - 0.000
+     - +0.097 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 184,550
    * - F1
      - top RTL
      - bench, coverage, mutants
@@ -428,6 +446,6 @@ figure is taken over by the free test inputs that the sign-off modes hold.
 Records: ``engine_place.rst`` (E1), ``engine_route.rst`` (E2, E3),
 ``engine_eco.rst`` (E4, E5, E6),
 ``top_place.rst`` (T1, T2), ``top_route.rst`` (T3, T4), ``top_eco.rst`` (T5, C1, C1E),
-``top_channel_evidence_c1e.rst`` (the row channel on C1E), ``top_slew.rst`` (G1 to G4, T6, E10, S1, E11, D3, E12A, E12B, E14, E15, G5, E16, E17, G0, E18 to E18F), ``top_repeat.rst`` (P1, P2, D1, D2), ``trunk_rule.rst`` (E7 to E9, E13), ``top_shift_hold.rst`` and ``top_spine.rst`` (C3), ``flat_timing_refs.rst`` (the flat check on C1E
+``top_channel_evidence_c1e.rst`` (the row channel on C1E), ``top_slew.rst`` (G1 to G4, T6, E10, S1, E11, D3, E12A, E12B, E14, E15, G5, E16, E17, G0, E18 to E18G), ``top_repeat.rst`` (P1, P2, D1, D2), ``trunk_rule.rst`` (E7 to E9, E13), ``top_shift_hold.rst`` and ``top_spine.rst`` (C3), ``flat_timing_refs.rst`` (the flat check on C1E
 with the sign-off's references) and ``function.rst`` (F1), ``timing_views.rst`` (V1, R3). The clean-checkout runs are in ``clean_signoff_c1.txt``, ``clean_signoff_c2.txt``, ``clean_signoff_c3.txt``, ``clean_signoff_r1.txt`` and ``clean_signoff_r4.txt``, and the release runs in ``release_1_0.rst``, ``release_1_1.rst`` (R1, R2) and ``release_1_2.rst`` (R4). Report excerpts sit
 beside them as ``.txt`` files, and the pictures as ``.png``.

@@ -666,3 +666,76 @@ E18F's sign-off ran every check. Electrical, clocks and lvs did not pass:
   engine's copied sign-off record no longer matched it. The layout is the
   same (the engine's final DEF and netlist keep their checksums), and a
   clean build signs off the engine on the GDS that the top reads.
+
+E18G: the ECO trims the east chain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+E18G is E18F's ECO again on E18F's routed top, with one addition: after the
+delay cells for early port registers, the ECO takes buffers off the east
+third's delay chain, root end first, until the latest port register is
+within 0.3 ns of the mean on sign-off's extraction::
+
+    port registers: 133 on clk, worst offset 0.553 ns before the ECO
+    port registers: 20 leaf buffers delayed, worst offset 0.533 ns
+    port registers: 3 of 23 east clock delay buffers removed (0.331 ns), worst offset 0.314 ns
+
+The rest of the ECO repeated E18F's (9 drivers made 16-drive, 10 buffers
+beside other drivers, 588 nets on new global routes), and its detailed
+routing again converged. The engine's GDS was streamed again here too; it
+equals release 1.2's engine GDS record for record apart from 336 date
+stamps (``scripts/compare_gds.py``), so release 1.2's file, which the
+engine's sign-off record names, was put back before the top's sign-off
+read it.
+
+Sign-off of E18G (``e18g_signoff.txt``, picture ``top_eco_e18g.png``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R4 (release 1.2)
+     - E18G
+   * - Verdict
+     - SIGNOFF OPEN, 28 passed, electrical open
+     - SIGNOFF FAIL, 28 passed, electrical open, record failed (below)
+   * - Slew pins over 0.8 ns, slow corner
+     - 9, worst 0.939 ns
+     - 4, worst ``pixel_data[5]`` 0.882 ns
+   * - Func setup, hold
+     - +0.074 ns, +0.110 ns
+     - +0.089 ns, +0.097 ns
+   * - Port skew, LVS, DRC, levels
+     - pass
+     - pass
+   * - Cell area, wire, power
+     - 190,427 um2, 1.237 m, 42.1 mW
+     - 184,550 um2, 1.074 m, 42.6 mW
+   * - Flat timing
+     - pass
+     - pass, func setup +0.089 ns, hold +0.055 ns
+   * - Row channel load, routed
+     - 78.7% (140 of 178 at x = 1587 um)
+     - 48.9% (87 of 178 at x = 1587 um)
+   * - Channel evidence: router violations, line detours
+     - 0, 20 of 68
+     - 0, 2 of 72 (worst 1.35 times the shortest path)
+   * - Trunk report
+     - 241 faults on 123 nets
+     - 274 faults on 152 nets
+
+- The record check fails because E18G's figures moved from release 1.2's
+  recorded ones (cell area 184,550 against 190,430 um2, wire 1.074 against
+  1.237 m, 1,016 excepted endpoints against 1,014). A clean ``make signoff``
+  records them again.
+- The four slew pins are all ``pixel_data`` outputs, driven by their port
+  buffers in the spine over 1.4 mm of the channel's west half. That half
+  holds 39 nets on its 178 tracks, so the long-wire rule of E17, which did
+  not fit the east half, has room there. It is the next step and was not
+  tried here.
+- The trunk report's faults rose with the ECO's 20 delay cells ahead of
+  leaf buffers and the east chain's, whose short nets stay below Metal4
+  (cause and attempts in ``trunk_rule.rst``).
+- The strict antenna check (``antenna_strict_r4_e18g.txt``) finds, besides
+  the two gates inside the engine's window banks that release 1.2 shows too
+  (210.6 and 205.5 against 200), two gates of the top at 211.2 (at an
+  engine 3 input) and 200.1 (at the AHB-Lite pins).

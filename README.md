@@ -23,6 +23,13 @@ load stays above the review's 60%. Each open item is listed below with its
 figure and cause. The hand-off views read back within 0.05 ns of sign-off
 timing.
 
+The flow after release 1.2 moves the AHB slave, the core registers and the
+sequencer from the east third into the hub spine, and the AHB-Lite ports to
+the south edge under it (section Core side in the spine). Its top, run
+E18G, is not yet a release: it leaves 4 slew pins on the pixel outputs
+(worst 0.882 ns) where release 1.2 leaves 9 on the row channel's crossings,
+and every other sign-off check that it has finished passes.
+
 ## Targets and results
 
 The figures come from run R4, a clean build of commit a65ddb7 (record in
@@ -57,6 +64,52 @@ figures. The runs are listed in `runs/runs.rst`.
 | Row channel load | under 60% | 78.7% at its peak (140 of 178 tracks); R9 stays open | R4, `make top-channel` |
 | Scan shift through every chain | every chain | 2 chains of 559 flops in the engine; 11 chains, 5,932 flops, at the top; each shifts exactly its length | R4, `make check-scan`, `make check-scan-top` |
 | Four-state outputs after reset | none unknown | none | R4, `make check-xcheck` |
+
+## Core side in the spine
+
+Every slew pin of release 1.2 lies on a 1.4 to 1.6 mm run along the row
+channel, where no row can take a repeater, and most of them on the 129 nets
+that crossed the channel's east half between the east third and the spine.
+Those nets carried the table bus, the sequencer's commands and the merge's
+status between units that sat on either side of the channel. The flow now
+places the AHB slave at the spine's south end beside its ports, the core
+registers and the sequencer in the spine between it and engines 2 and 3, and
+keeps only the line handshake and line count at the notch edge (design plan,
+section Core side). The changed plan was reviewed before it was built
+(review findings R19 to R22).
+
+The top was built from the floorplan on with this flow, on release 1.2's
+synthesized netlist and engine (runs E18F and E18G, record
+`runs/top_slew.rst`, section Core side in the spine).
+
+| Figure | Release 1.2 (R4) | E18G |
+|---|---|---|
+| Nets across the channel's east half, routed | 129 (R1) | 41 (E18F) |
+| Slew pins over 0.8 ns at sign-off | 9, worst 0.939 ns | 4, worst 0.882 ns, all `pixel_data` outputs |
+| Func setup, slow aged corner | +0.074 ns | +0.089 ns |
+| Hold, fast corner | +0.110 ns | +0.097 ns |
+| Port skew | met | met, after the ECO trims the east clock chain (E18F missed it at 0.533 ns) |
+| Route stage slew pins (OpenRCX) | 33 | 1 |
+| ECO: drivers strengthened, nets on new routes, time | 60, 2,173, 1 h 45 min | 9, 588, 49 min with the GDS |
+| Row channel load, routed | 78.7% | 48.9%, under the review's 60% |
+| Line nets over 1.10 times their shortest path | 20 of 68 | 2 of 72 |
+| Trunk report | 241 faults on 123 nets | 274 faults on 152 nets |
+| Cell area, wire, power | 190,427 um2, 1.237 m, 42.1 mW | 184,550 um2, 1.074 m, 42.6 mW |
+| Top sign-off | SIGNOFF OPEN, 28 checks pass | SIGNOFF FAIL, 28 checks pass, electrical open, record fails because the figures moved from those recorded for release 1.2 |
+
+E18G's excerpts are in `runs/e18g_signoff.txt` and its routed picture in
+`runs/top_eco_e18g.png`. The strict antenna check (`make
+check-antenna-strict`, the kit's deck with only real diodes as protection)
+finds two gates inside the engine's window banks at ratios of 210.6 and
+205.5 against 200 on both tops, and on E18G two gates of the top at 211.2
+and 200.1 (`runs/antenna_strict_r4_e18g.txt`). These are listed weaknesses;
+the sign-off antenna check passes.
+
+The pixel outputs still run 1.4 mm from the merge to the west edge along the
+channel's west half, which carries 39 nets on its 178 tracks at global
+route. A clean
+build of this flow and a release run have not been made yet, so the
+integration notes and hand-off files remain those of release 1.2.
 
 ## Release 1.2
 
