@@ -27,8 +27,9 @@ The flow after release 1.2 moves the AHB slave, the core registers and the
 sequencer from the east third into the hub spine, and the AHB-Lite ports to
 the south edge under it (section Core side in the spine). Its top, run
 E18G, is not yet a release: it leaves 4 slew pins on the pixel outputs
-(worst 0.882 ns) where release 1.2 leaves 9 on the row channel's crossings,
-and every other sign-off check that it has finished passes.
+(worst 0.882 ns) where release 1.2 leaves 9 on the row channel's crossings.
+Its other sign-off checks pass, except the record of figures, which moved
+with the change and which a clean `make signoff` records again.
 
 ## Targets and results
 
