@@ -429,7 +429,7 @@ Top
 Core side
 ~~~~~~~~~
 
-The architecture put the sequencer, the core registers and the AHB slave in
+Up to release 1.2 the floorplan put the sequencer, the core registers and the AHB slave in
 the east third. Every bus from there to the engines and the merge then
 crosses the row channel's east half, 1,406 um beside engine 1 or 3 with no
 row for a repeater. On the routed top of run R1, 129 nets cross the channel
