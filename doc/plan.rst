@@ -429,8 +429,9 @@ Top
 Core side
 ~~~~~~~~~
 
-Up to release 1.2 the floorplan put the sequencer, the core registers and the AHB slave in
-the east third. Every bus from there to the engines and the merge then
+Up to release 1.2 the floorplan put the sequencer, the core registers and
+the AHB slave in the east third. Every bus from there to the engines and
+the merge then
 crosses the row channel's east half, 1,406 um beside engine 1 or 3 with no
 row for a repeater. On the routed top of run R1, 129 nets cross the channel
 at x = 2000 um. Traced to their units, 36 are the table word, address and
