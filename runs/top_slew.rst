@@ -739,3 +739,29 @@ Sign-off of E18G (``e18g_signoff.txt``, picture ``top_eco_e18g.png``):
   the two gates inside the engine's window banks that release 1.2 shows too
   (210.6 and 205.5 against 200), two gates of the top at 211.2 (at an
   engine 3 input) and 200.1 (at the AHB-Lite pins).
+
+Long-wire rule on the new floorplan (E19)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+E19 is E18G's ECO on E18F's routed top with E17's long-wire rule, now that
+each half of the channel holds about 40 nets. A net of over 1,000 um whose
+slew at the route stage's sign-off extraction is over 0.67 ns takes twice
+the width on Metal2 to Metal5. The nets are chosen ahead of the driver
+pass, because a net whose driver that pass changes loses its extraction and
+reads as a short wire. A first try that chose them after the pass, as E17
+did, found 4 nets and none of the pixel outputs, and was stopped.
+
+- 9 nets took the rule, among them ``pixel_data[22]`` and
+  ``pixel_data[17]``. Global routing ended without overflow and the
+  detailed router converged in both rounds, so the rule fits the channel
+  now. The ECO took 46 minutes.
+- Sign-off's electrical and slack checks on it read 4 slew pins again, but
+  other ones: ``wire5630/A`` at 0.915 ns, ``wire5590/A`` at 0.875 ns and
+  ``pixel_data[21]`` and ``pixel_data[5]`` at 0.869 and 0.877 ns (E18G:
+  ``pixel_data[5]`` 0.882 ns, ``pixel_data[31]`` 0.874 ns and two pins at
+  0.802 ns). Func setup is +0.056 ns and hold +0.100 ns.
+- ``pixel_data[5]`` was under 0.67 ns at the route stage, so it took no
+  rule, and it comes out of the ECO 0.2 ns slower. Nets that the ECO
+  changes or reroutes drift by up to 0.2 ns, which no threshold on the route
+  stage's figures covers, so E19 is not in the flow (its code is on branch
+  ``e19-long-wire``).
