@@ -106,6 +106,12 @@ finds two gates inside the engine's window banks at ratios of 210.6 and
 and 200.1 (`runs/antenna_strict_r4_e18g.txt`). These are listed weaknesses;
 the sign-off antenna check passes.
 
+An ECO that also gives twice the width to the 9 long nets over 0.67 ns at
+the route stage (E19, not in the flow) routed clean on this floorplan, where
+E17 could not on the old one, but sign-off again read 4 slew pins, other
+ones (worst 0.915 ns): nets that the ECO changes or reroutes drift by up to
+0.2 ns.
+
 The pixel outputs still run 1.4 mm from the merge to the west edge along the
 channel's west half, which carries 39 nets on its 178 tracks at global
 route. A clean
