@@ -765,3 +765,6 @@ did, found 4 nets and none of the pixel outputs, and was stopped.
   changes or reroutes drift by up to 0.2 ns, which no threshold on the route
   stage's figures covers, so E19 is not in the flow (its code is on branch
   ``e19-long-wire``).
+- Its sign-off's LVS stopped on the engine as E18F's did: the sign-off
+  target streamed the engine's GDS again after release 1.2's file had been
+  put back, so the engine's copied sign-off record no longer matched it.
