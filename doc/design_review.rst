@@ -106,9 +106,9 @@ gives the built one.
        sign-off again find no violation, and global routing kept the trunk
        rule on all clock nets. The detours of C3 were not measured.
 
-       With the core side in the spine (run E18G, not yet a release) the
-       load peaks at 48.9% at the spine crossing and the east half holds 41
-       nets. The router finds no violation, 2 of 72 line nets run over 1.10
+       With the core side in the spine (release 1.3, run R5, the layout of
+       run E18G) the load peaks at 48.9% at the spine crossing and the east
+       half holds 41 nets. The router finds no violation, 2 of 72 line nets run over 1.10
        times their shortest path (worst 1.35), and the ECO's short
        delay-cell nets in the band carry trunk wire below Metal4.
      - moderate

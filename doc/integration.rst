@@ -4,8 +4,8 @@ Integration notes
 Vardar-AZC is delivered as one hardened block, ``vardar_azc``, with four
 hardened copies of ``azc_engine`` inside. The chip places it as a macro
 beside the frame-memory controller, which takes the block's notch. The ports
-are specified in the Vardar-AZC interface note. Figures come from the build
-of run C1 (engine) and C1E (top) unless another run is named.
+are specified in the Vardar-AZC interface note. Figures come from run R5,
+the clean build of release 1.3, unless another run is named.
 
 Outline
 -------
@@ -45,18 +45,14 @@ Pins
 
 Signal pins are 0.2 um wide and reach 0.72 um into the block from its edge.
 The range line and the core clock and reset are on the notch edge, the
-pixels on the west edge, the test ports on the south edge under the hub
-spine and the AHB-Lite ports on the south edge under the east third. The
+pixels on the west edge, and the test ports and then the AHB-Lite ports on
+the south edge under the hub spine. The AHB-Lite pins lie at a pitch of
+0.96 um with gaps at the grid's TopMetal1 straps, from ``hclk`` at
+x = 1478.88 um to ``hrdata[31]`` at x = 1602.72 um. Up to release 1.2 they
+sat under the east third, from x = 3046.56 um. The
 table gives each pin's or bus's position along its edge (x on a horizontal
 edge, y on the west edge) and is generated from the abstract by ``make
-integration-tables``.
-
-The table is that of release 1.2. The flow after it moves the AHB-Lite
-ports to the south edge under the spine, after the test ports, at a pitch
-of 0.96 um with gaps at the grid's TopMetal1 straps (``hclk`` at
-x = 1478.88 um to ``hrdata[31]`` at x = 1602.72 um in run E18F). The chip's
-AHB-Lite wiring must then enter there. The table, the clock arrivals and
-the file list are generated again from the next release run.
+integration-tables``, from release 1.3's abstract (run R5).
 
 .. include:: integration_pins.rst
 
@@ -82,20 +78,20 @@ whole length.
    :header-rows: 1
 
    * - Rail
-     - Engine (C1)
-     - Top, to the engine pins (C3)
+     - Engine (C1, R5)
+     - Top, to the engine pins (R5)
      - Block
      - Left to the chip's grid
    * - ``VDD``
      - 0.057%
-     - 0.10% (1.23 mV)
+     - 0.10% (1.20 mV)
      - 0.16%
      - 2.84% (34.1 mV of 1.2 V)
    * - ``VSS``
      - 0.050%
-     - 0.16% (1.86 mV)
-     - 0.21%
-     - 2.79% (33.5 mV of 1.2 V)
+     - 0.11% (1.34 mV)
+     - 0.16%
+     - 2.84% (34.1 mV of 1.2 V)
 
 The design plan shares the 3% as 2.0% inside an engine and 1.0% for the top,
 which would leave nothing if each level used its whole share. The last column
@@ -104,8 +100,9 @@ is what the measured drops leave.
 The top's IR check counted the top's cells at the workload's power and each
 engine at the 9.001 mW of the engine's sign-off run, added at the engine
 instance. This is the sign-off command's default for a hardened block (no
-``power.macro_mw`` is set). The block draws 42.3 mW on the workload at the
-typical corner, 36.0 mW of it in the engines.
+``power.macro_mw`` is set). The block draws 42.6 mW on the workload at the
+typical corner, 36.0 mW of it in the engines (run R5). R5's engine is the
+layout of C1, so its drop is C1's.
 
 The chip's share includes the resistance of the straps, because sign-off took
 them as ideal. A strap fed from one end only has about 2,060 squares of
@@ -125,11 +122,13 @@ Clocks and resets
    * - ``clk``
      - 10.0 ns (100 MHz)
      - 40.0 ns
-     - 2.430 / 1.568 / 1.114
+     - 2.243 / 1.426 / 1.009
    * - ``hclk``
      - 13.333 ns (75 MHz)
      - 40.0 ns
-     - 0.707 / 0.441 / 0.299
+     - 0.674 / 0.415 / 0.276
+
+The mean arrivals are those of sign-off's port skew check in run R5.
 
 - ``clk`` and ``hclk`` are asynchronous. All paths between them are bounded
   inside the block, and the chip needs no constraint between them for the
@@ -234,10 +233,10 @@ passes on the release build.
 
 The read-back check (``make check-handoff``) compares one setup, one hold and
 one clock-to-output arc on each clock with sign-off timing of the routed top,
-at every corner, with a tolerance of 0.05 ns. Release 1.2's views (run R4)
-agree within 0.007 ns on the setup and hold arcs and within 0.029 ns on the
-clock-to-output arcs, as the same views written on release 1.1's databases
-did (run V1). The views of release 1.1 itself still held the driving cell: their arcs from ``line_data[0]`` at
+at every corner, with a tolerance of 0.05 ns. Release 1.3's views (run R5)
+agree within 0.005 ns on the setup and hold arcs and within 0.029 ns on the
+clock-to-output arcs (release 1.2's, run R4: 0.007 and 0.029 ns). The views
+of release 1.1 still held the driving cell: their arcs from ``line_data[0]`` at
 the slow aged corner were 0.112 ns pessimistic on setup and 0.119 ns
 optimistic on hold, and a chip that uses them keeps that margin at the data
 inputs.
@@ -284,9 +283,9 @@ chain crosses between an engine and the top, no chain needs a lockup latch.
      - top flops
 
 The 11 chains hold 5,932 flops. In the gate-level shift simulation of the top
-(``make check-scan-top``, C1E), each chain shifts a pattern through in as many
+(``make check-scan-top``, R5), each chain shifts a pattern through in as many
 cycles as it has flops. Hold in shift mode is met at all corners at sign-off
-(C3).
+(R5).
 
 Hand-off files
 --------------
@@ -298,6 +297,6 @@ cells included. ``make check-handoff`` reads the abstract and the timing
 views in OpenROAD and the GDS in KLayout, and compares them with the top's
 final database and with sign-off timing. The checksum column is filled from
 the release run by ``make handoff-table > doc/integration_files.rst``. It
-holds release 1.2's files from run R4.
+holds release 1.3's files from run R5.
 
 .. include:: integration_files.rst

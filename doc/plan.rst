@@ -280,8 +280,8 @@ Size
 
 The specification estimates each engine at about 17,000 cells and the top at
 about 13,000, about 81,000 placed in all, with 16 two-port and 4 single-port
-macros. Counted on the clean build, with the engine from run C1 and the
-top's final database from its ECO in run C1E, the design has:
+macros. Counted on the clean build of release 1.3 (run R5), whose engine is
+the layout of run C1, the design has:
 
 .. list-table::
    :header-rows: 1
@@ -301,19 +301,19 @@ top's final database from its ECO in run C1E, the design has:
    * - ``vardar_azc`` without the engines
      - 13,000
      - 5,193
-     - 8,051
-     - 9,723
-     - 9,700
+     - 7,982
+     - 8,961
+     - 9,000
    * - Whole block
      - 81,000
      - 81,253
-     - 100,171
-     - 104,147
-     - 104,000 and 20 macros
+     - 100,102
+     - 103,385
+     - 103,400 and 20 macros
 
 Synthesized logic is sign-off's count without buffers and tie cells. Placed
 and final counts take all standard cells except fill and antenna diodes
-(38 in the engine, 1,148 in the top). The kit needs no tap cells.
+(38 in the engine, 1,046 in the top). The kit needs no tap cells.
 
 - The engine is over its estimate with ``TAPS_PER_CYCLE`` at 2. One tap a
   cycle would take 3,360 cycles for a 448-bin tile line against the goal of
@@ -326,9 +326,11 @@ and final counts take all standard cells except fill and antenna diodes
   because all scan flops of the kit have one. Placement buffering, the clock
   tree (306 buffers) and hold repair (249 delay cells) add the rest.
 - The top's logic needs fewer cells than estimated, and nothing is added to
-  reach the estimate. The top grows from 5,193 cells to 9,723 by 1,075
-  tie cells, the buffers of its long wires, 330 clock buffers and 991 delay
-  cells (22 of them the ECO's port clock delays, the rest from hold repair).
+  reach the estimate. The top grows from 5,193 cells to 8,961 by 1,075
+  tie cells, the buffers of its long wires, 355 clock buffers (20 of them
+  the east third's delay chain) and 393 delay cells (20 of them the ECO's
+  port clock delays, the rest from hold repair). Up to release 1.2 (run
+  C1E) the top had 9,723 cells, 991 of them delay cells.
 
 Floorplan
 ---------

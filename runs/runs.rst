@@ -442,6 +442,15 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      - 0
      - 0 (router)
      -
+   * - R5
+     - both
+     - clean build of commit 4749844 with ``make -j2 -k signoff``, hand-off, its read-back check and release runs; release 1.3; the engine of R4 and the top of E18G at every stage; top: 28 checks pass, electrical open on 4 pixel-output slew pins (worst 0.882 ns); channel load 48.9%
+     - +0.089 (sign-off, top); +0.109 (engine)
+     - 0.000
+     - +0.097 (sign-off, top); +0.055 (engine)
+     - 0
+     - 0 (sign-off DRC)
+     - 184,554 (top)
    * - F1
      - top RTL
      - bench, coverage, mutants
@@ -456,5 +465,5 @@ Records: ``engine_place.rst`` (E1), ``engine_route.rst`` (E2, E3),
 ``engine_eco.rst`` (E4, E5, E6),
 ``top_place.rst`` (T1, T2), ``top_route.rst`` (T3, T4), ``top_eco.rst`` (T5, C1, C1E),
 ``top_channel_evidence_c1e.rst`` (the row channel on C1E), ``top_slew.rst`` (G1 to G4, T6, E10, S1, E11, D3, E12A, E12B, E14, E15, G5, E16, E17, G0, E18 to E18G, E19), ``top_repeat.rst`` (P1, P2, D1, D2), ``trunk_rule.rst`` (E7 to E9, E13), ``top_shift_hold.rst`` and ``top_spine.rst`` (C3), ``flat_timing_refs.rst`` (the flat check on C1E
-with the sign-off's references) and ``function.rst`` (F1), ``timing_views.rst`` (V1, R3). The clean-checkout runs are in ``clean_signoff_c1.txt``, ``clean_signoff_c2.txt``, ``clean_signoff_c3.txt``, ``clean_signoff_r1.txt`` and ``clean_signoff_r4.txt``, and the release runs in ``release_1_0.rst``, ``release_1_1.rst`` (R1, R2) and ``release_1_2.rst`` (R4). Report excerpts sit
+with the sign-off's references) and ``function.rst`` (F1), ``timing_views.rst`` (V1, R3). The clean-checkout runs are in ``clean_signoff_c1.txt``, ``clean_signoff_c2.txt``, ``clean_signoff_c3.txt``, ``clean_signoff_r1.txt``, ``clean_signoff_r4.txt`` and ``clean_signoff_r5.txt``, and the release runs in ``release_1_0.rst``, ``release_1_1.rst`` (R1, R2), ``release_1_2.rst`` (R4) and ``release_1_3.rst`` (R5). Report excerpts sit
 beside them as ``.txt`` files, and the pictures as ``.png``.

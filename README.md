@@ -10,61 +10,60 @@ L-shaped top with a line distributor, a pixel merge, a sequencer and an
 AHB-Lite slave. It is built for IHP SG13G2 at 100 MHz at the slow corner
 (1.08 V, 125 C) under a 15-year aging grade.
 
-![Routed top after its ECO, run R4](runs/top_eco.png)
+![Routed top after its ECO, run R5](runs/top_eco.png)
 
-**Status: release 1.2, not signed off.** Run R4 built both levels from a
+**Status: release 1.3, not signed off.** Run R5 built both levels from a
 clean checkout into an empty build with `make -j2 -k signoff` and then `make
 handoff`. The engine passes its whole sign-off run (SIGNOFF PASS) and its
-release run. The top's run ends SIGNOFF OPEN: 28 checks pass, and
-the one that fails, electrical, is on the open-item list, because slew is over
-0.8 ns on 9 pins at the slow corner (worst 0.939 ns).
-The project's own trunk check fails on both levels, and the row channel's
-load stays above the review's 60%. Each open item is listed below with its
-figure and cause. The hand-off views read back within 0.05 ns of sign-off
-timing.
+release run. On the top, 28 checks pass and electrical is open: slew is over
+0.8 ns on 4 pins at the slow corner (worst 0.882 ns), all of them pixel
+outputs at the end of their 1.5 mm run along the row channel. The top's
+release run fails on that item. The project's own trunk check fails on both
+levels, and the row channel's evidence check fails on trunk wire below
+Metal4 and on line detours, although the channel's load, 48.9%, is now under
+the review's 60%. Each open item is listed below with its figure and cause.
+The hand-off views read back within 0.029 ns of sign-off timing.
 
-The flow after release 1.2 moves the AHB slave, the core registers and the
-sequencer from the east third into the hub spine, and the AHB-Lite ports to
-the south edge under it (section Core side in the spine). Its top, run
-E18G, is not yet a release: it leaves 4 slew pins on the pixel outputs
-(worst 0.882 ns) where release 1.2 leaves 9 on the row channel's crossings.
-Its other sign-off checks pass, except the record of figures, which moved
-with the change and which a clean `make signoff` records again.
+Release 1.3 is the first release with the core side in the hub spine: the
+AHB slave, the core registers and the sequencer sit in the spine, and the
+AHB-Lite ports on the south edge under it (section Core side in the spine).
+This took the top from 9 slew pins (release 1.2) to 4.
 
 ## Targets and results
 
-The figures come from run R4, a clean build of commit a65ddb7 (record in
-`runs/release_1_2.rst`, log excerpts in `runs/clean_signoff_r4.txt`), unless
-a row names another run. R4 built the same databases as R1, the clean build
-of release 1.1, at every stage, and its sign-off runs printed the same
-figures. The runs are listed in `runs/runs.rst`.
+The figures come from run R5, a clean build of commit 4749844 (record in
+`runs/release_1_3.rst`, log excerpts in `runs/clean_signoff_r5.txt`), unless
+a row names another run. R5's engine is that of releases 1.1 and 1.2 (runs
+R1 and R4): the same netlists and DEF, and a GDS that differs only in date
+stamps. R5's top is the layout of run E18G. The runs are listed in
+`runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Line rate, 448-bin tile line | at most 1,800 cycles | 1,680 | bench `test=workload`, R4 sign-off |
-| Swath line, 9 x 448 + 64 bins | at most 17,241 cycles | 16,080 (960 for the 64-bin line) | bench `test=workload`, R4 sign-off |
-| Pixel latency | at most 12 cycles | 10 for every pixel of every engine | R4, `make check-latency` |
-| Bench, coverage, mutants | pass | pass (12 runs) | R4 sign-off |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; the release run passes too | R4 |
-| Engine setup, slow aged corner | no negative slack | +0.109 ns | R4 sign-off |
-| Engine hold, every corner | no negative slack | +0.055 ns | R4 sign-off |
-| Engine utilization, cells over the core less the macros | 52% | 51.5% at floorplan, 54.5% placed, 58.4% final (292,830 um2 over 501,204 um2) | C1 build; R4's engine is the same layout |
-| Engine static IR drop | at most 2.0% | 0.057% on VDD (0.68 mV) | R4 sign-off |
-| Top sign-off | SIGNOFF PASS | not passed: 28 checks pass, electrical fails on slew (open item) | R4 sign-off |
-| Top setup, slow aged corner | no negative slack | +0.074 ns | R4 sign-off |
-| Top hold, every corner and mode | no negative slack | +0.110 ns | R4 sign-off |
-| Top port skew | at most 0.5 ns | met | R4 sign-off |
-| Top slew limits | every pin | 9 pins over 0.8 ns at the slow corner, worst 0.939 ns; none at the typical and fast corners; capacitance met | R4 sign-off |
-| Top DRC | no marker | none from the kit's main rules; the extra rules are left out above 10,000 cells, as a release run does | R4 sign-off |
-| Top LVS, equivalence, routing, antenna, gate-level simulation | pass | pass | R4 sign-off |
-| Top static IR drop | at most 1.0% | 0.13% on VSS (1.58 mV) and 0.09% on VDD (1.03 mV), at the workload's 42.1 mW, with each engine placed at its instance at the 9.0 mW of its own sign-off run | R4 sign-off |
-| Top power, workload at typical corner | recorded | 42.1 mW, of which 36.0 mW are the four engines | R4 sign-off |
-| Flat timing across the hierarchy | no negative slack | met in both modes at both corners: func setup +0.074 ns and hold +0.055 ns; 9 slew pins as at sign-off | R4, `make check-flat-timing` |
-| Clock trunks on Metal4/Metal5 at double width | every trunk segment | engine: 100 faults on 97 nets, 456 um of 25.9 mm off the trunk layers; top: 241 faults on 123 nets, 1,592 um of 21.0 mm | R4, `make engine-trunk`, `make top-trunk` |
+| Line rate, 448-bin tile line | at most 1,800 cycles | 1,680 | bench `test=workload`, R5 sign-off |
+| Swath line, 9 x 448 + 64 bins | at most 17,241 cycles | 16,080 (960 for the 64-bin line) | bench `test=workload`, R5 sign-off |
+| Pixel latency | at most 12 cycles | 10 for every pixel of every engine | R5, `make check-latency` |
+| Bench, coverage, mutants | pass | pass (12 runs) | R5 sign-off |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; the release run passes too | R5 |
+| Engine setup, slow aged corner | no negative slack | +0.109 ns | R5 sign-off |
+| Engine hold, every corner | no negative slack | +0.055 ns | R5 sign-off |
+| Engine utilization, cells over the core less the macros | 52% | 51.5% at floorplan, 54.5% placed, 58.4% final (292,830 um2 over 501,204 um2) | C1 build; R5's engine is the same layout |
+| Engine static IR drop | at most 2.0% | 0.057% on VDD (0.68 mV) | R5 sign-off |
+| Top sign-off | SIGNOFF PASS | not passed: 28 checks pass, electrical fails on slew (open item) | R5 sign-off |
+| Top setup, slow aged corner | no negative slack | +0.089 ns | R5 sign-off |
+| Top hold, every corner and mode | no negative slack | +0.097 ns | R5 sign-off |
+| Top port skew | at most 0.5 ns | met: 0.316 ns on `clk`, 0.413 ns on `hclk` | R5 sign-off |
+| Top slew limits | every pin | 4 pins over 0.8 ns at the slow corner, worst `pixel_data[5]` at 0.882 ns; none at the typical and fast corners; capacitance met | R5 sign-off |
+| Top DRC | no marker | none from the kit's main rules; the extra rules are left out above 10,000 cells, as a release run does | R5 sign-off |
+| Top LVS, equivalence, routing, antenna, gate-level simulation | pass | pass | R5 sign-off |
+| Top static IR drop | at most 1.0% | 0.11% on VSS (1.34 mV) and 0.10% on VDD (1.20 mV), at the workload's 42.6 mW, with each engine placed at its instance at the 9.0 mW of its own sign-off run | R5 sign-off |
+| Top power, workload at typical corner | recorded | 42.6 mW, of which 36.0 mW are the four engines | R5 sign-off |
+| Flat timing across the hierarchy | no negative slack | met in both modes at both corners: func setup +0.089 ns and hold +0.055 ns; 4 slew pins as at sign-off | R5, `make check-flat-timing` |
+| Clock trunks on Metal4/Metal5 at double width | every trunk segment | engine: 100 faults on 97 nets, 456 um of 25.9 mm off the trunk layers; top: 274 faults on 152 nets | R5, `make engine-trunk`, `make top-trunk` |
 | Row channel width | at most 40 um | 37.8 um | T4, the floorplan is unchanged |
-| Row channel load | under 60% | 78.7% at its peak (140 of 178 tracks); R9 stays open | R4, `make top-channel` |
-| Scan shift through every chain | every chain | 2 chains of 559 flops in the engine; 11 chains, 5,932 flops, at the top; each shifts exactly its length | R4, `make check-scan`, `make check-scan-top` |
-| Four-state outputs after reset | none unknown | none | R4, `make check-xcheck` |
+| Row channel load | under 60% | 48.9% at its peak (87 of 178 tracks at x = 1587 um); R9 stays open on the routed evidence | R5, `make top-channel`, `make top-channel-evidence` |
+| Scan shift through every chain | every chain | 2 chains of 559 flops in the engine; 11 chains, 5,932 flops, at the top; each shifts exactly its length | R5, `make check-scan`, `make check-scan-top` |
+| Four-state outputs after reset | none unknown | none | R5, `make check-xcheck` |
 
 ## Core side in the spine
 
@@ -72,39 +71,37 @@ Every slew pin of release 1.2 lies on a 1.4 to 1.6 mm run along the row
 channel, where no row can take a repeater, and most of them on the 129 nets
 that crossed the channel's east half between the east third and the spine.
 Those nets carried the table bus, the sequencer's commands and the merge's
-status between units that sat on either side of the channel. The flow now
+status between units that sat on either side of the channel. Release 1.3
 places the AHB slave at the spine's south end beside its ports, the core
 registers and the sequencer in the spine between it and engines 2 and 3, and
 keeps only the line handshake and line count at the notch edge (design plan,
 section Core side). The changed plan was reviewed before it was built
-(review findings R19 to R22).
+(review findings R19 to R22). It was first built from the floorplan on, on
+release 1.2's synthesized netlist and engine (runs E18F and E18G, record
+`runs/top_slew.rst`, section Core side in the spine); the clean build R5
+gave E18G's databases again.
 
-The top was built from the floorplan on with this flow, on release 1.2's
-synthesized netlist and engine (runs E18F and E18G, record
-`runs/top_slew.rst`, section Core side in the spine).
-
-| Figure | Release 1.2 (R4) | E18G |
+| Figure | Release 1.2 (R4) | Release 1.3 (R5) |
 |---|---|---|
-| Nets across the channel's east half, routed | 129 (R1) | 41 (E18F) |
+| Nets across the channel's east half, routed | 129 (R1) | 41 (E18F, the same route) |
 | Slew pins over 0.8 ns at sign-off | 9, worst 0.939 ns | 4, worst 0.882 ns, all `pixel_data` outputs |
 | Func setup, slow aged corner | +0.074 ns | +0.089 ns |
 | Hold, fast corner | +0.110 ns | +0.097 ns |
 | Port skew | met | met, after the ECO trims the east clock chain (E18F missed it at 0.533 ns) |
 | Route stage slew pins (OpenRCX) | 33 | 1 |
-| ECO: drivers strengthened, nets on new routes, time | 60, 2,173, 1 h 45 min | 9, 588, 49 min with the GDS |
+| ECO: drivers strengthened, nets on new routes | 60, 2,173 | 9, 588 |
 | Row channel load, routed | 78.7% | 48.9%, under the review's 60% |
 | Line nets over 1.10 times their shortest path | 20 of 68 | 2 of 72 |
 | Trunk report | 241 faults on 123 nets | 274 faults on 152 nets |
-| Cell area, wire, power | 190,427 um2, 1.237 m, 42.1 mW | 184,550 um2, 1.074 m, 42.6 mW |
-| Top sign-off | SIGNOFF OPEN, 28 checks pass | SIGNOFF FAIL, 28 checks pass, electrical open, record fails because the figures moved from those recorded for release 1.2 |
+| Cell area, wire, power | 190,427 um2, 1.237 m, 42.1 mW | 184,554 um2, 1.074 m, 42.6 mW |
+| Top sign-off | SIGNOFF OPEN, 28 checks pass | SIGNOFF OPEN on electrical, 28 checks pass (R5's own run also failed the record check on a stale open-item row, since removed) |
 
-E18G's excerpts are in `runs/e18g_signoff.txt` and its routed picture in
-`runs/top_eco_e18g.png`. The strict antenna check (`make
-check-antenna-strict`, the kit's deck with only real diodes as protection)
-finds two gates inside the engine's window banks at ratios of 210.6 and
-205.5 against 200 on both tops, and on E18G two gates of the top at 211.2
-and 200.1 (`runs/antenna_strict_r4_e18g.txt`). These are listed weaknesses;
-the sign-off antenna check passes.
+The strict antenna check (`make check-antenna-strict`, the kit's deck with
+only real diodes as protection) finds two gates inside the engine's window
+banks at ratios of 210.6 and 205.5 against 200 on both tops, and on E18G
+(R5's layout) two gates of the top at 211.2 and 200.1
+(`runs/antenna_strict_r4_e18g.txt`). These are listed weaknesses; the
+sign-off antenna check passes.
 
 An ECO that also gives twice the width to the 9 long nets over 0.67 ns at
 the route stage (E19, not in the flow) routed clean on this floorplan, where
@@ -112,85 +109,65 @@ E17 could not on the old one, but sign-off again read 4 slew pins, other
 ones (worst 0.915 ns): nets that the ECO changes or reroutes drift by up to
 0.2 ns.
 
-The pixel outputs still run 1.4 mm from the merge to the west edge along the
-channel's west half, which carries 39 nets on its 178 tracks at global
-route. A clean
-build of this flow and a release run have not been made yet, so the
-integration notes and hand-off files remain those of release 1.2.
+## Release 1.3
 
-## Release 1.2
+Release 1.3 is the design of commit 4749844, built by run R5 from a clean
+checkout; the tag is on the commit that records R5 and that only removes
+the open-item row of the figures that moved after release 1.2 (R5 wrote
+them again with `--record`). It differs from release 1.2 in the top's
+floorplan and flow: the core side in the spine, the AHB-Lite pins under it
+(the integration notes' pin table), the channel moves and the ECO's trim of
+the east third's clock chain. The engine is release 1.2's, and the top's
+databases are those of run E18G, built from the same commit's flow on the
+same inputs. The record is `runs/release_1_3.rst`.
 
-Release 1.2 is the design of commit a65ddb7, built by run R4 from a clean
-checkout. Its databases are those of release 1.1 (run R1, commit 43b8764):
-R4's synthesized netlists, route and ECO DEF, final netlists and the
-engine's LEF and timing views have R1's checksums, and its SPEF and GDS
-differ from R1's only in date lines and stamps. What changed is the way the
-top's three timing views are written, without the driving cell that the
-constraints put on each input (record `runs/timing_views.rst`), and the
-hand-off check's tolerance of 0.05 ns; the views agree with sign-off timing
-within 0.029 ns. Later commits change documents, run records, the open-item
-list and a report (`make top-channel-nets`). The record is
-`runs/release_1_2.rst`.
-
-Release 1.1 is superseded by 1.2: its timing views counted the driving cell
-into their arcs, and its read-back check failed on them by up to 0.119 ns
-(record `runs/release_1_1.rst`). Its design repeated over three builds. R1's
-engine has the same netlist, DEF, LEF and timing views as the engine of the
-two clean builds of release 1.0 (C2 and C3), and its GDS differs from
-theirs only in date stamps. A second build of the top from 1.1's commit
-(R2, on C3's engine) gave the same netlists and DEF at every stage, and the
-top's routed database is also that of D1, built from the same flow with
-four threads in place of eight.
-
-Release 1.0 (commit 8efa81d) is superseded. Its two clean builds gave the same
-engine but different tops, because a mirroring pass in the top's place stage
-did not repeat from run to run (record `runs/top_repeat.rst`). That pass has
-been removed, and the ECO keeps the route stage's guides on nets whose pins
-it leaves alone.
+Release 1.2 (commit a65ddb7, run R4) is superseded by 1.3. It had release
+1.1's databases with timing views written without the driving cell; its top
+left 9 slew pins and a row channel load of 78.7% (record
+`runs/release_1_2.rst`). Release 1.1 is superseded by 1.2: its timing views
+counted the driving cell into their arcs, and its read-back check failed on
+them by up to 0.119 ns (record `runs/release_1_1.rst`). Release 1.0 (commit
+8efa81d) is superseded. Its two clean builds gave the same engine but
+different tops, because a mirroring pass in the top's place stage did not
+repeat from run to run (record `runs/top_repeat.rst`). That pass has been
+removed, and the ECO keeps the route stage's guides on nets whose pins it
+leaves alone.
 
 Signed off:
 
 - the engine: `make signoff` gives SIGNOFF PASS, and `signoff run --release`
   passes too.
 
-Fixed in release 1.2, the hand-off timing views. The views of release 1.1
-counted the SDC's driving cell at each input into their arcs, and their
-read-back check failed by up to 0.119 ns at the slow aged corner
-(`runs/timing_views.rst`). The flow now writes them with no driving cell,
-at the slews that the SDC's driver gives at each input; R4's views agree
-with sign-off timing within 0.007 ns on setup and hold and 0.029 ns on
-clock-to-output, and the check (tolerance 0.05 ns) passes
-(`runs/handoff_check_r4.txt`).
-
 Not signed off, each open item with its figure and cause:
 
-- Top slew: 9 pins over 0.8 ns at the slow corner, worst
-  0.939 ns, all on 1.4 to 1.5 mm runs along the row channel, eight of them
-  between the east third and the spine and one (`pixel_data[21]`) from the
-  spine to the west edge. Their load is mostly coupling to the
-  neighbouring crossings (0.48 pF on a 1.49 mm Metal5 crossing, 0.37 pF of it
-  coupling), so a 16-drive driver still gives 0.84 ns. Nets that the ECO
-  changes are routed anew and some come back on Metal3. A rule of twice the
-  width on the long crossings did not route (E14), nor on only the 42 that a
-  16-drive driver leaves over 0.67 ns (E17), and TopMetal2 is closed to
-  the top's signals by the specification (E15). Record `runs/top_slew.rst`.
-  The top's sign-off run ends SIGNOFF OPEN and its release run SIGNOFF FAIL
-  on this item alone.
-- Clock trunk rule: engine: 100 faults on 97 nets, 456 um of 25.9 mm off the trunk layers; top: 241 faults on 123 nets, 1,592 um of 21.0 mm. The router jogs on Metal2 and Metal3 between a
-  pin's access point and the trunk's guide, and wires nets within one
-  global-routing cell below Metal4. Four attempts are recorded in
+- Top slew: 4 pins over 0.8 ns at the slow corner, worst `pixel_data[5]`
+  at 0.882 ns, all pixel outputs, which run about 1.5 mm from their port
+  buffers in the spine along the row channel's west half to the west edge,
+  with no row for a repeater. Their load is mostly coupling to the
+  neighbouring wires (0.48 pF on a 1.49 mm Metal5 run, 0.37 pF of it
+  coupling), so a 16-drive driver still gives 0.84 ns. TopMetal2 is closed
+  to the top's signals by the specification (E15). Record
+  `runs/top_slew.rst`. The top's sign-off run ends SIGNOFF OPEN on this item
+  and its release run SIGNOFF FAIL.
+- Clock trunk rule: engine: 100 faults on 97 nets, 456 um of 25.9 mm off
+  the trunk layers; top: 274 faults on 152 nets. The router jogs on Metal2
+  and Metal3 between a pin's access point and the trunk's guide, and wires
+  nets within one global-routing cell below Metal4, such as those from a
+  clock gate to its first buffer and from the ECO's 20 delay cells to the
+  leaf buffers beside them. Four attempts are recorded in
   `runs/trunk_rule.rst`.
-- Row channel load: 78.7% at its peak (140 of 178 tracks) beside the spine, against the review's 60%.
-  The routed evidence check (`make top-channel-evidence`) finds no router
-  violation and no pixel detour in the channel, but 242 um of trunk wire on Metal2 and Metal3 in 22 trunk nets and 20 of 68 line nets at up to 1.40 times their shortest path, so review R9
-  stays open.
-- The engine's own views have the same fault: their setup arcs are up to
-  0.095 ns pessimistic and their hold arcs as much optimistic at the slow
-  corner (0.034 ns at the fast corner, where hold is judged), and the top's
-  flow and sign-off read them. The flat timing check, which uses no view,
-  passes (R1, R4). Written the same way, they rebuild the top. That build (R3) missed
-  func setup by 0.005 ns and left 11 slew pins (worst 1.001 ns), against
-  R1's +0.074 ns and 9 pins, so the change is not in the flow
+- Row channel: the load is 48.9% at its peak, under the review's 60%, but
+  the routed evidence check (`make top-channel-evidence`) fails on trunk
+  wire below Metal4 in the channel (the short nets above) and on 2 of 72
+  line nets at up to 1.35 times their shortest path, so review R9 stays
+  open.
+- The engine's own views count the SDC's driving cell at the engine's data
+  inputs into their arcs: their setup arcs are up to 0.095 ns pessimistic
+  and their hold arcs as much optimistic at the slow corner (0.034 ns at the
+  fast corner, where hold is judged), and the top's flow and sign-off read
+  them. The flat timing check, which uses no view, passes (R5). Written the
+  same way, they rebuilt the old floorplan's top (R3), which missed func
+  setup by 0.005 ns and left 11 slew pins, so the change is not in the flow
   (`runs/timing_views.rst`).
 
 A weakness that is not a miss: the engine's mutant draw leaves four
@@ -199,14 +176,15 @@ rewrite a word that is already there or one that no running output line
 reads, so no port of the top can show them; only an engine bench of its own
 could, and the project has none (verification note, section Surviving mutants).
 
-A weakness that is not a miss: the top's func setup margin is small. R1
-and R4 meet it by 0.074 ns, but the ECO's slew pass at 0.6 ns missed it by up to
+A weakness that is not a miss: the top's func setup margin is small. R5
+meets it by 0.089 ns, and R1 and R4 met it by 0.074 ns on the old floorplan,
+but the ECO's slew pass at 0.6 ns missed it by up to
 0.193 ns on the sequencer's paths (D1), so the pass is held at 85% of the
 limit. A rebuild of the top with only the engine's views changed (R3) missed
 it by 0.005 ns on the same sequencer path: small changes upstream move the
 top's placement enough to take the margin away.
 
-An ECO that keeps the route stage's guides also on nets whose cells were only
+On the old floorplan, an ECO that keeps the route stage's guides also on nets whose cells were only
 resized or shifted, and strengthens the drivers of nets over 1 mm from 60% of
 the limit (E16, not in the flow), routed without violations but stopped in
 its first antenna round with a global-router error (GRT-0183), so nothing of
@@ -242,14 +220,15 @@ first clock edge in reset (run T4); the synthesized engine is unchanged.
 | Level | Estimate | Synthesized | Placed | Final | Note |
 |---|---|---|---|---|---|
 | `azc_engine` | 17,000 | 20,109 (19,015 without buffers and ties) | 23,030 | 23,606 | `TAPS_PER_CYCLE = 2`, which the line rate needs; 2,214 tie cells hold the macros' unused inputs and the reset pins of flops without a reset |
-| `vardar_azc` own cells | 13,000 | 5,494 (5,193) | 8,051 | 9,723 | the top's function needs fewer cells; nothing was added to reach the estimate |
-| Whole block, four engines and the top | 81,000 and 20 macros | 85,930 (81,253) | 100,171 | 104,147 | 20 macros (16 two-port, 4 single-port) |
+| `vardar_azc` own cells | 13,000 | 5,494 (5,193) | 7,982 | 8,961 | the top's function needs fewer cells; nothing was added to reach the estimate |
+| Whole block, four engines and the top | 81,000 and 20 macros | 85,930 (81,253) | 100,102 | 103,385 | 20 macros (16 two-port, 4 single-port) |
 
-Synthesized counts are sign-off's (C1, C1E). Placed counts come from the
-placement of the C1 build, final counts from the engine's ECO in C1 and the
-top's in C1E. Both take every standard cell except fill and antenna diodes
-(38 in the engine, 1,148 in the top, 928 of them at the engine edges); the
-kit needs no tap cells. The plan derives the sizes in its section Size.
+Synthesized counts are sign-off's (C1, C1E; R5 synthesized the same
+netlists). Placed counts come from the placement of the engine in C1 and of
+the top in R5, final counts from the engine's ECO in C1 and the top's in R5.
+Both take every standard cell except fill and antenna diodes (38 in the
+engine, 1,046 in the top, 928 of them at the engine edges); the kit needs no
+tap cells. The plan derives the sizes in its section Size.
 
 ## Tools
 
@@ -280,7 +259,7 @@ Other targets:
 | `make engine-place`, `make engine-back` | the engine to placement, and to GDS through its ECO |
 | `make engine-views` | the engine's LEF and one timing view a corner, each in a session of its own |
 | `make top-place`, `make top-back` | the top to placement, and to GDS through its ECO (`make top-eco`) |
-| `make -j2 -k signoff` | every level from a clean checkout, the sign-off command on each, then the project's own checks; with `-j2` the engine's sign-off runs beside the top's flow (about five hours on 8 cores, run R1) |
+| `make -j2 -k signoff` | every level from a clean checkout, the sign-off command on each, then the project's own checks; with `-j2` the engine's sign-off runs beside the top's flow (about four hours on 8 cores, run R5) |
 | `make check-flat-timing` | flat timing across the hierarchy on both levels' sign-off extraction |
 | `make check-scan`, `make check-scan-top` | scan shift through every chain of the engine and of the top |
 | `make engine-trunk`, `make top-trunk`, `make top-channel` | the clock trunk reports and the row channel load |
