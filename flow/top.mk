@@ -59,7 +59,7 @@ $(TOP_BUILD)/stamps/pdn.inputs: $(TOP_BUILD)/floorplan.odb flow/tcl/top_pdn.tcl 
 $(TOP_BUILD)/stamps/place.inputs: $(TOP_BUILD)/pdn.odb flow/tcl/top_place.tcl $(TOP_STAGE_COMMON)
 $(TOP_BUILD)/stamps/groute.inputs: $(TOP_BUILD)/place.odb flow/tcl/top_groute.tcl $(TOP_STAGE_COMMON)
 $(TOP_BUILD)/stamps/cts.inputs: $(TOP_BUILD)/place.odb flow/tcl/top_cts.tcl flow/tcl/top_hold_shift.tcl $(TOP_STAGE_COMMON)
-$(TOP_BUILD)/stamps/route.inputs: $(TOP_BUILD)/cts.odb flow/tcl/top_route.tcl $(TOP_STAGE_COMMON)
+$(TOP_BUILD)/stamps/route.inputs: $(TOP_BUILD)/cts.odb flow/tcl/top_route.tcl flow/tcl/top_long_wires.tcl $(TOP_STAGE_COMMON)
 
 $(TOP_BUILD)/stamps/%.inputs: FORCE
 	@mkdir -p $(@D)

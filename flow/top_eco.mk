@@ -18,7 +18,7 @@ $(TOP_BUILD)/route.odb
 
 top-eco: $(TOP_BUILD)/eco.odb
 
-$(TOP_BUILD)/stamps/eco.inputs: $(TOP_BUILD)/route.odb flow/tcl/top_eco.tcl flow/tcl/top_eco_procs.tcl $(TOP_STAGE_COMMON) \
+$(TOP_BUILD)/stamps/eco.inputs: $(TOP_BUILD)/route.odb flow/tcl/top_eco.tcl flow/tcl/top_eco_procs.tcl flow/tcl/top_long_wires.tcl $(TOP_STAGE_COMMON) \
                                 $(TOP_ECO_SPEFS)
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/stamps/eco.inputs

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] top_common.tcl]
 source build/grade/grade.tcl
 source [file join [file dirname [info script]] top_eco_procs.tcl]
+source [file join [file dirname [info script]] top_long_wires.tcl]
 top_open $top_build/route.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -228,6 +229,11 @@ puts [format "port registers: worst offset %.3f ns after repair" [worst_offset $
 # LEGALIZE
 legalize_changes $cells_before
 
+# LONG WIRES
+# A buffer put beside a long net's driver leaves the channel run on a new net, which takes the rule
+# here (top_long_wires.tcl). Such a net has new pins, so it is routed on the ECO's global route.
+lassign [long_wire_rule 1000] long_wires eco_long_wires
+
 # WIRES
 # Every net is routed again globally, and every net whose pins the ECO left alone then takes back
 # the route stage's guides. Incremental global routing among the old routes took 81 minutes on C1,
@@ -328,6 +334,7 @@ puts $summary "scan_input_delay_cells_plain $swapped"
 puts $summary "slew_drivers_16 $strengthened"
 puts $summary "slew_buffers_beside $beside"
 puts $summary "port_clock_delay_cells $delayed"
+puts $summary "long_wire_nets $long_wires"
 puts $summary [format "port_register_offset_ns %.3f" $offset]
 close $summary
 

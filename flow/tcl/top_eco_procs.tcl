@@ -134,6 +134,8 @@ proc net_signature {net} {
         lappend pins [list [$inst getName] [[$iterm getMTerm] getName] {*}[cell_state $inst]]
     }
     foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    set rule [$net getNonDefaultRule]
+    lappend pins [list rule [expr {$rule eq "NULL" ? "" : [$rule getName]}]]
     return [lsort $pins]
 }
 proc guide_snapshot {} {

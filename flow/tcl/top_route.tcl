@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] top_common.tcl]
+source [file join [file dirname [info script]] top_long_wires.tcl]
 top_open $top_build/cts.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -56,6 +57,9 @@ set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.1
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
 
+# Nets that run along the row channel take the long-wire rule (top_long_wires.tcl)
+lassign [long_wire_rule 1000] long_wires long_wire_names
+
 proc routing_overflow {log} {
     if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $log -> horizontal vertical total]} {
         error "no congestion table in the global router's log"
@@ -89,6 +93,8 @@ repair_timing -setup -repair_tns 100 -match_cell_footprint
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 global_route -start_incremental
 detailed_placement
+# Buffers that the repair put on a long net leave a new net along the channel
+lassign [long_wire_rule 1000] long_wires repaired_long_wires
 global_route -end_incremental -congestion_report_file $top_reports/route_congestion_repair.rpt
 
 # ANTENNAS
@@ -158,6 +164,7 @@ set summary [open $top_reports/route_summary.txt a]
 puts $summary "overflow $overflow"
 puts $summary "drc $drc"
 puts $summary "engine_edge_diodes $diodes"
+puts $summary "long_wire_nets $long_wires"
 close $summary
 
 file rename -force $top_build/route_partial.odb $top_build/route.odb
