@@ -552,6 +552,20 @@ about 3 mm on every layer, which extraction does not bear out.
   nets on the routed top of run E18F, mostly the line stream, and sign-off
   finds no slew pin on them. The pixel outputs, which run 1.4 mm along the
   west half from the merge to the west edge, keep the slew miss.
+- With each half of the channel at about 40 nets, the long-wire rule now
+  fits. From the route stage on, every signal net whose pins lie over
+  1,000 um apart in x, and which therefore runs that far along the channel,
+  takes twice the width (0.4 um) on Metal3 and Metal5 and the minimum on
+  the vertical layers, so that the spine's tracks are not used up. A 0.4 um
+  wire blocks the next track, so such nets lie two tracks apart with
+  0.44 um between them, which halves their resistance and lowers their
+  coupling. The nets are chosen by geometry, because the ECO moves a
+  rerouted net's slew by up to 0.2 ns (run E19), and the rule is set again
+  on any net that a repair or the ECO makes. On release 1.3's clock tree
+  (run E20) 101 nets take it, the 38 pixel nets and 63 between the east
+  third and the spine; the channel's load peaks at 43.8%, the router
+  converges, and sign-off without DRC reads one slew pin at 0.8007 ns,
+  against four up to 0.882 ns in release 1.3.
 
 Spine routing
 ~~~~~~~~~~~~~

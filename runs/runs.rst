@@ -451,6 +451,15 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      - 0
      - 0 (sign-off DRC)
      - 184,554 (top)
+   * - E20
+     - top
+     - the long-wire rule (0.4 um on Metal3 and Metal5) on the 101 nets whose pins lie over 1,000 um apart in x, from the route stage on, on E18F's clock tree database; sign-off without DRC: 1 slew pin at 0.8007 ns, every other check that ran passes; channel load 43.8%; in the flow after release 1.3
+     - +0.232 (sign-off)
+     - 0.000
+     - +0.104 (sign-off)
+     - 0
+     - 0 (router)
+     - 184,580
    * - F1
      - top RTL
      - bench, coverage, mutants
@@ -464,6 +473,6 @@ figure is taken over by the free test inputs that the sign-off modes hold.
 Records: ``engine_place.rst`` (E1), ``engine_route.rst`` (E2, E3),
 ``engine_eco.rst`` (E4, E5, E6),
 ``top_place.rst`` (T1, T2), ``top_route.rst`` (T3, T4), ``top_eco.rst`` (T5, C1, C1E),
-``top_channel_evidence_c1e.rst`` (the row channel on C1E), ``top_slew.rst`` (G1 to G4, T6, E10, S1, E11, D3, E12A, E12B, E14, E15, G5, E16, E17, G0, E18 to E18G, E19), ``top_repeat.rst`` (P1, P2, D1, D2), ``trunk_rule.rst`` (E7 to E9, E13), ``top_shift_hold.rst`` and ``top_spine.rst`` (C3), ``flat_timing_refs.rst`` (the flat check on C1E
+``top_channel_evidence_c1e.rst`` (the row channel on C1E), ``top_slew.rst`` (G1 to G4, T6, E10, S1, E11, D3, E12A, E12B, E14, E15, G5, E16, E17, G0, E18 to E18G, E19, E20), ``top_repeat.rst`` (P1, P2, D1, D2), ``trunk_rule.rst`` (E7 to E9, E13), ``top_shift_hold.rst`` and ``top_spine.rst`` (C3), ``flat_timing_refs.rst`` (the flat check on C1E
 with the sign-off's references) and ``function.rst`` (F1), ``timing_views.rst`` (V1, R3). The clean-checkout runs are in ``clean_signoff_c1.txt``, ``clean_signoff_c2.txt``, ``clean_signoff_c3.txt``, ``clean_signoff_r1.txt``, ``clean_signoff_r4.txt`` and ``clean_signoff_r5.txt``, and the release runs in ``release_1_0.rst``, ``release_1_1.rst`` (R1, R2), ``release_1_2.rst`` (R4) and ``release_1_3.rst`` (R5). Report excerpts sit
 beside them as ``.txt`` files, and the pictures as ``.png``.

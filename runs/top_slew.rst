@@ -768,3 +768,53 @@ did, found 4 nets and none of the pixel outputs, and was stopped.
 - Its sign-off's LVS stopped on the engine as E18F's did: the sign-off
   target streamed the engine's GDS again after release 1.2's file had been
   put back, so the engine's copied sign-off record no longer matched it.
+
+Channel runs on the long-wire rule from the route stage (E20)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+E19 showed that a slew threshold cannot choose the nets, since the ECO moves
+a rerouted net's slew by up to 0.2 ns. E20 chooses them by geometry and from
+the route stage on: every signal net whose pins lie over 1,000 um apart in x
+runs that far along the row channel, where no row can take a repeater, and
+takes the long-wire rule (``flow/tcl/top_long_wires.tcl``). The rule is
+twice the width (0.4 um) on the channel's horizontal layers, Metal3 and
+Metal5, and the minimum on the vertical ones, so that the spine's tracks are
+not used up. A 0.4 um wire blocks the next track, so rule nets lie two
+tracks apart with 0.44 um between them, which halves their resistance and
+lowers their coupling. The route stage sets the rule before global routing
+and again on any net that its repair makes; the ECO sets it again after its
+changes and keeps it in each net's signature, so that a net whose rule
+changed does not take back old guides.
+
+E20 ran from E18F's clock tree database (release 1.2's synthesis and engine,
+the flow after release 1.2) with eight threads.
+
+- 101 nets took the rule: the 38 pixel nets between the merge and the west
+  edge (about 1.5 mm) and 63 nets between the east third and the spine
+  (1.42 to 1.56 mm). Global routing ended with no overflow and no rule
+  turned off, and the detailed router converged (13,362, 3,747, 3,435, 414,
+  93 and 0 violations). The route stage took 78 minutes.
+- Sign-off's extraction of the routed top reads one slew pin over 0.8 ns,
+  ``wire4777/A`` at 0.879 ns, where E18F's read six (worst 0.969 ns, two of
+  them pixel outputs). That net runs 1,437 um along the channel's east half
+  on the rule, but mostly on Metal3 (647 um, against 890 um on Metal5),
+  with 484 um of Metal4 jogs, since the global route gave it a Metal3 guide
+  along the whole channel.
+- The ECO made 6 drivers 16-drive and put 13 buffers beside other drivers
+  (E18G: 9 and 10), and rerouted 680 nets. Its antenna repair took three
+  rounds of the detailed router, so it took 1 h 55 min.
+- Sign-off without DRC (``e20_signoff.txt``) then read one slew pin,
+  ``place4536/A`` at 0.8007 ns, the end of a line net on the rule behind a
+  ``sg13g2_buf_8`` in the east third, which the ECO had left alone because
+  it was under 85% of the limit on the route stage's extraction. Func setup
+  is +0.232 ns, hold +0.104 ns, power 42.6 mW. The 21 other checks that ran
+  passed, among them LVS, clocks and port skew, levels, routing, antenna and
+  IR drop; DRC, gate-level simulation, bench, coverage and mutants were not
+  run on it.
+- The project's checks: flat timing passes (func setup +0.109 ns, hold
+  +0.055 ns, the same one slew pin), scan, latency and four-state pass, the
+  channel load is 43.8% at its peak (78 of 178 tracks at x = 1487 um), the
+  channel evidence fails on 36 faults (trunk wire below Metal4, most of it
+  on the ECO's delay-cell nets, and 5 of 70 line nets over 1.10 times their
+  shortest path, worst 1.31; R5: 2 of 72), and the trunk report reads 272
+  faults on 152 nets (R5: 274 on 152).

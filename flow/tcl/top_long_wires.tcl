@@ -5,7 +5,7 @@
 # the merge to the west edge (about 1.5 mm) and the line stream and core-side nets from the east
 # third to the spine (about 1.42 mm). On the channel's minimum-width wires sign-off reads about
 # 0.98 Ohm/um and 0.36 fF/um, most of it coupling to the neighbours, so a 16-drive driver still
-# gives 0.84 ns at the far end against the limit of 0.8 ns (doc/plan.rst, Long wires).
+# gives 0.84 ns at the far end against the limit of 0.8 ns (design plan, section Long wires).
 #
 # Each such net takes the long-wire rule: twice the width on the channel's horizontal layers,
 # Metal3 and Metal5. At 0.4 um the wire blocks the next track, so rule nets lie two tracks apart

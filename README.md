@@ -29,6 +29,16 @@ AHB slave, the core registers and the sequencer sit in the spine, and the
 AHB-Lite ports on the south edge under it (section Core side in the spine).
 This took the top from 9 slew pins (release 1.2) to 4.
 
+The flow after release 1.3 gives every net that runs over 1,000 um along
+the row channel twice the width on the channel's horizontal layers from the
+route stage on (run E20, on release 1.3's clock tree database). Sign-off
+without DRC then reads one slew pin, at 0.8007 ns against the limit of
+0.8 ns, where release 1.3 reads four up to 0.882 ns; func setup is
++0.232 ns and hold +0.104 ns, and the 21 other checks that ran pass (DRC,
+gate-level simulation, bench, coverage and mutants were not run on it). It
+has no clean build or release run yet (section Long wires on the row
+channel).
+
 ## Targets and results
 
 The figures come from run R5, a clean build of commit 4749844 (record in
@@ -108,6 +118,34 @@ the route stage (E19, not in the flow) routed clean on this floorplan, where
 E17 could not on the old one, but sign-off again read 4 slew pins, other
 ones (worst 0.915 ns): nets that the ECO changes or reroutes drift by up to
 0.2 ns.
+
+## Long wires on the row channel
+
+The pixel outputs and the line stream run about 1.5 mm along the row
+channel from the spine to the west edge or the east third, with no row for
+a repeater between. On minimum-width wire their load is mostly coupling,
+and a 16-drive driver still gives 0.84 ns. Run E20 gives the 101 nets whose
+pins lie over 1,000 um apart in x a rule of 0.4 um on Metal3 and Metal5 from
+the route stage on, chosen by geometry and set again after every repair and
+the ECO, so that no slew threshold, which a reroute moves by up to 0.2 ns,
+decides them (design plan, section Long wires; record `runs/top_slew.rst`,
+excerpts `runs/e20_signoff.txt`).
+
+| Figure | Release 1.3 (R5) | E20 |
+|---|---|---|
+| Route stage slew pins (sign-off extraction) | 6, worst 0.969 ns (E18F) | 1, 0.879 ns |
+| Slew pins at sign-off | 4, worst 0.882 ns | 1, `place4536/A` at 0.8007 ns, a line net behind a `sg13g2_buf_8` that the ECO left under its 85% threshold |
+| Func setup, hold | +0.089 ns, +0.097 ns | +0.232 ns, +0.104 ns |
+| Row channel load, routed | 48.9% | 43.8% |
+| Line nets over 1.10 times their shortest path | 2 of 72 | 5 of 70 (worst 1.31) |
+| Trunk report | 274 faults on 152 nets | 272 faults on 152 nets |
+| ECO time, with its antenna rounds | 50 min | 1 h 55 min (three antenna rounds) |
+| DRC | pass | not run yet |
+
+E20's rule is in the flow; the remaining pin is a listed miss. A last-fix
+stage after the ECO, which strengthens the drivers of pins still over 90%
+of the limit on sign-off's extraction of the ECO's database, was tried on
+E20 (branch `e20-channel-rule`); its result is in the run record.
 
 ## Release 1.3
 
