@@ -818,3 +818,20 @@ the flow after release 1.2) with eight threads.
   on the ECO's delay-cell nets, and 5 of 70 line nets over 1.10 times their
   shortest path, worst 1.31; R5: 2 of 72), and the trunk report reads 272
   faults on 152 nets (R5: 274 on 152).
+
+A last-fix stage after the ECO was tried on E20 (branch
+``e20-channel-rule``, not in the flow). It reads sign-off's extraction of
+the ECO's database and strengthens the driver of every pin over 90% of the
+limit, as the ECO does at 85% on the route stage's, with only the changed
+cells' neighbours free to move and only their nets routed again.
+
+- Five nets were over 0.72 ns, among them ``net5631`` (the line net behind
+  ``place4536/A``). Two drivers became 16-drive and three buffers went
+  beside other drivers; no cell moved more than 20 um, and 78 nets were
+  routed again.
+- The detailed router took them from 998 violations to none in seven
+  passes. The antenna check then found 5 nets, and the first antenna round,
+  which reruns the router's passes over the whole top, started again at
+  1,044 violations and needed ten passes and about 45 minutes to reach
+  none; 4 nets still broke the antenna rule. The stage was stopped in its
+  second antenna round, so nothing of it was measured.

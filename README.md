@@ -145,7 +145,9 @@ excerpts `runs/e20_signoff.txt`).
 E20's rule is in the flow; the remaining pin is a listed miss. A last-fix
 stage after the ECO, which strengthens the drivers of pins still over 90%
 of the limit on sign-off's extraction of the ECO's database, was tried on
-E20 (branch `e20-channel-rule`); its result is in the run record.
+E20 (branch `e20-channel-rule`). Its own routing converged, but each of
+its antenna rounds reran the detailed router over the whole top for about
+45 minutes, and it was stopped in its second round, unmeasured.
 
 ## Release 1.3
 
