@@ -4,11 +4,11 @@ Release 1.3
 Release 1.3 is the design of commit 4749844, built by run R5 from a clean
 clone into an empty build with ``make -j2 -k signoff SIGNOFF_JOBS=6``,
 followed by ``make -k handoff``, ``make -k check-handoff`` and ``signoff run
---release`` on each level. Its tag is on the commit that records R5, whose
-flow and design files are 4749844's; that commit writes R5's figures into
+--release`` on each level. Commit 5cf9363 writes R5's figures into
 ``runs/signoff.csv`` and removes the open-item row of the figures that moved
-after release 1.2, which R5's own top run flagged as stale. The release
-runs read that commit's open-item list. Later commits reword the open
+after release 1.2, which R5's own top run flagged as stale, and the release
+runs read its open-item list. The tag ``v1.3`` is on aa3e537, which adds
+R5's records; no flow or design file changed after 4749844 up to it. Later commits reword the open
 items for R5's figures without adding or removing one.
 
 It differs from release 1.2 in the top's floorplan and flow: the AHB slave,

@@ -453,7 +453,7 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      - 184,554 (top)
    * - E20
      - top
-     - the long-wire rule (0.4 um on Metal3 and Metal5) on the 101 nets whose pins lie over 1,000 um apart in x, from the route stage on, on E18F's clock tree database; sign-off without DRC: 1 slew pin at 0.8007 ns, every other check that ran passes; channel load 43.8%; in the flow after release 1.3
+     - the long-wire rule (0.4 um on Metal3 and Metal5) on the 101 nets whose pins lie over 1,000 um apart in x, from the route stage on, on E18F's clock tree database; sign-off: 1 slew pin at 0.8007 ns, the 21 other checks that ran and DRC (on its own) pass; channel load 43.8%; in the flow after release 1.3
      - +0.232 (sign-off)
      - 0.000
      - +0.104 (sign-off)

@@ -809,8 +809,8 @@ the flow after release 1.2) with eight threads.
   it was under 85% of the limit on the route stage's extraction. Func setup
   is +0.232 ns, hold +0.104 ns, power 42.6 mW. The 21 other checks that ran
   passed, among them LVS, clocks and port skew, levels, routing, antenna and
-  IR drop; DRC, gate-level simulation, bench, coverage and mutants were not
-  run on it.
+  IR drop. DRC, run on its own afterwards on the same database, passes too;
+  gate-level simulation, bench, coverage and mutants were not run on it.
 - The project's checks: flat timing passes (func setup +0.109 ns, hold
   +0.055 ns, the same one slew pin), scan, latency and four-state pass, the
   channel load is 43.8% at its peak (78 of 178 tracks at x = 1487 um), the

@@ -34,8 +34,9 @@ the row channel twice the width on the channel's horizontal layers from the
 route stage on (run E20, on release 1.3's clock tree database). Sign-off
 without DRC then reads one slew pin, at 0.8007 ns against the limit of
 0.8 ns, where release 1.3 reads four up to 0.882 ns; func setup is
-+0.232 ns and hold +0.104 ns, and the 21 other checks that ran pass (DRC,
-gate-level simulation, bench, coverage and mutants were not run on it). It
++0.232 ns and hold +0.104 ns, and the 21 other checks that ran pass, as
+does DRC, run on its own (gate-level simulation, bench, coverage and
+mutants were not run on it). It
 has no clean build or release run yet (section Long wires on the row
 channel).
 
@@ -140,7 +141,7 @@ excerpts `runs/e20_signoff.txt`).
 | Line nets over 1.10 times their shortest path | 2 of 72 | 5 of 70 (worst 1.31) |
 | Trunk report | 274 faults on 152 nets | 272 faults on 152 nets |
 | ECO time, with its antenna rounds | 50 min | 1 h 55 min (three antenna rounds) |
-| DRC | pass | not run yet |
+| DRC | pass | pass (run on its own) |
 
 E20's rule is in the flow; the remaining pin is a listed miss. A last-fix
 stage after the ECO, which strengthens the drivers of pins still over 90%
@@ -152,9 +153,10 @@ its antenna rounds reran the detailed router over the whole top for about
 ## Release 1.3
 
 Release 1.3 is the design of commit 4749844, built by run R5 from a clean
-checkout; the tag is on the commit that records R5 and that only removes
-the open-item row of the figures that moved after release 1.2 (R5 wrote
-them again with `--record`). It differs from release 1.2 in the top's
+checkout. Commit 5cf9363 writes R5's figures into `runs/signoff.csv` and
+removes the open-item row of the figures that moved after release 1.2, and
+the release runs read it; the tag `v1.3` is on aa3e537, which adds R5's
+records. Between 4749844 and aa3e537 no flow or design file changed. It differs from release 1.2 in the top's
 floorplan and flow: the core side in the spine, the AHB-Lite pins under it
 (the integration notes' pin table), the channel moves and the ECO's trim of
 the east third's clock chain. The engine is release 1.2's, and the top's
