@@ -460,6 +460,24 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      - 0
      - 0 (router)
      - 184,580
+   * - E21
+     - top
+     - every long wire on a 16-drive driver from the route stage on, and an ECO that keeps the routed wires of the nets that it leaves alone, on E20's copied build (branch ``e21-long-wire-drive``); the ECO's global route around the kept wires needed a second pass, the global router's antenna repair stopped (GRT-0183), and sign-off found 52 nets open where the kept wires on a non-default rule came back from the detailed router changed; stopped, not in the flow
+     -
+     -
+     -
+     - 52 opens
+     - 282 Metal3 spacing (sign-off)
+     -
+   * - E21B
+     - top
+     - E21 with the ECO's antenna rounds on each net's own last guides; stopped in its ECO, since the kept wires fail as in E21
+     -
+     -
+     -
+     -
+     -
+     -
    * - F1
      - top RTL
      - bench, coverage, mutants
@@ -473,6 +491,6 @@ figure is taken over by the free test inputs that the sign-off modes hold.
 Records: ``engine_place.rst`` (E1), ``engine_route.rst`` (E2, E3),
 ``engine_eco.rst`` (E4, E5, E6),
 ``top_place.rst`` (T1, T2), ``top_route.rst`` (T3, T4), ``top_eco.rst`` (T5, C1, C1E),
-``top_channel_evidence_c1e.rst`` (the row channel on C1E), ``top_slew.rst`` (G1 to G4, T6, E10, S1, E11, D3, E12A, E12B, E14, E15, G5, E16, E17, G0, E18 to E18G, E19, E20), ``top_repeat.rst`` (P1, P2, D1, D2), ``trunk_rule.rst`` (E7 to E9, E13), ``top_shift_hold.rst`` and ``top_spine.rst`` (C3), ``flat_timing_refs.rst`` (the flat check on C1E
+``top_channel_evidence_c1e.rst`` (the row channel on C1E), ``top_slew.rst`` (G1 to G4, T6, E10, S1, E11, D3, E12A, E12B, E14, E15, G5, E16, E17, G0, E18 to E18G, E19, E20, E21, E21B), ``top_repeat.rst`` (P1, P2, D1, D2), ``trunk_rule.rst`` (E7 to E9, E13), ``top_shift_hold.rst`` and ``top_spine.rst`` (C3), ``flat_timing_refs.rst`` (the flat check on C1E
 with the sign-off's references) and ``function.rst`` (F1), ``timing_views.rst`` (V1, R3). The clean-checkout runs are in ``clean_signoff_c1.txt``, ``clean_signoff_c2.txt``, ``clean_signoff_c3.txt``, ``clean_signoff_r1.txt``, ``clean_signoff_r4.txt`` and ``clean_signoff_r5.txt``, and the release runs in ``release_1_0.rst``, ``release_1_1.rst`` (R1, R2), ``release_1_2.rst`` (R4) and ``release_1_3.rst`` (R5). Report excerpts sit
 beside them as ``.txt`` files, and the pictures as ``.png``.

@@ -835,3 +835,96 @@ cells' neighbours free to move and only their nets routed again.
   1,044 violations and needed ten passes and about 45 minutes to reach
   none; 4 nets still broke the antenna rule. The stage was stopped in its
   second antenna round, so nothing of it was measured.
+
+Resistance of the long wires follows their cuts (E20 read again)
+----------------------------------------------------------------
+
+Sign-off's extraction counts 20 Ohm for every cut of Via1 to Via4, and on
+the long-wire rule's wide wires the detailed router changes layer along the
+channel far more often than on minimum-width ones. Over the 101 nets on the
+rule in E20's final layout, the extracted resistance is 694 Ohm plus
+21.2 Ohm a cut (least-squares fit, correlation 0.99), counted from the ECO's
+DEF. Between the route stage and the ECO, which routes every net again on
+the same guides, the cuts moved as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net (E20)
+     - Driver
+     - Cuts, route stage and ECO
+     - Resistance, route stage and ECO
+     - Slew at sign-off
+   * - ``net5631``
+     - ``sg13g2_buf_8``
+     - 32, 98
+     - 1.42, 2.78 kOhm
+     - 0.801 ns
+   * - ``net5595``
+     - ``sg13g2_buf_8``
+     - 37, 78
+     - 1.51, 2.40 kOhm
+     - 0.654 ns
+   * - ``pixel_data[16]``
+     - ``sg13g2_buf_4``
+     - 10, 84
+     - 0.86, 2.35 kOhm
+     - 0.573 ns
+   * - ``pixel_exponent[3]``
+     - ``sg13g2_buf_4``
+     - 14, 78
+     - 0.94, 2.23 kOhm
+     - 0.535 ns
+
+In R5, without the rule, the same pixel nets ran on Metal3 alone with 4 to 8
+cuts. On ``net5631`` the changes of layer fall every seventh global-routing
+cell (50.4 um), the size of the detailed router's work regions, so a likely
+cause is a wide wire ripped up inside one region coming back on the other
+horizontal layer; this was not traced in the router. A double-cut via does not help sign-off's figure: a probe net with
+five pairs of ``Via3_DC1B`` extracted to the same resistance as one with
+``Via3_XX``. On E20's own wires, 16-drive cells on every long wire's driver
+would take ``net5631`` from 0.801 to 0.738 ns and leave every other long
+wire at 0.597 ns or less (a what-if on sign-off's extraction).
+
+Two changes follow (branch ``e21-long-wire-drive``, not in the flow):
+
+- every long wire gets the 16-drive cell of its kind as its driver, at the
+  route stage before global routing and again after its repair, and in the
+  ECO for nets that it makes; the ``pixel_ready`` port buffer, which the
+  floorplan places in a row with no room for a wider cell, keeps its size;
+- the ECO keeps the route stage's detailed wires on every net whose pins it
+  left alone, and routes only the changed and new nets.
+
+E21 ran both on E20's copied build from the route stage on, eight threads.
+
+- Route stage: 100 drivers made 16-drive before global routing and 28 more
+  after the repair; no overflow; the detailed router converged and the
+  antenna rounds ended at none.
+- ECO: 553 nets changed, 8,668 kept their wires. Global routing around the
+  kept wires, which the router counts as blockages over whole cells, left
+  an overflow of 208 (197 on Metal5) in single cells of the spine beside the
+  merge and turned the trunk rule off on ``clknet_4_12_0_clk``. A second
+  pass, after taking the wires off the 2,031 kept nets whose guides touched
+  those cells or that clock net's route, had no overflow. The detailed
+  router converged in six passes (9,349 violations to none, 19 minutes).
+- The global router's antenna repair then stopped with ``GRT-0183`` (heap
+  underflow during 3D maze routing, right after it turned the trunk rule
+  off on ``clknet_4_8_0_clk``), as on D3. A round of the ECO's own (a diode
+  beside every gate input of the 55 nets, the diodes legalized alone, those
+  nets routed again) ended at none after two rounds, but routing those nets
+  alone around every other wire sent two of them round the spine:
+  ``net3919`` from 835 to 7,389 um, 2.85 ns at ``place3919/A`` on the ECO's
+  own extraction.
+- Sign-off, stopped after its routing check: 52 nets open, among them every
+  pixel output, 282 Metal3 and 9 Metal5 spacing violations, and minimum-area
+  violations on Metal3 to Metal5 (23, 11 and 16), most of them on kept
+  clock trunks. The kept wires with a non-default rule came back from the
+  detailed router changed: ``pixel_data[8]``'s Metal3 segment from the port,
+  ``( 480 1228920 0 ) ( 85440 * 200 )`` in the route stage's DEF, is a lone
+  point in the ECO's, so the port's wire no longer reaches the net.
+
+E21B, a rerun of the ECO whose antenna rounds route the nets again on their
+own last guides, was stopped in its ECO, since it leaves the kept wires as
+E21 did. An ECO that keeps the routed wires thus needs them to pass the
+detailed router unchanged, which this router does not do for wires on a
+non-default rule.
