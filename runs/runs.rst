@@ -466,8 +466,8 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      -
      -
      -
-     - 52 opens
-     - 282 Metal3 spacing (sign-off)
+     - 208 in the ECO's first pass, then 0
+     - 52 opens, 282 Metal3 spacing (sign-off's routing check)
      -
    * - E21B
      - top
