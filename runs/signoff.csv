@@ -15,17 +15,17 @@ azc_engine,timed_endpoints,6576
 azc_engine,wire_length_um,993044
 vardar_azc,bench_last_tile_cycles,960
 vardar_azc,bench_line_cycles,1680
-vardar_azc,cell_area_um2,184554
+vardar_azc,cell_area_um2,184583
 vardar_azc,core_area_um2,1.10658e+07
 vardar_azc,die_area_um2,1.12277e+07
-vardar_azc,excepted_endpoints,1016
+vardar_azc,excepted_endpoints,1018
 vardar_azc,exceptions,17
-vardar_azc,hold_slack_ns,0.0974
+vardar_azc,hold_slack_ns,0.104075
 vardar_azc,max_delays_ns,10
 vardar_azc,period_ns,10
-vardar_azc,power_mw,42.6181
-vardar_azc,setup_slack_ns,0.088755
+vardar_azc,power_mw,42.5637
+vardar_azc,setup_slack_ns,0.232021
 vardar_azc,swath_line_cycles,16080
 vardar_azc,synth_cells,5494
-vardar_azc,timed_endpoints,9168
-vardar_azc,wire_length_um,1.07432e+06
+vardar_azc,timed_endpoints,9169
+vardar_azc,wire_length_um,1.07728e+06
