@@ -4,8 +4,8 @@ Integration notes
 Vardar-AZC is delivered as one hardened block, ``vardar_azc``, with four
 hardened copies of ``azc_engine`` inside. The chip places it as a macro
 beside the frame-memory controller, which takes the block's notch. The ports
-are specified in the Vardar-AZC interface note. Figures come from run R5,
-the clean build of release 1.3, unless another run is named.
+are specified in the Vardar-AZC interface note. Figures come from run R6,
+the clean build of release 1.4, unless another run is named.
 
 Outline
 -------
@@ -52,7 +52,7 @@ x = 1478.88 um to ``hrdata[31]`` at x = 1602.72 um. Up to release 1.2 they
 sat under the east third, from x = 3046.56 um. The
 table gives each pin's or bus's position along its edge (x on a horizontal
 edge, y on the west edge) and is generated from the abstract by ``make
-integration-tables``, from release 1.3's abstract (run R5).
+integration-tables``, from release 1.4's abstract (run R6).
 
 .. include:: integration_pins.rst
 
@@ -78,8 +78,8 @@ whole length.
    :header-rows: 1
 
    * - Rail
-     - Engine (C1, R5)
-     - Top, to the engine pins (R5)
+     - Engine (C1, R6)
+     - Top, to the engine pins (R6)
      - Block
      - Left to the chip's grid
    * - ``VDD``
@@ -89,9 +89,9 @@ whole length.
      - 2.84% (34.1 mV of 1.2 V)
    * - ``VSS``
      - 0.050%
-     - 0.11% (1.34 mV)
-     - 0.16%
-     - 2.84% (34.1 mV of 1.2 V)
+     - 0.104% (1.25 mV)
+     - 0.15%
+     - 2.85% (34.2 mV of 1.2 V)
 
 The design plan shares the 3% as 2.0% inside an engine and 1.0% for the top,
 which would leave nothing if each level used its whole share. The last column
@@ -101,7 +101,7 @@ The top's IR check counted the top's cells at the workload's power and each
 engine at the 9.001 mW of the engine's sign-off run, added at the engine
 instance. This is the sign-off command's default for a hardened block (no
 ``power.macro_mw`` is set). The block draws 42.6 mW on the workload at the
-typical corner, 36.0 mW of it in the engines (run R5). R5's engine is the
+typical corner, 36.0 mW of it in the engines (run R6). R6's engine is the
 layout of C1, so its drop is C1's.
 
 The chip's share includes the resistance of the straps, because sign-off took
@@ -122,13 +122,13 @@ Clocks and resets
    * - ``clk``
      - 10.0 ns (100 MHz)
      - 40.0 ns
-     - 2.243 / 1.426 / 1.009
+     - 2.226 / 1.415 / 1.000
    * - ``hclk``
      - 13.333 ns (75 MHz)
      - 40.0 ns
-     - 0.674 / 0.415 / 0.276
+     - 0.677 / 0.416 / 0.276
 
-The mean arrivals are those of sign-off's port skew check in run R5.
+The mean arrivals are those of sign-off's port skew check in run R6.
 
 - ``clk`` and ``hclk`` are asynchronous. All paths between them are bounded
   inside the block, and the chip needs no constraint between them for the
@@ -283,9 +283,9 @@ chain crosses between an engine and the top, no chain needs a lockup latch.
      - top flops
 
 The 11 chains hold 5,932 flops. In the gate-level shift simulation of the top
-(``make check-scan-top``, R5), each chain shifts a pattern through in as many
+(``make check-scan-top``, R6), each chain shifts a pattern through in as many
 cycles as it has flops. Hold in shift mode is met at all corners at sign-off
-(R5).
+(R6).
 
 Hand-off files
 --------------
@@ -297,6 +297,6 @@ cells included. ``make check-handoff`` reads the abstract and the timing
 views in OpenROAD and the GDS in KLayout, and compares them with the top's
 final database and with sign-off timing. The checksum column is filled from
 the release run by ``make handoff-table > doc/integration_files.rst``. It
-holds release 1.3's files from run R5.
+holds release 1.4's files from run R6.
 
 .. include:: integration_files.rst

@@ -280,7 +280,7 @@ Size
 
 The specification estimates each engine at about 17,000 cells and the top at
 about 13,000, about 81,000 placed in all, with 16 two-port and 4 single-port
-macros. Counted on the clean build of release 1.3 (run R5), whose engine is
+macros. Counted on the clean build of release 1.4 (run R6), whose engine is
 the layout of run C1, the design has:
 
 .. list-table::
@@ -302,18 +302,18 @@ the layout of run C1, the design has:
      - 13,000
      - 5,193
      - 7,982
-     - 8,961
+     - 8,951
      - 9,000
    * - Whole block
      - 81,000
      - 81,253
      - 100,102
-     - 103,385
+     - 103,375
      - 103,400 and 20 macros
 
 Synthesized logic is sign-off's count without buffers and tie cells. Placed
 and final counts take all standard cells except fill and antenna diodes
-(38 in the engine, 1,046 in the top). The kit needs no tap cells.
+(38 in the engine, 1,092 in the top). The kit needs no tap cells.
 
 - The engine is over its estimate with ``TAPS_PER_CYCLE`` at 2. One tap a
   cycle would take 3,360 cycles for a 448-bin tile line against the goal of
@@ -326,9 +326,9 @@ and final counts take all standard cells except fill and antenna diodes
   because all scan flops of the kit have one. Placement buffering, the clock
   tree (306 buffers) and hold repair (249 delay cells) add the rest.
 - The top's logic needs fewer cells than estimated, and nothing is added to
-  reach the estimate. The top grows from 5,193 cells to 8,961 by 1,075
+  reach the estimate. The top grows from 5,193 cells to 8,951 by 1,075
   tie cells, the buffers of its long wires, 355 clock buffers (20 of them
-  the east third's delay chain) and 393 delay cells (20 of them the ECO's
+  the east third's delay chain) and 394 delay cells (20 of them the ECO's
   port clock delays, the rest from hold repair). Up to release 1.2 (run
   C1E) the top had 9,723 cells, 991 of them delay cells.
 
@@ -565,7 +565,12 @@ about 3 mm on every layer, which extraction does not bear out.
   (run E20) 101 nets take it, the 38 pixel nets and 63 between the east
   third and the spine; the channel's load peaks at 43.8%, the router
   converges, DRC passes, and sign-off reads one slew pin at 0.8007 ns,
-  against four up to 0.882 ns in release 1.3.
+  against four up to 0.882 ns in release 1.3. The clean build of release
+  1.4 (run R6) gave E20's databases again. That pin's net came back from
+  the ECO's reroute with 98 cuts against 32 after the route stage, and on
+  these wires the extracted resistance is 694 Ohm plus 21.2 Ohm a cut, so
+  the cuts, not the wire, now set the slew of the longest nets (record
+  ``runs/top_slew.rst``).
 
 Spine routing
 ~~~~~~~~~~~~~

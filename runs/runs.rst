@@ -478,6 +478,33 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      -
      -
      -
+   * - R6
+     - both
+     - clean build of commit 59d3902 with ``make -j2 -k signoff``, hand-off, its read-back check and release runs; release 1.4; the engine of R5 and the top of E20 at every stage; top: 28 checks pass, electrical open on 1 slew pin (``place4536/A`` at 0.8007 ns); channel load 43.8%
+     - +0.232 (sign-off, top); +0.109 (engine)
+     - 0.000
+     - +0.104 (sign-off, top); +0.055 (engine)
+     - 0
+     - 0 (sign-off DRC)
+     - 184,583 (top)
+   * - R7
+     - both
+     - clean build of E21's flow (branch ``e21-long-wire-drive``) beside R6; stopped in its top route stage when E21's ECO failed
+     -
+     -
+     -
+     -
+     -
+     -
+   * - E22
+     - top
+     - E21's route stage (every long wire on a 16-drive driver) with the flow's ECO, on E21's routed database (branch ``e22-long-wire-drive``); the ECO converged; its own extraction reads 2 slew pins, worst ``wire4801/A`` at 0.85 ns, at the end of a long wire with 142 cuts (E20: 22); not in the flow
+     -
+     -
+     -
+     -
+     -
+     -
    * - F1
      - top RTL
      - bench, coverage, mutants
@@ -491,6 +518,6 @@ figure is taken over by the free test inputs that the sign-off modes hold.
 Records: ``engine_place.rst`` (E1), ``engine_route.rst`` (E2, E3),
 ``engine_eco.rst`` (E4, E5, E6),
 ``top_place.rst`` (T1, T2), ``top_route.rst`` (T3, T4), ``top_eco.rst`` (T5, C1, C1E),
-``top_channel_evidence_c1e.rst`` (the row channel on C1E), ``top_slew.rst`` (G1 to G4, T6, E10, S1, E11, D3, E12A, E12B, E14, E15, G5, E16, E17, G0, E18 to E18G, E19, E20, E21, E21B), ``top_repeat.rst`` (P1, P2, D1, D2), ``trunk_rule.rst`` (E7 to E9, E13), ``top_shift_hold.rst`` and ``top_spine.rst`` (C3), ``flat_timing_refs.rst`` (the flat check on C1E
-with the sign-off's references) and ``function.rst`` (F1), ``timing_views.rst`` (V1, R3). The clean-checkout runs are in ``clean_signoff_c1.txt``, ``clean_signoff_c2.txt``, ``clean_signoff_c3.txt``, ``clean_signoff_r1.txt``, ``clean_signoff_r4.txt`` and ``clean_signoff_r5.txt``, and the release runs in ``release_1_0.rst``, ``release_1_1.rst`` (R1, R2), ``release_1_2.rst`` (R4) and ``release_1_3.rst`` (R5). Report excerpts sit
+``top_channel_evidence_c1e.rst`` (the row channel on C1E), ``top_slew.rst`` (G1 to G4, T6, E10, S1, E11, D3, E12A, E12B, E14, E15, G5, E16, E17, G0, E18 to E18G, E19, E20, E21, E21B, E22), ``top_repeat.rst`` (P1, P2, D1, D2), ``trunk_rule.rst`` (E7 to E9, E13), ``top_shift_hold.rst`` and ``top_spine.rst`` (C3), ``flat_timing_refs.rst`` (the flat check on C1E
+with the sign-off's references) and ``function.rst`` (F1), ``timing_views.rst`` (V1, R3). The clean-checkout runs are in ``clean_signoff_c1.txt``, ``clean_signoff_c2.txt``, ``clean_signoff_c3.txt``, ``clean_signoff_r1.txt``, ``clean_signoff_r4.txt``, ``clean_signoff_r5.txt`` and ``clean_signoff_r6.txt``, and the release runs in ``release_1_0.rst``, ``release_1_1.rst`` (R1, R2), ``release_1_2.rst`` (R4), ``release_1_3.rst`` (R5) and ``release_1_4.rst`` (R6). Report excerpts sit
 beside them as ``.txt`` files, and the pictures as ``.png``.

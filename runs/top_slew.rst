@@ -915,8 +915,8 @@ E21 ran both on E20's copied build from the route stage on, eight threads.
   alone around every other wire sent two of them round the spine:
   ``net3919`` from 835 to 7,389 um, 2.85 ns at ``place3919/A`` on the ECO's
   own extraction.
-- Sign-off, stopped after its routing check: 52 nets open, among them every
-  pixel output, 282 Metal3 and 9 Metal5 spacing violations, and minimum-area
+- Sign-off, stopped after its routing check: 52 nets open, pixel outputs
+  among them, 282 Metal3 and 9 Metal5 spacing violations, and minimum-area
   violations on Metal3 to Metal5 (23, 11 and 16), most of them on kept
   clock trunks. The kept wires with a non-default rule came back from the
   detailed router changed: ``pixel_data[8]``'s Metal3 segment from the port,
@@ -928,3 +928,22 @@ own last guides, was stopped in its ECO, since it leaves the kept wires as
 E21 did. An ECO that keeps the routed wires thus needs them to pass the
 detailed router unchanged, which this router does not do for wires on a
 non-default rule.
+
+E22 (branch ``e22-long-wire-drive``) takes E21's first change alone: E21's
+routed database, whose long wires all have 16-drive drivers from the route
+stage on, through the flow's own ECO, which routes every net again on the
+route stage's guides and makes 12 more long-wire drivers 16-drive. The ECO
+converged with its three antenna rounds (none left) in 1 h 39 min beside
+R6. Its own extraction reads two slew pins, ``wire4801/A`` at 0.85 ns and
+``wire4806/A`` at 0.83 ns. ``wire4801/A`` is the far end of ``net5594``,
+which runs along the channel's east half behind a ``sg13g2_buf_16``; the
+ECO's reroute gave it 142 cuts, where E20's gave it 22. The stronger
+drivers thus take off what they can, but the cuts, and so the resistance,
+move from net to net with each reroute by more than a driver can make up
+for. E22's sign-off run was still going at the time of this record.
+
+What is left to try follows from these runs: keep the long wires from
+changing layer, for example with guides that hold each one to a single
+horizontal layer along the channel, or route them before the other nets;
+or fix them after the ECO on its own extraction, without the whole top's
+antenna rounds that made the last-fix stage of E20 so slow.

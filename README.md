@@ -10,71 +10,63 @@ L-shaped top with a line distributor, a pixel merge, a sequencer and an
 AHB-Lite slave. It is built for IHP SG13G2 at 100 MHz at the slow corner
 (1.08 V, 125 C) under a 15-year aging grade.
 
-![Routed top after its ECO, run R5](runs/top_eco.png)
+![Routed top after its ECO, run R6](runs/top_eco.png)
 
-**Status: release 1.3, not signed off.** Run R5 built both levels from a
+**Status: release 1.4, not signed off.** Run R6 built both levels from a
 clean checkout into an empty build with `make -j2 -k signoff` and then `make
 handoff`. The engine passes its whole sign-off run (SIGNOFF PASS) and its
-release run. On the top, 28 checks pass and electrical is open: slew is over
-0.8 ns on 4 pins at the slow corner (worst 0.882 ns), all of them pixel
-outputs at the end of their 1.5 mm run along the row channel. The top's
-release run fails on that item. The project's own trunk check fails on both
-levels, and the row channel's evidence check fails on trunk wire below
-Metal4 and on line detours, although the channel's load, 48.9%, is now under
-the review's 60%. Each open item is listed below with its figure and cause.
-The hand-off views read back within 0.029 ns of sign-off timing.
+release run. On the top, 28 checks pass and electrical is open on one pin:
+`place4536/A`, the end of a line net that runs about 1.5 mm along the row
+channel on a `sg13g2_buf_8`, reaches 0.8007 ns of slew at the slow corner
+against the limit of 0.8 ns. The top's release run fails on that item. The
+project's own trunk check fails on both levels, and the row channel's
+evidence check fails on trunk wire below Metal4 and on line detours,
+although the channel's load, 43.8%, is under the review's 60%. Each open
+item is listed below with its figure and cause. The hand-off views read back
+within 0.029 ns of sign-off timing.
 
-Release 1.3 is the first release with the core side in the hub spine: the
-AHB slave, the core registers and the sequencer sit in the spine, and the
-AHB-Lite ports on the south edge under it (section Core side in the spine).
-This took the top from 9 slew pins (release 1.2) to 4.
-
-The flow after release 1.3 gives every net that runs over 1,000 um along
-the row channel twice the width on the channel's horizontal layers from the
-route stage on (run E20, on release 1.3's clock tree database). Sign-off
-without DRC then reads one slew pin, at 0.8007 ns against the limit of
-0.8 ns, where release 1.3 reads four up to 0.882 ns; func setup is
-+0.232 ns and hold +0.104 ns, and the 21 other checks that ran pass, as
-does DRC, run on its own (gate-level simulation, bench, coverage and
-mutants were not run on it). It
-has no clean build or release run yet (section Long wires on the row
-channel).
+Release 1.4 is the first release with the long-wire rule: every net whose
+pins lie over 1,000 um apart in x takes twice the width on the channel's
+horizontal layers from the route stage on (section Long wires on the row
+channel). This took the top from 4 slew pins (release 1.3, worst 0.882 ns)
+to one, 0.0007 ns over the limit.
 
 ## Targets and results
 
-The figures come from run R5, a clean build of commit 4749844 (record in
-`runs/release_1_3.rst`, log excerpts in `runs/clean_signoff_r5.txt`), unless
-a row names another run. R5's engine is that of releases 1.1 and 1.2 (runs
-R1 and R4): the same netlists and DEF, and a GDS that differs only in date
-stamps. R5's top is the layout of run E18G. The runs are listed in
+The figures come from run R6, a clean build of commit 59d3902 (record in
+`runs/release_1_4.rst`, log excerpts in `runs/clean_signoff_r6.txt`), unless
+a row names another run. R6's engine is that of releases 1.1 to 1.3 (runs
+R1, R4 and R5): the same netlists and DEF, and a GDS that differs only in
+date stamps. R6's top is the layout of run E20, which built the same flow
+on release 1.3's clock tree database. The runs are listed in
 `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Line rate, 448-bin tile line | at most 1,800 cycles | 1,680 | bench `test=workload`, R5 sign-off |
-| Swath line, 9 x 448 + 64 bins | at most 17,241 cycles | 16,080 (960 for the 64-bin line) | bench `test=workload`, R5 sign-off |
-| Pixel latency | at most 12 cycles | 10 for every pixel of every engine | R5, `make check-latency` |
-| Bench, coverage, mutants | pass | pass (12 runs) | R5 sign-off |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; the release run passes too | R5 |
-| Engine setup, slow aged corner | no negative slack | +0.109 ns | R5 sign-off |
-| Engine hold, every corner | no negative slack | +0.055 ns | R5 sign-off |
-| Engine utilization, cells over the core less the macros | 52% | 51.5% at floorplan, 54.5% placed, 58.4% final (292,830 um2 over 501,204 um2) | C1 build; R5's engine is the same layout |
-| Engine static IR drop | at most 2.0% | 0.057% on VDD (0.68 mV) | R5 sign-off |
-| Top sign-off | SIGNOFF PASS | not passed: 28 checks pass, electrical fails on slew (open item) | R5 sign-off |
-| Top setup, slow aged corner | no negative slack | +0.089 ns | R5 sign-off |
-| Top hold, every corner and mode | no negative slack | +0.097 ns | R5 sign-off |
-| Top port skew | at most 0.5 ns | met: 0.316 ns on `clk`, 0.413 ns on `hclk` | R5 sign-off |
-| Top slew limits | every pin | 4 pins over 0.8 ns at the slow corner, worst `pixel_data[5]` at 0.882 ns; none at the typical and fast corners; capacitance met | R5 sign-off |
-| Top DRC | no marker | none from the kit's main rules; the extra rules are left out above 10,000 cells, as a release run does | R5 sign-off |
-| Top LVS, equivalence, routing, antenna, gate-level simulation | pass | pass | R5 sign-off |
-| Top static IR drop | at most 1.0% | 0.11% on VSS (1.34 mV) and 0.10% on VDD (1.20 mV), at the workload's 42.6 mW, with each engine placed at its instance at the 9.0 mW of its own sign-off run | R5 sign-off |
-| Top power, workload at typical corner | recorded | 42.6 mW, of which 36.0 mW are the four engines | R5 sign-off |
-| Flat timing across the hierarchy | no negative slack | met in both modes at both corners: func setup +0.089 ns and hold +0.055 ns; 4 slew pins as at sign-off | R5, `make check-flat-timing` |
-| Clock trunks on Metal4/Metal5 at double width | every trunk segment | engine: 100 faults on 97 nets, 456 um of 25.9 mm off the trunk layers; top: 274 faults on 152 nets | R5, `make engine-trunk`, `make top-trunk` |
+| Line rate, 448-bin tile line | at most 1,800 cycles | 1,680 | bench `test=workload`, R6 sign-off |
+| Swath line, 9 x 448 + 64 bins | at most 17,241 cycles | 16,080 (960 for the 64-bin line) | bench `test=workload`, R6 sign-off |
+| Pixel latency | at most 12 cycles | 10 for every pixel of every engine | R6, `make check-latency` |
+| Bench, coverage, mutants | pass | pass (12 runs) | R6 sign-off |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; the release run passes too | R6 |
+| Engine setup, slow aged corner | no negative slack | +0.109 ns | R6 sign-off |
+| Engine hold, every corner | no negative slack | +0.055 ns | R6 sign-off |
+| Engine utilization, cells over the core less the macros | 52% | 51.5% at floorplan, 54.5% placed, 58.4% final (292,830 um2 over 501,204 um2) | C1 build; R6's engine is the same layout |
+| Engine static IR drop | at most 2.0% | 0.057% on VDD (0.68 mV) | R6 sign-off |
+| Top sign-off | SIGNOFF PASS | not passed: 28 checks pass, electrical fails on one slew pin (open item) | R6 sign-off |
+| Top setup, slow aged corner | no negative slack | +0.232 ns | R6 sign-off |
+| Top hold, every corner and mode | no negative slack | +0.104 ns | R6 sign-off |
+| Top port skew | at most 0.5 ns | met: 0.315 ns on `clk`, 0.416 ns on `hclk` | R6 sign-off |
+| Top slew limits | every pin | 1 pin over 0.8 ns at the slow corner, `place4536/A` at 0.8007 ns; none at the typical and fast corners; capacitance met | R6 sign-off |
+| Top DRC | no marker | none from the kit's main rules; the extra rules are left out above 10,000 cells, as a release run does | R6 sign-off |
+| Top LVS, equivalence, routing, antenna, gate-level simulation | pass | pass | R6 sign-off |
+| Top static IR drop | at most 1.0% | 0.104% on VSS (1.25 mV) and 0.10% on VDD (1.20 mV), at the workload's 42.6 mW, with each engine placed at its instance at the 9.0 mW of its own sign-off run | R6 sign-off |
+| Top power, workload at typical corner | recorded | 42.6 mW, of which 36.0 mW are the four engines | R6 sign-off |
+| Flat timing across the hierarchy | no negative slack | met in both modes at both corners: func setup +0.109 ns and hold +0.055 ns; 1 slew pin as at sign-off | R6, `make check-flat-timing` |
+| Clock trunks on Metal4/Metal5 at double width | every trunk segment | engine: 100 faults on 97 nets, 456 um of 25.9 mm off the trunk layers; top: 272 faults on 152 nets | R6, `make engine-trunk`, `make top-trunk` |
 | Row channel width | at most 40 um | 37.8 um | T4, the floorplan is unchanged |
-| Row channel load | under 60% | 48.9% at its peak (87 of 178 tracks at x = 1587 um); R9 stays open on the routed evidence | R5, `make top-channel`, `make top-channel-evidence` |
-| Scan shift through every chain | every chain | 2 chains of 559 flops in the engine; 11 chains, 5,932 flops, at the top; each shifts exactly its length | R5, `make check-scan`, `make check-scan-top` |
-| Four-state outputs after reset | none unknown | none | R5, `make check-xcheck` |
+| Row channel load | under 60% | 43.8% at its peak (78 of 178 tracks at x = 1487 um); R9 stays open on the routed evidence | R6, `make top-channel`, `make top-channel-evidence` |
+| Scan shift through every chain | every chain | 2 chains of 559 flops in the engine; 11 chains, 5,932 flops, at the top; each shifts exactly its length | R6, `make check-scan`, `make check-scan-top` |
+| Four-state outputs after reset | none unknown | none | R6, `make check-xcheck` |
 
 ## Core side in the spine
 
@@ -125,47 +117,69 @@ ones (worst 0.915 ns): nets that the ECO changes or reroutes drift by up to
 The pixel outputs and the line stream run about 1.5 mm along the row
 channel from the spine to the west edge or the east third, with no row for
 a repeater between. On minimum-width wire their load is mostly coupling,
-and a 16-drive driver still gives 0.84 ns. Run E20 gives the 101 nets whose
-pins lie over 1,000 um apart in x a rule of 0.4 um on Metal3 and Metal5 from
-the route stage on, chosen by geometry and set again after every repair and
-the ECO, so that no slew threshold, which a reroute moves by up to 0.2 ns,
-decides them (design plan, section Long wires; record `runs/top_slew.rst`,
-excerpts `runs/e20_signoff.txt`).
+and a 16-drive driver still gives 0.84 ns. Since release 1.4 the 101 nets
+whose pins lie over 1,000 um apart in x take a rule of 0.4 um on Metal3 and
+Metal5 from the route stage on, chosen by geometry and set again after
+every repair and the ECO, so that no slew threshold, which a reroute moves
+by up to 0.2 ns, decides them (design plan, section Long wires; record
+`runs/top_slew.rst`). Run E20 built it first on release 1.3's clock tree
+database, and the clean build R6 gave E20's databases again.
 
-| Figure | Release 1.3 (R5) | E20 |
+| Figure | Release 1.3 (R5) | Release 1.4 (R6) |
 |---|---|---|
-| Route stage slew pins (sign-off extraction) | 6, worst 0.969 ns (E18F) | 1, 0.879 ns |
+| Route stage slew pins (sign-off extraction) | 6, worst 0.969 ns (E18F) | 1, 0.879 ns (E20) |
 | Slew pins at sign-off | 4, worst 0.882 ns | 1, `place4536/A` at 0.8007 ns, a line net behind a `sg13g2_buf_8` that the ECO left under its 85% threshold |
 | Func setup, hold | +0.089 ns, +0.097 ns | +0.232 ns, +0.104 ns |
 | Row channel load, routed | 48.9% | 43.8% |
 | Line nets over 1.10 times their shortest path | 2 of 72 | 5 of 70 (worst 1.31) |
 | Trunk report | 274 faults on 152 nets | 272 faults on 152 nets |
-| ECO time, with its antenna rounds | 50 min | 1 h 55 min (three antenna rounds) |
-| DRC | pass | pass (run on its own) |
+| ECO time, with its antenna rounds | 50 min | about 2 h (three antenna rounds) |
+| DRC | pass | pass |
 
-E20's rule is in the flow; the remaining pin is a listed miss. A last-fix
-stage after the ECO, which strengthens the drivers of pins still over 90%
-of the limit on sign-off's extraction of the ECO's database, was tried on
-E20 (branch `e20-channel-rule`). Its own routing converged, but each of
-its antenna rounds reran the detailed router over the whole top for about
-45 minutes, and it was stopped in its second round, unmeasured.
+What sets the last pin is the wire's cuts. Sign-off counts 20 Ohm a cut,
+and on the wide wires the detailed router changes layer along the channel
+far more often than on minimum-width ones: over E20's 101 long wires the
+extracted resistance is 694 Ohm plus 21.2 Ohm a cut (correlation 0.99), and
+the ECO, which routes every net again on the same guides, took
+`place4536/A`'s net from 32 to 98 cuts and from 1.42 to 2.78 kOhm. A
+double-cut via extracts to the same 20 Ohm, so it gains nothing on
+sign-off's figure. Two fixes were tried on E20's build (record
+`runs/top_slew.rst`, section Resistance of the long wires follows their
+cuts), neither in the flow:
 
-## Release 1.3
+- An ECO that keeps the routed wires of the nets that it leaves alone
+  (E21): its detailed routing converged, but the kept wires on a
+  non-default rule came back from the detailed router changed, and
+  sign-off found 52 nets open, pixel outputs among them. The global
+  router's antenna repair also stopped on it (GRT-0183).
+- Every long wire on a 16-drive driver from the route stage on (E22): on
+  E20's own wires this takes `place4536/A` to 0.738 ns, but after the
+  ECO's reroute its own extraction reads two pins over, worst 0.85 ns at
+  the end of a net that the router gave 142 cuts where E20 gave it 22:
+  the cuts move from net to net with each reroute by more than a driver
+  can make up for. Its sign-off run had not ended at this record.
 
-Release 1.3 is the design of commit 4749844, built by run R5 from a clean
-checkout. Commit 5cf9363 writes R5's figures into `runs/signoff.csv` and
-removes the open-item row of the figures that moved after release 1.2, and
-the release runs read it; the tag `v1.3` is on aa3e537, which adds R5's
-records. Between 4749844 and aa3e537 no flow or design file changed. It differs from release 1.2 in the top's
-floorplan and flow: the core side in the spine, the AHB-Lite pins under it
-(the integration notes' pin table), the channel moves and the ECO's trim of
-the east third's clock chain. The engine is release 1.2's, and the top's
-databases are those of run E18G, built from the same commit's flow on the
-same inputs. The record is `runs/release_1_3.rst`.
+A last-fix stage after the ECO, which strengthens the drivers of pins still
+over 90% of the limit on sign-off's extraction of the ECO's database, was
+tried on E20 (branch `e20-channel-rule`). Its own routing converged, but
+each of its antenna rounds reran the detailed router over the whole top for
+about 45 minutes, and it was stopped in its second round, unmeasured.
 
-Release 1.2 (commit a65ddb7, run R4) is superseded by 1.3. It had release
-1.1's databases with timing views written without the driving cell; its top
-left 9 slew pins and a row channel load of 78.7% (record
+## Release 1.4
+
+Release 1.4 is the design of commit 59d3902, built by run R6 from a clean
+checkout into an empty build. The tag `v1.4` is on the commit that adds
+R6's records and its figures in `runs/signoff.csv`; between 59d3902 and it
+no flow or design file changed. It differs from release 1.3 in the top's
+route stage and ECO: the long-wire rule on the 101 nets that run over
+1,000 um along the row channel. The engine is release 1.3's, and the top's
+databases are those of run E20. The record is `runs/release_1_4.rst`.
+
+Release 1.3 (commit 4749844, run R5) is superseded by 1.4. It was the first
+with the core side in the hub spine and left 4 slew pins, worst 0.882 ns
+(record `runs/release_1_3.rst`). Release 1.2 (commit a65ddb7, run R4) had
+release 1.1's databases with timing views written without the driving
+cell; its top left 9 slew pins and a row channel load of 78.7% (record
 `runs/release_1_2.rst`). Release 1.1 is superseded by 1.2: its timing views
 counted the driving cell into their arcs, and its read-back check failed on
 them by up to 0.119 ns (record `runs/release_1_1.rst`). Release 1.0 (commit
@@ -182,32 +196,31 @@ Signed off:
 
 Not signed off, each open item with its figure and cause:
 
-- Top slew: 4 pins over 0.8 ns at the slow corner, worst `pixel_data[5]`
-  at 0.882 ns, all pixel outputs, which run about 1.5 mm from their port
-  buffers in the spine along the row channel's west half to the west edge,
-  with no row for a repeater. Their load is mostly coupling to the
-  neighbouring wires (0.48 pF on a 1.49 mm Metal5 run, 0.37 pF of it
-  coupling), so a 16-drive driver still gives 0.84 ns. TopMetal2 is closed
-  to the top's signals by the specification (E15). Record
-  `runs/top_slew.rst`. The top's sign-off run ends SIGNOFF OPEN on this item
-  and its release run SIGNOFF FAIL.
+- Top slew: 1 pin over 0.8 ns at the slow corner, `place4536/A` at
+  0.8007 ns, the end of a line net that runs 1,511 um along the row
+  channel's east half on the long-wire rule behind a `sg13g2_buf_8`. The
+  ECO strengthens drivers from 85% of the limit on the route stage's
+  extraction, where the net was under it at 1.42 kOhm; the ECO's reroute
+  took it to 98 cuts and 2.78 kOhm (section Long wires on the row channel).
+  The top's sign-off run ends SIGNOFF OPEN on this item and its release run
+  SIGNOFF FAIL.
 - Clock trunk rule: engine: 100 faults on 97 nets, 456 um of 25.9 mm off
-  the trunk layers; top: 274 faults on 152 nets. The router jogs on Metal2
+  the trunk layers; top: 272 faults on 152 nets. The router jogs on Metal2
   and Metal3 between a pin's access point and the trunk's guide, and wires
   nets within one global-routing cell below Metal4, such as those from a
   clock gate to its first buffer and from the ECO's 20 delay cells to the
   leaf buffers beside them. Four attempts are recorded in
   `runs/trunk_rule.rst`.
-- Row channel: the load is 48.9% at its peak, under the review's 60%, but
+- Row channel: the load is 43.8% at its peak, under the review's 60%, but
   the routed evidence check (`make top-channel-evidence`) fails on trunk
-  wire below Metal4 in the channel (the short nets above) and on 2 of 72
-  line nets at up to 1.35 times their shortest path, so review R9 stays
+  wire below Metal4 in the channel (the short nets above) and on 5 of 70
+  line nets at up to 1.31 times their shortest path, so review R9 stays
   open.
 - The engine's own views count the SDC's driving cell at the engine's data
   inputs into their arcs: their setup arcs are up to 0.095 ns pessimistic
   and their hold arcs as much optimistic at the slow corner (0.034 ns at the
   fast corner, where hold is judged), and the top's flow and sign-off read
-  them. The flat timing check, which uses no view, passes (R5). Written the
+  them. The flat timing check, which uses no view, passes (R6). Written the
   same way, they rebuilt the old floorplan's top (R3), which missed func
   setup by 0.005 ns and left 11 slew pins, so the change is not in the flow
   (`runs/timing_views.rst`).
@@ -218,9 +231,9 @@ rewrite a word that is already there or one that no running output line
 reads, so no port of the top can show them; only an engine bench of its own
 could, and the project has none (verification note, section Surviving mutants).
 
-A weakness that is not a miss: the top's func setup margin is small. R5
-meets it by 0.089 ns, and R1 and R4 met it by 0.074 ns on the old floorplan,
-but the ECO's slew pass at 0.6 ns missed it by up to
+A weakness that is not a miss: the top's func setup margin has been small.
+R6 meets it by 0.232 ns, R5 by 0.089 ns, and R1 and R4 by 0.074 ns on the
+old floorplan, but the ECO's slew pass at 0.6 ns missed it by up to
 0.193 ns on the sequencer's paths (D1), so the pass is held at 85% of the
 limit. A rebuild of the top with only the engine's views changed (R3) missed
 it by 0.005 ns on the same sequencer path: small changes upstream move the
@@ -262,14 +275,14 @@ first clock edge in reset (run T4); the synthesized engine is unchanged.
 | Level | Estimate | Synthesized | Placed | Final | Note |
 |---|---|---|---|---|---|
 | `azc_engine` | 17,000 | 20,109 (19,015 without buffers and ties) | 23,030 | 23,606 | `TAPS_PER_CYCLE = 2`, which the line rate needs; 2,214 tie cells hold the macros' unused inputs and the reset pins of flops without a reset |
-| `vardar_azc` own cells | 13,000 | 5,494 (5,193) | 7,982 | 8,961 | the top's function needs fewer cells; nothing was added to reach the estimate |
-| Whole block, four engines and the top | 81,000 and 20 macros | 85,930 (81,253) | 100,102 | 103,385 | 20 macros (16 two-port, 4 single-port) |
+| `vardar_azc` own cells | 13,000 | 5,494 (5,193) | 7,982 | 8,951 | the top's function needs fewer cells; nothing was added to reach the estimate |
+| Whole block, four engines and the top | 81,000 and 20 macros | 85,930 (81,253) | 100,102 | 103,375 | 20 macros (16 two-port, 4 single-port) |
 
-Synthesized counts are sign-off's (C1, C1E; R5 synthesized the same
+Synthesized counts are sign-off's (C1, C1E; R6 synthesized the same
 netlists). Placed counts come from the placement of the engine in C1 and of
-the top in R5, final counts from the engine's ECO in C1 and the top's in R5.
-Both take every standard cell except fill and antenna diodes (38 in the
-engine, 1,046 in the top, 928 of them at the engine edges); the kit needs no
+the top in R6 (the same as R5's), final counts from the engine's ECO in C1
+and the top's in R6. Both take every standard cell except fill and antenna
+diodes (38 in the engine, 1,092 in the top, 928 of them at the engine edges); the kit needs no
 tap cells. The plan derives the sizes in its section Size.
 
 ## Tools
@@ -301,7 +314,7 @@ Other targets:
 | `make engine-place`, `make engine-back` | the engine to placement, and to GDS through its ECO |
 | `make engine-views` | the engine's LEF and one timing view a corner, each in a session of its own |
 | `make top-place`, `make top-back` | the top to placement, and to GDS through its ECO (`make top-eco`) |
-| `make -j2 -k signoff` | every level from a clean checkout, the sign-off command on each, then the project's own checks; with `-j2` the engine's sign-off runs beside the top's flow (about four hours on 8 cores, run R5) |
+| `make -j2 -k signoff` | every level from a clean checkout, the sign-off command on each, then the project's own checks; with `-j2` the engine's sign-off runs beside the top's flow (about four hours on 8 cores in R5, five in R6, which shared the machine with experiments) |
 | `make check-flat-timing` | flat timing across the hierarchy on both levels' sign-off extraction |
 | `make check-scan`, `make check-scan-top` | scan shift through every chain of the engine and of the top |
 | `make engine-trunk`, `make top-trunk`, `make top-channel` | the clock trunk reports and the row channel load |
