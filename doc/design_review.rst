@@ -110,7 +110,12 @@ gives the built one.
        run E18G) the load peaks at 48.9% at the spine crossing and the east
        half holds 41 nets. The router finds no violation, 2 of 72 line nets run over 1.10
        times their shortest path (worst 1.35), and the ECO's short
-       delay-cell nets in the band carry trunk wire below Metal4.
+       delay-cell nets in the band carry trunk wire below Metal4. With the
+       long-wire rule (release 1.4, run R6, the layout of run E20) the load
+       peaks at 43.8% (78 of 178 tracks at x = 1487 um), the router finds
+       no violation, 5 of 70 line nets run over 1.10 times their shortest
+       path (worst 1.31), and the same short nets carry trunk wire below
+       Metal4.
      - moderate
      - Open. The channel stays at most 40 um wide, and the evidence does not
        meet the 60% load or the trunk rule.
