@@ -498,7 +498,7 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      -
    * - E22
      - top
-     - E21's route stage (every long wire on a 16-drive driver) with the flow's ECO, on E21's routed database (branch ``e22-long-wire-drive``); the ECO converged; its own extraction reads 2 slew pins, worst ``wire4801/A`` at 0.85 ns, at the end of a long wire with 142 cuts (E20: 22); not in the flow
+     - E21's route stage (every long wire on a 16-drive driver) with the flow's ECO, on E21's routed database (branch ``e22-long-wire-drive``); the ECO converged; sign-off (without DRC) reads 3 slew pins at the slow corner, worst ``wire4801/A`` at 0.947 ns, at the end of a long wire with 142 cuts (E20: 22), and 2 at the typical corner; not in the flow
      -
      -
      -

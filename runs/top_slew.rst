@@ -940,7 +940,13 @@ which runs along the channel's east half behind a ``sg13g2_buf_16``; the
 ECO's reroute gave it 142 cuts, where E20's gave it 22. The stronger
 drivers thus take off what they can, but the cuts, and so the resistance,
 move from net to net with each reroute by more than a driver can make up
-for. E22's sign-off run was still going at the time of this record.
+for. Sign-off without DRC (``e22_signoff.txt``) reads 3 slew pins at the
+slow corner, worst ``wire4801/A`` at 0.947 ns, and 2 even at the typical
+corner (0.828 ns), where E20 read one at 0.8007 ns. Func setup is
++0.108 ns and hold +0.096 ns; the channel's load peaks at 55.1% (98 of 178
+tracks at x = 1587 um) and the trunk report reads 276 faults on 152 nets.
+LVS, levels and the flat check could not run on the copied build, which
+held no sign-off run of the engine.
 
 What is left to try follows from these runs: keep the long wires from
 changing layer, for example with guides that hold each one to a single

@@ -157,7 +157,8 @@ cuts), neither in the flow:
   ECO's reroute its own extraction reads two pins over, worst 0.85 ns at
   the end of a net that the router gave 142 cuts where E20 gave it 22:
   the cuts move from net to net with each reroute by more than a driver
-  can make up for. Its sign-off run had not ended at this record.
+  can make up for. Sign-off reads 3 pins over at the slow corner, worst
+  0.947 ns, and 2 at the typical corner.
 
 A last-fix stage after the ECO, which strengthens the drivers of pins still
 over 90% of the limit on sign-off's extraction of the ECO's database, was
