@@ -12,7 +12,8 @@ Ports
 
 All data links use valid/ready. A transfer takes place on a rising edge of
 its clock at which both are high, and a source holds its payload while valid
-is high and ready is low.
+is high and ready is low. The block keeps ``pixel_valid`` high until the
+transfer, and ``line_valid`` may fall before one.
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +140,8 @@ configuration of the tile (see `Tile sequence`_).
 
 The line ends at the sample that carries ``line_last``. A line whose length is
 not B + V sets ``LINE_ERROR``. Samples past B + V are dropped. A short line
-leaves old data in the bins that it did not send.
+leaves old data in the bins that it did not send, and the pixels that read
+those bins are not specified.
 
 Line flow control
 ~~~~~~~~~~~~~~~~~
@@ -151,6 +153,11 @@ stalled once begun. Between lines it is high when the next line may enter:
 - lines 0 to 29 of a tile enter freely,
 - line m, for m at least 30, enters once output line m - 1 has started,
 - after line LINES - 1 it stays low until the next tile starts.
+
+``line_ready`` rises within three ``clk`` cycles after a tile starts. An
+output line has started once its own line is in and every tap of the output
+line before it has been read, even while back-pressure holds back its first
+pixel.
 
 The 32-line window then holds the line being written, the 30 lines being
 read and one spare. A line therefore cannot overwrite one that a running
@@ -266,8 +273,8 @@ cycle apart. With ``pixel_ready`` high, each pixel reaches the port 10
 
 A pixel takes 15 cycles in each engine, so four engines give four pixels
 every 15 cycles. An output line of a 448-bin tile takes 1,680 cycles and one
-of a 64-bin tile 960 cycles. A table write delays all four engines by one
-cycle.
+of a 64-bin tile 960 cycles. A table write that is carried out delays all
+four engines by one cycle, and one answered with ERROR does not.
 
 ``pixel_ready`` may be held low for any time. The engines then stop starting
 pixels, and no pixel is lost or repeated.
@@ -318,8 +325,8 @@ fabric decodes into ``hsel``. Only 32-bit accesses are supported.
      - RO
      - 0x00000004
      - [0] ``BUSY``, [1] ``PENDING``, [2] ``PAGE`` (active page),
-       [31:16] ``OUTPUT_LINES`` (output lines finished in the current or last
-       tile)
+       [31:16] ``OUTPUT_LINES`` (output lines whose last pixel has been
+       taken, counted from 0 at the start of the current or last tile)
    * - 0x00C
      - ``IRQ_STATUS``
      - RW1C
@@ -384,6 +391,9 @@ A transfer is answered with ERROR and has no effect when:
 - a ``NEXT_*`` register is written while ``PENDING`` is set,
 - the core is in reset, or has not been seen ready since either reset (see
   `Resets`_).
+
+The ``NEXT_*`` ranges are checked on the field alone, and bits above it are
+ignored.
 
 Concurrent requests
 ~~~~~~~~~~~~~~~~~~~
@@ -457,7 +467,8 @@ therefore lets the core carry it out whole or not at all.
   cycle. Transfers are answered with ERROR until the core-ready flag has
   passed its synchronizer again, two ``hclk`` cycles after the slave's reset
   synchronizer has released. A transfer then waits with ``hreadyout`` low
-  until the core has closed a handshake that was still open.
+  until the core has closed a handshake that was still open. ``irq`` follows
+  the flag again within five ``hclk`` cycles of the release.
 
   The minimum length is 2 ``hclk`` cycles (26.7 ns).
 
