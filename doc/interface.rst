@@ -467,7 +467,8 @@ therefore lets the core carry it out whole or not at all.
   cycle. Transfers are answered with ERROR until the core-ready flag has
   passed its synchronizer again, two ``hclk`` cycles after the slave's reset
   synchronizer has released. A transfer then waits with ``hreadyout`` low
-  until the core has closed a handshake that was still open. ``irq`` follows
+  until the core has finished a transfer that it had taken before the reset.
+  ``irq`` follows
   the flag again within five ``hclk`` cycles of the release.
 
   The minimum length is 2 ``hclk`` cycles (26.7 ns).

@@ -151,6 +151,15 @@ stay in step, and the merge order is kept. The core acknowledges a table write
 only after the table macro of the addressed engine has taken it, so that a
 core reset just after an OKAY cannot lose the write.
 
+The write flag that leads to a table macro (the sequencer's command
+register, the spine stages and the engine's load register) has no reset. An
+asynchronous reset would move the macro's enables and address between
+``clk`` edges, inside the macro's setup and hold window, and the word could
+land in another entry. The flags carry zeros within five cycles of reset,
+because the core raises no table write while it is in reset. The macro's
+read enable does fall with the reset, which leaves its address and the
+table contents unchanged.
+
 Column k takes engine e only when 112e + k is below the tile width B. A
 narrow last tile therefore leaves the higher engines idle, and the merge does
 not wait for a pixel that no engine computes.
@@ -210,6 +219,12 @@ acknowledge is high. The payloads are therefore stable whenever they are
 sampled, and a reset of either side in any cycle of a transfer leaves it
 carried out whole or not at all.
 
+The core acknowledges a request only if it has seen it high in every cycle
+from its capture to the acknowledge. A request that falls earlier, which
+only ``hresetn`` can cause, is carried out and never acknowledged, and the
+core captures the next request afresh once the transfer is done. A new
+request is therefore never answered by the acknowledge of an older one.
+
 Each crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of
 10 ns with ``set_false_path -hold``.
 
@@ -236,7 +251,11 @@ synchronizer must not leave reset before that. Its release comes two ``clk``
 edges after ``rst_n`` rises, which makes 20 ns of reset enough, and we add one
 cycle of each clock against metastability. The minimum length of ``hresetn``
 is 2 ``hclk`` cycles, because all ``hclk`` flops clear asynchronously and the
-core half returns to idle through the handshake after the release.
+slave reads the acknowledge again only after its reset synchronizer and the
+acknowledge synchronizer have released, four ``hclk`` edges (53 ns) after
+``hresetn`` falls at the least. The core's acknowledge has cleared 30 ns
+after the request falls (two edges of the request synchronizer and one
+more), and the core gives no acknowledge to a request that fell before it.
 
 Budgets
 -------

@@ -40,14 +40,15 @@ module azc_command_stage
   always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_out <= '0;
-      table_out <= '0;
     end else begin
       issue_out <= issue_in;
-      table_out <= table_in;
     end
   end
 
+  // The table write flags have no reset, so that a reset never drops one
+  // between clk edges on its way to an engine's table macro.
   always_ff @(posedge stage_clk) begin
+    table_out <= table_in;
     index_out <= index_in;
     pixel_out <= pixel_in;
     base_out <= base_in;

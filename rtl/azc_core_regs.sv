@@ -44,6 +44,7 @@ module azc_core_regs
   logic [31:0]           data;
   logic                  table_ok;
   logic [2:0]            drain;
+  logic                  request_dropped;
 
   // REQUEST CAPTURE
   azc_sync #(.WIDTH(1)) u_request_sync (
@@ -140,10 +141,14 @@ module azc_core_regs
   // this one: spine stage, e stagger stages, engine input register and macro.
   assign table_ok = execute & write & in_table & !fault;
 
+  // A request that falls before its acknowledge (hresetn) is carried out but
+  // never acknowledged, so a request raised after the bus reset is captured
+  // afresh once the core is idle and never gets the older response.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       execute <= 1'b0;
       drain <= '0;
+      request_dropped <= 1'b0;
       acknowledge_level <= 1'b0;
     end else begin
       execute <= capture;
@@ -154,7 +159,13 @@ module azc_core_regs
         drain <= drain - 3'd1;
       end
 
-      if ((execute && !table_ok) || drain == 3'd1) begin
+      if (capture) begin
+        request_dropped <= 1'b0;
+      end else if ((execute || drain != 3'd0) && !request_seen) begin
+        request_dropped <= 1'b1;
+      end
+
+      if (((execute && !table_ok) || drain == 3'd1) && request_seen && !request_dropped) begin
         acknowledge_level <= 1'b1;
       end else if (!request_seen) begin
         acknowledge_level <= 1'b0;

@@ -63,11 +63,17 @@ module azc_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_write <= 1'b0;
-      table_load <= 1'b0;
     end else begin
       window_write <= win_write;
-      table_load <= table_write;
     end
+  end
+
+  // table_load drives the table macro's enables and address select, so it has
+  // no asynchronous reset: a reset between clk edges must not move them inside
+  // the macro's setup and hold window. Its sources in the top have none either,
+  // and carry zeros within a few cycles of reset.
+  always_ff @(posedge clk) begin
+    table_load <= table_write;
   end
 
   always_ff @(posedge clk) begin

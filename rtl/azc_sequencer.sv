@@ -174,14 +174,15 @@ module azc_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       command_issue <= '0;
-      command_table <= '0;
     end else begin
       command_issue <= issue_now ? column_mask : '0;
-      command_table <= table_request ? ENGINES'(1) << table_engine : '0;
     end
   end
 
+  // No reset on the table write flags, which lead to the engines' table
+  // macros. The request is low while the core is in reset.
   always_ff @(posedge clk) begin
+    command_table <= table_request ? ENGINES'(1) << table_engine : '0;
     command_index <= index;
     command_pixel <= column;
     command_base <= base;
