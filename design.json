@@ -69,7 +69,8 @@
       "+test=reset_both +seed=1",
       "+test=reset_random +seed=1",
       "+test=reset_random +seed=2",
-      "+test=lines"
+      "+test=lines",
+      "+test=reset_table_core"
     ]
   },
   "spec": "doc/plan.rst",

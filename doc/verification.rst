@@ -156,6 +156,21 @@ Runs
        ``TILE_DONE``, and ``rst_n`` ends the tile, followed by the reset
        settings and a short tile.
      - Tiles and lines, Line flow control, Timing, Resets
+   * - ``+test=reset_table_core``
+     - ``rst_n`` at 8 cycles asserted 0.2, 0.5, 1, 5 and 9.3 ns into a
+       table-load cycle of each engine. The run finds that cycle from the
+       engine's ``table_load`` flag inside ``dut``, since the ports do not
+       show it. After an access in the first ``hclk`` cycle after release and
+       the reset STATUS, a tile reads the table back. Engine 0 takes the race
+       word of ``reset_0``, where OKAY requires the new word and ERROR allows
+       either. Engines 1 to 3 take a word of the next tile's own table
+       (``widths_5``, ``tableload_1``) with its own value, so the tile must
+       match its reference. In every run, the table wrapper checks that the
+       macro's ``A_WEN``, ``A_ADDR``, ``A_BM`` and ``A_DIN`` change only at a
+       rising edge of ``clk``, and ``A_MEN`` too, except that it may fall
+       while ``A_WEN`` is low. A change between edges is an error that stops
+       the run.
+     - Resets (``rst_n`` alone)
    * -
      - Read-after-reset rule for each reset above. The first access after
        release is a write of ``IRQ_ENABLE``. ERROR must leave the old value,

@@ -45,4 +45,40 @@ module azc_table_1p (
     end
   end
 
+`ifndef SYNTHESIS
+  // MACRO INPUT TIMING
+  // The kit's model samples its inputs at the clock edge only, so it hides
+  // an input that moves between edges. A_WEN, A_ADDR, A_BM and A_DIN must
+  // change only at a rising edge of clk. So must A_MEN and A_REN, except
+  // that they may fall with A_WEN low, when a reset abandons a read.
+  // Changes before the first edge are power-up values.
+  realtime last_edge;
+  bit edge_seen = 1'b0;
+
+  always @(posedge clk) begin
+    last_edge = $realtime;
+    edge_seen = 1'b1;
+  end
+
+  always @(u_macro.A_WEN or u_macro.A_ADDR or u_macro.A_BM or u_macro.A_DIN) begin
+    if (edge_seen && $realtime != last_edge)
+      $error("azc_table_1p: macro input changed between clk edges (A_WEN %b, A_ADDR %h)", u_macro.A_WEN,
+             u_macro.A_ADDR);
+  end
+
+  // Each enable has its own check, because A_MEN is a gate of the read
+  // and write enables and can settle after A_REN in the same time step.
+  always @(u_macro.A_MEN) begin
+    if (edge_seen && $realtime != last_edge && (u_macro.A_MEN || u_macro.A_WEN))
+      $error("azc_table_1p: macro input changed between clk edges (A_MEN %b, A_WEN %b)", u_macro.A_MEN,
+             u_macro.A_WEN);
+  end
+
+  always @(u_macro.A_REN) begin
+    if (edge_seen && $realtime != last_edge && (u_macro.A_REN || u_macro.A_WEN))
+      $error("azc_table_1p: macro input changed between clk edges (A_REN %b, A_WEN %b)", u_macro.A_REN,
+             u_macro.A_WEN);
+  end
+`endif
+
 endmodule

@@ -1567,6 +1567,107 @@ module vardar_azc_tb;
     end
   endtask
 
+  // ENGINE PROBES
+  // The ports do not show when an engine's table takes a write, so the core
+  // reset run places rst_n from the engines' own table-load flags.
+  logic [3:0] engine_table_load;
+
+  assign engine_table_load = {dut.u_engine3.table_load, dut.u_engine2.table_load, dut.u_engine1.table_load,
+                              dut.u_engine0.table_load};
+
+  task automatic wait_table_load(input int engine, output bit found);
+    longint limit;
+    limit = cycle + 200;
+    wait (engine_table_load[engine] === 1'b1 || cycle > limit);
+    found = engine_table_load[engine] === 1'b1;
+  endtask
+
+  // A word of the table of engine e on page 0 that the tile in slot reads
+  function automatic int table_word_of(input int slot, input int engine, input int pick);
+    int words [$];
+    for (int w = 0; w < tile_writes[slot]; w++)
+      if (int'((tile_mem[tile_write_base[slot] + 2 * w] - ADDR_TABLE) >> 11) == engine) words.push_back(w);
+    if (words.size() == 0) return -1;
+    return words[(7 * pick + 3) % words.size()];
+  endfunction
+
+  // rst_n at its minimum length, asserted at five points of a table-load
+  // cycle of each engine. Engine 0 takes the race word of reset_0, so OKAY
+  // requires the new word in the next tile and ERROR allows either. Engines
+  // 1 to 3 take a word of the next tile's own table with its own value, so
+  // the tile must match its reference whatever the outcome. A short tile on
+  // page 1 after each check frees page 0 for the next write.
+  task automatic test_reset_table_core();
+    string names [4] = '{"reset_0", "widths_5", "tableload_1", "tableload_1"};
+    real offsets [5];
+    string loaded;
+
+    offsets = '{0.2, 0.5, 1.0, 5.0, period_ns - 0.7};
+    loaded = "";
+    for (int engine = 0; engine < 4; engine++) begin
+      for (int k = 0; k < 5; k++) begin
+        int tile;
+        int flip;
+        int slot;
+        int w;
+        int response;
+        bit found;
+        logic [31:0] data;
+        logic [31:0] address;
+        logic [31:0] value;
+
+        load_tile(names[engine], tile);
+        slot = tile % 2;
+        if (engine == 0 || loaded != names[engine]) write_table(tile, 0);
+        loaded = names[engine];
+        if (engine == 0) begin
+          address = tile_race_address[slot];
+          value = tile_race_data[slot];
+        end else begin
+          w = table_word_of(slot, engine, k);
+          if (w < 0) $fatal(1, "%s has no table word of engine %0d", names[engine], engine);
+          address = tile_mem[tile_write_base[slot] + 2 * w];
+          value = tile_mem[tile_write_base[slot] + 2 * w + 1];
+        end
+
+        bus_acquire();
+        @(posedge hclk);
+        fork
+          ahb_transfer(1'b1, address, value, SIZE_WORD, 1'b1, response, data);
+          begin
+            wait_table_load(engine, found);
+            if (found) begin
+              #(offsets[k]);
+              assert_core_reset();
+              #(8 * period_ns);
+              release_core_reset();
+            end else begin
+              report_error($sformatf("table write to %h: no table-load cycle in engine %0d", address, engine));
+            end
+          end
+        join
+        if (response == LOST) report_error($sformatf("table write to %h lost in rst_n", address));
+        forget_tiles();
+        access_after_core_reset(k % 2 ? 32'h1 : 32'h3);
+        read_expect(ADDR_STATUS, 32'h00000004);
+
+        if (engine == 0) variant_rule[tile] = response == OKAY ? CHANGED_ONLY : EITHER;
+        write_settings(tile);
+        commit(tile);
+        wait_done(tile);
+
+        wait_started();
+        load_tile("reset_1", flip);
+        write_table(flip, next_page);
+        write_settings(flip);
+        commit(flip);
+        wait_done(flip);
+        $display("rst_n %0.1f ns into a table-load cycle of engine %0d, word %h: %s", offsets[k], engine, address,
+                 response_name(response));
+      end
+    end
+  endtask
+
   // MAIN
 
   real watchdog_ns = 3.0e6;
@@ -1593,6 +1694,7 @@ module vardar_azc_tb;
       "reset_both": test_reset_both();
       "reset_random": test_reset_random();
       "lines": test_lines();
+      "reset_table_core": test_reset_table_core();
       default: report_error({"unknown test ", test_name});
     endcase
 
