@@ -70,6 +70,7 @@
       "+test=reset_random +seed=1",
       "+test=reset_random +seed=2",
       "+test=lines",
+      "+test=reset_table_bus",
       "+test=reset_table_core"
     ]
   },

@@ -156,6 +156,20 @@ Runs
        ``TILE_DONE``, and ``rst_n`` ends the tile, followed by the reset
        settings and a short tile.
      - Tiles and lines, Line flow control, Timing, Resets
+   * - ``+test=reset_table_bus``
+     - A word write to the table of engine 2 or 3 on the inactive page, with
+       ``hresetn`` asserted 15 to 40 ns (1 ns steps) after the edge at which
+       the slave takes the write's address phase, and released on the first
+       ``hclk`` edge at least 2 cycles later. From the first cycle after the
+       release, ID is read until it answers OKAY, then ``NEXT_LINES`` is
+       read, ``NEXT_EXPONENT`` written and read, ``NEXT_LINES`` read, the
+       unmapped 0x030 read (ERROR) and ``NEXT_LINES`` read again. ERROR is
+       allowed only before the first OKAY, and every other response and
+       read value must match the registers. The lost table write may land or
+       not. Each offset is run with back-to-back transfers and with one idle
+       cycle between transfers, each with the write started in each third of
+       the ``clk`` period (312 resets). The run prints the failing offsets.
+     - Resets (``hresetn`` alone), Transfers and errors
    * - ``+test=reset_table_core``
      - ``rst_n`` at 8 cycles asserted 0.2, 0.5, 1, 5 and 9.3 ns into a
        table-load cycle of each engine. The run finds that cycle from the

@@ -1567,6 +1567,287 @@ module vardar_azc_tb;
     end
   endtask
 
+  // BACK-TO-BACK TRANSFERS
+  // ID is read until it answers OKAY, and the given steps follow. Back to
+  // back, each address phase is driven while the transfer before it waits,
+  // so that the slave takes it at the edge at which that transfer completes.
+  // With idle_cycle set, each address phase follows in the cycle after the
+  // completion instead. The caller holds the bus and sits on the edge that
+  // releases hresetn.
+  typedef struct {
+    bit write;
+    logic [31:0] address;
+    logic [31:0] data;                  // write data or expected read data
+    int expected;
+    bit poll;                           // ID read until the core-ready flag is back
+  } bus_step_t;
+
+  localparam int ID_READS_AFTER_RESET = 24;
+
+  function automatic bus_step_t bus_step(input bit write, input logic [31:0] address, input logic [31:0] data,
+                                         input int expected, input bit poll = 1'b0);
+    bus_step_t step;
+    step.write = write;
+    step.address = address;
+    step.data = data;
+    step.expected = expected;
+    step.poll = poll;
+    return step;
+  endfunction
+
+  function automatic string transfer_name(input bit write);
+    if (write) return "write to";
+    return "read of";
+  endfunction
+
+  task automatic drive_step(input bus_step_t step);
+    hsel <= 1'b1;
+    htrans <= 2'b10;
+    haddr <= step.address;
+    hwrite <= step.write;
+    hsize <= SIZE_WORD;
+    hburst <= 3'b000;
+    hprot <= 4'b0011;
+  endtask
+
+  task automatic transfers_after_bus_reset(input bus_step_t steps [$], input bit idle_cycle, output string trace);
+    bus_step_t issued [$];
+    bus_step_t step;
+    int on_bus;
+    int in_data;
+    int next_step;
+    int id_reads;
+    int waits;
+    int response;
+    bit error_seen;
+    bit ready_seen;
+
+    trace = "";
+    ready_seen = 1'b0;
+    next_step = 0;
+    id_reads = 1;
+    issued.push_back(bus_step(1'b0, ADDR_ID, ID_VALUE, OKAY, 1'b1));
+    #1.0;
+    drive_step(issued[0]);
+    on_bus = 0;
+    in_data = -1;
+    error_seen = 1'b0;
+    waits = 0;
+
+    forever begin
+      @(posedge hclk);
+      if (hreadyout !== 1'b1) begin
+        if (in_data < 0) begin
+          report_error("hreadyout low after hresetn with no transfer in its data phase");
+          break;
+        end
+        if (hresp === 1'b1) begin
+          if (error_seen)
+            report_error($sformatf("ERROR response to %h has more than one low cycle", issued[in_data].address));
+          error_seen = 1'b1;
+        end else if (error_seen) begin
+          report_error($sformatf("hresp dropped inside the ERROR response to %h", issued[in_data].address));
+        end
+        waits++;
+        if (waits > 400) begin
+          report_error($sformatf("transfer to %h never completed after hresetn", issued[in_data].address));
+          break;
+        end
+        continue;
+      end
+
+      // Completion
+      if (in_data >= 0) begin
+        step = issued[in_data];
+        if (hresp === 1'b1 && !error_seen)
+          report_error($sformatf("ERROR response to %h without its first cycle", step.address));
+        if (hresp !== 1'b1 && error_seen)
+          report_error($sformatf("ERROR response to %h ends with OKAY", step.address));
+        response = hresp === 1'b1 ? ERROR : OKAY;
+        if (!step.poll && (in_data == 0 || issued[in_data - 1].poll)) trace = {trace, " "};
+        trace = {trace, response == OKAY ? "O" : "E"};
+        if (step.poll) begin
+          if (response == OKAY) begin
+            if (hrdata !== ID_VALUE) report_error($sformatf("ID reads %h after hresetn", hrdata));
+            ready_seen = 1'b1;
+          end else if (ready_seen) begin
+            report_error("ID read after hresetn: ERROR after the core-ready flag was back");
+          end
+        end else if (response != step.expected) begin
+          report_error($sformatf("%s %h after hresetn: %s, expected %s", transfer_name(step.write), step.address,
+                                 response_name(response), response_name(step.expected)));
+        end else if (!step.write && response == OKAY && hrdata !== step.data) begin
+          report_error($sformatf("read of %h after hresetn gives %h, expected %h", step.address, hrdata, step.data));
+        end
+      end
+
+      // Address phase taken at this edge
+      in_data = on_bus;
+      on_bus = -1;
+      error_seen = 1'b0;
+      waits = 0;
+      if (in_data >= 0 && issued[in_data].write) hwdata <= issued[in_data].data;
+
+      // Every address goes out 1 ns after the edge. Driven at the edge from
+      // a task, Verilator lets the slave's address register take the new
+      // haddr at that same edge.
+      #1.0;
+      if (idle_cycle ? in_data < 0 : in_data >= 0) begin
+        if (!ready_seen && id_reads < ID_READS_AFTER_RESET) begin
+          issued.push_back(bus_step(1'b0, ADDR_ID, ID_VALUE, OKAY, 1'b1));
+          id_reads++;
+          on_bus = issued.size() - 1;
+        end else if (next_step < steps.size()) begin
+          issued.push_back(steps[next_step]);
+          next_step++;
+          on_bus = issued.size() - 1;
+        end
+      end
+      if (on_bus >= 0) begin
+        drive_step(issued[on_bus]);
+      end else begin
+        hsel <= 1'b0;
+        htrans <= 2'b00;
+      end
+      if (in_data < 0 && on_bus < 0) break;
+    end
+    hsel <= 1'b0;
+    htrans <= 2'b00;
+    if (!ready_seen)
+      report_error($sformatf("no ID read answered OKAY in %0d reads after hresetn", id_reads));
+    if (next_step < steps.size()) report_error("transfers after hresetn cut short");
+  endtask
+
+  // CLOCK PHASE
+  realtime clk_edge_time = 0;
+
+  always @(posedge clk) clk_edge_time = $realtime;
+
+  // Waits for the hclk edge, among the next three, whose time after the last
+  // clk edge lies nearest to the middle of the given third of the clk period.
+  task automatic hclk_edge_in_clk_third(input int part);
+    real phase;
+    real target;
+    real distance;
+    real best;
+    int wait_edges;
+    @(posedge hclk);
+    phase = $realtime - clk_edge_time;
+    target = (part + 0.5) * period_ns / 3.0;
+    best = period_ns;
+    wait_edges = 0;
+    for (int k = 0; k < 3; k++) begin
+      distance = phase + k * hperiod_ns - target;
+      distance = distance - period_ns * $floor(distance / period_ns + 0.5);
+      if (distance < 0) distance = -distance;
+      if (distance < best) begin
+        best = distance;
+        wait_edges = k;
+      end
+    end
+    hclk_cycles(wait_edges);
+  endtask
+
+  // A word write to the table of engine 2 or 3 on the inactive page, with
+  // hresetn asserted 15 to 40 ns after the edge at which the slave takes its
+  // address phase and released on the first hclk edge at least two cycles
+  // later. The write's response is lost, and it may land or not. Each
+  // offset is run back to back and with an idle cycle between transfers,
+  // each from three points of the clk period, because the core takes the
+  // write at a clk edge and the slave sees its handshake at an hclk edge.
+  task automatic test_reset_table_bus();
+    logic [31:0] status;
+    int inactive;
+    int failing;
+    int offsets;
+    int failing_runs [2];
+    string failed_offsets;
+
+    read_value(ADDR_STATUS, status);
+    inactive = status[2] ? 0 : 1;
+    failing = 0;
+    offsets = 0;
+    failing_runs = '{0, 0};
+    failed_offsets = "";
+    for (int engine = 2; engine <= 3; engine++) begin
+      for (int offset = 15; offset <= 40; offset++) begin
+        string results;
+        bit offset_failed;
+        results = "";
+        offset_failed = 1'b0;
+        for (int idle_cycle = 0; idle_cycle < 2; idle_cycle++) begin
+          if (idle_cycle) results = {results, "; with an idle cycle"};
+          else results = {results, "back to back"};
+          for (int part = 0; part < 3; part++) begin
+            int errors_before;
+            int response;
+            logic [31:0] data;
+            logic [31:0] lines;
+            logic [31:0] exponent;
+            logic [31:0] new_exponent;
+            logic [31:0] address;
+            realtime asserted;
+            bus_step_t steps [$];
+            string trace;
+
+            errors_before = errors;
+            lines = 32'(random_range(30, 65535));
+            exponent = 32'(random_range(0, 15));
+            new_exponent = (exponent + 32'(random_range(1, 15))) % 16;
+            write_expect(ADDR_NEXT_LINES, lines, OKAY);
+            write_expect(ADDR_NEXT_EXPONENT, exponent, OKAY);
+            address = ADDR_TABLE + 32'h800 * engine + 32'h400 * inactive + 32'h21C;
+
+            bus_acquire();
+            hclk_edge_in_clk_third(part);
+            fork
+              ahb_transfer(1'b1, address, random_word(), SIZE_WORD, 1'b1, response, data);
+              begin
+                @(posedge hclk);
+                #(offset);
+                hresetn = 1'b0;
+                asserted = $realtime;
+                do @(posedge hclk); while ($realtime - asserted < 2.0 * hperiod_ns);
+                hresetn <= 1'b1;
+              end
+            join
+
+            steps.delete();
+            steps.push_back(bus_step(1'b0, ADDR_NEXT_LINES, lines, OKAY));
+            steps.push_back(bus_step(1'b1, ADDR_NEXT_EXPONENT, new_exponent, OKAY));
+            steps.push_back(bus_step(1'b0, ADDR_NEXT_EXPONENT, new_exponent, OKAY));
+            steps.push_back(bus_step(1'b0, ADDR_NEXT_LINES, lines, OKAY));
+            steps.push_back(bus_step(1'b0, 32'h030, 32'h0, ERROR));
+            steps.push_back(bus_step(1'b0, ADDR_NEXT_LINES, lines, OKAY));
+            transfers_after_bus_reset(steps, idle_cycle, trace);
+            bus_release();
+            if (response != LOST) report_error($sformatf("bench: table write to %h answered before hresetn", address));
+
+            if (errors > errors_before) begin
+              offset_failed = 1'b1;
+              failing_runs[idle_cycle]++;
+              trace = {trace, " FAIL"};
+            end
+            results = {results, " ", trace};
+            if (part < 2) results = {results, ","};
+            hclk_cycles(20);
+          end
+        end
+        offsets++;
+        if (offset_failed) begin
+          failing++;
+          failed_offsets = $sformatf("%s %0d:%0d", failed_offsets, engine, offset);
+        end
+        $display("hresetn %0d ns after a table write of engine %0d: %s", offset, engine, results);
+      end
+    end
+    if (failing > 0) failed_offsets = {" (engine:ns", failed_offsets, ")"};
+    $display("hresetn after a table write of engine 2 or 3: %0d of %0d offsets fail%s", failing, offsets,
+             failed_offsets);
+    $display("failing runs: %0d of %0d back to back, %0d of %0d with an idle cycle", failing_runs[0], 3 * offsets,
+             failing_runs[1], 3 * offsets);
+  endtask
+
   // ENGINE PROBES
   // The ports do not show when an engine's table takes a write, so the core
   // reset run places rst_n from the engines' own table-load flags.
@@ -1694,6 +1975,7 @@ module vardar_azc_tb;
       "reset_both": test_reset_both();
       "reset_random": test_reset_random();
       "lines": test_lines();
+      "reset_table_bus": test_reset_table_bus();
       "reset_table_core": test_reset_table_core();
       default: report_error({"unknown test ", test_name});
     endcase
