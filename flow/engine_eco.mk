@@ -23,8 +23,23 @@ engine-eco: $(ENGINE_BUILD)/eco.odb
 
 $(ENGINE_BUILD)/stamps/eco.inputs: $(ENGINE_BUILD)/route.odb $(ENGINE_ECO_SPEFS)
 
+# Each round reads the database and extraction of the one before. The ECO ends after the first
+# round that leaves nothing to repair, or after the last round allowed, whose misses sign-off
+# then reports.
+ENGINE_ECO_ROUNDS = 3
+
 $(ENGINE_BUILD)/eco.odb: $(ENGINE_BUILD)/stamps/eco.inputs
-	rm -f $@
-	ENGINE_ECO_PARASITICS=$(abspath $(ENGINE_ECO_PARASITICS)) QT_QPA_PLATFORM=offscreen \
-	    $(ENGINE_BACK_ORFS) run RUN_SCRIPT=$(abspath flow/tcl/engine_eco.tcl) RUN_LOG_NAME_STEM=engine_eco
-	test -s $@
+	rm -rf $@ $(ENGINE_BUILD)/eco_rounds
+	input=$(abspath $(ENGINE_BUILD)/route.odb); parasitics=$(abspath $(ENGINE_ECO_PARASITICS)); \
+	for round in $$(seq $(ENGINE_ECO_ROUNDS)); do \
+	    ENGINE_ECO_ROUND=$$round ENGINE_ECO_INPUT=$$input ENGINE_ECO_PARASITICS=$$parasitics QT_QPA_PLATFORM=offscreen \
+	        $(ENGINE_BACK_ORFS) run RUN_SCRIPT=$(abspath flow/tcl/engine_eco.tcl) RUN_LOG_NAME_STEM=engine_eco_round$$round \
+	        || exit 1; \
+	    last=$(ENGINE_BUILD)/eco_rounds/$$round; \
+	    test -s $$last/eco.odb || exit 1; \
+	    echo "eco round $$round: $$(cat $$last/verdict)"; \
+	    if [ "$$(cat $$last/verdict)" = clean ]; then break; fi; \
+	    input=$(abspath $$last/eco.odb); parasitics=$(abspath $$last); \
+	done; \
+	for kind in def v spef; do cp $$last/eco.$$kind $(ENGINE_BUILD)/eco.$$kind; done; \
+	cp $$last/eco.odb $@

@@ -1,19 +1,44 @@
 source [file join [file dirname [info script]] engine_common.tcl]
 source [file join [file dirname [info script]] engine_reports.tcl]
 source build/grade/grade.tcl
-engine_open $engine_build/route.odb
+
+# ROUNDS
+# Round 1 patches the routed database on sign-off's extraction of it. The nets that a round
+# routes again have no wires while it repairs, and sign-off read them up to 0.41 ns worse than
+# the round had (run R8). Each later round therefore repairs again on the extraction of the
+# round before, until one leaves nothing to repair. Only round 1 rebuilds the reset tree, keeps
+# out the table's corner and strengthens the macro pin drivers.
+set round $::env(ENGINE_ECO_ROUND)
+set stage eco_round$round
+set round_build $engine_build/eco_rounds/$round
+file mkdir $round_build
+engine_open $::env(ENGINE_ECO_INPUT)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 engine_read_constraints
 
-# SIGN-OFF PARASITICS
-# The last sign-off run's extraction, one file a corner. Nets that the ECO changes lose theirs.
+# PARASITICS
+# Sign-off's extraction of the routed database, or the last round's own, one file a corner. Nets
+# that the ECO changes lose theirs.
 set parasitics $::env(ENGINE_ECO_PARASITICS)
 foreach corner {slow fast} {
     read_spef -corner $corner $parasitics/$grade_corner($corner).spef
 }
-engine_stage_report eco_start
+engine_stage_report ${stage}_start
+
+# Sign-off scales the extracted capacitance of each corner by the unit of its SPEF. The ECO's own
+# extraction takes the same units.
+proc spef_cap_unit {file} {
+    set stream [open $file]
+    set header [read $stream 2000]
+    close $stream
+    if {![regexp -line {^\*C_UNIT\s+(\S+)\s+PF\s*$} $header -> unit]} { error "$file: no C_UNIT in PF" }
+    return $unit
+}
+foreach corner {slow fast} {
+    set cap_unit($corner) [spef_cap_unit $parasitics/$grade_corner($corner).spef]
+}
 
 # ROUTING LAYERS
 # As in the route stage
@@ -40,6 +65,16 @@ foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     dict set nets_before [$net getName] [net_pins $net]
 }
+
+proc macro_pin_driver {pin} {
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+    if {$driver eq ""} { return NULL }
+    sta::sta_to_db_inst [get_cells -of_objects $driver]
+}
+set strong [[ord::get_db] findMaster sg13g2_buf_8]
+set displaced {}
+
+if {$round == 1} {
 
 # RESET TREE
 # repair_design had buffered rst_n at placement in a chain of sg13g2_buf_1, behind a hold delay
@@ -143,14 +178,8 @@ puts "nwell keep-out: [llength $displaced] cells to move: $displaced"
 # wire with sg13g2_buf_1 sized for no wire at all (the new net has no parasitics), which made a
 # bank's B_WEN worse in a first try, so the drivers get sg13g2_buf_8 ahead of it.
 # A pin that hangs straight on a flop or a logic gate gets a buffer of its own beside it.
-set strong [[ord::get_db] findMaster sg13g2_buf_8]
 set resized 0
 set buffered 0
-proc macro_pin_driver {pin} {
-    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
-    if {$driver eq ""} { return NULL }
-    sta::sta_to_db_inst [get_cells -of_objects $driver]
-}
 foreach pin [get_pins -of_objects [get_cells *u_macro] -filter "direction==input"] {
     if {[get_property $pin slew_max] < 0.5} continue
     set inst [macro_pin_driver $pin]
@@ -171,11 +200,14 @@ foreach pin [get_pins -of_objects [get_cells *u_macro] -filter "direction==input
     incr buffered
 }
 puts "macro pins: $resized drivers resized to sg13g2_buf_8, $buffered buffers beside the pins"
+}
 
 # REPAIR
-# The new and changed nets have no parasitics (EST-0027): they are short, and the rest is timed
-# on sign-off's extraction.
-repair_design -match_cell_footprint
+# The new and changed nets have no parasitics (EST-0027), and the rest is timed on extracted
+# wires. Later rounds may resize across footprints: their few changed cells are legalized with
+# the rest locked, and round 1 leaves no same-footprint size on the paths that it missed.
+set footprint [expr {$round == 1 ? "-match_cell_footprint" : ""}]
+repair_design {*}$footprint
 
 # repair_design's own buffers in front of a macro pin are sized for no wire at all, and one of
 # them left a table input at 0.60 ns in sign-off, so they are made strong as well.
@@ -189,9 +221,9 @@ foreach pin [get_pins -of_objects [get_cells *u_macro] -filter "direction==input
 }
 puts "macro pins: $resized new repair buffers resized to sg13g2_buf_8"
 if {[sta::worst_slack -max -scene slow] < 0} {
-    repair_timing -setup -repair_tns 100 -match_cell_footprint
+    repair_timing -setup -repair_tns 100 {*}$footprint
 }
-repair_timing -hold -hold_margin 0.05 -match_cell_footprint
+repair_timing -hold -hold_margin 0.05 {*}$footprint
 
 # HOLD LEFTOVERS
 # A delay cell in front of each endpoint that repair_timing left, where setup has room for it.
@@ -259,7 +291,7 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed nets to route again"
 
-global_route -end_incremental -congestion_report_file $engine_reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $engine_reports/${stage}_congestion.rpt
 
 # FILL
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
@@ -267,37 +299,60 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
-detailed_route -output_drc $engine_reports/eco_drc.rpt -verbose 1
+detailed_route -output_drc $engine_reports/${stage}_drc.rpt -verbose 1
 
 # Antenna rounds as in the route stage
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
     remove_fillers
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     global_connect
-    detailed_route -output_drc $engine_reports/eco_drc.rpt -verbose 1
+    detailed_route -output_drc $engine_reports/${stage}_drc.rpt -verbose 1
 }
 set drc 0
-if {[file exists $engine_reports/eco_drc.rpt]} {
-    set markers [open $engine_reports/eco_drc.rpt]
+if {[file exists $engine_reports/${stage}_drc.rpt]} {
+    set markers [open $engine_reports/${stage}_drc.rpt]
     set drc [regexp -all -line {^\s*violation type:} [read $markers]]
     close $markers
 }
-check_antennas -report_file $engine_reports/eco_antenna.rpt
+check_antennas -report_file $engine_reports/${stage}_antenna.rpt
 global_connect
 engine_check_supplies
 
 # OUTPUTS
 # The database and the DEF are written before extraction, which drops the router's patches.
-write_db $engine_build/eco_partial.odb
-write_def $engine_build/eco.def
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $engine_build/eco.v
+write_db $round_build/eco_partial.odb
+write_def $round_build/eco.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $round_build/eco.v
 
 # TIMING FROM EXTRACTED WIRES
+# One file a corner with sign-off's capacitance unit, which the next round reads.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $engine_build/eco.spef
-read_spef $engine_build/eco.spef
-engine_stage_report eco drc $drc
+write_spef $round_build/eco.spef
+set stream [open $round_build/eco.spef]
+set extracted [read $stream]
+close $stream
+foreach corner {slow fast} {
+    set file $round_build/$grade_corner($corner).spef
+    if {[regsub -line {^\*C_UNIT 1 PF$} $extracted "*C_UNIT $cap_unit($corner) PF" scaled] != 1} {
+        error "eco.spef: no C_UNIT of 1 PF"
+    }
+    set stream [open $file w]
+    puts -nonewline $stream $scaled
+    close $stream
+    read_spef -corner $corner $file
+}
+engine_stage_report $stage drc $drc
 
-file rename -force $engine_build/eco_partial.odb $engine_build/eco.odb
+# A round that leaves no setup, hold, slew or capacitance miss ends the ECO.
+utl::teeStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set electrical [regexp {VIOLATED} [utl::teeStringEnd]]
+set clean [expr {[sta::worst_slack -max -scene slow] >= 0 && [sta::worst_slack -min -scene fast] >= 0
+                 && [sta::worst_slack -min -scene slow] >= 0 && !$electrical}]
+set stream [open $round_build/verdict w]
+puts $stream [expr {$clean ? "clean" : "open"}]
+close $stream
+
+file rename -force $round_build/eco_partial.odb $round_build/eco.odb
