@@ -24,12 +24,12 @@ engine-eco: $(ENGINE_BUILD)/eco.odb
 $(ENGINE_BUILD)/stamps/eco.inputs: $(ENGINE_BUILD)/route.odb $(ENGINE_ECO_SPEFS)
 
 # Each round reads the database and extraction of the one before. The ECO ends after the first
-# round that leaves nothing to repair, or after the last round allowed, whose misses sign-off
-# then reports.
+# round that leaves nothing to repair. Otherwise it keeps the round with the best setup slack,
+# whose misses sign-off then reports.
 ENGINE_ECO_ROUNDS = 3
 
 $(ENGINE_BUILD)/eco.odb: $(ENGINE_BUILD)/stamps/eco.inputs
-	rm -rf $@ $(ENGINE_BUILD)/eco_rounds
+	rm -rf $@ $(ENGINE_BUILD)/eco_rounds $(ENGINE_BUILD)/reports/eco_round*
 	input=$(abspath $(ENGINE_BUILD)/route.odb); parasitics=$(abspath $(ENGINE_ECO_PARASITICS)); \
 	for round in $$(seq $(ENGINE_ECO_ROUNDS)); do \
 	    ENGINE_ECO_ROUND=$$round ENGINE_ECO_INPUT=$$input ENGINE_ECO_PARASITICS=$$parasitics QT_QPA_PLATFORM=offscreen \
@@ -41,5 +41,13 @@ $(ENGINE_BUILD)/eco.odb: $(ENGINE_BUILD)/stamps/eco.inputs
 	    if [ "$$(cat $$last/verdict)" = clean ]; then break; fi; \
 	    input=$(abspath $$last/eco.odb); parasitics=$(abspath $$last); \
 	done; \
+	if [ "$$(cat $$last/verdict)" != clean ]; then \
+	    best=$$(for summary in $(ENGINE_BUILD)/reports/eco_round*_summary.txt; do \
+	        case $$summary in *_start_summary.txt) continue;; esac; \
+	        echo "$$(awk '$$1 == "setup_wns_slow_ns" {print $$2}' $$summary) $$(basename $$summary _summary.txt)"; \
+	    done | sort -g | tail -1 | sed 's/.*eco_round//'); \
+	    echo "eco: no round is clean, round $$best has the best setup slack"; \
+	    last=$(ENGINE_BUILD)/eco_rounds/$$best; \
+	fi; \
 	for kind in def v spef; do cp $$last/eco.$$kind $(ENGINE_BUILD)/eco.$$kind; done; \
 	cp $$last/eco.odb $@

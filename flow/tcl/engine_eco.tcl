@@ -204,10 +204,10 @@ puts "macro pins: $resized drivers resized to sg13g2_buf_8, $buffered buffers be
 
 # REPAIR
 # The new and changed nets have no parasitics (EST-0027), and the rest is timed on extracted
-# wires. Later rounds may resize across footprints: their few changed cells are legalized with
-# the rest locked, and round 1 leaves no same-footprint size on the paths that it missed.
-set footprint [expr {$round == 1 ? "-match_cell_footprint" : ""}]
-repair_design {*}$footprint
+# wires. Sizing keeps to each cell's footprint, so that no cell moves and every net keeps its
+# wires. Later rounds size alone: a buffer that round 1 inserts is timed without its wires, and
+# sign-off read such nets up to 0.41 ns worse than round 1 had (run R8).
+repair_design -match_cell_footprint
 
 # repair_design's own buffers in front of a macro pin are sized for no wire at all, and one of
 # them left a table input at 0.60 ns in sign-off, so they are made strong as well.
@@ -220,10 +220,14 @@ foreach pin [get_pins -of_objects [get_cells *u_macro] -filter "direction==input
     incr resized
 }
 puts "macro pins: $resized new repair buffers resized to sg13g2_buf_8"
-if {[sta::worst_slack -max -scene slow] < 0} {
-    repair_timing -setup -repair_tns 100 {*}$footprint
+if {$round == 1 && [sta::worst_slack -max -scene slow] < 0} {
+    repair_timing -setup -repair_tns 100 -match_cell_footprint
 }
-repair_timing -hold -hold_margin 0.05 {*}$footprint
+if {$round > 1 && [sta::worst_slack -max -scene slow] < 0.1} {
+    repair_timing -setup -repair_tns 100 -setup_margin 0.1 -match_cell_footprint -skip_buffering -skip_gate_cloning \
+        -skip_buffer_removal -skip_pin_swap
+}
+repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 
 # HOLD LEFTOVERS
 # A delay cell in front of each endpoint that repair_timing left, where setup has room for it.
