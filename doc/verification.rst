@@ -6,7 +6,9 @@ The block is checked at its ports by one self-checking testbench,
 It drives ``line_*`` and AHB-Lite as the frame-memory controller and the CPU
 would, takes pixels with or without back-pressure, and compares every pixel,
 ``pixel_last`` and ``pixel_exponent`` with a stream that the reference model
-has computed beforehand. The bench does not look inside ``dut``.
+has computed beforehand. The bench looks inside ``dut`` only to place
+``rst_n`` in the engines' table-load cycles (``+test=reset_table_core``), and
+the table wrapper's own check watches the macro's inputs.
 
 Reference model and cases
 -------------------------
@@ -204,7 +206,12 @@ Results
 -------
 
 On the RTL of the C1E build, the bench check of the C1E sign-off passes all
-twelve runs and gives the two throughput figures quoted below. The tile, pixel
+twelve runs and gives the two throughput figures quoted below. The two
+table-write reset runs were added later, and their rows are from ``make
+bench`` on the RTL with the mended crossing and table write flags, where all
+fourteen runs pass. On the RTL before that mend, ``+test=reset_table_bus``
+failed 33 of its 52 offsets and ``+test=reset_table_core`` and
+``+test=reset_core`` stopped on the table wrapper's input timing check. The tile, pixel
 and cycle counts in the table are from ``make bench`` (Verilator, ``clk`` at
 10 ns) on the RTL of the first complete top, which is without the skid register
 on ``pixel_ready`` (run T3). They have not been taken again on the later RTL.
@@ -265,6 +272,14 @@ Each run takes 0.2 to 0.5 s of wall time, and all twelve together about 3 s.
      - pass
      - 18, 2,239
      - 48,603
+   * - ``test=reset_table_bus``
+     - pass, 0 of 52 offsets fail (312 resets)
+     - 0, 0
+     - 48,568
+   * - ``test=reset_table_core``
+     - pass
+     - 40, 5,085
+     - 219,262
 
 The workload run prints ``FIGURE line_cycles 1680`` and ``FIGURE
 last_tile_cycles 960``. A swath line therefore takes 9 x 1,680 + 960 = 16,080
@@ -303,6 +318,19 @@ Not covered
   back) and as the LINES = 32,798 tile that a reset ends after 135 output
   lines. No tile runs to the end of more than 164 lines.
 - ``test_mode``, ``scan_en`` and the scan chains are held at 0.
+- The bench does not count ``$error`` messages. Verilator stops at the first
+  one, so the run ends without ``BENCH PASS`` and fails, but a run with a
+  raised error limit (``+verilator+error+limit``) would end ``BENCH PASS``
+  after a failed assertion. The four-state check ignores them too, and its
+  reset starts before the first ``clk`` edge, so the table wrapper's input
+  timing check never acts there.
+- ``+test=reset_table_core`` shows "old or new value, whole" only for engine
+  0. No case has a second expected stream for engines 1 to 3, so their write
+  puts a word's own value back.
+- The faults of ``+test=reset_table_bus`` show only with some phases of the
+  write against ``clk`` and mostly with an idle cycle between transfers,
+  which is why the run sweeps both. Back-to-back transfers alone failed in 5
+  of 156 cases on the RTL before the mend.
 
 Surviving mutants
 -----------------
