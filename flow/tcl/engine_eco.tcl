@@ -220,6 +220,29 @@ foreach pin [get_pins -of_objects [get_cells *u_macro] -filter "direction==input
     incr resized
 }
 puts "macro pins: $resized new repair buffers resized to sg13g2_buf_8"
+
+# MACRO OUTPUTS
+# repair_design leaves a macro output over its capacitance limit as it is, and sizing its loads
+# took the table's A_DOUT[21] to 66.4 fF against 64 fF (run R9). Such an output gets a
+# sg13g2_buf_8 beside its pin, which then drives the net.
+utl::teeStringBegin
+report_check_types -max_capacitance -violators
+set report [utl::teeStringEnd]
+set buffered 0
+foreach {line name} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $report] {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    if {[get_property $pin direction] ne "output"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isBlock]} continue
+    set box [$iterm getBBox]
+    set macro_box [[$iterm getInst] getBBox]
+    set outward [expr {[$box yMin] < ([$macro_box yMin] + [$macro_box yMax]) / 2 ? -4 : 4}]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu + $outward}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] -location $location \
+        -buffer_name macro_output_buffer -net_name macro_output
+    incr buffered
+}
+puts "macro outputs: $buffered buffers beside pins over their capacitance limit"
 if {$round == 1 && [sta::worst_slack -max -scene slow] < 0} {
     repair_timing -setup -repair_tns 100 -match_cell_footprint
 }
