@@ -228,12 +228,14 @@ puts "macro pins: $resized new repair buffers resized to sg13g2_buf_8"
 utl::teeStringBegin
 report_check_types -max_capacitance -violators
 set report [utl::teeStringEnd]
-set buffered 0
+set over {}
 foreach {line name} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $report] {
-    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
-    if {[get_property $pin direction] ne "output"} continue
+    lappend over $name
+}
+set buffered 0
+foreach pin [get_pins -of_objects [get_cells *u_macro] -filter "direction==output"] {
+    if {[get_full_name $pin] ni $over} continue
     set iterm [sta::sta_to_db_pin $pin]
-    if {![[[$iterm getInst] getMaster] isBlock]} continue
     set box [$iterm getBBox]
     set macro_box [[$iterm getInst] getBBox]
     set outward [expr {[$box yMin] < ([$macro_box yMin] + [$macro_box yMax]) / 2 ? -4 : 4}]
