@@ -14,6 +14,35 @@ proc top_open {database} {
     set_dont_use $::env(DONT_USE_CELLS)
     top_read_constraints
     source $::env(PLATFORM_DIR)/setRC.tcl
+    top_signoff_rc
+}
+
+# ESTIMATES AT SIGN-OFF'S RC
+# Sign-off extracts with the nominal rules and times the slow corner at 1.12 times the
+# capacitance and the fast corner at 0.88 times, with 20 ohms a cut on Via1 to Via4, 4 on TopVia1
+# and 2.2 on TopVia2. The platform's estimates take the nominal capacitance and a tenth of those
+# cut resistances, which the long wires of the row channel feel most. Each corner's estimates
+# therefore take sign-off's factor and cuts.
+proc top_signoff_rc {} {
+    set factors [dict create slow 1.12 fast 0.88]
+    set cuts [dict create Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2]
+    set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
+    set commands [read $stream]
+    close $stream
+    foreach corner $::env(CORNERS) {
+        set factor [dict get $factors $corner]
+        foreach {line layer resistance capacitance} [regexp -all -inline -line \
+                {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)$} $commands] {
+            set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+        }
+        foreach {line kind resistance capacitance} [regexp -all -inline -line \
+                {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)$} $commands] {
+            set_wire_rc -corner $corner -$kind -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+        }
+        dict for {via ohms} $cuts {
+            set_layer_rc -corner $corner -via $via -resistance [expr {$ohms / 1000.0}]
+        }
+    }
 }
 
 # Any warning while the SDC is read (a name that matches nothing, an empty list) stops the stage.
