@@ -6,9 +6,8 @@ The block is checked at its ports by one self-checking testbench,
 It drives ``line_*`` and AHB-Lite as the frame-memory controller and the CPU
 would, takes pixels with or without back-pressure, and compares every pixel,
 ``pixel_last`` and ``pixel_exponent`` with a stream that the reference model
-has computed beforehand. The bench looks inside ``dut`` only to place
-``rst_n`` in the engines' table-load cycles (``+test=reset_table_core``), and
-the table wrapper's own check watches the macro's inputs.
+has computed beforehand. The bench does not look inside ``dut``. The table
+wrapper's own check watches the macro's inputs.
 
 Reference model and cases
 -------------------------
@@ -173,19 +172,27 @@ Runs
        the ``clk`` period (312 resets). The run prints the failing offsets.
      - Resets (``hresetn`` alone), Transfers and errors
    * - ``+test=reset_table_core``
-     - ``rst_n`` at 8 cycles asserted 0.2, 0.5, 1, 5 and 9.3 ns into a
-       table-load cycle of each engine. The run finds that cycle from the
-       engine's ``table_load`` flag inside ``dut``, since the ports do not
-       show it. After an access in the first ``hclk`` cycle after release and
-       the reset STATUS, a tile reads the table back. Engine 0 takes the race
-       word of ``reset_0``, where OKAY requires the new word and ERROR allows
-       either. Engines 1 to 3 take a word of the next tile's own table
-       (``widths_5``, ``tableload_1``) with its own value, so the tile must
-       match its reference. In every run, the table wrapper checks that the
-       macro's ``A_WEN``, ``A_ADDR``, ``A_BM`` and ``A_DIN`` change only at a
-       rising edge of ``clk``, and ``A_MEN`` too, except that it may fall
-       while ``A_WEN`` is low. A change between edges is an error that stops
-       the run.
+     - ``rst_n`` at 8 cycles after a word write to the table of each engine,
+       with the write started in each third of the ``clk`` period. ``rst_n``
+       falls 0.2, 0.5, 1, 5 and 9.3 ns after each ``clk`` edge from the 4th
+       after the edge at which the slave takes the address phase to the 2nd
+       after the response of an undisturbed write, which the run measures
+       for each engine first. The core acknowledges a table write only after
+       the engine's macro has taken it, so all 15 writes of the last edge
+       must get OKAY, and the sweep has then passed the table-load cycle at
+       each phase. No write may be lost. An access in the first ``hclk``
+       cycle after each release and the reset STATUS follow. Engine 0 takes
+       the race word of ``reset_0``, whose old value is written back before
+       each edge, and a tile after the edge reads it. An OKAY among the
+       edge's 15 writes requires the new word, and ERROR alone allows either.
+       Engines 1 to 3 take words of the next tile's own table (``widths_5``,
+       ``tableload_1``) with their own values, so a wrong write stays in the
+       table, and one tile after each engine's sweep must match its
+       reference. In every run, the table wrapper checks that the macro's
+       ``A_WEN``, ``A_ADDR``, ``A_BM`` and ``A_DIN`` change only at a rising
+       edge of ``clk``, and ``A_MEN`` too, except that it may fall while
+       ``A_WEN`` is low. A change between edges is an error that stops the
+       run.
      - Resets (``rst_n`` alone)
    * -
      - Read-after-reset rule for each reset above. The first access after
@@ -216,6 +223,7 @@ and cycle counts in the table are from ``make bench`` (Verilator, ``clk`` at
 10 ns) on the RTL of the first complete top, which is without the skid register
 on ``pixel_ready`` (run T3). They have not been taken again on the later RTL.
 Each run takes 0.2 to 0.5 s of wall time, and all twelve together about 3 s.
+``+test=reset_table_core`` takes 0.5 s.
 
 .. list-table::
    :header-rows: 1
@@ -278,8 +286,8 @@ Each run takes 0.2 to 0.5 s of wall time, and all twelve together about 3 s.
      - 48,568
    * - ``test=reset_table_core``
      - pass
-     - 40, 5,085
-     - 219,262
+     - 32, 1,077
+     - 138,430
 
 The workload run prints ``FIGURE line_cycles 1680`` and ``FIGURE
 last_tile_cycles 960``. A swath line therefore takes 9 x 1,680 + 960 = 16,080
@@ -294,6 +302,14 @@ ERROR and OKAY at 8 ``hclk`` cycles into the write, and the ``hresetn`` sweep
 loses the response up to 10 cycles in. In the 40-cycle ``rst_n`` sweep,
 writes that the reset hits 1 to 4 ``hclk`` cycles into the transfer get
 ERROR, and later ones get OKAY.
+
+On the RTL before the mend, the table wrapper's check stops
+``+test=reset_table_core`` at ``clk`` edge 7 of engine 0. With Verilator's
+error limit raised, the check fires in exactly 15 writes of each engine e, one
+for each phase and offset. They lie at edge 7 + e for writes started in two of
+the thirds of the period and at edge 8 + e for the other, which places the
+engines' table-load cycles. On the mended RTL the first OKAY comes at edge
+8 + e.
 
 A table write takes about 17 ``clk`` cycles from address phase to response.
 A full load of the pages of all four engines (840 writes) therefore needs
@@ -327,6 +343,10 @@ Not covered
 - ``+test=reset_table_core`` shows "old or new value, whole" only for engine
   0. No case has a second expected stream for engines 1 to 3, so their write
   puts a word's own value back.
+- For engines 1 to 3, ``+test=reset_table_core`` reads the table back once,
+  after the engine's 195 to 240 writes. A wrong write is found there only in
+  an entry of page 0 that the tile reads, and the tile does not tell which
+  write made it.
 - The faults of ``+test=reset_table_bus`` show only with some phases of the
   write against ``clk`` and mostly with an idle cycle between transfers,
   which is why the run sweeps both. Back-to-back transfers alone failed in 5

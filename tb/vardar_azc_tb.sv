@@ -1848,21 +1848,6 @@ module vardar_azc_tb;
              failing_runs[1], 3 * offsets);
   endtask
 
-  // ENGINE PROBES
-  // The ports do not show when an engine's table takes a write, so the core
-  // reset run places rst_n from the engines' own table-load flags.
-  logic [3:0] engine_table_load;
-
-  assign engine_table_load = {dut.u_engine3.table_load, dut.u_engine2.table_load, dut.u_engine1.table_load,
-                              dut.u_engine0.table_load};
-
-  task automatic wait_table_load(input int engine, output bit found);
-    longint limit;
-    limit = cycle + 200;
-    wait (engine_table_load[engine] === 1'b1 || cycle > limit);
-    found = engine_table_load[engine] === 1'b1;
-  endtask
-
   // A word of the table of engine e on page 0 that the tile in slot reads
   function automatic int table_word_of(input int slot, input int engine, input int pick);
     int words [$];
@@ -1872,12 +1857,50 @@ module vardar_azc_tb;
     return words[(7 * pick + 3) % words.size()];
   endfunction
 
-  // rst_n at its minimum length, asserted at five points of a table-load
-  // cycle of each engine. Engine 0 takes the race word of reset_0, so OKAY
-  // requires the new word in the next tile and ERROR allows either. Engines
-  // 1 to 3 take a word of the next tile's own table with its own value, so
-  // the tile must match its reference whatever the outcome. A short tile on
-  // page 1 after each check frees page 0 for the next write.
+  // clk edges from the address phase of an undisturbed table write to its
+  // response
+  task automatic table_write_edges(input logic [31:0] address, input logic [31:0] value, output int edges);
+    int response;
+    logic [31:0] data;
+    bus_acquire();
+    @(posedge hclk);
+    ahb_transfer(1'b1, address, value, SIZE_WORD, 1'b1, response, data);
+    bus_release();
+    if (response != OKAY)
+      report_error($sformatf("undisturbed table write to %h: %s", address, response_name(response)));
+    edges = int'($ceil((ahb_response_time - ahb_address_time) / period_ns));
+  endtask
+
+  // Runs the tile whose table is on page 0, then a short tile on page 1 to
+  // free page 0 again.
+  task automatic read_back_table(input int tile);
+    int flip;
+    write_settings(tile);
+    commit(tile);
+    wait_done(tile);
+
+    wait_started();
+    load_tile("reset_1", flip);
+    write_table(flip, next_page);
+    write_settings(flip);
+    commit(flip);
+    wait_done(flip);
+  endtask
+
+  // rst_n at its minimum length after a table write of each engine, with
+  // the write started in each third of the clk period. rst_n falls 0.2,
+  // 0.5, 1, 5 and 9.3 ns after each clk edge from the 4th after the address
+  // phase to the 2nd after the response of an undisturbed write. The core
+  // acknowledges a table write only after the engine's macro has taken it,
+  // so all 15 cases of the last edge must get OKAY, and the sweep then has
+  // passed the table-load cycle at every phase.
+  //
+  // Engine 0 takes the race word of reset_0, whose old value is written
+  // back before each edge, and a tile after the edge reads it. An OKAY
+  // among the edge's cases requires the new word, and ERROR alone allows
+  // either. Engines 1 to 3 take words of the next tile's own table with
+  // their own values, so a wrong write stays in the table, and one tile at
+  // the end of the sweep must match its reference.
   task automatic test_reset_table_core();
     string names [4] = '{"reset_0", "widths_5", "tableload_1", "tableload_1"};
     real offsets [5];
@@ -1886,66 +1909,87 @@ module vardar_azc_tb;
     offsets = '{0.2, 0.5, 1.0, 5.0, period_ns - 0.7};
     loaded = "";
     for (int engine = 0; engine < 4; engine++) begin
-      for (int k = 0; k < 5; k++) begin
-        int tile;
-        int flip;
-        int slot;
-        int w;
-        int response;
-        bit found;
-        logic [31:0] data;
-        logic [31:0] address;
-        logic [31:0] value;
+      int tile;
+      int slot;
+      int w;
+      int last_edge;
 
-        load_tile(names[engine], tile);
-        slot = tile % 2;
-        if (engine == 0 || loaded != names[engine]) write_table(tile, 0);
-        loaded = names[engine];
-        if (engine == 0) begin
-          address = tile_race_address[slot];
-          value = tile_race_data[slot];
-        end else begin
-          w = table_word_of(slot, engine, k);
-          if (w < 0) $fatal(1, "%s has no table word of engine %0d", names[engine], engine);
-          address = tile_mem[tile_write_base[slot] + 2 * w];
-          value = tile_mem[tile_write_base[slot] + 2 * w + 1];
+      load_tile(names[engine], tile);
+      slot = tile % 2;
+      if (loaded != names[engine]) write_table(tile, 0);
+      loaded = names[engine];
+      w = table_word_of(slot, engine, 0);
+      if (w < 0) $fatal(1, "%s has no table word of engine %0d", names[engine], engine);
+      table_write_edges(tile_mem[tile_write_base[slot] + 2 * w], tile_mem[tile_write_base[slot] + 2 * w + 1],
+                        last_edge);
+      last_edge += 2;
+      $display("table write of engine %0d answered %0d clk edges after its address phase", engine, last_edge - 2);
+
+      for (int edge_count = 4; edge_count <= last_edge; edge_count++) begin
+        int okay_count;
+        string results;
+
+        if (engine == 0 && edge_count > 4) begin
+          load_tile(names[engine], tile);
+          slot = tile % 2;
+          write_table(tile, 0);
         end
+        okay_count = 0;
+        results = "";
+        for (int part = 0; part < 3; part++) begin
+          results = {results, part > 0 ? ", " : ""};
+          for (int point = 0; point < 5; point++) begin
+            int response;
+            logic [31:0] data;
+            logic [31:0] address;
+            logic [31:0] value;
+            realtime address_edge;
 
-        bus_acquire();
-        @(posedge hclk);
-        fork
-          ahb_transfer(1'b1, address, value, SIZE_WORD, 1'b1, response, data);
-          begin
-            wait_table_load(engine, found);
-            if (found) begin
-              #(offsets[k]);
-              assert_core_reset();
-              #(8 * period_ns);
-              release_core_reset();
+            if (engine == 0) begin
+              address = tile_race_address[slot];
+              value = tile_race_data[slot];
             end else begin
-              report_error($sformatf("table write to %h: no table-load cycle in engine %0d", address, engine));
+              w = table_word_of(slot, engine, 15 * edge_count + 5 * part + point);
+              address = tile_mem[tile_write_base[slot] + 2 * w];
+              value = tile_mem[tile_write_base[slot] + 2 * w + 1];
             end
+
+            bus_acquire();
+            hclk_edge_in_clk_third(part);
+            fork
+              ahb_transfer(1'b1, address, value, SIZE_WORD, 1'b1, response, data);
+              begin
+                @(posedge hclk);
+                address_edge = $realtime;
+                clk_cycles(edge_count);
+                #(offsets[point]);
+                assert_core_reset();
+                #(8 * period_ns);
+                release_core_reset();
+              end
+            join
+            if (ahb_address_time != address_edge)
+              report_error($sformatf("bench: table write to %h not taken at the first hclk edge", address));
+            if (response == LOST) report_error($sformatf("table write to %h lost in rst_n", address));
+            forget_tiles();
+            access_after_core_reset(point % 2 ? 32'h1 : 32'h3);
+            read_expect(ADDR_STATUS, 32'h00000004);
+            if (response == OKAY) okay_count++;
+            results = {results, response == OKAY ? "O" : response == ERROR ? "E" : "L"};
           end
-        join
-        if (response == LOST) report_error($sformatf("table write to %h lost in rst_n", address));
-        forget_tiles();
-        access_after_core_reset(k % 2 ? 32'h1 : 32'h3);
-        read_expect(ADDR_STATUS, 32'h00000004);
+        end
+        if (edge_count == last_edge && okay_count != 15)
+          report_error($sformatf("sweep of engine %0d ends before its table write is done: %0d of 15 OKAY at edge %0d",
+                                 engine, okay_count, edge_count));
 
-        if (engine == 0) variant_rule[tile] = response == OKAY ? CHANGED_ONLY : EITHER;
-        write_settings(tile);
-        commit(tile);
-        wait_done(tile);
-
-        wait_started();
-        load_tile("reset_1", flip);
-        write_table(flip, next_page);
-        write_settings(flip);
-        commit(flip);
-        wait_done(flip);
-        $display("rst_n %0.1f ns into a table-load cycle of engine %0d, word %h: %s", offsets[k], engine, address,
-                 response_name(response));
+        if (engine == 0) begin
+          variant_rule[tile] = okay_count > 0 ? CHANGED_ONLY : EITHER;
+          read_back_table(tile);
+        end
+        $display("rst_n after clk edge %0d of a table write of engine %0d, by third: %s", edge_count, engine,
+                 results);
       end
+      if (engine > 0) read_back_table(tile);
     end
   endtask
 
