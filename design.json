@@ -69,9 +69,7 @@
       "+test=reset_both +seed=1",
       "+test=reset_random +seed=1",
       "+test=reset_random +seed=2",
-      "+test=lines",
-      "+test=reset_table_bus",
-      "+test=reset_table_core"
+      "+test=lines"
     ]
   },
   "spec": "doc/plan.rst",

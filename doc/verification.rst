@@ -61,6 +61,11 @@ pixel as it is taken. Beside the pixel check, the bench checks at each
 - during ``hresetn``, ``hreadyout`` is high, ``hresp`` is OKAY and ``irq`` is
   low.
 
+In every run, the table wrapper checks that the macro's ``A_WEN``,
+``A_ADDR``, ``A_BM`` and ``A_DIN`` change only at a rising edge of ``clk``,
+and ``A_MEN`` too, except that it may fall while ``A_WEN`` is low. A change
+between edges is an error that stops the run.
+
 Each run has a watchdog of 3 ms and a bound on each wait. The last line is
 ``BENCH PASS`` only when no check has failed, otherwise ``BENCH FAIL`` with the
 first failure. Each run also prints the tiles and pixels that it checked.
@@ -128,6 +133,26 @@ Runs
        must be answered within 7 ``hclk`` cycles of the assertion (3 for the
        core-ready flag, 1 for the slave, 2 for ERROR, 1 to sample it), long
        before the release, and the register must read its reset value.
+
+       The run ends with the table-write ``rst_n`` sweep, after a short tile
+       that frees page 0 if needed. ``rst_n`` is held for 8 cycles after a
+       word write to the table of each engine, with the write started in
+       each third of the ``clk`` period. ``rst_n`` falls 0.2, 0.5, 1, 5 and
+       9.3 ns after each ``clk`` edge from the 4th after the edge at which
+       the slave takes the address phase to the 2nd after the response of an
+       undisturbed write, which the sweep measures for each engine first.
+       The core acknowledges a table write only after the engine's macro has
+       taken it, so all 15 writes of the last edge must get OKAY, and the
+       sweep has then passed the table-load cycle at each phase. No write
+       may be lost. An access in the first ``hclk`` cycle after each release
+       and the reset STATUS follow. Engine 0 takes the race word of
+       ``reset_0``, whose old value is written back before each edge, and a
+       tile after the edge reads it. An OKAY among the edge's 15 writes
+       requires the new word, and ERROR alone allows either. Engines 1 to 3
+       take words of the next tile's own table (``widths_5``,
+       ``tableload_1``) with their own values, so a wrong write stays in the
+       table, and one tile after each engine's sweep must match its
+       reference.
      - Resets (``rst_n`` alone)
    * - ``+test=reset_bus``
      - ``hresetn`` for 2 to 9 cycles in the middle of a 200-bin tile and of
@@ -136,7 +161,21 @@ Runs
        were. Then ``hresetn`` at 2 cycles asserted in each of 12 ``hclk``
        cycles of a table write. An access goes in the first ``hclk`` cycle
        after every release.
-     - Resets (``hresetn`` alone)
+
+       The run ends with the table-write ``hresetn`` sweep. A word write
+       goes to the table of engine 2 or 3 on the inactive page, with
+       ``hresetn`` asserted 15 to 40 ns (1 ns steps) after the edge at which
+       the slave takes the write's address phase, and released on the first
+       ``hclk`` edge at least 2 cycles later. From the first cycle after the
+       release, ID is read until it answers OKAY, then ``NEXT_LINES`` is
+       read, ``NEXT_EXPONENT`` written and read, ``NEXT_LINES`` read, the
+       unmapped 0x030 read (ERROR) and ``NEXT_LINES`` read again. ERROR is
+       allowed only before the first OKAY, and every other response and
+       read value must match the registers. The lost table write may land or
+       not. Each offset is run with back-to-back transfers and with one idle
+       cycle between transfers, each with the write started in each third of
+       the ``clk`` period (312 resets). The run prints the failing offsets.
+     - Resets (``hresetn`` alone), Transfers and errors
    * - ``+test=reset_both``
      - Both resets together in the middle of a tile and of bus traffic, once
        at the minimum lengths and twice at random lengths, then the reset
@@ -157,43 +196,6 @@ Runs
        ``TILE_DONE``, and ``rst_n`` ends the tile, followed by the reset
        settings and a short tile.
      - Tiles and lines, Line flow control, Timing, Resets
-   * - ``+test=reset_table_bus``
-     - A word write to the table of engine 2 or 3 on the inactive page, with
-       ``hresetn`` asserted 15 to 40 ns (1 ns steps) after the edge at which
-       the slave takes the write's address phase, and released on the first
-       ``hclk`` edge at least 2 cycles later. From the first cycle after the
-       release, ID is read until it answers OKAY, then ``NEXT_LINES`` is
-       read, ``NEXT_EXPONENT`` written and read, ``NEXT_LINES`` read, the
-       unmapped 0x030 read (ERROR) and ``NEXT_LINES`` read again. ERROR is
-       allowed only before the first OKAY, and every other response and
-       read value must match the registers. The lost table write may land or
-       not. Each offset is run with back-to-back transfers and with one idle
-       cycle between transfers, each with the write started in each third of
-       the ``clk`` period (312 resets). The run prints the failing offsets.
-     - Resets (``hresetn`` alone), Transfers and errors
-   * - ``+test=reset_table_core``
-     - ``rst_n`` at 8 cycles after a word write to the table of each engine,
-       with the write started in each third of the ``clk`` period. ``rst_n``
-       falls 0.2, 0.5, 1, 5 and 9.3 ns after each ``clk`` edge from the 4th
-       after the edge at which the slave takes the address phase to the 2nd
-       after the response of an undisturbed write, which the run measures
-       for each engine first. The core acknowledges a table write only after
-       the engine's macro has taken it, so all 15 writes of the last edge
-       must get OKAY, and the sweep has then passed the table-load cycle at
-       each phase. No write may be lost. An access in the first ``hclk``
-       cycle after each release and the reset STATUS follow. Engine 0 takes
-       the race word of ``reset_0``, whose old value is written back before
-       each edge, and a tile after the edge reads it. An OKAY among the
-       edge's 15 writes requires the new word, and ERROR alone allows either.
-       Engines 1 to 3 take words of the next tile's own table (``widths_5``,
-       ``tableload_1``) with their own values, so a wrong write stays in the
-       table, and one tile after each engine's sweep must match its
-       reference. In every run, the table wrapper checks that the macro's
-       ``A_WEN``, ``A_ADDR``, ``A_BM`` and ``A_DIN`` change only at a rising
-       edge of ``clk``, and ``A_MEN`` too, except that it may fall while
-       ``A_WEN`` is low. A change between edges is an error that stops the
-       run.
-     - Resets (``rst_n`` alone)
    * -
      - Read-after-reset rule for each reset above. The first access after
        release is a write of ``IRQ_ENABLE``. ERROR must leave the old value,
@@ -213,17 +215,18 @@ Results
 -------
 
 On the RTL of the C1E build, the bench check of the C1E sign-off passes all
-twelve runs and gives the two throughput figures quoted below. The two
-table-write reset runs were added later, and their rows are from ``make
-bench`` on the RTL with the mended crossing and table write flags, where all
-fourteen runs pass. On the RTL before that mend, ``+test=reset_table_bus``
-failed 33 of its 52 offsets and ``+test=reset_table_core`` and
-``+test=reset_core`` stopped on the table wrapper's input timing check. The tile, pixel
-and cycle counts in the table are from ``make bench`` (Verilator, ``clk`` at
-10 ns) on the RTL of the first complete top, which is without the skid register
-on ``pixel_ready`` (run T3). They have not been taken again on the later RTL.
-Each run takes 0.2 to 0.5 s of wall time, and all twelve together about 3 s.
-``+test=reset_table_core`` takes 0.5 s.
+twelve runs and gives the two throughput figures quoted below. The
+table-write sweeps at the end of ``+test=reset_core`` and ``+test=reset_bus``
+were added later. The table is from ``make bench`` (Verilator, ``clk`` at
+10 ns) on the RTL with the mended crossing and table write flags, where all
+twelve runs pass. Each run takes 0.2 to 0.7 s of wall time, and all twelve
+together about 3.5 s. ``+test=reset_core`` is the longest, at 0.7 s and
+1.8 ms of simulated time against the watchdog of 3 ms.
+
+On the RTL before that mend, both runs fail. ``+test=reset_bus`` ends
+``BENCH FAIL`` in its table-write sweep, with 34 of the 52 offsets failing.
+``+test=reset_core`` stops on the table wrapper's input timing check in the
+sweep over the ``hclk`` cycles of a table write, 7 cycles into the write.
 
 .. list-table::
    :header-rows: 1
@@ -239,11 +242,11 @@ Each run takes 0.2 to 0.5 s of wall time, and all twelve together about 3 s.
    * - ``test=stalls,seed=1``
      - pass
      - 2, 1,296
-     - 54,640
+     - 54,611
    * - ``test=stalls,seed=2``
      - pass
      - 2, 1,296
-     - 54,987
+     - 54,958
    * - ``test=tableload``
      - pass
      - 2, 4,480
@@ -251,19 +254,19 @@ Each run takes 0.2 to 0.5 s of wall time, and all twelve together about 3 s.
    * - ``test=registers``
      - pass
      - 33, 536
-     - 47,630
+     - 47,658
    * - ``test=widths``
      - pass
      - 6, 1,578
      - 59,923
    * - ``test=reset_core,seed=1``
      - pass
-     - 27, 189
-     - 43,508
+     - 60, 1,267
+     - 182,526
    * - ``test=reset_bus,seed=1``
-     - pass
+     - pass, 0 of 52 ``hresetn`` offsets fail (312 resets)
      - 15, 513
-     - 29,636
+     - 78,127
    * - ``test=reset_both,seed=1``
      - pass
      - 3, 192
@@ -280,14 +283,6 @@ Each run takes 0.2 to 0.5 s of wall time, and all twelve together about 3 s.
      - pass
      - 18, 2,239
      - 48,603
-   * - ``test=reset_table_bus``
-     - pass, 0 of 52 offsets fail (312 resets)
-     - 0, 0
-     - 48,568
-   * - ``test=reset_table_core``
-     - pass
-     - 32, 1,077
-     - 138,430
 
 The workload run prints ``FIGURE line_cycles 1680`` and ``FIGURE
 last_tile_cycles 960``. A swath line therefore takes 9 x 1,680 + 960 = 16,080
@@ -297,16 +292,16 @@ The alias read and the unmapped 0x3000 of the registers run hold the slave
 to the ``haddr[13:0]`` decode with the tables at 0x1000 to 0x2FFF (R17 of the
 design review).
 
-In the table-write sweeps, the ``rst_n`` sweep places the change between
-ERROR and OKAY at 8 ``hclk`` cycles into the write, and the ``hresetn`` sweep
-loses the response up to 10 cycles in. In the 40-cycle ``rst_n`` sweep,
-writes that the reset hits 1 to 4 ``hclk`` cycles into the transfer get
-ERROR, and later ones get OKAY.
+In the sweeps over the ``hclk`` cycles of a table write, the ``rst_n`` sweep
+places the change between ERROR and OKAY at 8 ``hclk`` cycles into the
+write, and the ``hresetn`` sweep loses the response up to 10 cycles in. In
+the 40-cycle ``rst_n`` sweep, writes that the reset hits 1 to 4 ``hclk``
+cycles into the transfer get ERROR, and later ones get OKAY.
 
-On the RTL before the mend, the table wrapper's check stops
-``+test=reset_table_core`` at ``clk`` edge 7 of engine 0. With Verilator's
-error limit raised, the check fires in exactly 15 writes of each engine e, one
-for each phase and offset. They lie at edge 7 + e for writes started in two of
+On the RTL before the mend and with Verilator's error limit raised, the
+table wrapper's check fires once in that ``rst_n`` sweep and then in the
+table-write ``rst_n`` sweep in exactly 15 writes of each engine e, one for
+each phase and offset. They lie at edge 7 + e for writes started in two of
 the thirds of the period and at edge 8 + e for the other, which places the
 engines' table-load cycles. On the mended RTL the first OKAY comes at edge
 8 + e.
@@ -340,17 +335,23 @@ Not covered
   after a failed assertion. The four-state check ignores them too, and its
   reset starts before the first ``clk`` edge, so the table wrapper's input
   timing check never acts there.
-- ``+test=reset_table_core`` shows "old or new value, whole" only for engine
-  0. No case has a second expected stream for engines 1 to 3, so their write
-  puts a word's own value back.
-- For engines 1 to 3, ``+test=reset_table_core`` reads the table back once,
-  after the engine's 195 to 240 writes. A wrong write is found there only in
-  an entry of page 0 that the tile reads, and the tile does not tell which
-  write made it.
-- The faults of ``+test=reset_table_bus`` show only with some phases of the
-  write against ``clk`` and mostly with an idle cycle between transfers,
-  which is why the run sweeps both. Back-to-back transfers alone failed in 5
-  of 156 cases on the RTL before the mend.
+- The table-write ``rst_n`` sweep shows "old or new value, whole" only for
+  engine 0. No case has a second expected stream for engines 1 to 3, so
+  their write puts a word's own value back.
+- For engines 1 to 3, the table-write ``rst_n`` sweep reads the table back
+  once, after the engine's 195 to 240 writes. A wrong write is found there
+  only in an entry of page 0 that the tile reads, and the tile does not tell
+  which write made it.
+- The faults that the table-write ``hresetn`` sweep finds show only with
+  some phases of the write against ``clk`` and mostly with an idle cycle
+  between transfers, which is why the sweep covers both. On the RTL before
+  the mend, back-to-back transfers alone failed in 5 of 156 cases and those
+  with an idle cycle in 45.
+- The table-write sweeps start from the state that the first part of their
+  run leaves, so the phase of ``hclk`` against ``clk`` at each write is not
+  fixed by the sweep alone. A change to an earlier part of the run can move
+  the ERROR to OKAY change of an engine by one edge. No check depends on
+  the phase.
 
 Surviving mutants
 -----------------
@@ -398,7 +399,7 @@ These four remain, as listed weaknesses:
 
 The engine's own sign-off draws its mutants inside ``u_engine0`` and runs
 the same bench. Its draw leaves four survivors, all on the write enable of
-the window banks (``rtl/azc_engine.sv``, lines 63 and 251), which the bars
+the window banks (``rtl/azc_engine.sv``, lines 63 and 257), which the bars
 allow for (29 of 30 and 17 of 20 caught):
 
 - ``window_write`` stuck at 1 (mutant 15 of the draw over all modules), and

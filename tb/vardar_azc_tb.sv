@@ -2014,13 +2014,20 @@ module vardar_azc_tb;
       "tableload": test_tableload();
       "registers": test_registers();
       "widths": test_widths();
-      "reset_core": test_reset_core();
-      "reset_bus": test_reset_bus();
+      "reset_core": begin
+        test_reset_core();
+        // A short tile on page 1 frees page 0 first, because the
+        // table-write sweep writes its tables there.
+        if (next_page != 0) run_short_tile("reset_1");
+        test_reset_table_core();
+      end
+      "reset_bus": begin
+        test_reset_bus();
+        test_reset_table_bus();
+      end
       "reset_both": test_reset_both();
       "reset_random": test_reset_random();
       "lines": test_lines();
-      "reset_table_bus": test_reset_table_bus();
-      "reset_table_core": test_reset_table_core();
       default: report_error({"unknown test ", test_name});
     endcase
 
