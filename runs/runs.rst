@@ -505,6 +505,60 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      -
      -
      -
+   * - V14E
+     - engine
+     - release 1.4's commit c4b2902 on this machine, stopped after global route; every stage equal to R6's (23,030 cells placed, the same slack)
+     - -0.062 (global route, repaired)
+     - -0.343
+     - -0.044
+     - 0
+     -
+     - 291,304
+   * - R8
+     - both
+     - clean build of commit 08b1075 (the mended RTL) with ``make -j2 -k signoff``; engine: sign-off fails setup (-0.301 ns, func) and slew (6 pins, worst 0.912 ns), the ECO having reported +0.031 ns on its own extraction at nominal capacitance; top: 27 checks pass, levels fails on the engine, electrical open on 7 slew pins (worst ``wire5170/A`` 1.05 ns), channel load 45.5%
+     - +0.174 (sign-off, top); -0.301 (engine)
+     - -0.691 (engine)
+     - +0.073 (sign-off, top); +0.043 (engine)
+     - 0
+     - 0 (sign-off DRC)
+     - 292,120 (engine)
+   * - E23
+     - engine
+     - ECO round 2 on R8's ECO, judged on its own extraction with sign-off's capacitance units: across footprints, with a 0.4 ns margin, by resizing alone, and three rounds; none closed (-0.298, -0.298, -0.348 ns; round 3 stopped on RSZ-0074), because buffers and moved cells are timed without wires (record ``engine_eco_rounds.rst``)
+     - -0.298 (best)
+     -
+     -
+     -
+     - 0 (router)
+     -
+   * - R9
+     - both
+     - clean build of commit 60df7f6: engine estimates at sign-off's RC and the ECO in rounds (-0.798 ns at the start, -0.191, +0.157, +0.157); engine sign-off: setup and hold met, electrical fails on ``u_table.u_macro/A_DOUT[21]`` at 66.41 fF (at most 64), design fails on the bench's references inside the design; stopped in the top's route stage
+     - +0.157 (ECO, sign-off's units)
+     - 0.000
+     - +0.049
+     - 0
+     - 0 (router)
+     - 292,650 (engine)
+   * - E23C
+     - engine
+     - R9's ECO round 3 again with a buffer beside each macro output over its capacitance limit: clean on its own extraction with sign-off's units
+     - +0.157
+     - 0.000
+     - +0.049
+     -
+     - 0 (router)
+     - 292,690
+   * - E24
+     - top
+     - R8's engine and top synthesis with the top's estimates at sign-off's RC (branch ``e24-top-signoff-rc``), through the ECO and GDS on six threads; sign-off (parasitics, electrical, slack): no slew pin at any corner, worst ``wire5200/A`` 0.782 ns at the slow corner
+     - +0.498 (sign-off)
+     - 0.000
+     - +0.055 (sign-off)
+     - 0
+     - 0 (router)
+     -
    * - F1
      - top RTL
      - bench, coverage, mutants

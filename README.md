@@ -272,9 +272,9 @@ the top's gate-level simulation with random initial state failed at the
 first clock edge in reset (run T4); the synthesized engine is unchanged.
 Later, the core half of the register crossing stopped acknowledging a
 request that falls before its acknowledge, and the write flags that lead to
-the engines' table macros lost their asynchronous reset, because the bench
-runs `test=reset_table_bus` and `test=reset_table_core` failed on the frozen
-RTL: after a 2-cycle `hresetn` during a table write to engine 2 or 3 each
+the engines' table macros lost their asynchronous reset, because the
+table-write sweeps of the bench runs `test=reset_bus` and `test=reset_core`
+failed on the frozen RTL: after a 2-cycle `hresetn` during a table write to engine 2 or 3 each
 later transfer got the response of the one before, and an `rst_n` falling
 between `clk` edges moved the table macro's enables and address between
 edges. Both levels were laid out again for it.
