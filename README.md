@@ -305,9 +305,10 @@ Verilog, KLayout and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 The test command, which CI runs through `.ci/run`:
 
-    make ci
+    make -k ci
 
-It checks the sine table against its generator and the reference model
+With `-k` every part runs even after one fails, and the command still fails
+if any part does. It checks the sine table against its generator and the reference model
 against hand-computed values, runs the project's own checks on their bad
 inputs, runs `signoff run --only lock,design,bench,coverage,mutants` on the
 top, builds the engine through placement, runs `signoff run --early` on the
