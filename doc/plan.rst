@@ -376,9 +376,9 @@ Engine
   core area less the macros. The floorplan stage sizes the outline for 52%
   from the synthesized cell area, and the outline stays while placement, the
   clock tree, hold repair and the ECO add cells. The core is as wide as two
-  banks and the 20 um gap. With 258,363 um2 of synthesized cells (the
-  floorplan stage of run C2) the band between the bank rows comes out at
-  413 um, and the die is 1406.40 x 1202.04 um.
+  banks and the 20 um gap. With 257,612 um2 of synthesized cells (the
+  floorplan stage of run R10) the band between the bank rows comes out at
+  412.01 um, and the die is 1406.40 x 1198.26 um.
 - On the clean build of run C1 the core less the macros is 501,204 um2 (the
   rows, cut back around the macros, are 469,743 um2 of it). The table below
   counts all standard cells except fill, antenna diodes included.
@@ -423,7 +423,7 @@ Top
   the core side as described under "Core side" below.
 - With the engine's outline, margins of 12 um west and east and 11.34 um
   south and north, and the 200 um spine, the die
-  is 4555.68 x 2464.56 um with a notch of 1518.72 x 986.58 um.
+  is 4555.68 x 2457.00 um with a notch of 1518.72 x 982.80 um.
 - The gap between the rows is a plain channel of at most 40 um (37.8 um).
   All east-west top signals use it, because over the engines the top has
   only TopMetal1 between the engines' straps.
@@ -432,14 +432,14 @@ Top
   ``pixel_ready``, the only input among the pixel ports. The buffer is a
   ``sg13g2_buf_8`` on a row piece of 16 sites (7.68 um) at the channel's west
   mouth, beside the pin, at x 12.00 to 19.68 um on the channel's lowest row
-  clear of the engines (y 1217.16 um). The external driver then sees only the
+  clear of the engines (y 1213.38 um). The external driver then sees only the
   pin's stub, and the buf_8 drives the 1.4 mm to the merge.
 - The east third, under the notch, holds the line input registers at the
   north-facing notch edge, where the core clock and reset enter too. It is
   mostly empty, because its size is set by the engines and the fixed notch
   and not by the logic it holds. Two engines and the spine make the west
   part 3036.96 um wide, and the notch takes a third of the die's width, so
-  the east third is 1518.72 x 1477.98 um.
+  the east third is 1518.72 x 1474.20 um.
 - Range lines run from the notch edge along the row channel to the spine,
   and pixels run from the spine along the same channel to the west edge.
 - The top routes on Metal1 to TopMetal1, and its grid is TopMetal1 and

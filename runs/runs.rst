@@ -559,6 +559,15 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      - 0
      - 0 (router)
      -
+   * - R10
+     - both
+     - the engine from R9's route database (its stage inputs unchanged) through the ECO of commit a71751c (round 1 -0.206 ns, round 2 clean at +0.141 ns), the top from synthesis with its estimates at sign-off's RC (c769ed6), sign-off at 5af3965; release 1.5; engine SIGNOFF PASS (28 checks, release run 29); top: the sign-off run of make fails only on the old slew row that nothing fails under, and the release run after its removal gives SIGNOFF PASS (30 checks); no slew pin (worst 0.719 ns); channel load 50.6%
+     - +0.505 (sign-off, top); +0.141 (engine)
+     - 0.000
+     - +0.058 (sign-off, top); +0.062 (engine)
+     - 0
+     - 0 (sign-off DRC)
+     - 185,051 (top)
    * - F1
      - top RTL
      - bench, coverage, mutants
@@ -570,8 +579,8 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      -
 
 Records: ``engine_place.rst`` (E1), ``engine_route.rst`` (E2, E3),
-``engine_eco.rst`` (E4, E5, E6),
+``engine_eco.rst`` (E4, E5, E6), ``engine_eco_rounds.rst`` (R8, E23, R9, E23C),
 ``top_place.rst`` (T1, T2), ``top_route.rst`` (T3, T4), ``top_eco.rst`` (T5, C1, C1E),
 ``top_channel_evidence_c1e.rst`` (the row channel on C1E), ``top_slew.rst`` (G1 to G4, T6, E10, S1, E11, D3, E12A, E12B, E14, E15, G5, E16, E17, G0, E18 to E18G, E19, E20, E21, E21B, E22), ``top_repeat.rst`` (P1, P2, D1, D2), ``trunk_rule.rst`` (E7 to E9, E13), ``top_shift_hold.rst`` and ``top_spine.rst`` (C3), ``flat_timing_refs.rst`` (the flat check on C1E
-with the sign-off's references) and ``function.rst`` (F1), ``timing_views.rst`` (V1, R3). The clean-checkout runs are in ``clean_signoff_c1.txt``, ``clean_signoff_c2.txt``, ``clean_signoff_c3.txt``, ``clean_signoff_r1.txt``, ``clean_signoff_r4.txt``, ``clean_signoff_r5.txt`` and ``clean_signoff_r6.txt``, and the release runs in ``release_1_0.rst``, ``release_1_1.rst`` (R1, R2), ``release_1_2.rst`` (R4), ``release_1_3.rst`` (R5) and ``release_1_4.rst`` (R6). Report excerpts sit
+with the sign-off's references) and ``function.rst`` (F1), ``timing_views.rst`` (V1, R3). The clean-checkout runs are in ``clean_signoff_c1.txt``, ``clean_signoff_c2.txt``, ``clean_signoff_c3.txt``, ``clean_signoff_r1.txt``, ``clean_signoff_r4.txt``, ``clean_signoff_r5.txt``, ``clean_signoff_r6.txt`` and ``clean_signoff_r10.txt``, and the release runs in ``release_1_0.rst``, ``release_1_1.rst`` (R1, R2), ``release_1_2.rst`` (R4), ``release_1_3.rst`` (R5), ``release_1_4.rst`` (R6) and ``release_1_5.rst`` (R10). Report excerpts sit
 beside them as ``.txt`` files, and the pictures as ``.png``.

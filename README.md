@@ -10,63 +10,65 @@ L-shaped top with a line distributor, a pixel merge, a sequencer and an
 AHB-Lite slave. It is built for IHP SG13G2 at 100 MHz at the slow corner
 (1.08 V, 125 C) under a 15-year aging grade.
 
-![Routed top after its ECO, run R6](runs/top_eco.png)
+![Routed top after its ECO, run R10](runs/top_eco.png)
 
-**Status: release 1.4, not signed off.** Run R6 built both levels from a
-clean checkout into an empty build with `make -j2 -k signoff` and then `make
-handoff`. The engine passes its whole sign-off run (SIGNOFF PASS) and its
-release run. On the top, 28 checks pass and electrical is open on one pin:
-`place4536/A`, the end of a line net that runs about 1.5 mm along the row
-channel on a `sg13g2_buf_8`, reaches 0.8007 ns of slew at the slow corner
-against the limit of 0.8 ns. The top's release run fails on that item. The
-project's own trunk check fails on both levels, and the row channel's
-evidence check fails on trunk wire below Metal4 and on line detours,
-although the channel's load, 43.8%, is under the review's 60%. Each open
-item is listed below with its figure and cause. The hand-off views read back
-within 0.029 ns of sign-off timing.
+**Status: release 1.5, signed off at both levels.** Run R10 built both
+levels on this machine: the engine from R9's routed database, whose stage
+inputs are unchanged, through its ECO, and the top from synthesis. The
+release runs (`signoff run --release`) give SIGNOFF PASS on the engine (29
+checks) and on the top (30 checks): the top meets setup by 0.505 ns and hold
+by 0.058 ns with no slew pin (worst 0.719 ns). The top's sign-off run inside
+`make signoff` had failed only on the open-item row of the old slew pins,
+which nothing failed under any more and which was then removed (record
+`runs/release_1_5.rst`). Open, among the project's own checks: the trunk
+check fails on both levels, the row channel's evidence check fails on trunk wire below Metal4
+and on three line nets over 1.10 times their shortest path (the load,
+50.6%, is under the review's 60%), and the engine's own floorplan check
+fails on the placed utilization, 55.2% against 52% +3, so `make -k ci`
+fails on it.
 
-Release 1.4 is the first release with the long-wire rule: every net whose
-pins lie over 1,000 um apart in x takes twice the width on the channel's
-horizontal layers from the route stage on (section Long wires on the row
-channel). This took the top from 4 slew pins (release 1.3, worst 0.882 ns)
-to one, 0.0007 ns over the limit.
+Release 1.5 carries two RTL mends through a new layout of both levels: the
+register crossing no longer answers a transfer with the response of the one
+before after a short `hresetn`, and an `rst_n` between `clk` edges no longer
+moves an engine's table macro inputs (section RTL freeze). The layout also
+changes the flow: every stage estimates each corner with sign-off's
+capacitance factor and cut resistances, which closed the top's last slew
+pins, and the engine's ECO runs in rounds judged on sign-off's capacitance
+units (section Long wires on the row channel, record
+`runs/engine_eco_rounds.rst`).
 
 ## Targets and results
 
-The figures come from run R6, a clean build of commit 59d3902 (record in
-`runs/release_1_4.rst`, log excerpts in `runs/clean_signoff_r6.txt`), unless
-a row names another run. R6's engine is that of releases 1.1 to 1.3 (runs
-R1, R4 and R5): the same netlists and DEF, and a GDS that differs only in
-date stamps. R6's top is the layout of run E20, which built the same flow
-on release 1.3's clock tree database. The runs are listed in
-`runs/runs.rst`.
+The figures come from run R10 (record `runs/release_1_5.rst`, log
+excerpts in `runs/clean_signoff_r10.txt`), unless a row names another run.
+The runs are listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Line rate, 448-bin tile line | at most 1,800 cycles | 1,680 | bench `test=workload`, R6 sign-off |
-| Swath line, 9 x 448 + 64 bins | at most 17,241 cycles | 16,080 (960 for the 64-bin line) | bench `test=workload`, R6 sign-off |
-| Pixel latency | at most 12 cycles | 10 for every pixel of every engine | R6, `make check-latency` |
-| Bench, coverage, mutants | pass | pass (12 runs) | R6 sign-off |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; the release run passes too | R6 |
-| Engine setup, slow aged corner | no negative slack | +0.109 ns | R6 sign-off |
-| Engine hold, every corner | no negative slack | +0.055 ns | R6 sign-off |
-| Engine utilization, cells over the core less the macros | 52% | 51.5% at floorplan, 54.5% placed, 58.4% final (292,830 um2 over 501,204 um2) | C1 build; R6's engine is the same layout |
-| Engine static IR drop | at most 2.0% | 0.057% on VDD (0.68 mV) | R6 sign-off |
-| Top sign-off | SIGNOFF PASS | not passed: 28 checks pass, electrical fails on one slew pin (open item) | R6 sign-off |
-| Top setup, slow aged corner | no negative slack | +0.232 ns | R6 sign-off |
-| Top hold, every corner and mode | no negative slack | +0.104 ns | R6 sign-off |
-| Top port skew | at most 0.5 ns | met: 0.315 ns on `clk`, 0.416 ns on `hclk` | R6 sign-off |
-| Top slew limits | every pin | 1 pin over 0.8 ns at the slow corner, `place4536/A` at 0.8007 ns; none at the typical and fast corners; capacitance met | R6 sign-off |
-| Top DRC | no marker | none from the kit's main rules; the extra rules are left out above 10,000 cells, as a release run does | R6 sign-off |
-| Top LVS, equivalence, routing, antenna, gate-level simulation | pass | pass | R6 sign-off |
-| Top static IR drop | at most 1.0% | 0.104% on VSS (1.25 mV) and 0.10% on VDD (1.20 mV), at the workload's 42.6 mW, with each engine placed at its instance at the 9.0 mW of its own sign-off run | R6 sign-off |
-| Top power, workload at typical corner | recorded | 42.6 mW, of which 36.0 mW are the four engines | R6 sign-off |
-| Flat timing across the hierarchy | no negative slack | met in both modes at both corners: func setup +0.109 ns and hold +0.055 ns; 1 slew pin as at sign-off | R6, `make check-flat-timing` |
-| Clock trunks on Metal4/Metal5 at double width | every trunk segment | engine: 100 faults on 97 nets, 456 um of 25.9 mm off the trunk layers; top: 272 faults on 152 nets | R6, `make engine-trunk`, `make top-trunk` |
-| Row channel width | at most 40 um | 37.8 um | T4, the floorplan is unchanged |
-| Row channel load | under 60% | 43.8% at its peak (78 of 178 tracks at x = 1487 um); R9 stays open on the routed evidence | R6, `make top-channel`, `make top-channel-evidence` |
-| Scan shift through every chain | every chain | 2 chains of 559 flops in the engine; 11 chains, 5,932 flops, at the top; each shifts exactly its length | R6, `make check-scan`, `make check-scan-top` |
-| Four-state outputs after reset | none unknown | none | R6, `make check-xcheck` |
+| Line rate, 448-bin tile line | at most 1,800 cycles | 1,680 | bench `test=workload`, R10 sign-off |
+| Swath line, 9 x 448 + 64 bins | at most 17,241 cycles | 16,080 (960 for the 64-bin line) | bench `test=workload`, R10 sign-off |
+| Pixel latency | at most 12 cycles | 10 for every pixel of every engine | R10, `make check-latency` |
+| Bench, coverage, mutants | pass | pass (12 runs) | R10 sign-off |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; the release run passes too (29) | R10 |
+| Engine setup, slow aged corner | no negative slack | +0.141 ns | R10 sign-off |
+| Engine hold, every corner | no negative slack | +0.062 ns | R10 sign-off |
+| Engine utilization, cells over the core less the macros | 52% | 51.9% at floorplan (257,612 um2), 55.2% placed (273,579 um2 over 495,945 um2), against the project check's 52% +3: fails | R10, `make engine-check` |
+| Engine static IR drop | at most 2.0% | 0.056% on VSS (0.67 mV) | R10 sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS in the release run (30 checks); the sign-off run of `make signoff` failed only on the slew row removed after it | R10 |
+| Top setup, slow aged corner | no negative slack | +0.505 ns | R10 sign-off |
+| Top hold, every corner and mode | no negative slack | +0.058 ns | R10 sign-off |
+| Top port skew | at most 0.5 ns | met: 0.313 ns on `clk`, 0.413 ns on `hclk` | R10 sign-off |
+| Top slew limits | every pin | met at every corner, worst `place4976/A` 0.719 ns at the slow corner; capacitance met | R10 sign-off |
+| Top DRC | no marker | none from the kit's main rules; the extra rules are left out above 10,000 cells, as a release run does | R10 sign-off |
+| Top LVS, equivalence, routing, antenna, gate-level simulation | pass | pass | R10 sign-off |
+| Top static IR drop | at most 1.0% | 0.114% on VSS (1.36 mV) and 0.099% on VDD (1.19 mV), at the workload's 42.8 mW, with each engine placed at its instance at the 9.0 mW of its own sign-off run | R10 sign-off |
+| Top power, workload at typical corner | recorded | 42.8 mW, of which 36.2 mW are the four engines | R10 sign-off |
+| Flat timing across the hierarchy | no negative slack | met in both modes at both corners: func setup +0.141 ns and hold +0.058 ns; no slew pin | R10, `make check-flat-timing` |
+| Clock trunks on Metal4/Metal5 at double width | every trunk segment | engine: 94 faults on 89 nets; top: 281 faults on 154 nets | R10, `make engine-trunk`, `make top-trunk` |
+| Row channel width | at most 40 um | 37.8 um | R10 floorplan |
+| Row channel load | under 60% | 50.6% at its peak (90 of 178 tracks at x = 1587 um); review finding R9 stays open on the routed evidence | R10, `make top-channel`, `make top-channel-evidence` |
+| Scan shift through every chain | every chain | 2 chains of 559 flops in the engine; 11 chains, 5,933 flops, at the top; each shifts exactly its length | R10, `make check-scan`, `make check-scan-top` |
+| Four-state outputs after reset | none unknown | none | R10, `make check-xcheck` |
 
 ## Core side in the spine
 
@@ -136,6 +138,28 @@ database, and the clean build R6 gave E20's databases again.
 | ECO time, with its antenna rounds | 50 min | about 2 h (three antenna rounds) |
 | DRC | pass | pass |
 
+Release 1.5 closes the slew limit by the estimates rather than the wires.
+Sign-off extracts with the kit's nominal rules, counts 20 Ohm a cut on Via1
+to Via4, and times the slow corner at 1.12 times the extracted capacitance
+(0.88 at the fast corner). The platform's estimates, which placement, the
+clock tree and the global-route repair act on, took the nominal capacitance
+and 2 Ohm a cut, so every repair before the ECO saw the long wires lighter
+than sign-off would. With each corner's estimates at sign-off's factor and
+cuts (run E24 on R8's engine, then R10), the route stage leaves 3 pins over
+on its own extraction, the ECO strengthens 12 drivers, and sign-off reads no
+pin over at any corner:
+
+| Figure | Release 1.4 (R6) | Release 1.5 (R10) |
+|---|---|---|
+| Slew pins at sign-off | 1, 0.8007 ns | none, worst 0.719 ns |
+| Func setup, hold | +0.232 ns, +0.104 ns | +0.505 ns, +0.058 ns |
+| Row channel load, routed | 43.8% | 50.6% |
+| Line nets over 1.10 times their shortest path | 5 of 70 (worst 1.31) | 3 of 72 (worst 1.25) |
+| Trunk report | 272 faults on 152 nets | 281 faults on 154 nets |
+| Top cells, final (without fill and diodes) | 8,951 | 9,047 |
+
+The account below is of release 1.4, whose last pin the cuts set.
+
 What sets the last pin is the wire's cuts. Sign-off counts 20 Ohm a cut,
 and on the wide wires the detailed router changes layer along the channel
 far more often than on minimum-width ones: over E20's 101 long wires the
@@ -166,17 +190,25 @@ tried on E20 (branch `e20-channel-rule`). Its own routing converged, but
 each of its antenna rounds reran the detailed router over the whole top for
 about 45 minutes, and it was stopped in its second round, unmeasured.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is the design of commit 59d3902, built by run R6 from a clean
-checkout into an empty build. The tag `v1.4` is on the commit that adds
-R6's records and its figures in `runs/signoff.csv`; between 59d3902 and it
-no flow or design file changed. It differs from release 1.3 in the top's
-route stage and ECO: the long-wire rule on the 101 nets that run over
-1,000 um along the row channel. The engine is release 1.3's, and the top's
-databases are those of run E20. The record is `runs/release_1_4.rst`.
+Release 1.5 is the layout of run R10 (record `runs/release_1_5.rst`). Its
+engine is R9's route database, whose stage inputs the later commits leave
+unchanged, taken through the ECO of commit a71751c; its top was built from
+synthesis with the flow of commit c769ed6; and both sign-off runs read
+commit 5af3965, which changes only the bench and the documents. It differs
+from release 1.4 in the RTL (the register crossing and the table write
+flags), in the bench's table-write reset sweeps, in the estimates of every
+stage at sign-off's capacitance factor and cut resistances, and in the
+engine's ECO, which runs in up to three rounds judged on sign-off's
+capacitance units and buffers a macro output over its capacitance limit.
+The engine's outline follows the new cell area and is 3.78 um lower, so the
+top is 7.56 um lower too (section RTL freeze). Release 1.4 needed no ECO
+script or metal patch of its own: both levels' ECOs are stages of the flow
+that run on every build, so nothing of that kind is left in the tree.
 
-Release 1.3 (commit 4749844, run R5) is superseded by 1.4. It was the first
+Release 1.4 (commit 59d3902, run R6) is superseded by 1.5: its top left one
+slew pin at 0.8007 ns (record `runs/release_1_4.rst`). Release 1.3 (commit 4749844, run R5) is superseded by 1.4. It was the first
 with the core side in the hub spine and left 4 slew pins, worst 0.882 ns
 (record `runs/release_1_3.rst`). Release 1.2 (commit a65ddb7, run R4) had
 release 1.1's databases with timing views written without the driving
@@ -192,37 +224,35 @@ leaves alone.
 
 Signed off:
 
-- the engine: `make signoff` gives SIGNOFF PASS, and `signoff run --release`
-  passes too.
+- the engine: its sign-off run gives SIGNOFF PASS with 28 checks, and its
+  release run with 29;
+- the top: its release run gives SIGNOFF PASS with 30 checks.
 
-Not signed off, each open item with its figure and cause:
+Open among the project's own checks, each with its figure and cause:
 
-- Top slew: 1 pin over 0.8 ns at the slow corner, `place4536/A` at
-  0.8007 ns, the end of a line net that runs 1,511 um along the row
-  channel's east half on the long-wire rule behind a `sg13g2_buf_8`. The
-  ECO strengthens drivers from 85% of the limit on the route stage's
-  extraction, where the net was under it at 1.42 kOhm; the ECO's reroute
-  took it to 98 cuts and 2.78 kOhm (section Long wires on the row channel).
-  The top's sign-off run ends SIGNOFF OPEN on this item and its release run
-  SIGNOFF FAIL.
-- Clock trunk rule: engine: 100 faults on 97 nets, 456 um of 25.9 mm off
-  the trunk layers; top: 272 faults on 152 nets. The router jogs on Metal2
-  and Metal3 between a pin's access point and the trunk's guide, and wires
-  nets within one global-routing cell below Metal4, such as those from a
-  clock gate to its first buffer and from the ECO's 20 delay cells to the
-  leaf buffers beside them. Four attempts are recorded in
-  `runs/trunk_rule.rst`.
-- Row channel: the load is 43.8% at its peak, under the review's 60%, but
+- Clock trunk rule: engine: 94 faults on 89 nets; top: 281 faults on 154
+  nets. The router jogs on Metal2 and Metal3 between a pin's access point
+  and the trunk's guide, and wires nets within one global-routing cell
+  below Metal4, such as those from a clock gate to its first buffer and
+  from the ECO's 20 delay cells to the leaf buffers beside them. Four
+  attempts are recorded in `runs/trunk_rule.rst`.
+- Row channel: the load is 50.6% at its peak, under the review's 60%, but
   the routed evidence check (`make top-channel-evidence`) fails on trunk
-  wire below Metal4 in the channel (the short nets above) and on 5 of 70
-  line nets at up to 1.31 times their shortest path, so review R9 stays
-  open.
+  wire below Metal4 in the channel (201 um on Metal2 and Metal3 of 19 trunk
+  nets) and on 3 of 72 line nets at up to 1.25 times their shortest path, so
+  review finding R9 stays open.
+- Engine utilization: the project's floorplan check reads 55.2% placed
+  against 52% +3, since the outline lost a row with the smaller synthesized
+  area and placement, repairing at sign-off's RC, adds more buffers than it
+  did (273,579 um2 placed, against 273,247 um2 in release 1.4, over a core
+  5,259 um2 smaller). `make -k ci` fails on it. Sizing the outline for the placed
+  area is the fix, and it needs a new layout of both levels.
 - The engine's own views count the SDC's driving cell at the engine's data
   inputs into their arcs: their setup arcs are up to 0.095 ns pessimistic
   and their hold arcs as much optimistic at the slow corner (0.034 ns at the
   fast corner, where hold is judged), and the top's flow and sign-off read
-  them. The flat timing check, which uses no view, passes (R6). Written the
-  same way, they rebuilt the old floorplan's top (R3), which missed func
+  them. The flat timing check, which uses no view, passes (R10). Written
+  the same way, they rebuilt the old floorplan's top (R3), which missed func
   setup by 0.005 ns and left 11 slew pins, so the change is not in the flow
   (`runs/timing_views.rst`).
 
@@ -232,13 +262,11 @@ rewrite a word that is already there or one that no running output line
 reads, so no port of the top can show them; only an engine bench of its own
 could, and the project has none (verification note, section Surviving mutants).
 
-A weakness that is not a miss: the top's func setup margin has been small.
-R6 meets it by 0.232 ns, R5 by 0.089 ns, and R1 and R4 by 0.074 ns on the
-old floorplan, but the ECO's slew pass at 0.6 ns missed it by up to
-0.193 ns on the sequencer's paths (D1), so the pass is held at 85% of the
-limit. A rebuild of the top with only the engine's views changed (R3) missed
-it by 0.005 ns on the same sequencer path: small changes upstream move the
-top's placement enough to take the margin away.
+A weakness that is not a miss: the engine's ECO sizes in place after its
+first round, and a round's buffers and moved cells are timed without their
+wires. R9 needed three rounds and R10 two; a route that leaves more than
+about 0.8 ns to recover may not close in three (record
+`runs/engine_eco_rounds.rst`).
 
 On the old floorplan, an ECO that keeps the route stage's guides also on nets whose cells were only
 resized or shifted, and strengthens the drivers of nets over 1 mm from 60% of
@@ -257,12 +285,14 @@ sequencer's commands (`runs/top_slew.rst`, `make top-channel-nets`).
 
 The RTL is frozen from this commit on. Later changes need a reason from a
 report, a review finding or a failing test. The outlines that the 52% engine
-utilization gives, for the limits:
+utilization gives, for the limits, are those of release 1.5. The mended
+RTL synthesizes to less cell area, so the engine's outline lost one row
+(1202.04 um high before) and the top lost two.
 
 | Level | Die width (um) | Die height (um) | Die area (um2) |
 |---|---|---|---|
-| `azc_engine` | 1406.40 | 1202.04 | 1,690,549 |
-| `vardar_azc` | 4555.68 | 2464.56 | 9,729,408 (an L: the notch of 1518.72 x 986.58 at the northeast corner is cut out) |
+| `azc_engine` | 1406.40 | 1198.26 | 1,685,233 |
+| `vardar_azc` | 4555.68 | 2457.00 | 9,700,708 (an L: the notch of 1518.72 x 982.80 at the northeast corner is cut out) |
 
 The changes of this pass, each with its reason: the pixel merge takes
 `pixel_ready` through a skid register, because the first routed top missed
@@ -283,16 +313,14 @@ edges. Both levels were laid out again for it.
 
 | Level | Estimate | Synthesized | Placed | Final | Note |
 |---|---|---|---|---|---|
-| `azc_engine` | 17,000 | 20,109 (19,015 without buffers and ties) | 23,030 | 23,606 | `TAPS_PER_CYCLE = 2`, which the line rate needs; 2,214 tie cells hold the macros' unused inputs and the reset pins of flops without a reset |
-| `vardar_azc` own cells | 13,000 | 5,494 (5,193) | 7,982 | 8,951 | the top's function needs fewer cells; nothing was added to reach the estimate |
-| Whole block, four engines and the top | 81,000 and 20 macros | 85,930 (81,253) | 100,102 | 103,375 | 20 macros (16 two-port, 4 single-port) |
+| `azc_engine` | 17,000 | 20,006 (18,891 without buffers and ties) | 22,949 | 23,519 | `TAPS_PER_CYCLE = 2`, which the line rate needs; 2,214 tie cells hold the macros' unused inputs and the reset pins of flops without a reset |
+| `vardar_azc` own cells | 13,000 | 5,504 (5,196) | 8,127 | 9,047 | the top's function needs fewer cells; nothing was added to reach the estimate |
+| Whole block, four engines and the top | 81,000 and 20 macros | 85,528 (80,760) | 99,923 | 103,123 | 20 macros (16 two-port, 4 single-port) |
 
-Synthesized counts are sign-off's (C1, C1E; R6 synthesized the same
-netlists). Placed counts come from the placement of the engine in C1 and of
-the top in R6 (the same as R5's), final counts from the engine's ECO in C1
-and the top's in R6. Both take every standard cell except fill and antenna
-diodes (38 in the engine, 1,092 in the top, 928 of them at the engine edges); the kit needs no
-tap cells. The plan derives the sizes in its section Size.
+Synthesized counts are sign-off's, placed and final counts those of R10's
+placement and ECO (the engine's placement is R9's). Both take every
+standard cell except fill and antenna diodes (28 in the engine, 1,056 in the
+top, 867 of them at the engine edges); the kit needs no tap cells. The plan derives the sizes in its section Size.
 
 ## Tools
 
