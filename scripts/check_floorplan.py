@@ -8,9 +8,9 @@ import odb
 
 # TARGETS
 UTILIZATION = 0.52
-# The engine core is sized to 52% at the floorplan, up to whole rows. Buffers and resizing in
-# placement then add cell area, so the placed figure may sit up to 3 points above the target;
-# below it only row rounding (0.5 point) is allowed.
+# The engine core is the outline fixed at RTL freeze, whose height gave the frozen netlist 52% at the
+# floorplan, up to whole rows. Buffers and resizing in placement then add cell area, so the placed
+# figure may sit up to 3 points above the target; below it only row rounding (0.5 point) is allowed.
 UTILIZATION_BELOW = 0.005
 UTILIZATION_ABOVE = 0.03
 CHANNEL_MAX_UM = 40.0

@@ -49,9 +49,12 @@ set table_height [expr {[[$table getMaster] getHeight] / double($dbu)}]
 set macro_area [expr {4 * $bank_width * $bank_height + $table_width * $table_height}]
 
 # OUTLINE
-# The core is as wide as two banks and the trunk gap, and as tall as the cell area needs at 52%
-# utilization (standard cells over the core less the macros). The band between the bank rows is
-# what remains after the two rows.
+# The outline is the one fixed at RTL freeze: a die of 1406.40 x 1202.04 um, which is a core of
+# 1391.04 x 1186.92 um inside margins of 16 sites and 2 rows. The core is as wide as two banks and the
+# trunk gap, and its height gave the frozen netlist 52% utilization (standard cells over the core less
+# the macros), up to whole rows. The band between the bank rows is what remains after the two rows.
+# Placement adds buffers and resizes cells, which the floorplan check's placed figure allows for. A
+# netlist that would need more than the frozen height at 52% stops the stage.
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -65,17 +68,26 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
 set utilization 0.52
+set frozen_core_height 1186.92
 set trunk_gap 20.0
 set core_width [expr {ceil((2 * $bank_width + $trunk_gap) / $site_width) * $site_width}]
-set band [expr {($cell_area / $utilization + $macro_area) / $core_width - 2 * $bank_height}]
+set rows [expr {round($frozen_core_height / $row_height)}]
+if {abs($rows * $row_height - $frozen_core_height) > 0.001} {
+    error "the frozen core height of $frozen_core_height um is not a whole number of rows"
+}
+set core_height $frozen_core_height
+set band [expr {$core_height - 2 * $bank_height}]
+set band_needed [expr {($cell_area / $utilization + $macro_area) / $core_width - 2 * $bank_height}]
+if {$band_needed > $band} {
+    error [format "the netlist needs a band of %.1f um at 52%% utilization, more than the frozen outline's %.1f um" \
+        $band_needed $band]
+}
 
 # The table sits in the south half of the band, so that half must at least hold it and a strip of logic.
 set band_minimum [expr {2 * ($table_height + 60.0)}]
 if {$band < $band_minimum} {
-    utl::warn FLW 1 "band of [format %.1f $band] um raised to [format %.1f $band_minimum] um to fit the table"
-    set band $band_minimum
+    error [format "the frozen band of %.1f um is below the %.1f um that the table needs" $band $band_minimum]
 }
-set core_height [expr {ceil((2 * $bank_height + $band) / $row_height) * $row_height}]
 
 set margin_x [expr {16 * $site_width}]
 set margin_y [expr {2 * $row_height}]
@@ -90,8 +102,9 @@ set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
-puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um, band %.2f um, cell area %.0f um2" \
-    $die_width $die_height [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $band $cell_area]
+puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um, band %.2f um, cell area %.0f um2 (%.1f%%)" \
+    $die_width $die_height [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $band $cell_area \
+    [expr {100 * $cell_area / (($core_right - $core_left) * ($core_top - $core_bottom) - $macro_area)}]]
 
 # TRACKS
 # Metal1 to Metal5 follow the cells' grid (0.48 um across, 0.42 um up) instead of the platform's tracks.
