@@ -23,9 +23,12 @@ which nothing failed under any more and which was then removed (record
 `runs/release_1_5.rst`). Open, among the project's own checks: the trunk
 check fails on both levels, the row channel's evidence check fails on trunk wire below Metal4
 and on three line nets over 1.10 times their shortest path (the load,
-50.6%, is under the review's 60%), and the engine's own floorplan check
-fails on the placed utilization, 55.2% against 52% +3, so `make -k ci`
-fails on it.
+50.6%, is under the review's 60%). The engine's own floorplan check failed
+on release 1.5's placement, 55.2% against 52% +3, because its outline had
+followed the smaller netlist and lost a row. The flow now keeps the outline
+fixed at RTL freeze, 1406.40 x 1202.04 um, where the same netlist places at
+54.6% (run R11's placement), and `make -k ci` passes; release 1.5's layout
+has the lower outline (section RTL freeze).
 
 Release 1.5 carries two RTL mends through a new layout of both levels: the
 register crossing no longer answers a transfer with the response of the one
@@ -241,12 +244,12 @@ Open among the project's own checks, each with its figure and cause:
   wire below Metal4 in the channel (201 um on Metal2 and Metal3 of 19 trunk
   nets) and on 3 of 72 line nets at up to 1.25 times their shortest path, so
   review finding R9 stays open.
-- Engine utilization: the project's floorplan check reads 55.2% placed
-  against 52% +3, since the outline lost a row with the smaller synthesized
-  area and placement, repairing at sign-off's RC, adds more buffers than it
-  did (273,579 um2 placed, against 273,247 um2 in release 1.4, over a core
-  5,259 um2 smaller). `make -k ci` fails on it. Sizing the outline for the placed
-  area is the fix, and it needs a new layout of both levels.
+- Engine utilization of release 1.5: the project's floorplan check reads
+  55.2% placed against 52% +3, since the outline lost a row with the smaller
+  synthesized area and placement, repairing at sign-off's RC, adds more
+  buffers than it did (273,579 um2 placed, against 273,247 um2 in release
+  1.4, over a core 5,259 um2 smaller). The flow now keeps the outline of the
+  RTL freeze, which places the same netlist at 54.6% (R11).
 - The engine's own views count the SDC's driving cell at the engine's data
   inputs into their arcs: their setup arcs are up to 0.095 ns pessimistic
   and their hold arcs as much optimistic at the slow corner (0.034 ns at the
@@ -285,14 +288,16 @@ sequencer's commands (`runs/top_slew.rst`, `make top-channel-nets`).
 
 The RTL is frozen from this commit on. Later changes need a reason from a
 report, a review finding or a failing test. The outlines that the 52% engine
-utilization gives, for the limits, are those of release 1.5. The mended
-RTL synthesizes to less cell area, so the engine's outline lost one row
-(1202.04 um high before) and the top lost two.
+utilization gave, for the limits, are those in the table. The engine's
+floorplan keeps its outline and stops when a netlist would need more at
+52%. Release 1.5 had let the outline follow the mended RTL's smaller cell
+area, one row lower (1198.26 um), and placed it at 55.2%, over the floorplan
+check's bar; the outline is fixed again from run R11 on.
 
 | Level | Die width (um) | Die height (um) | Die area (um2) |
 |---|---|---|---|
-| `azc_engine` | 1406.40 | 1198.26 | 1,685,233 |
-| `vardar_azc` | 4555.68 | 2457.00 | 9,700,708 (an L: the notch of 1518.72 x 982.80 at the northeast corner is cut out) |
+| `azc_engine` | 1406.40 | 1202.04 | 1,690,549 |
+| `vardar_azc` | 4555.68 | 2464.56 | 9,729,411 (an L: the notch of 1518.72 x 986.58 at the northeast corner is cut out) |
 
 The changes of this pass, each with its reason: the pixel merge takes
 `pixel_ready` through a skid register, because the first routed top missed
