@@ -297,7 +297,7 @@ check's bar; the outline is fixed again from run R11 on.
 | Level | Die width (um) | Die height (um) | Die area (um2) |
 |---|---|---|---|
 | `azc_engine` | 1406.40 | 1202.04 | 1,690,549 |
-| `vardar_azc` | 4555.68 | 2464.56 | 9,729,411 (an L: the notch of 1518.72 x 986.58 at the northeast corner is cut out) |
+| `vardar_azc` | 4555.68 | 2464.56 | 9,729,408 (an L: the notch of 1518.72 x 986.58 at the northeast corner is cut out) |
 
 The changes of this pass, each with its reason: the pixel merge takes
 `pixel_ready` through a skid register, because the first routed top missed
