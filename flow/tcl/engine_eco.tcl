@@ -245,6 +245,76 @@ foreach pin [get_pins -of_objects [get_cells *u_macro] -filter "direction==outpu
     incr buffered
 }
 puts "macro outputs: $buffered buffers beside pins over their capacitance limit"
+
+# SLEW LEFTOVERS
+# Sizing within the footprint can leave a pin over its slew limit at the end of a long wire: run
+# R11's rounds 2 and 3 left a bank's B_ADDR[7] at 0.66 ns behind a sg13g2_buf_8 over 500 um, and a
+# flop's D at 0.83 ns behind a sg13g2_buf_2 over 400 um. From round 2 on, where the round before
+# has extracted every net, such a net's driver becomes sg13g2_buf_8 when it is a weaker buffer. Behind
+# a stronger buffer, a macro input gets a sg13g2_buf_8 of its own beside it, whose input allows
+# 0.8 ns, and a cell's input one halfway along the wire. Any other driver gets a sg13g2_buf_8 beside
+# it, which then drives the net. The next round judges them on their wires.
+if {$round > 1} {
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set report [utl::teeStringEnd]
+    set names {}
+    foreach {line name} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $report] {
+        if {$name ni $names} { lappend names $name }
+    }
+    set strengthened 0
+    set pin_buffers 0
+    set driver_buffers 0
+    set wire_buffers 0
+    set done_nets {}
+    foreach name $names {
+        set pin [get_pins $name]
+        set net [get_nets -of_objects $pin]
+        set net_name [get_full_name $net]
+        if {$net_name in $done_nets} continue
+        set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+        if {$driver eq ""} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_buf_[124]$} $master]} {
+            $inst swapMaster $strong
+            incr strengthened
+            lappend done_nets $net_name
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set load_pin [expr {[get_property $pin direction] eq "input"}]
+        if {$load_pin && [regexp {^sg13g2_buf_(8|16)$} $master] && ![[[$iterm getInst] getMaster] isBlock]} {
+            set box [$iterm getBBox]
+            set driver_box [$inst getBBox]
+            set location [list [expr {([$box xMin] + [$box xMax] + [$driver_box xMin] + [$driver_box xMax]) / 4.0 / $dbu}] \
+                [expr {([$box yMin] + [$box yMax] + [$driver_box yMin] + [$driver_box yMax]) / 4.0 / $dbu}]]
+            insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins [list $pin] \
+                -location $location -buffer_name slew_wire_buffer -net_name slew_wire
+            incr wire_buffers
+            continue
+        }
+        if {$load_pin && [[[$iterm getInst] getMaster] isBlock]} {
+            set box [$iterm getBBox]
+            set macro_box [[$iterm getInst] getBBox]
+            set outward [expr {[$box yMin] < ([$macro_box yMin] + [$macro_box yMax]) / 2 ? -4 : 4}]
+            set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu + $outward}]]
+            insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins [list $pin] \
+                -location $location -buffer_name slew_pin_buffer -net_name slew_pin
+            incr pin_buffers
+            continue
+        }
+        set box [$inst getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location $location \
+            -buffer_name slew_driver_buffer -net_name slew_driver
+        incr driver_buffers
+        lappend done_nets $net_name
+    }
+    puts "slew leftovers: [llength $names] pins over, $strengthened drivers made sg13g2_buf_8,\
+        $pin_buffers buffers beside macro pins, $wire_buffers halfway along wires, $driver_buffers beside other drivers"
+}
+
 if {$round == 1 && [sta::worst_slack -max -scene slow] < 0} {
     repair_timing -setup -repair_tns 100 -match_cell_footprint
 }
