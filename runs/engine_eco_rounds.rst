@@ -130,3 +130,63 @@ capacitance limit. E23C ran round 3 again on R9's round 2 with that change:
 one buffer, and the round came out clean on its own extraction with
 sign-off's units (setup +0.157 ns, hold +0.049 and +0.191 ns, no slew or
 capacitance miss).
+
+R11 and R12
+-----------
+
+R11 is the clean build of commit 97d547c, whose engine floorplan keeps the
+outline fixed at RTL freeze (1406.40 x 1202.04 um) instead of one that
+follows the netlist. On release 1.5's netlist the core less the macros is
+501,204 um2, the floorplan stage reads 257,612 um2 of cells (51.4%) and the
+placed engine 273,436 um2 (54.6%), inside the floorplan check's 52% +3. The
+routed engine read +0.669 ns setup and -0.058 ns hold on the flow's
+extraction. The ECO's rounds, each on its own extraction with sign-off's
+units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup, slow (ns)
+     - Hold, fast and slow (ns)
+     - Left
+   * - start (sign-off's extraction of the route)
+     - +0.244
+     - -0.048, +0.083
+     - 17 pins over their slew limit, hold
+   * - 1
+     - +0.016
+     - +0.032, +0.221
+     - 7 slew pins (4 on antenna diodes and a ``wire`` buffer, and 3 more)
+   * - 2
+     - +0.170
+     - +0.051, +0.222
+     - 3 slew pins
+   * - 3
+     - +0.171
+     - +0.050, +0.222
+     - the same 3 pins
+
+.. code-block:: text
+
+   g_line[1].g_bin[0].u_bank.u_macro/B_ADDR[7]    0.60    0.66   -0.06 (VIOLATED)
+   g_datapath[1].u_lane.u_interp.sample_q[7]$_DFF_P_/D    0.80    0.83   -0.03 (VIOLATED)
+   place4786/X                             0.80    0.80   -0.00 (VIOLATED)
+
+Sizing within the footprint cannot mend them: the bank pin hangs on a
+``sg13g2_buf_8`` (``wire6821``) over about 500 um of wire (0.31 pF), and the
+flop's D on a ``sg13g2_buf_2`` (``place4786``) over about 410 um (0.25 pF),
+whose footprint has no stronger buffer. R11 was stopped in its top route
+stage, since its engine would fail sign-off's slew check.
+
+From round 2 on, the ECO now mends each pin that is still over its slew
+limit (commit 81ecc2a): a weaker buffer driving it becomes
+``sg13g2_buf_8``; behind a stronger buffer, a macro input gets a
+``sg13g2_buf_8`` beside it and a cell's input one halfway along the wire;
+any other driver gets a ``sg13g2_buf_8`` beside it. Round 2 does this only
+where round 1's extraction has every net's wires. Run on R11's round 1, it
+made ``place4786`` a ``sg13g2_buf_8`` and put one buffer beside
+``B_ADDR[7]``, and the round came out clean: setup +0.243 ns, hold +0.038
+and +0.221 ns, no slew or capacitance miss. R12, the clean build of that
+commit from R11's engine route (the stamps of every stage up to it held),
+gave the same two rounds.
