@@ -187,6 +187,7 @@ any other driver gets a ``sg13g2_buf_8`` beside it. Round 2 does this only
 where round 1's extraction has every net's wires. Run on R11's round 1, it
 made ``place4786`` a ``sg13g2_buf_8`` and put one buffer beside
 ``B_ADDR[7]``, and the round came out clean: setup +0.243 ns, hold +0.038
-and +0.221 ns, no slew or capacitance miss. R12, the clean build of that
-commit from R11's engine route (the stamps of every stage up to it held),
-gave the same two rounds.
+and +0.221 ns, no slew or capacitance miss. R12, the build of that commit,
+began with a copy of R11's engine build, whose stamps held for every stage
+up to the route and its sign-off extraction, so make ran the engine from its
+ECO on; it gave the same two rounds.
