@@ -373,12 +373,13 @@ Engine
   the banks only Metal5 is free, and the Metal5 straps leave tracks between
   them for signals and the clock.
 - Utilization is the standard-cell area (without fill and decap) over the
-  core area less the macros. The floorplan stage sizes the outline for 52%
-  from the synthesized cell area, and the outline stays while placement, the
-  clock tree, hold repair and the ECO add cells. The core is as wide as two
-  banks and the 20 um gap. With 257,612 um2 of synthesized cells (the
-  floorplan stage of run R10) the band between the bank rows comes out at
-  412.01 um, and the die is 1406.40 x 1198.26 um.
+  core area less the macros. The outline is the one fixed at RTL freeze,
+  which 52% of the frozen netlist's synthesized cell area gave: the die is
+  1406.40 x 1202.04 um, the core as wide as two banks and the 20 um gap. The
+  floorplan stage keeps it, and stops when a netlist would need more at 52%;
+  the outline stays while placement, the clock tree, hold repair and the ECO
+  add cells. With 257,612 um2 of synthesized cells (51.4%, the floorplan
+  stage of run R11) the band between the bank rows is 416.18 um.
 - On the clean build of run C1 the core less the macros is 501,204 um2 (the
   rows, cut back around the macros, are 469,743 um2 of it). The table below
   counts all standard cells except fill, antenna diodes included.
