@@ -424,7 +424,7 @@ Top
   the core side as described under "Core side" below.
 - With the engine's outline, margins of 12 um west and east and 11.34 um
   south and north, and the 200 um spine, the die
-  is 4555.68 x 2457.00 um with a notch of 1518.72 x 982.80 um.
+  is 4555.68 x 2464.56 um with a notch of 1518.72 x 986.58 um.
 - The gap between the rows is a plain channel of at most 40 um (37.8 um).
   All east-west top signals use it, because over the engines the top has
   only TopMetal1 between the engines' straps.
@@ -440,7 +440,7 @@ Top
   mostly empty, because its size is set by the engines and the fixed notch
   and not by the logic it holds. Two engines and the spine make the west
   part 3036.96 um wide, and the notch takes a third of the die's width, so
-  the east third is 1518.72 x 1474.20 um.
+  the east third is 1518.72 x 1477.98 um.
 - Range lines run from the notch edge along the row channel to the spine,
   and pixels run from the spine along the same channel to the west edge.
 - The top routes on Metal1 to TopMetal1, and its grid is TopMetal1 and
