@@ -568,6 +568,33 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      - 0
      - 0 (sign-off DRC)
      - 185,051 (top)
+   * - R11
+     - both
+     - clean build of commit 97d547c with the engine outline fixed at RTL freeze (1406.40 x 1202.04 um): placed at 54.6%, inside the floorplan check's 52% +3; the engine ECO's three rounds left three pins over their slew limit by sizing alone (worst a bank's ``B_ADDR[7]`` at 0.66 ns against 0.6); stopped in the top's route stage
+     - +0.171 (engine, ECO round 3, own extraction at sign-off's units)
+     - 0.000
+     - +0.050 (engine)
+     - 0
+     - 0 (router)
+     - 292,385 (engine)
+   * - R12
+     - both
+     - commit 81ecc2a from R11's engine route (the stamps held): the engine ECO mends the slew leftovers in round 2 and is clean; engine SIGNOFF PASS (28 checks); the top from synthesis: its ECO, which routes nearly every net again, took two line nets from 0.58 and 0.38 ns at the route to 0.90 and 0.85 ns, so the top's sign-off failed on electrical alone (3 pins over, worst ``place4034/A`` 0.904 ns); channel load 46.1%
+     - +0.602 (sign-off, top); +0.243 (engine)
+     - 0.000
+     - +0.104 (sign-off, top); +0.056 (engine)
+     - 0
+     - 0 (sign-off DRC)
+     - 185,800 (top); 292,597 (engine)
+   * - E25
+     - top
+     - a last fix on R12's ECO database, outside the flow: on sign-off's extraction of it, 4 nets over 95% of the slew limit got 16-drive drivers, and the 40 nets of the changed and shifted cells were routed again, the rest kept; sign-off's electrical check alone then passed, worst slew 0.708 ns
+     - +0.258 (own extraction)
+     - 0.000
+     - +0.084 (own extraction)
+     - 0
+     - 0 (router)
+     -
    * - F1
      - top RTL
      - bench, coverage, mutants
