@@ -953,3 +953,54 @@ changing layer, for example with guides that hold each one to a single
 horizontal layer along the channel, or route them before the other nets;
 or fix them after the ECO on its own extraction, without the whole top's
 antenna rounds that made the last-fix stage of E20 so slow.
+
+R12 and E25: a last fix after the ECO
+-------------------------------------
+
+R12 built the top from synthesis on the engine of the frozen outline, 3.78
+um taller, so the top is 7.56 um taller than in release 1.5. Its route stage
+read no slew pin on sign-off's extraction, but its ECO, which routes nearly
+every net again (9,381 nets), took two line nets along the row channel's
+east half over the limit. Sign-off of R12's top:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 414 s
+           fail slew/func/slow_1p08V_125C: 3 pins over; worst place4034/A 0.9042 ns (at most 0.8), ANTENNA_7/A 0.9041 ns (at most 0.8)
+           fail slew/shift/slow_1p08V_125C: 3 pins over; worst place4034/A 0.9042 ns (at most 0.8), ANTENNA_7/A 0.9041 ns (at most 0.8)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Driver, from, to
+     - Wire
+     - Slew at the far end, route (sign-off's extraction)
+     - After the ECO (sign-off)
+   * - ``net5606``
+     - ``wire5611`` (``sg13g2_buf_8``), x = 3030 to 1588 um
+     - 0.40 pF
+     - 0.577 ns
+     - 0.904 ns
+   * - ``net6010``
+     - ``wire6015`` (``sg13g2_buf_8``), x = 1591 to 3030 um
+     - 0.30 pF
+     - 0.379 ns
+     - 0.851 ns
+
+Both are long wires on the 0.4 um rule whose drivers the ECO left alone,
+since the route had them under its 85% threshold; the ECO's reroute moved
+them by 0.33 and 0.47 ns, more than the 0.2 ns that earlier reroutes had
+shown. The ECO's own extraction, at the nominal capacitance, read the first
+at 0.81 ns.
+
+E25 tried the fix that E22 had left open: a stage after the ECO, on
+sign-off's extraction of the ECO's database, that strengthens the drivers
+of the nets over 95% of the limit as the ECO does and routes again only the
+nets of the cells that it changes or shifts, keeping every other wire. On
+R12's ECO it made 4 drivers 16-drive (``net5606``, ``net5986``, ``net6010``
+and ``net6052``), routed 40 nets again, and needed one antenna round; it took
+about 12 minutes. Sign-off's electrical check alone on its database passed,
+worst slew ``ANTENNA_98/A`` at 0.708 ns. The stage went into the flow
+(``flow/tcl/top_last_fix.tcl``, commit 1d4473b), and R13 ran it from R12's
+ECO database with the same result, byte for byte in the DEF.
