@@ -1000,7 +1000,7 @@ of the nets over 95% of the limit as the ECO does and routes again only the
 nets of the cells that it changes or shifts, keeping every other wire. On
 R12's ECO it made 4 drivers 16-drive (``net5606``, ``net5986``, ``net6010``
 and ``net6052``), routed 40 nets again, and needed one antenna round; it took
-about 12 minutes. Sign-off's electrical check alone on its database passed,
+about 11 minutes. Sign-off's electrical check alone on its database passed,
 worst slew ``ANTENNA_98/A`` at 0.708 ns. The stage went into the flow
 (``flow/tcl/top_last_fix.tcl``, commit 1d4473b), and R13 ran it from R12's
 ECO database with the same result, byte for byte in the DEF.
