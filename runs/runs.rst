@@ -595,6 +595,15 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      - 0
      - 0 (router)
      -
+   * - R13
+     - top
+     - commit 1d4473b from R12's build (the stamps held up to the top's ECO): the last fix of E25 as a flow stage, the same database; the top's sign-off failed on parasitics, routing and LVS, 64 nets open (kept wires on non-default rules that the detailed router changed) and 139 spacing and area markers; the stage was taken out again
+     - +0.258 (own extraction)
+     - 0.000
+     - +0.084 (own extraction)
+     - 0
+     - 64 opens, 139 markers (sign-off)
+     -
    * - F1
      - top RTL
      - bench, coverage, mutants

@@ -1003,4 +1003,29 @@ and ``net6052``), routed 40 nets again, and needed one antenna round; it took
 about 11 minutes. Sign-off's electrical check alone on its database passed,
 worst slew ``ANTENNA_98/A`` at 0.708 ns. The stage went into the flow
 (``flow/tcl/top_last_fix.tcl``, commit 1d4473b), and R13 ran it from R12's
-ECO database with the same result, byte for byte in the DEF.
+ECO database with the same result, byte for byte in the DEF. The whole
+sign-off of R13 then failed: the detailed router had changed wires that the
+stage kept, as in E21, and left them open.
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed, 366 s
+           fail slow_1p08V_125C: 64 of 9355 loaded nets have no or partial parasitics (unrouted or open?): pixel_exponent[3], pixel_last, pixel_valid, pixel_data[29], pixel_data[4] and 59 more
+   FAIL  routing      4 of 10 items passed, 442 s
+           fail opens: 64 of 9381 signal nets open: pixel_exponent[3] (output5161/X on Metal1 at 1488.662 1219.257 um does not reach port pixel_exponent[3]), ...
+           fail rules/Metal_Spacing/Metal3: 69 in .../routing/violations.txt: _0468_ and net5585 at 1550.400 987.160 um, ...
+           fail rules/Min_Area/Metal4: 22 in .../routing/violations.txt: clknet_0_clk at 1528.800 1159.200 um, ...
+   FAIL  lvs          9 of 10 items passed, 729 s
+           fail opens: 64 opens: clknet_leaf_27_clk is in 2 pieces, ...
+
+The open nets are kept wires on a non-default rule (the pixel outputs on the
+long-wire rule, clock leaves on the trunk rule) near the changed cells, and
+the spacing and area markers lie beside the rerouted nets. The electrical
+check alone, which E25 ran, reads the extraction and cannot see an open
+wire. The stage was taken out of the flow again (commit 8f108eb), and R12's
+ECO database is the top's final one, with its three slew pins open.
+
+What is left to try: a last fix that routes its nets in a detailed router
+session that leaves other wires alone (for example every kept net marked
+as fixed for the router), or one that reroutes every net again and so
+brings back the reroute's drift.
