@@ -10,7 +10,7 @@ the build of release 1.5, unless another run is named.
 Outline
 -------
 
-The block is an L. Its bounding box is 4555.68 x 2464.56 um, with the origin
+The block is an L. Its bounding box is 4555.68 x 2457.00 um, with the origin
 at the southwest corner, and the notch at the northeast corner is cut out.
 
 .. list-table::
@@ -21,16 +21,16 @@ at the southwest corner, and the notch at the northeast corner is cut out.
      - y (um)
    * - West body, full height
      - 0 to 3036.96
-     - 0 to 2464.56
+     - 0 to 2457.00
    * - South strip, full width
      - 0 to 4555.68
-     - 0 to 1477.98
+     - 0 to 1474.20
    * - Notch, left free
      - 3036.96 to 4555.68
-     - 1477.98 to 2464.56
+     - 1474.20 to 2457.00
 
-The L covers 9,729,408 um2. The notch is 1518.72 x 986.58 um, and its
-north-facing edge at y = 1477.98 carries the range line pins. The abstract
+The L covers 9,700,708 um2. The notch is 1518.72 x 982.80 um, and its
+north-facing edge at y = 1474.20 carries the range line pins. The abstract
 gives the bounding box as its size, and the L as its OVERLAP shape and as its
 obstruction on each layer, so that a placer lets the frame-memory controller
 into the notch. ``write_abstract_lef`` alone puts obstructions over the whole
