@@ -991,7 +991,9 @@ east half over the limit. Sign-off of R12's top:
 Both are long wires on the 0.4 um rule whose drivers the ECO left alone,
 since the route had them under its 85% threshold; the ECO's reroute moved
 them by 0.33 and 0.47 ns, more than the 0.2 ns that earlier reroutes had
-shown. The ECO's own extraction, at the nominal capacitance, read the first
+shown. Their wires grew by 3 and 5% in length, but their cuts rose from 30
+to 68 (``net5606``) and from 26 to 120 (``net6010``), counted on the route's
+and the ECO's databases. The ECO's own extraction, at the nominal capacitance, read the first
 at 0.81 ns.
 
 E25 tried the fix that E22 had left open: a stage after the ECO, on
