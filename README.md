@@ -10,25 +10,41 @@ L-shaped top with a line distributor, a pixel merge, a sequencer and an
 AHB-Lite slave. It is built for IHP SG13G2 at 100 MHz at the slow corner
 (1.08 V, 125 C) under a 15-year aging grade.
 
-![Routed top after its ECO, run R10](runs/top_eco.png)
+![Routed top after its ECO, run R12](runs/top_eco.png)
 
-**Status: release 1.5, signed off at both levels.** Run R10 built both
-levels on this machine: the engine from R9's routed database, whose stage
-inputs are unchanged, through its ECO, and the top from synthesis. The
-release runs (`signoff run --release`) give SIGNOFF PASS on the engine (29
-checks) and on the top (30 checks): the top meets setup by 0.505 ns and hold
-by 0.058 ns with no slew pin (worst 0.719 ns). The top's sign-off run inside
-`make signoff` had failed only on the open-item row of the old slew pins,
-which nothing failed under any more and which was then removed (record
-`runs/release_1_5.rst`). Open, among the project's own checks: the trunk
-check fails on both levels, the row channel's evidence check fails on trunk wire below Metal4
-and on three line nets over 1.10 times their shortest path (the load,
-50.6%, is under the review's 60%). The engine's own floorplan check failed
-on release 1.5's placement, 55.2% against 52% +3, because its outline had
-followed the smaller netlist and lost a row. The flow now keeps the outline
-fixed at RTL freeze, 1406.40 x 1202.04 um, where the same netlist places at
-54.6% (run R11's placement), and `make -k ci` passes; release 1.5's layout
-has the lower outline (section RTL freeze).
+**Status: release 1.5 (run R10) is the signed-off release. The flow on
+`main` builds run R12, which is signed off at the engine and open at the top
+on three slew pins, so no release 1.6 was made.**
+
+The engine's own floorplan check failed on release 1.5's placement, 55.2%
+against 52% +3, because the engine's outline had followed the smaller
+netlist and lost a row, and `make -k ci` failed on it. The flow now keeps the
+outline fixed at RTL freeze, 1406.40 x 1202.04 um, where the same netlist
+places at 54.6%, and `make -k ci` passes (section RTL freeze). The taller
+engine needs a new layout of both levels:
+
+- Run R11 built it and stopped in the top's route: its engine ECO left three
+  pins over their slew limit by sizing alone. The ECO now gives such a pin a
+  stronger driver or a buffer from its second round on (record
+  `runs/engine_eco_rounds.rst`).
+- Run R12 continued from R11's engine route. The engine gives SIGNOFF PASS
+  (28 checks): setup +0.243 ns, hold +0.056 ns. The top meets setup by
+  0.602 ns and hold by 0.104 ns and passes every sign-off check but
+  electrical: the ECO, which routes nearly every net again, took two line
+  nets along the row channel from 0.58 and 0.38 ns at the route to 0.904
+  and 0.851 ns against 0.8 ns (three pins), since their wires came back
+  with two to five times the cuts. The open list holds them, and the top's
+  sign-off reads SIGNOFF OPEN (record `runs/top_slew.rst`, section R12 and
+  E25).
+- A last-fix stage after the ECO, which strengthens those drivers and routes
+  only the nets that it changes, took the worst slew to 0.708 ns (E25), but
+  in the flow (R13) its detailed route changed 64 of the wires that it kept
+  and left them open, so it is not in the flow (it stays at commit 1d4473b).
+
+Open, among the project's own checks: the trunk check fails on both
+levels, and the row channel's evidence check fails on trunk wire below
+Metal4 and on 15 of 72 line nets over 1.10 times their shortest path (the
+load, 46.1%, is under the review's 60%).
 
 Release 1.5 carries two RTL mends through a new layout of both levels: the
 register crossing no longer answers a transfer with the response of the one
@@ -42,36 +58,37 @@ units (section Long wires on the row channel, record
 
 ## Targets and results
 
-The figures come from run R10 (record `runs/release_1_5.rst`, log
-excerpts in `runs/clean_signoff_r10.txt`), unless a row names another run.
-The runs are listed in `runs/runs.rst`.
+The figures come from run R12 (records `runs/engine_eco_rounds.rst` and
+`runs/top_slew.rst`, log excerpts in `runs/clean_signoff_r12.txt`), unless a
+row names another run. Release 1.5's figures (run R10) are in
+`runs/release_1_5.rst`. The runs are listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Line rate, 448-bin tile line | at most 1,800 cycles | 1,680 | bench `test=workload`, R10 sign-off |
-| Swath line, 9 x 448 + 64 bins | at most 17,241 cycles | 16,080 (960 for the 64-bin line) | bench `test=workload`, R10 sign-off |
-| Pixel latency | at most 12 cycles | 10 for every pixel of every engine | R10, `make check-latency` |
-| Bench, coverage, mutants | pass | pass (12 runs) | R10 sign-off |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; the release run passes too (29) | R10 |
-| Engine setup, slow aged corner | no negative slack | +0.141 ns | R10 sign-off |
-| Engine hold, every corner | no negative slack | +0.062 ns | R10 sign-off |
-| Engine utilization, cells over the core less the macros | 52% | 51.9% at floorplan (257,612 um2), 55.2% placed (273,579 um2 over 495,945 um2), against the project check's 52% +3: fails | R10, `make engine-check` |
-| Engine static IR drop | at most 2.0% | 0.056% on VSS (0.67 mV) | R10 sign-off |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS in the release run (30 checks); the sign-off run of `make signoff` failed only on the slew row removed after it | R10 |
-| Top setup, slow aged corner | no negative slack | +0.505 ns | R10 sign-off |
-| Top hold, every corner and mode | no negative slack | +0.058 ns | R10 sign-off |
-| Top port skew | at most 0.5 ns | met: 0.313 ns on `clk`, 0.413 ns on `hclk` | R10 sign-off |
-| Top slew limits | every pin | met at every corner, worst `place4976/A` 0.719 ns at the slow corner; capacitance met | R10 sign-off |
-| Top DRC | no marker | none from the kit's main rules; the extra rules are left out above 10,000 cells, as a release run does | R10 sign-off |
-| Top LVS, equivalence, routing, antenna, gate-level simulation | pass | pass | R10 sign-off |
-| Top static IR drop | at most 1.0% | 0.114% on VSS (1.36 mV) and 0.099% on VDD (1.19 mV), at the workload's 42.8 mW, with each engine placed at its instance at the 9.0 mW of its own sign-off run | R10 sign-off |
-| Top power, workload at typical corner | recorded | 42.8 mW, of which 36.2 mW are the four engines | R10 sign-off |
-| Flat timing across the hierarchy | no negative slack | met in both modes at both corners: func setup +0.141 ns and hold +0.058 ns; no slew pin | R10, `make check-flat-timing` |
-| Clock trunks on Metal4/Metal5 at double width | every trunk segment | engine: 94 faults on 89 nets; top: 281 faults on 154 nets | R10, `make engine-trunk`, `make top-trunk` |
-| Row channel width | at most 40 um | 37.8 um | R10 floorplan |
-| Row channel load | under 60% | 50.6% at its peak (90 of 178 tracks at x = 1587 um); review finding R9 stays open on the routed evidence | R10, `make top-channel`, `make top-channel-evidence` |
-| Scan shift through every chain | every chain | 2 chains of 559 flops in the engine; 11 chains, 5,933 flops, at the top; each shifts exactly its length | R10, `make check-scan`, `make check-scan-top` |
-| Four-state outputs after reset | none unknown | none | R10, `make check-xcheck` |
+| Line rate, 448-bin tile line | at most 1,800 cycles | 1,680 | bench `test=workload`, R12 sign-off |
+| Swath line, 9 x 448 + 64 bins | at most 17,241 cycles | 16,080 (960 for the 64-bin line) | bench `test=workload`, R12 sign-off |
+| Pixel latency | at most 12 cycles | 10 for every pixel of every engine | R12, `make check-latency` |
+| Bench, coverage, mutants | pass | pass (12 runs) | R12 sign-off |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R12 |
+| Engine setup, slow aged corner | no negative slack | +0.243 ns | R12 sign-off |
+| Engine hold, every corner | no negative slack | +0.056 ns | R12 sign-off |
+| Engine utilization, cells over the core less the macros | 52% | 51.4% at floorplan (257,612 um2), 54.6% placed (273,436 um2 over 501,204 um2), against the project check's 52% +3: passes | R11's placement, which R12 kept; `make engine-check` |
+| Engine static IR drop | at most 2.0% | 0.055% (0.66 mV) | R12 sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, and electrical fails only on the three slew pins of the open list | R12 |
+| Top setup, slow aged corner | no negative slack | +0.602 ns | R12 sign-off |
+| Top hold, every corner and mode | no negative slack | +0.104 ns | R12 sign-off |
+| Top port skew | at most 0.5 ns | met: 0.321 ns on `clk`, 0.410 ns on `hclk` | R12 sign-off |
+| Top slew limits | every pin | 3 pins over at the slow corner, worst `place4034/A` 0.904 ns (open); met at the typical corner (worst 0.751 ns) and the fast one; capacitance met | R12 sign-off |
+| Top DRC | no marker | none from the kit's main rules; the extra rules are left out above 10,000 cells, as a release run does | R12 sign-off |
+| Top LVS, equivalence, routing, antenna, gate-level simulation | pass | pass | R12 sign-off |
+| Top static IR drop | at most 1.0% | 0.110% on VSS (1.32 mV) and 0.091% on VDD (1.09 mV), at the workload's 42.9 mW, with each engine placed at its instance at the 9.1 mW of its own sign-off run | R12 sign-off |
+| Top power, workload at typical corner | recorded | 42.9 mW, of which 36.3 mW are the four engines | R12 sign-off |
+| Flat timing across the hierarchy | no negative slack | met in both modes at both corners: func setup +0.243 ns and hold +0.056 ns; the same 3 slew pins | R12, `make check-flat-timing` |
+| Clock trunks on Metal4/Metal5 at double width | every trunk segment | engine: 97 faults on 97 nets; top: 284 faults on 157 nets | R12, `make engine-trunk`, `make top-trunk` |
+| Row channel width | at most 40 um | 37.8 um | R12 floorplan |
+| Row channel load | under 60% | 46.1% at its peak (82 of 178 tracks at x = 1587 um); review finding R9 stays open on the routed evidence | R12, `make top-channel`, `make top-channel-evidence` |
+| Scan shift through every chain | every chain | 2 chains of 559 flops in the engine; 11 chains, 5,933 flops, at the top; each shifts exactly its length | R12, `make check-scan`, `make check-scan-top` |
+| Four-state outputs after reset | none unknown | none | R12, `make check-xcheck` |
 
 ## Core side in the spine
 
