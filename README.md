@@ -210,6 +210,31 @@ tried on E20 (branch `e20-channel-rule`). Its own routing converged, but
 each of its antenna rounds reran the detailed router over the whole top for
 about 45 minutes, and it was stopped in its second round, unmeasured.
 
+## Main after release 1.5
+
+The flow on `main` builds run R12 (section Targets and results). Its open
+items, each with its figure and cause:
+
+- Top slew: 3 pins over 0.8 ns at the slow corner, on two line nets along
+  the row channel's east half behind `sg13g2_buf_8` drivers: `place4034/A`
+  at 0.904 ns (`net5606`, 0.40 pF; also the diode beside it) and
+  `wire5591/A` at 0.851 ns (`net6010`). Sign-off read them at 0.577 and
+  0.379 ns on the route, under the 85% at which the ECO strengthens a
+  driver, and the ECO's reroute of nearly every net took their cuts from 30
+  to 68 and from 26 to 120. The open list holds them. A last fix that
+  routes only its own nets mended them (E25) but left 64 kept wires open in
+  the flow (R13), so it is not in the flow (`runs/top_slew.rst`, section
+  R12 and E25).
+- Clock trunk rule: engine 97 faults on 97 nets; top 284 faults on 157
+  nets, for the causes given under release 1.5.
+- Row channel: the load is 46.1% at its peak, under the review's 60%, but
+  the routed evidence check fails on trunk wire below Metal4 in the channel
+  (257 um on Metal2 and Metal3 of 22 trunk nets) and on 15 of 72 line nets
+  at up to 1.75 times their shortest path, so review finding R9 stays open.
+- The engine's own views count the SDC's driving cell at the engine's data
+  inputs into their arcs, as under release 1.5; the flat timing check, which
+  uses no view, passes (R12).
+
 ## Release 1.5
 
 Release 1.5 is the layout of run R10 (record `runs/release_1_5.rst`). Its
@@ -284,9 +309,11 @@ could, and the project has none (verification note, section Surviving mutants).
 
 A weakness that is not a miss: the engine's ECO sizes in place after its
 first round, and a round's buffers and moved cells are timed without their
-wires. R9 needed three rounds and R10 two; a route that leaves more than
-about 0.8 ns to recover may not close in three (record
-`runs/engine_eco_rounds.rst`).
+wires. R9 needed three rounds, R10 and R12 two; a route that leaves more
+than about 0.8 ns to recover may not close in three. From its second round
+on, the ECO also gives a pin that sizing leaves over its slew limit a
+stronger driver or a buffer, which only the next round judges on its wires
+(record `runs/engine_eco_rounds.rst`).
 
 On the old floorplan, an ECO that keeps the route stage's guides also on nets whose cells were only
 resized or shifted, and strengthens the drivers of nets over 1 mm from 60% of
