@@ -362,14 +362,14 @@ edges. Both levels were laid out again for it.
 
 | Level | Estimate | Synthesized | Placed | Final | Note |
 |---|---|---|---|---|---|
-| `azc_engine` | 17,000 | 20,006 (18,891 without buffers and ties) | 22,949 | 23,519 | `TAPS_PER_CYCLE = 2`, which the line rate needs; 2,214 tie cells hold the macros' unused inputs and the reset pins of flops without a reset |
-| `vardar_azc` own cells | 13,000 | 5,504 (5,196) | 8,127 | 9,047 | the top's function needs fewer cells; nothing was added to reach the estimate |
-| Whole block, four engines and the top | 81,000 and 20 macros | 85,528 (80,760) | 99,923 | 103,123 | 20 macros (16 two-port, 4 single-port) |
+| `azc_engine` | 17,000 | 20,006 (18,891 without buffers and ties) | 22,939 | 23,504 | `TAPS_PER_CYCLE = 2`, which the line rate needs; 2,214 tie cells hold the macros' unused inputs and the reset pins of flops without a reset |
+| `vardar_azc` own cells | 13,000 | 5,504 (5,196) | 8,144 | 9,098 | the top's function needs fewer cells; nothing was added to reach the estimate |
+| Whole block, four engines and the top | 81,000 and 20 macros | 85,528 (80,760) | 99,900 | 103,114 | 20 macros (16 two-port, 4 single-port) |
 
-Synthesized counts are sign-off's, placed and final counts those of R10's
-placement and ECO (the engine's placement is R9's). Both take every
-standard cell except fill and antenna diodes (28 in the engine, 1,056 in the
-top, 867 of them at the engine edges); the kit needs no tap cells. The plan derives the sizes in its section Size.
+Synthesized counts are sign-off's, placed and final counts those of R12's
+placement and ECO (the engine's placement is R11's). Both take every
+standard cell except fill and antenna diodes (32 in the engine, 1,017 in the
+top, 864 of them at the engine edges); the kit needs no tap cells. The plan derives the sizes in its section Size.
 
 ## Tools
 
