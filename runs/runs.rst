@@ -579,7 +579,7 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      - 292,385 (engine)
    * - R12
      - both
-     - commit 81ecc2a from R11's engine route (the stamps held): the engine ECO mends the slew leftovers in round 2 and is clean; engine SIGNOFF PASS (28 checks); the top from synthesis: its ECO, which routes nearly every net again, took two line nets from 0.58 and 0.38 ns at the route to 0.90 and 0.85 ns, so the top's sign-off failed on electrical alone (3 pins over, worst ``place4034/A`` 0.904 ns); channel load 46.1%
+     - commit 81ecc2a from R11's engine route (the stamps held): the engine ECO mends the slew leftovers in round 2 and is clean; engine SIGNOFF PASS (28 checks); the top from synthesis: its ECO, which routes nearly every net again, took two line nets from 0.58 and 0.38 ns at the route to 0.90 and 0.85 ns, so the top's sign-off failed on electrical alone (3 pins over, worst ``place4034/A`` 0.904 ns); both sign-off runs again at 628a5dd, whose open list holds those pins: engine SIGNOFF PASS, top SIGNOFF OPEN (28 checks pass); channel load 46.1%
      - +0.602 (sign-off, top); +0.243 (engine)
      - 0.000
      - +0.104 (sign-off, top); +0.056 (engine)
