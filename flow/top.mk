@@ -102,8 +102,8 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/stamps/cts.inputs
 
 # FINAL DATABASE AND GDS
 # The engines' GDS is the engine's own final layout, with its SRAMs and cells inside.
-# The final database is the ECO's patch of the routed one.
-TOP_FINAL_STAGE = eco
+# The final database is the last fix's patch of the ECO's database.
+TOP_FINAL_STAGE = last_fix
 TOP_LAYOUT_LEFS = $(ENGINE_LAYOUT_LEFS) $(ENGINE_VIEWS)/azc_engine.lef
 TOP_LAYOUT_GDS = $(ENGINE_PLATFORM)/gds/sg13g2_stdcell.gds $(ENGINE_BUILD)/final.gds
 
@@ -195,6 +195,6 @@ top-channel-evidence: $(TOP_BUILD)/reports/route_channel_evidence.txt
 $(TOP_BUILD)/reports/route_channel_evidence.txt: $(TOP_BUILD)/final.odb scripts/channel_evidence.py scripts/trunk_report.py
 	python3 scripts/channel_evidence.py $(TOP_BUILD)/final.def $(TOP_BUILD)/reports/$(TOP_FINAL_STAGE)_drc.rpt \
 	    $(TOP_BUILD)/reports/$(TOP_FINAL_STAGE)_trunk_nets.txt $(addprefix --lef ,$(TOP_CHANNEL_LEFS)) \
-	    --route-log $(TOP_LOGS)/top_route.log --route-log $(TOP_LOGS)/top_$(TOP_FINAL_STAGE).log > $@.new; \
+	    $(foreach stage,route eco $(filter-out eco,$(TOP_FINAL_STAGE)),--route-log $(TOP_LOGS)/top_$(stage).log) > $@.new; \
 	    status=$$?; tail -1 $@.new; test $$status -eq 0
 	mv $@.new $@
