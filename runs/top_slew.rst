@@ -1031,3 +1031,29 @@ What is left to try: a last fix that routes its nets in a detailed router
 session that leaves other wires alone (for example every kept net marked
 as fixed for the router), or one that reroutes every net again and so
 brings back the reroute's drift.
+
+R14: the last fix that routes every net again
+---------------------------------------------
+
+R14 is the build of commit 3871f37 from R12's build (the stamps held for
+every stage up to the top's ECO). Its last-fix stage reads sign-off's
+extraction of the ECO's database, makes the same 4 drivers 16-drive, and
+then routes every net again as the ECO does, each unchanged net on the
+ECO's own guides. The global route's antenna repair and one antenna round
+after the detailed route left no violation; the stage took 44 minutes
+beside the engine's sign-off and its release run. On sign-off's extraction
+the two line nets now have 31 and 6 cuts, and sign-off reads every slew
+item met:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed, 1057 s
+           fail pending/slew/*/slow_1p08V_125C: nothing fails under the pending row vardar_azc:electrical:slew/*/slow_1p08V_125C: remove the row
+
+The worst slew is ``wire5204/A`` at 0.718 ns at the slow corner, func setup
++0.699 ns and hold +0.104 ns. Once the row was removed (commit fcb5104),
+the release runs signed off both levels (release 1.6, record
+``release_1_6.rst``). The reroute that mended these two nets could as well
+move another long wire over the limit, as the ECO's did; the last fix is
+judged by sign-off alone, and a build that leaves a pin over needs the
+stage to run again on its own result.
