@@ -1040,7 +1040,7 @@ every stage up to the top's ECO). Its last-fix stage reads sign-off's
 extraction of the ECO's database, makes the same 4 drivers 16-drive, and
 then routes every net again as the ECO does, each unchanged net on the
 ECO's own guides. The global route's antenna repair and one antenna round
-after the detailed route left no violation; the stage took 44 minutes
+after the detailed route left no violation; the stage took 39 minutes
 beside the engine's sign-off and its release run. On sign-off's extraction
 the two line nets now have 31 and 6 cuts, and sign-off reads every slew
 item met:
