@@ -10,41 +10,40 @@ L-shaped top with a line distributor, a pixel merge, a sequencer and an
 AHB-Lite slave. It is built for IHP SG13G2 at 100 MHz at the slow corner
 (1.08 V, 125 C) under a 15-year aging grade.
 
-![Routed top after its ECO, run R12](runs/top_eco.png)
+![Routed top after its ECO and last fix, run R14](runs/top_eco.png)
 
-**Status: release 1.5 (run R10) is the signed-off release. The flow on
-`main` builds run R12, which is signed off at the engine and open at the top
-on three slew pins, so no release 1.6 was made.**
+**Status: release 1.6, signed off at both levels.** The release runs
+(`signoff run --release`) of run R14 give SIGNOFF PASS on the engine (29
+checks) and on the top (30 checks): the engine meets setup by 0.243 ns and
+hold by 0.056 ns, the top setup by 0.699 ns and hold by 0.104 ns with no
+slew pin (worst 0.718 ns). The top's sign-off run inside `make signoff` had
+failed only on the open-item row of R12's slew pins, which nothing failed
+under any more and which was then removed (record `runs/release_1_6.rst`).
+Open, among the project's own checks: the trunk check fails on both levels,
+and the row channel's evidence check fails on trunk wire below Metal4, on
+the trunk rule in the band and on 8 of 72 line nets over 1.10 times their
+shortest path (the load, 46.1%, is under the review's 60%).
 
-The engine's own floorplan check failed on release 1.5's placement, 55.2%
+Release 1.6 is a new layout of both levels for the engine's outline. The
+engine's own floorplan check failed on release 1.5's placement, 55.2%
 against 52% +3, because the engine's outline had followed the smaller
 netlist and lost a row, and `make -k ci` failed on it. The flow now keeps the
 outline fixed at RTL freeze, 1406.40 x 1202.04 um, where the same netlist
-places at 54.6%, and `make -k ci` passes (section RTL freeze). The taller
-engine needs a new layout of both levels:
+places at 54.6%, and `make -k ci` passes (section RTL freeze). On the way:
 
-- Run R11 built it and stopped in the top's route: its engine ECO left three
-  pins over their slew limit by sizing alone. The ECO now gives such a pin a
-  stronger driver or a buffer from its second round on (record
+- Run R11 stopped in the top's route: its engine ECO left three pins over
+  their slew limit by sizing alone. The ECO now gives such a pin a stronger
+  driver or a buffer from its second round on (record
   `runs/engine_eco_rounds.rst`).
-- Run R12 continued from R11's engine route. The engine gives SIGNOFF PASS
-  (28 checks): setup +0.243 ns, hold +0.056 ns. The top meets setup by
-  0.602 ns and hold by 0.104 ns and passes every sign-off check but
-  electrical: the ECO, which routes nearly every net again, took two line
-  nets along the row channel from 0.58 and 0.38 ns at the route to 0.904
-  and 0.851 ns against 0.8 ns (three pins), since their wires came back
-  with two to five times the cuts. The open list holds them, and the top's
-  sign-off reads SIGNOFF OPEN (record `runs/top_slew.rst`, section R12 and
-  E25).
-- A last-fix stage after the ECO, which strengthens those drivers and routes
-  only the nets that it changes, took the worst slew to 0.708 ns (E25), but
-  in the flow (R13) its detailed route changed 64 of the wires that it kept
-  and left them open, so it is not in the flow (it stays at commit 1d4473b).
-
-Open, among the project's own checks: the trunk check fails on both
-levels, and the row channel's evidence check fails on trunk wire below
-Metal4 and on 15 of 72 line nets over 1.10 times their shortest path (the
-load, 46.1%, is under the review's 60%).
+- Run R12's engine gives SIGNOFF PASS, but its top's ECO, which routes
+  nearly every net again, took two line nets along the row channel from
+  0.58 and 0.38 ns at the route to 0.904 and 0.851 ns, since their wires
+  came back with two to five times the cuts.
+- A last-fix stage after the ECO strengthens the drivers of the nets over
+  95% of the limit on sign-off's extraction of the ECO's database. Routing
+  only its own nets left 64 kept wires open (R13); routing every net again
+  on the ECO's guides, as the ECO does, closed them (R14; record
+  `runs/top_slew.rst`, sections R12 and E25, and R14).
 
 Release 1.5 carries two RTL mends through a new layout of both levels: the
 register crossing no longer answers a transfer with the response of the one
@@ -58,37 +57,37 @@ units (section Long wires on the row channel, record
 
 ## Targets and results
 
-The figures come from run R12 (records `runs/engine_eco_rounds.rst` and
-`runs/top_slew.rst`, log excerpts in `runs/clean_signoff_r12.txt`), unless a
-row names another run. Release 1.5's figures (run R10) are in
-`runs/release_1_5.rst`. The runs are listed in `runs/runs.rst`.
+The figures come from run R14 (record `runs/release_1_6.rst`, log excerpts
+in `runs/clean_signoff_r14.txt`), unless a row names another run. R14's
+engine is R12's, which R14 kept since its stamps held. The runs are listed
+in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Line rate, 448-bin tile line | at most 1,800 cycles | 1,680 | bench `test=workload`, R12 sign-off |
-| Swath line, 9 x 448 + 64 bins | at most 17,241 cycles | 16,080 (960 for the 64-bin line) | bench `test=workload`, R12 sign-off |
-| Pixel latency | at most 12 cycles | 10 for every pixel of every engine | R12, `make check-latency` |
-| Bench, coverage, mutants | pass | pass (12 runs) | R12 sign-off |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R12 |
-| Engine setup, slow aged corner | no negative slack | +0.243 ns | R12 sign-off |
-| Engine hold, every corner | no negative slack | +0.056 ns | R12 sign-off |
+| Line rate, 448-bin tile line | at most 1,800 cycles | 1,680 | bench `test=workload`, R14 sign-off |
+| Swath line, 9 x 448 + 64 bins | at most 17,241 cycles | 16,080 (960 for the 64-bin line) | bench `test=workload`, R14 sign-off |
+| Pixel latency | at most 12 cycles | 10 for every pixel of every engine | R14, `make check-latency` |
+| Bench, coverage, mutants | pass | pass (12 runs) | R14 sign-off |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; the release run passes too (29) | R14 |
+| Engine setup, slow aged corner | no negative slack | +0.243 ns | R14 sign-off |
+| Engine hold, every corner | no negative slack | +0.056 ns | R14 sign-off |
 | Engine utilization, cells over the core less the macros | 52% | 51.4% at floorplan (257,612 um2), 54.6% placed (273,436 um2 over 501,204 um2), against the project check's 52% +3: passes | R11's placement, which R12 kept; `make engine-check` |
-| Engine static IR drop | at most 2.0% | 0.055% (0.66 mV) | R12 sign-off |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, and electrical fails only on the three slew pins of the open list | R12 |
-| Top setup, slow aged corner | no negative slack | +0.602 ns | R12 sign-off |
-| Top hold, every corner and mode | no negative slack | +0.104 ns | R12 sign-off |
-| Top port skew | at most 0.5 ns | met: 0.321 ns on `clk`, 0.410 ns on `hclk` | R12 sign-off |
-| Top slew limits | every pin | 3 pins over at the slow corner, worst `place4034/A` 0.904 ns (open); met at the typical corner (worst 0.751 ns) and the fast one; capacitance met | R12 sign-off |
-| Top DRC | no marker | none from the kit's main rules; the extra rules are left out above 10,000 cells, as a release run does | R12 sign-off |
-| Top LVS, equivalence, routing, antenna, gate-level simulation | pass | pass | R12 sign-off |
-| Top static IR drop | at most 1.0% | 0.110% on VSS (1.32 mV) and 0.091% on VDD (1.09 mV), at the workload's 42.9 mW, with each engine placed at its instance at the 9.1 mW of its own sign-off run | R12 sign-off |
-| Top power, workload at typical corner | recorded | 42.9 mW, of which 36.3 mW are the four engines | R12 sign-off |
-| Flat timing across the hierarchy | no negative slack | met in both modes at both corners: func setup +0.243 ns and hold +0.056 ns; the same 3 slew pins | R12, `make check-flat-timing` |
-| Clock trunks on Metal4/Metal5 at double width | every trunk segment | engine: 97 faults on 97 nets; top: 284 faults on 157 nets | R12, `make engine-trunk`, `make top-trunk` |
-| Row channel width | at most 40 um | 37.8 um | R12 floorplan |
-| Row channel load | under 60% | 46.1% at its peak (82 of 178 tracks at x = 1587 um); review finding R9 stays open on the routed evidence | R12, `make top-channel`, `make top-channel-evidence` |
-| Scan shift through every chain | every chain | 2 chains of 559 flops in the engine; 11 chains, 5,933 flops, at the top; each shifts exactly its length | R12, `make check-scan`, `make check-scan-top` |
-| Four-state outputs after reset | none unknown | none | R12, `make check-xcheck` |
+| Engine static IR drop | at most 2.0% | 0.055% (0.66 mV) | R14 sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS in the release run (30 checks); the sign-off run of `make signoff` failed only on the slew row removed after it | R14 |
+| Top setup, slow aged corner | no negative slack | +0.699 ns | R14 sign-off |
+| Top hold, every corner and mode | no negative slack | +0.104 ns | R14 sign-off |
+| Top port skew | at most 0.5 ns | met: 0.323 ns on `clk`, 0.408 ns on `hclk` | R14 sign-off |
+| Top slew limits | every pin | met at every corner, worst `wire5204/A` 0.718 ns at the slow corner; capacitance met | R14 sign-off |
+| Top DRC | no marker | none from the kit's main rules; the extra rules are left out above 10,000 cells, as a release run does | R14 sign-off |
+| Top LVS, equivalence, routing, antenna, gate-level simulation | pass | pass | R14 sign-off |
+| Top static IR drop | at most 1.0% | 0.112% on VSS (1.34 mV) and 0.091% on VDD (1.10 mV), at the workload's 42.9 mW, with each engine placed at its instance at the 9.1 mW of its own sign-off run | R14 sign-off |
+| Top power, workload at typical corner | recorded | 42.9 mW, of which 36.3 mW are the four engines | R14 sign-off |
+| Flat timing across the hierarchy | no negative slack | met in both modes at both corners: func setup +0.243 ns and hold +0.056 ns; no slew pin | R14, `make check-flat-timing` |
+| Clock trunks on Metal4/Metal5 at double width | every trunk segment | engine: 97 faults on 97 nets; top: 290 faults on 157 nets | R14, `make engine-trunk`, `make top-trunk` |
+| Row channel width | at most 40 um | 37.8 um | R12 floorplan, which R14 kept |
+| Row channel load | under 60% | 46.1% at its peak (82 of 178 tracks at x = 1587 um); review finding R9 stays open on the routed evidence | R14, `make top-channel`, `make top-channel-evidence` |
+| Scan shift through every chain | every chain | 2 chains of 559 flops in the engine; 11 chains, 5,933 flops, at the top; each shifts exactly its length | R14, `make check-scan`, `make check-scan-top` |
+| Four-state outputs after reset | none unknown | none | R14, `make check-xcheck` |
 
 ## Core side in the spine
 
@@ -210,30 +209,49 @@ tried on E20 (branch `e20-channel-rule`). Its own routing converged, but
 each of its antenna rounds reran the detailed router over the whole top for
 about 45 minutes, and it was stopped in its second round, unmeasured.
 
-## Main after release 1.5
+## Release 1.6
 
-The flow on `main` builds run R12 (section Targets and results). Its open
-items, each with its figure and cause:
+Release 1.6 is the layout of run R14 (record `runs/release_1_6.rst`). Its
+engine is R12's: R11's route database, whose stage inputs the later commits
+leave unchanged, taken through the ECO of commit 81ecc2a. Its top is R12's
+from synthesis to the ECO, with the flow of commit 81ecc2a, taken through
+the last-fix stage of commit 3871f37; both release runs read commit
+fcb5104, which changes only the records and the open list. It differs from
+release 1.5 in the engine's outline, which is again the one fixed at RTL
+freeze (3.78 um taller, so the top is 7.56 um taller), in the engine ECO's
+slew leftovers, and in the top's last-fix stage. The RTL and the bench are
+release 1.5's. Release 1.6 needs no ECO script or metal patch of its own:
+both levels' ECOs and the last fix are stages of the flow that run on every
+build. The last fix that routed only its own nets (commit 1d4473b, run R13)
+is not in the flow; it runs at that commit.
 
-- Top slew: 3 pins over 0.8 ns at the slow corner, on two line nets along
-  the row channel's east half behind `sg13g2_buf_8` drivers: `place4034/A`
-  at 0.904 ns (`net5606`, 0.40 pF; also the diode beside it) and
-  `wire5591/A` at 0.851 ns (`net6010`). Sign-off read them at 0.577 and
-  0.379 ns on the route, under the 85% at which the ECO strengthens a
-  driver, and the ECO's reroute of nearly every net took their cuts from 30
-  to 68 and from 26 to 120. The open list holds them. A last fix that
-  routes only its own nets mended them (E25) but left 64 kept wires open in
-  the flow (R13), so it is not in the flow (`runs/top_slew.rst`, section
-  R12 and E25).
-- Clock trunk rule: engine 97 faults on 97 nets; top 284 faults on 157
+Release 1.5 (commit 2698ea1 for its records, run R10) is superseded by 1.6:
+its engine placed at 55.2%, over the floorplan check's bar, so `make -k ci`
+failed on it.
+
+Signed off:
+
+- the engine: its sign-off run gives SIGNOFF PASS with 28 checks, and its
+  release run with 29;
+- the top: its release run gives SIGNOFF PASS with 30 checks.
+
+Open among the project's own checks, each with its figure and cause:
+
+- Clock trunk rule: engine 97 faults on 97 nets; top 290 faults on 157
   nets, for the causes given under release 1.5.
 - Row channel: the load is 46.1% at its peak, under the review's 60%, but
   the routed evidence check fails on trunk wire below Metal4 in the channel
-  (257 um on Metal2 and Metal3 of 22 trunk nets) and on 15 of 72 line nets
-  at up to 1.75 times their shortest path, so review finding R9 stays open.
+  (283 um on Metal2 and Metal3 of 22 trunk nets), on the trunk rule of the
+  trunk nets in the band, and on 8 of 72 line nets at up to 1.74 times
+  their shortest path, so review finding R9 stays open.
 - The engine's own views count the SDC's driving cell at the engine's data
   inputs into their arcs, as under release 1.5; the flat timing check, which
-  uses no view, passes (R12).
+  uses no view, passes (R14).
+
+A weakness that is not a miss: the last fix routes every net of the top
+again, which moves each long wire's cuts; it mended R12's two nets, but a
+build whose last fix moves another wire over the limit has no stage after
+it, and sign-off alone shows that (record `runs/top_slew.rst`, section R14).
 
 ## Release 1.5
 
@@ -366,10 +384,11 @@ edges. Both levels were laid out again for it.
 | `vardar_azc` own cells | 13,000 | 5,504 (5,196) | 8,144 | 9,098 | the top's function needs fewer cells; nothing was added to reach the estimate |
 | Whole block, four engines and the top | 81,000 and 20 macros | 85,528 (80,760) | 99,900 | 103,114 | 20 macros (16 two-port, 4 single-port) |
 
-Synthesized counts are sign-off's, placed and final counts those of R12's
-placement and ECO (the engine's placement is R11's). Both take every
-standard cell except fill and antenna diodes (32 in the engine, 1,017 in the
-top, 864 of them at the engine edges); the kit needs no tap cells. The plan derives the sizes in its section Size.
+Synthesized counts are sign-off's, placed counts those of R12's placement
+(the engine's is R11's), and final counts those of the engine's ECO in R12
+and the top's last fix in R14. Both take every standard cell except fill and
+antenna diodes (32 in the engine, 1,052 in the top, 864 of them put at the
+engine edges before the route); the kit needs no tap cells. The plan derives the sizes in its section Size.
 
 ## Tools
 
