@@ -604,6 +604,15 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      - 0
      - 64 opens, 139 markers (sign-off)
      -
+   * - R14
+     - top
+     - commit 3871f37 from R12's build (the stamps held up to the top's ECO): the last fix strengthens the 4 drivers of E25 and routes every net again on the ECO's guides; the top's sign-off fails only on the open-item row of R12's slew pins, and the release runs at fcb5104 give SIGNOFF PASS on both levels (engine 29 checks, top 30); release 1.6; no slew pin (worst 0.718 ns); channel load 46.1%
+     - +0.699 (sign-off, top); +0.243 (engine)
+     - 0.000
+     - +0.104 (sign-off, top); +0.056 (engine)
+     - 0
+     - 0 (sign-off DRC)
+     - 186,078 (top)
    * - F1
      - top RTL
      - bench, coverage, mutants
@@ -615,8 +624,8 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      -
 
 Records: ``engine_place.rst`` (E1), ``engine_route.rst`` (E2, E3),
-``engine_eco.rst`` (E4, E5, E6), ``engine_eco_rounds.rst`` (R8, E23, R9, E23C),
+``engine_eco.rst`` (E4, E5, E6), ``engine_eco_rounds.rst`` (R8, E23, R9, E23C, R11, R12),
 ``top_place.rst`` (T1, T2), ``top_route.rst`` (T3, T4), ``top_eco.rst`` (T5, C1, C1E),
-``top_channel_evidence_c1e.rst`` (the row channel on C1E), ``top_slew.rst`` (G1 to G4, T6, E10, S1, E11, D3, E12A, E12B, E14, E15, G5, E16, E17, G0, E18 to E18G, E19, E20, E21, E21B, E22), ``top_repeat.rst`` (P1, P2, D1, D2), ``trunk_rule.rst`` (E7 to E9, E13), ``top_shift_hold.rst`` and ``top_spine.rst`` (C3), ``flat_timing_refs.rst`` (the flat check on C1E
-with the sign-off's references) and ``function.rst`` (F1), ``timing_views.rst`` (V1, R3). The clean-checkout runs are in ``clean_signoff_c1.txt``, ``clean_signoff_c2.txt``, ``clean_signoff_c3.txt``, ``clean_signoff_r1.txt``, ``clean_signoff_r4.txt``, ``clean_signoff_r5.txt``, ``clean_signoff_r6.txt`` and ``clean_signoff_r10.txt``, and the release runs in ``release_1_0.rst``, ``release_1_1.rst`` (R1, R2), ``release_1_2.rst`` (R4), ``release_1_3.rst`` (R5), ``release_1_4.rst`` (R6) and ``release_1_5.rst`` (R10). Report excerpts sit
+``top_channel_evidence_c1e.rst`` (the row channel on C1E), ``top_slew.rst`` (G1 to G4, T6, E10, S1, E11, D3, E12A, E12B, E14, E15, G5, E16, E17, G0, E18 to E18G, E19, E20, E21, E21B, E22, R12, E25, R13, R14), ``top_repeat.rst`` (P1, P2, D1, D2), ``trunk_rule.rst`` (E7 to E9, E13), ``top_shift_hold.rst`` and ``top_spine.rst`` (C3), ``flat_timing_refs.rst`` (the flat check on C1E
+with the sign-off's references) and ``function.rst`` (F1), ``timing_views.rst`` (V1, R3). The clean-checkout runs are in ``clean_signoff_c1.txt``, ``clean_signoff_c2.txt``, ``clean_signoff_c3.txt``, ``clean_signoff_r1.txt``, ``clean_signoff_r4.txt``, ``clean_signoff_r5.txt``, ``clean_signoff_r6.txt``, ``clean_signoff_r10.txt``, ``clean_signoff_r12.txt`` (R12, R13) and ``clean_signoff_r14.txt``, and the release runs in ``release_1_0.rst``, ``release_1_1.rst`` (R1, R2), ``release_1_2.rst`` (R4), ``release_1_3.rst`` (R5), ``release_1_4.rst`` (R6) and ``release_1_5.rst`` (R10) and ``release_1_6.rst`` (R11 to R14). Report excerpts sit
 beside them as ``.txt`` files, and the pictures as ``.png``.
