@@ -4,13 +4,13 @@ Integration notes
 Vardar-AZC is delivered as one hardened block, ``vardar_azc``, with four
 hardened copies of ``azc_engine`` inside. The chip places it as a macro
 beside the frame-memory controller, which takes the block's notch. The ports
-are specified in the Vardar-AZC interface note. Figures come from run R10,
-the build of release 1.5, unless another run is named.
+are specified in the Vardar-AZC interface note. Figures come from run R14,
+the build of release 1.6, unless another run is named.
 
 Outline
 -------
 
-The block is an L. Its bounding box is 4555.68 x 2457.00 um, with the origin
+The block is an L. Its bounding box is 4555.68 x 2464.56 um, with the origin
 at the southwest corner, and the notch at the northeast corner is cut out.
 
 .. list-table::
@@ -21,16 +21,16 @@ at the southwest corner, and the notch at the northeast corner is cut out.
      - y (um)
    * - West body, full height
      - 0 to 3036.96
-     - 0 to 2457.00
+     - 0 to 2464.56
    * - South strip, full width
      - 0 to 4555.68
-     - 0 to 1474.20
+     - 0 to 1477.98
    * - Notch, left free
      - 3036.96 to 4555.68
-     - 1474.20 to 2457.00
+     - 1477.98 to 2464.56
 
-The L covers 9,700,708 um2. The notch is 1518.72 x 982.80 um, and its
-north-facing edge at y = 1474.20 carries the range line pins. The abstract
+The L covers 9,729,408 um2. The notch is 1518.72 x 986.58 um, and its
+north-facing edge at y = 1477.98 carries the range line pins. The abstract
 gives the bounding box as its size, and the L as its OVERLAP shape and as its
 obstruction on each layer, so that a placer lets the frame-memory controller
 into the notch. ``write_abstract_lef`` alone puts obstructions over the whole
@@ -52,7 +52,7 @@ x = 1478.88 um to ``hrdata[31]`` at x = 1602.72 um. Up to release 1.2 they
 sat under the east third, from x = 3046.56 um. The
 table gives each pin's or bus's position along its edge (x on a horizontal
 edge, y on the west edge) and is generated from the abstract by ``make
-integration-tables``, from release 1.5's abstract (run R10).
+integration-tables``, from release 1.6's abstract (run R14).
 
 .. include:: integration_pins.rst
 
@@ -78,18 +78,18 @@ whole length.
    :header-rows: 1
 
    * - Rail
-     - Engine (R10)
-     - Top, to the engine pins (R10)
+     - Engine (R14)
+     - Top, to the engine pins (R14)
      - Block
      - Left to the chip's grid
    * - ``VDD``
-     - 0.053%
-     - 0.099% (1.19 mV)
+     - 0.055%
+     - 0.091% (1.10 mV)
      - 0.15%
      - 2.85% (34.2 mV of 1.2 V)
    * - ``VSS``
-     - 0.056%
-     - 0.114% (1.36 mV)
+     - 0.054%
+     - 0.112% (1.34 mV)
      - 0.17%
      - 2.83% (34.0 mV of 1.2 V)
 
@@ -98,10 +98,10 @@ which would leave nothing if each level used its whole share. The last column
 is what the measured drops leave.
 
 The top's IR check counted the top's cells at the workload's power and each
-engine at the 9.040 mW of the engine's sign-off run, added at the engine
+engine at the 9.066 mW of the engine's sign-off run, added at the engine
 instance. This is the sign-off command's default for a hardened block (no
-``power.macro_mw`` is set). The block draws 42.8 mW on the workload at the
-typical corner, 36.2 mW of it in the engines (run R10).
+``power.macro_mw`` is set). The block draws 42.9 mW on the workload at the
+typical corner, 36.3 mW of it in the engines (run R14).
 
 The chip's share includes the resistance of the straps, because sign-off took
 them as ideal. A strap fed from one end only has about 2,060 squares of
@@ -121,13 +121,13 @@ Clocks and resets
    * - ``clk``
      - 10.0 ns (100 MHz)
      - 40.0 ns
-     - 2.369 / 1.503 / 1.062
+     - 2.410 / 1.528 / 1.078
    * - ``hclk``
      - 13.333 ns (75 MHz)
      - 40.0 ns
-     - 0.670 / 0.413 / 0.274
+     - 0.667 / 0.412 / 0.275
 
-The mean arrivals are those of sign-off's port skew check in run R10.
+The mean arrivals are those of sign-off's port skew check in run R14.
 
 - ``clk`` and ``hclk`` are asynchronous. All paths between them are bounded
   inside the block, and the chip needs no constraint between them for the
@@ -283,9 +283,9 @@ chain crosses between an engine and the top, no chain needs a lockup latch.
      - top flops
 
 The 11 chains hold 5,933 flops. In the gate-level shift simulation of the top
-(``make check-scan-top``, R10), each chain shifts a pattern through in as many
+(``make check-scan-top``, R14), each chain shifts a pattern through in as many
 cycles as it has flops. Hold in shift mode is met at all corners at sign-off
-(R10).
+(R14).
 
 Hand-off files
 --------------
@@ -297,6 +297,6 @@ cells included. ``make check-handoff`` reads the abstract and the timing
 views in OpenROAD and the GDS in KLayout, and compares them with the top's
 final database and with sign-off timing. The checksum column is filled from
 the release run by ``make handoff-table > doc/integration_files.rst``. It
-holds release 1.5's files from run R10.
+holds release 1.6's files from run R14.
 
 .. include:: integration_files.rst

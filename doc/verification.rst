@@ -378,9 +378,10 @@ These three are caught:
   ``+test=reset_core`` bounds the answer to 7 ``hclk`` cycles after the
   assertion and reads the register back at its reset value.
 
-These four remain, as listed weaknesses. Release 1.5's draw (run R10), and
-the same draw of run R12, hold three of them, which survive (mutants 17, 99
-and 101), and do not draw ``u_pixel_merge.line_finished``:
+These four remain, as listed weaknesses. Release 1.6's draw (run R14), the
+same as those of runs R10 (release 1.5) and R12, holds three of them, which
+survive (mutants 17, 99 and 101), and does not draw
+``u_pixel_merge.line_finished``:
 
 - ``u_engine1.issue_valid`` never reset. It is a shift register of the tap
   issue, which the spine's reset holds at 0, and a core reset lasts at least
