@@ -232,10 +232,10 @@ passes on the release build.
 
 The read-back check (``make check-handoff``) compares one setup, one hold and
 one clock-to-output arc on each clock with sign-off timing of the routed top,
-at every corner, with a tolerance of 0.05 ns. Release 1.5's views (run R10)
+at every corner, with a tolerance of 0.05 ns. Release 1.6's views (run R14)
 agree within 0.006 ns on the setup and hold arcs and within 0.030 ns on the
-clock-to-output arcs (release 1.4's, run R6: 0.005 and 0.029 ns; release
-1.3's, run R5: 0.005 and 0.029 ns). The views
+clock-to-output arcs (release 1.5's, run R10: 0.006 and 0.030 ns; release
+1.4's, run R6: 0.005 and 0.029 ns). The views
 of release 1.1 still held the driving cell: their arcs from ``line_data[0]`` at
 the slow aged corner were 0.112 ns pessimistic on setup and 0.119 ns
 optimistic on hold, and a chip that uses them keeps that margin at the data
