@@ -591,6 +591,14 @@ about 3 mm on every layer, which extraction does not bear out.
   these wires the extracted resistance is 694 Ohm plus 21.2 Ohm a cut, so
   the cuts, not the wire, now set the slew of the longest nets (record
   ``runs/top_slew.rst``).
+- After the ECO, a last-fix stage reads sign-off's extraction of the ECO's
+  database, makes the driver of each net over 95% of the slew limit a
+  16-drive one as the ECO does, and routes every net again on the ECO's own
+  guides. In run R12 the ECO's reroute had taken two such nets from 30 and
+  26 cuts to 68 and 120 and over the limit (0.904 and 0.851 ns); the last
+  fix of run R14 left them with 31 and 6 cuts and no pin over (worst
+  0.718 ns). Routing only the changed nets and keeping every other wire
+  left 64 kept wires open after the detailed router (run R13).
 
 Spine routing
 ~~~~~~~~~~~~~

@@ -419,7 +419,7 @@ Other targets:
 | `make cases` | the bench's data from the reference model |
 | `make engine-place`, `make engine-back` | the engine to placement, and to GDS through its ECO |
 | `make engine-views` | the engine's LEF and one timing view a corner, each in a session of its own |
-| `make top-place`, `make top-back` | the top to placement, and to GDS through its ECO (`make top-eco`) |
+| `make top-place`, `make top-back` | the top to placement, and to GDS through its ECO (`make top-eco`) and last fix (`make top-last-fix`) |
 | `make -j2 -k signoff` | every level from a clean checkout, the sign-off command on each, then the project's own checks; with `-j2` the engine's sign-off runs beside the top's flow (about four hours on 8 cores in R5, five in R6, which shared the machine with experiments) |
 | `make check-flat-timing` | flat timing across the hierarchy on both levels' sign-off extraction |
 | `make check-scan`, `make check-scan-top` | scan shift through every chain of the engine and of the top |
