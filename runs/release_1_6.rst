@@ -78,9 +78,9 @@ of 066bd8a.
    * - R14: sign-off of both levels and the project's checks
      - 20:50 to 21:54
    * - Release runs of the engine and the top, side by side
-     - from 21:52
+     - 21:52 to 22:05 and 22:13
    * - Hand-off views and their read-back check
-     - from 21:57
+     - 21:57 to 22:00
 
 Verdicts
 --------
@@ -143,6 +143,9 @@ Project checks
 - Row channel: load 46.1%; the evidence check fails on trunk wire below
   Metal4, on the trunk rule in the band and on 8 of 72 line nets over 1.10
   times their shortest path (open).
+- The read-back check of the hand-off views passes, within 0.006 ns on the
+  setup and hold arcs and 0.030 ns on the clock-to-output arcs
+  (``handoff_check_r14.txt``).
 
 Excerpts of all runs are in ``clean_signoff_r12.txt``,
 ``clean_signoff_r14.txt`` and ``release_1_6_runs.txt``.
