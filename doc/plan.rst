@@ -155,7 +155,7 @@ The write flag that leads to a table macro (the sequencer's command
 register, the spine stages and the engine's load register) has no reset. An
 asynchronous reset would move the macro's enables and address between
 ``clk`` edges, inside the macro's setup and hold window, and the word could
-land in another entry. The flags carry zeros within five cycles of reset,
+land in another entry. The flags carry zeros within six cycles of reset,
 because the core raises no table write while it is in reset. The macro's
 read enable does fall with the reset, which leaves its address and the
 table contents unchanged.
