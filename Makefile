@@ -37,26 +37,33 @@ rom-check:
 	cmp build/rom/azc_sine_rom.sv rtl/azc_sine_rom.sv
 
 # SIGN-OFF
-# Every level from the committed files to GDS, then the command and the project's own checks on each
-# level. A level's verdict is kept in build/signoff/NAME.status, so that its own checks still run
-# after a failing verdict, and make signoff fails at the end if either verdict failed. Run it with
-# make -k to see every miss in one pass. Under make -j2 the engine's sign-off runs beside the top's
-# flow, which needs only the engine's final database; .WAIT keeps every own check behind both
-# sign-off runs, so that the flat timing check reads both levels' extraction of this run.
+# Every level from the committed files to GDS, then the command on each level, then the project's
+# own checks. Each verdict is kept in build/signoff: NAME.status for a level's sign-off run and
+# checks.status for the own checks, which a nested make -k runs to the end. So no failing verdict
+# stops the rest; make signoff prints the three and fails at the end if any failed. Under make -j2
+# the engine's sign-off runs beside the top's flow, which needs only the engine's final database;
+# .WAIT keeps every own check behind both sign-off runs, so that the flat timing check reads both
+# levels' extraction of this run.
+SIGNOFF_ENGINE_CHECKS = engine-trunk check-scan check-antenna-strict-engine
+SIGNOFF_TOP_CHECKS = check-latency check-xcheck check-scan-top check-flat-timing top-trunk top-channel \
+                     top-channel-evidence check-antenna-strict-top
+
 .PHONY: signoff-engine-command signoff-top-command
 
-signoff: signoff-engine-command top-back .WAIT signoff-engine signoff-top
+signoff: signoff-engine-command signoff-top-command .WAIT
+	$(MAKE) --no-print-directory -k $(SIGNOFF_ENGINE_CHECKS) $(SIGNOFF_TOP_CHECKS); echo $$? > build/signoff/checks.status
 	@for level in azc_engine vardar_azc; do echo "signoff $$level: exit status $$(cat build/signoff/$$level.status)"; done
-	@test "$$(cat build/signoff/azc_engine.status build/signoff/vardar_azc.status)" = "$$(printf '0\n0')"
+	@echo "own checks: exit status $$(cat build/signoff/checks.status)"
+	@test "$$(cat build/signoff/azc_engine.status build/signoff/vardar_azc.status build/signoff/checks.status)" = \
+	    "$$(printf '0\n0\n0')"
 
-signoff-engine: signoff-engine-command engine-trunk check-scan
+signoff-engine: signoff-engine-command .WAIT $(SIGNOFF_ENGINE_CHECKS)
 
 signoff-engine-command: engine-back
 	mkdir -p build/signoff
 	signoff run signoff/azc_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); echo $$? > build/signoff/azc_engine.status
 
-signoff-top: signoff-top-command .WAIT check-latency check-xcheck check-scan-top check-flat-timing top-trunk top-channel \
-            top-channel-evidence
+signoff-top: signoff-top-command .WAIT $(SIGNOFF_TOP_CHECKS)
 
 signoff-top-command: top-back engine-back
 	mkdir -p build/signoff

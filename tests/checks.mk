@@ -15,7 +15,8 @@ CHECKS_SCAN_TOP_BASE ?= 8
 CHECKS_SCAN_TOP_ENGINE ?= build/azc_engine/final.v
 
 .PHONY: checks check-latency check-latency-bad check-xcheck check-xcheck-bad check-scan check-scan-bad \
-        check-scan-top check-channel-bad check-antenna-strict check-antenna-strict-bad
+        check-scan-top check-channel-bad check-antenna-strict check-antenna-strict-engine \
+        check-antenna-strict-top check-antenna-strict-bad
 
 checks: check-latency check-latency-bad check-xcheck check-xcheck-bad check-scan check-scan-bad check-channel-bad
 
@@ -130,21 +131,38 @@ check-handoff-bad: build/handoff/vardar_azc.lef build/handoff/SHA256SUMS
 
 # STRICT ANTENNA RULE
 # The kit's antenna deck takes a net as protected once any diffusion joins it, even one that only a
-# higher metal reaches, so it passes long top wires into an engine whose driver sits outside. This
-# copy of the deck counts real diodes only. It is made from the kit's deck at run time and takes
-# about 30 minutes on the top's GDS. The deck reads a relative report path from the GDS's folder.
+# higher metal reaches, so it passes a long wire into a macro input or an engine input whose
+# driver the wire joins only on a higher metal. This copy of the deck counts a diffusion, a
+# driver's or a diode's, only from the metal that joins it, and reads the metal and gates inside
+# the macros as well. It is made from the kit's deck at run time and runs on each level's GDS, on
+# the top's in about 30 minutes. The deck reads a relative report path from the GDS's folder.
 CHECKS_ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-CHECKS_ANTENNA_GDS ?= build/vardar_azc/final.gds
+CHECKS_ANTENNA_THREADS ?= 4
+CHECKS_ANTENNA_ENGINE_GDS ?= build/azc_engine/final.gds
+CHECKS_ANTENNA_TOP_GDS ?= build/vardar_azc/final.gds
 
-check-antenna-strict: $(CHECKS_ANTENNA_GDS)
-	@mkdir -p $(CHECKS_BUILD)
+check-antenna-strict: check-antenna-strict-engine check-antenna-strict-top
+
+$(CHECKS_BUILD)/antenna_strict.drc: $(CHECKS_ANTENNA_DECKS)/antenna.drc
+	@mkdir -p $(@D)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-	    -e "s|^ *script_dir = .*|script_dir = '$(CHECKS_ANTENNA_DECKS)'|" \
-	    $(CHECKS_ANTENNA_DECKS)/antenna.drc > $(CHECKS_BUILD)/antenna_strict.drc
-	rm -f $(CHECKS_BUILD)/antenna_strict.lyrdb
-	klayout -b -r $(CHECKS_BUILD)/antenna_strict.drc -rd input=$(abspath $(CHECKS_ANTENNA_GDS)) -rd topcell=vardar_azc \
-	    -rd report=$(abspath $(CHECKS_BUILD)/antenna_strict.lyrdb) > $(CHECKS_BUILD)/antenna_strict.log 2>&1
-	python3 tests/antenna/antenna_report.py $(CHECKS_BUILD)/antenna_strict.lyrdb
+	    -e "s|^ *script_dir = .*|script_dir = '$(CHECKS_ANTENNA_DECKS)'|" $< > $@.new
+	mv $@.new $@
+
+# $(1) level, $(2) its GDS
+define checks_antenna_strict
+rm -f $(CHECKS_BUILD)/antenna_strict_$(1).lyrdb
+klayout -b -r $(CHECKS_BUILD)/antenna_strict.drc -rd input=$(abspath $(2)) -rd topcell=$(1) \
+    -rd threads=$(CHECKS_ANTENNA_THREADS) -rd report=$(abspath $(CHECKS_BUILD)/antenna_strict_$(1).lyrdb) \
+    > $(CHECKS_BUILD)/antenna_strict_$(1).log 2>&1
+python3 tests/antenna/antenna_report.py $(CHECKS_BUILD)/antenna_strict_$(1).lyrdb
+endef
+
+check-antenna-strict-engine: $(CHECKS_ANTENNA_ENGINE_GDS) $(CHECKS_BUILD)/antenna_strict.drc
+	$(call checks_antenna_strict,azc_engine,$(CHECKS_ANTENNA_ENGINE_GDS))
+
+check-antenna-strict-top: $(CHECKS_ANTENNA_TOP_GDS) $(CHECKS_BUILD)/antenna_strict.drc
+	$(call checks_antenna_strict,vardar_azc,$(CHECKS_ANTENNA_TOP_GDS))
 
 check-antenna-strict-bad:
 	$(call checks_must_fail,antenna_strict,python3 tests/antenna/antenna_report.py tests/cases/antenna_bad.lyrdb,1 gate shapes over)

@@ -142,8 +142,9 @@ engine_check_macros
 cut_rows -halo_width_x 2.0 -halo_width_y 2.0 -row_min_width $trunk_gap
 
 # KEEP-OUTS
-# Each pin edge holds about 380 Metal2 pins, so the strip in front of it stays at half density
-# to leave access and room for the capture registers.
+# Each pin edge holds about 380 Metal2 pins, so the strip in front of it is kept for their access.
+# The blockages are set at half density, but the legalizer keeps every cell out of them, so the
+# strips stay empty and the capture registers stand beyond them.
 set strip 20.0
 create_blockage -max_density 50 -region [list $core_left [expr {$band_top - $strip}] $core_right $band_top]
 create_blockage -max_density 50 -region [list $core_left $band_bottom $core_right [expr {$band_bottom + $strip}]]
