@@ -431,7 +431,9 @@ Project checks
 --------------
 
 Beside the sign-off command, the project runs further checks on the RTL and
-on the built levels. The latency, four-state, scan and flat timing checks are
+on the built levels. ``make signoff`` runs all of them after both levels'
+sign-off runs, each to its end whatever the others give, and fails at the end
+if a sign-off run or any of them failed. The latency, four-state, scan and flat timing checks are
 each seen to fail on a kept bad input (``make ci-checks``), and the floorplan
 check on a bad floorplan (``make check-floorplan-case``), whose faults
 include AHB-Lite pins outside the spine and under a TopMetal1 strap. The
@@ -486,7 +488,8 @@ load is reported, not judged.
        KLayout, and compares them with the top's final database and with
        sign-off timing
    * - Strict antenna rule
-     - ``make check-antenna-strict``
-     - runs the kit's antenna deck on the top's GDS with the protection by a
-       driver's diffusion taken out, so that only real diodes protect a
-       gate, and fails on any gate over the ratio of 200 (about 30 minutes)
+     - ``make check-antenna-strict`` (``-engine``, ``-top``)
+     - runs the kit's antenna deck on each level's GDS, the macros' own
+       wire and gates included, counting a diffusion (a driver's or a
+       diode's) as protection only from the metal that joins it, and fails
+       on any gate over the ratio of 200 (about 30 minutes on the top)

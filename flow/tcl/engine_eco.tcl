@@ -48,8 +48,12 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+# The repairs' incremental global routes may leave a local overflow, as round 2 of run R15 did
+# beside the macro edge diodes (GRT-0232 in its hold repair), instead of stopping the round. The
+# overflow that the ECO's last incremental route leaves is reported, and the detailed router
+# must clear it: its markers count as the round's DRC.
 remove_fillers
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 
 # Every placed cell and the pins of every net as routed, to find what the ECO changes
 proc cell_state {inst} {
@@ -390,7 +394,13 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed nets to route again"
 
-global_route -end_incremental -congestion_report_file $engine_reports/${stage}_congestion.rpt
+utl::teeStringBegin
+global_route -end_incremental -congestion_report_file $engine_reports/${stage}_congestion.rpt -verbose
+set log [utl::teeStringEnd]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow]} {
+    error "no congestion table in the global router's log"
+}
+puts "eco: global route overflow $overflow after the repairs"
 
 # FILL
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
