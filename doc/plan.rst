@@ -368,6 +368,13 @@ Engine
   ports, with its pins facing the band centre.
 - All engine ports, ``clk`` included, are on the band's east edge on Metal3
   and Metal5, facing the top's hub.
+- The macros' abstracts hide their own wire and gates from
+  ``check_antennas``, so the route stage puts a diode beside every macro
+  input that a cell drives, at the edge of the empty 20 um strip in front of
+  the pin edge, and beside every gate that a macro output or an engine input
+  drives; a macro input held by a tie cell is protected by the tie cell's
+  diffusion. The strict antenna check judges both levels' GDS (verification
+  note, section Project checks); run R15 leaves one gate at 203.1 against 200.
 - Signals route on Metal1 to Metal5. The grid is Metal5 horizontal straps and
   TopMetal1 vertical straps, with the block's supply pins on TopMetal1. Over
   the banks only Metal5 is free, and the Metal5 straps leave tracks between

@@ -12,7 +12,24 @@ AHB-Lite slave. It is built for IHP SG13G2 at 100 MHz at the slow corner
 
 ![Routed top after its ECO and last fix, run R14](runs/top_eco.png)
 
-**Status: release 1.6, signed off at both levels.** The release runs
+**Status of the current flow, run R15 (commit 4150524), not yet a release.**
+The engine's route stage puts a diode beside every macro input that a cell
+drives and beside every gate that a macro output or an engine input drives,
+and `make signoff` runs both sign-off runs and then every own check. In R15
+both sign-off runs give SIGNOFF PASS (engine 28 checks, setup +0.118 ns,
+hold +0.068 ns; top 29 checks, setup +0.388 ns, hold +0.069 ns, 43.2 mW);
+no release run, hand-off or CI run was made on it. Its own checks fail on:
+the strict antenna check, engine one gate at a ratio of 203.1 against 200
+(a hold delay cell's input on a bank write address net) and top that gate
+and one top gate at 200.4, where release 1.6's engine had three bank address
+inputs at 233 to 240; the trunk check (engine 109 faults on 97 nets, top 267
+on 159); and the row channel's evidence check (50 faults). Sign-off's own
+antenna check cannot see these faults, so it stands open as a 'tool:' row
+(`antenna_gds` in `signoff/pending`) and the strict antenna check stands in
+(`runs/clean_signoff_r15.txt`). `make signoff` therefore still exits non-zero,
+after all of its checks have run.
+
+**Release 1.6, signed off at both levels.** The release runs
 (`signoff run --release`) of run R14 give SIGNOFF PASS on the engine (29
 checks) and on the top (30 checks): the engine meets setup by 0.243 ns and
 hold by 0.056 ns, the top setup by 0.699 ns and hold by 0.104 ns with no
@@ -83,6 +100,7 @@ in `runs/runs.rst`.
 | Top static IR drop | at most 1.0% | 0.112% on VSS (1.34 mV) and 0.091% on VDD (1.10 mV), at the workload's 42.9 mW, with each engine placed at its instance at the 9.1 mW of its own sign-off run | R14 sign-off |
 | Top power, workload at typical corner | recorded | 42.9 mW, of which 36.3 mW are the four engines | R14 sign-off |
 | Flat timing across the hierarchy | no negative slack | met in both modes at both corners: func setup +0.243 ns and hold +0.056 ns; no slew pin | R14, `make check-flat-timing` |
+| Strict antenna rule, ratio of a gate's metal to its area | at most 200 (the technology LEF) | engine: one gate at 203.1; top: that gate and one at 200.4; fails | R15, `make check-antenna-strict-engine`, `make check-antenna-strict-top` |
 | Clock trunks on Metal4/Metal5 at double width | every trunk segment | engine: 97 faults on 97 nets; top: 290 faults on 157 nets | R14, `make engine-trunk`, `make top-trunk` |
 | Row channel width | at most 40 um | 37.8 um | R12 floorplan, which R14 kept |
 | Row channel load | under 60% | 46.1% at its peak (82 of 178 tracks at x = 1587 um); review finding R9 stays open on the routed evidence | R14, `make top-channel`, `make top-channel-evidence` |
@@ -420,10 +438,11 @@ Other targets:
 | `make engine-place`, `make engine-back` | the engine to placement, and to GDS through its ECO |
 | `make engine-views` | the engine's LEF and one timing view a corner, each in a session of its own |
 | `make top-place`, `make top-back` | the top to placement, and to GDS through its ECO (`make top-eco`) and last fix (`make top-last-fix`) |
-| `make -j2 -k signoff` | every level from a clean checkout, the sign-off command on each, then the project's own checks; with `-j2` the engine's sign-off runs beside the top's flow (about four hours on 8 cores in R5, five in R6, which shared the machine with experiments) |
+| `make -j2 signoff` | every level from a clean checkout, the sign-off command on each, then every one of the project's own checks, whatever the others give; it prints each level's sign-off status and the own checks' status, and fails if any failed; with `-j2` the engine's sign-off runs beside the top's flow (about four hours on 8 cores in R5, five in R6, which shared the machine with experiments) |
 | `make check-flat-timing` | flat timing across the hierarchy on both levels' sign-off extraction |
 | `make check-scan`, `make check-scan-top` | scan shift through every chain of the engine and of the top |
 | `make engine-trunk`, `make top-trunk`, `make top-channel` | the clock trunk reports and the row channel load |
+| `make check-antenna-strict-engine`, `make check-antenna-strict-top` | the strict antenna check on each level's GDS (the top's takes about 30 minutes) |
 | `make handoff` | GDS, LEF, Liberty at three corners, both levels' netlists and SPEF, and SDC by mode for integration in `build/handoff` |
 | `make check-handoff`, `make check-handoff-bad` | the hand-off views read back against the top's database and sign-off timing, and on two spoilt abstracts and a spoilt timing view |
 | `make integration-tables`, `make handoff-table` | the integration notes' pin and file tables, and the file table with this build's checksums |
