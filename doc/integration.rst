@@ -4,8 +4,8 @@ Integration notes
 Vardar-AZC is delivered as one hardened block, ``vardar_azc``, with four
 hardened copies of ``azc_engine`` inside. The chip places it as a macro
 beside the frame-memory controller, which takes the block's notch. The ports
-are specified in the Vardar-AZC interface note. Figures come from run R14,
-the build of release 1.6, unless another run is named.
+are specified in the Vardar-AZC interface note. Figures come from run R15,
+the build of release 1.7, unless another run is named.
 
 Outline
 -------
@@ -52,7 +52,7 @@ x = 1478.88 um to ``hrdata[31]`` at x = 1602.72 um. Up to release 1.2 they
 sat under the east third, from x = 3046.56 um. The
 table gives each pin's or bus's position along its edge (x on a horizontal
 edge, y on the west edge) and is generated from the abstract by ``make
-integration-tables``, from release 1.6's abstract (run R14).
+integration-tables``, from release 1.7's abstract (run R15).
 
 .. include:: integration_pins.rst
 
@@ -78,18 +78,18 @@ whole length.
    :header-rows: 1
 
    * - Rail
-     - Engine (R14)
-     - Top, to the engine pins (R14)
+     - Engine (R15)
+     - Top, to the engine pins (R15)
      - Block
      - Left to the chip's grid
    * - ``VDD``
-     - 0.055%
-     - 0.091% (1.10 mV)
-     - 0.15%
-     - 2.85% (34.2 mV of 1.2 V)
+     - 0.052%
+     - 0.089% (1.07 mV)
+     - 0.14%
+     - 2.86% (34.3 mV of 1.2 V)
    * - ``VSS``
-     - 0.054%
-     - 0.112% (1.34 mV)
+     - 0.057%
+     - 0.114% (1.36 mV)
      - 0.17%
      - 2.83% (34.0 mV of 1.2 V)
 
@@ -98,10 +98,10 @@ which would leave nothing if each level used its whole share. The last column
 is what the measured drops leave.
 
 The top's IR check counted the top's cells at the workload's power and each
-engine at the 9.066 mW of the engine's sign-off run, added at the engine
+engine at the 9.125 mW of the engine's sign-off run, added at the engine
 instance. This is the sign-off command's default for a hardened block (no
-``power.macro_mw`` is set). The block draws 42.9 mW on the workload at the
-typical corner, 36.3 mW of it in the engines (run R14).
+``power.macro_mw`` is set). The block draws 43.2 mW on the workload at the
+typical corner, 36.5 mW of it in the engines (run R15).
 
 The chip's share includes the resistance of the straps, because sign-off took
 them as ideal. A strap fed from one end only has about 2,060 squares of
@@ -121,13 +121,13 @@ Clocks and resets
    * - ``clk``
      - 10.0 ns (100 MHz)
      - 40.0 ns
-     - 2.410 / 1.528 / 1.078
+     - 2.637 / 1.660 / 1.166
    * - ``hclk``
      - 13.333 ns (75 MHz)
      - 40.0 ns
-     - 0.667 / 0.412 / 0.275
+     - 0.672 / 0.414 / 0.276
 
-The mean arrivals are those of sign-off's port skew check in run R14.
+The mean arrivals are those of sign-off's port skew check in run R15.
 
 - ``clk`` and ``hclk`` are asynchronous. All paths between them are bounded
   inside the block, and the chip needs no constraint between them for the
@@ -232,14 +232,9 @@ passes on the release build.
 
 The read-back check (``make check-handoff``) compares one setup, one hold and
 one clock-to-output arc on each clock with sign-off timing of the routed top,
-at every corner, with a tolerance of 0.05 ns. Release 1.6's views (run R14)
+at every corner, with a tolerance of 0.05 ns. Release 1.7's views (run R15)
 agree within 0.006 ns on the setup and hold arcs and within 0.030 ns on the
-clock-to-output arcs (release 1.5's, run R10: 0.006 and 0.030 ns; release
-1.4's, run R6: 0.005 and 0.029 ns). The views
-of release 1.1 still held the driving cell: their arcs from ``line_data[0]`` at
-the slow aged corner were 0.112 ns pessimistic on setup and 0.119 ns
-optimistic on hold, and a chip that uses them keeps that margin at the data
-inputs.
+clock-to-output arcs (``runs/handoff_check_r15.txt``).
 
 The chip can also sign the block's ports off flat. For this it links
 ``vardar_azc_hier.v`` with both levels' parasitics (the engine's read once for
@@ -273,7 +268,7 @@ chain crosses between an engine and the top, no chain needs a lockup latch.
      - top flops
    * - 9
      - ``scan_in[9]``, ``scan_out[9]``
-     - 678
+     - 679
      - ``clk``
      - top flops
    * - 10
@@ -283,9 +278,9 @@ chain crosses between an engine and the top, no chain needs a lockup latch.
      - top flops
 
 The 11 chains hold 5,933 flops. In the gate-level shift simulation of the top
-(``make check-scan-top``, R14), each chain shifts a pattern through in as many
+(``make check-scan-top``, R15), each chain shifts a pattern through in as many
 cycles as it has flops. Hold in shift mode is met at all corners at sign-off
-(R14).
+(R15).
 
 Hand-off files
 --------------
@@ -297,6 +292,12 @@ cells included. ``make check-handoff`` reads the abstract and the timing
 views in OpenROAD and the GDS in KLayout, and compares them with the top's
 final database and with sign-off timing. The checksum column is filled from
 the release run by ``make handoff-table > doc/integration_files.rst``. It
-holds release 1.6's files from run R14.
+holds release 1.7's files from run R15.
+
+Release 1.7 is not signed off. On the strict antenna check
+(``make check-antenna-strict-engine`` and ``-top``, the kit's deck with only
+real diodes as protection) the engine's layout holds one gate at a ratio of
+203.1 against 200, so each of the four engines does, and the top one more at
+200.4 (README, section Status).
 
 .. include:: integration_files.rst

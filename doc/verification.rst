@@ -378,8 +378,9 @@ These three are caught:
   ``+test=reset_core`` bounds the answer to 7 ``hclk`` cycles after the
   assertion and reads the register back at its reset value.
 
-These four remain, as listed weaknesses. Release 1.6's draw (run R14), the
-same as those of runs R10 (release 1.5) and R12, holds three of them, which
+These four remain, as listed weaknesses. Release 1.7's draw (run R15), the
+same as those of runs R10 (release 1.5), R12 and R14 (release 1.6), holds
+three of them, which
 survive (mutants 17, 99 and 101), and does not draw
 ``u_pixel_merge.line_finished``:
 

@@ -613,6 +613,42 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      - 0
      - 0 (sign-off DRC)
      - 186,078 (top)
+   * - R15A
+     - engine
+     - clean clone of commit bc5d90a: the route stage puts 660 diodes beside macro inputs and the gates on macro outputs and engine inputs; the ECO's round 1 went from -0.798 to -0.382 ns, and round 2 stopped in its hold repair on GRT-0232 (an incremental global route without ``-allow_congestion``)
+     - -0.382 (ECO round 1, own extraction at sign-off's units)
+     - -1.181
+     - +0.027
+     - stopped (GRT-0232)
+     - 0 (router, round 1)
+     - 292,828
+   * - R15
+     - both
+     - commit 4150524 from R15A's engine route (the stamps held): the ECO's incremental routes allow a local overflow and report it (0 after each round); three rounds, clean; the top from synthesis; make signoff runs both sign-off runs, then every own check: engine SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks); own checks fail on the strict antenna check (engine one gate at 203.1, top one more at 200.4), the trunk check (engine 109 faults on 97 nets, top 267 on 159) and the row channel evidence (50 faults); channel load 55.6%
+     - +0.388 (sign-off, top); +0.118 (engine)
+     - 0.000
+     - +0.069 (sign-off, top); +0.068 (engine)
+     - 0
+     - 0 (sign-off DRC)
+     - 186,339 (top); 296,790 (engine)
+   * - R15 release
+     - both
+     - ``signoff run --release`` on R15's build at commit 9244e40, with the lock compared: engine SIGNOFF PASS (30 checks), top SIGNOFF PASS (31 checks); hand-off and read-back check pass; release 1.7, not signed off since the own checks of R15 fail
+     - +0.388 (top); +0.118 (engine)
+     - 0.000
+     - +0.069 (top); +0.068 (engine)
+     - 0
+     - 0 (sign-off DRC)
+     - 186,339 (top)
+   * - R14E
+     - engine
+     - release 1.6's engine built again at commit fcb5104 from R15's synthesized netlist and clock tree (the same stage inputs), to compare the trunk and strict antenna checks without the route stage's diodes; its route and ECO repeated R14's (ECO start +0.244 ns, round 2 clean, 23,504 cells); trunk check 97 faults on 66 of 97 nets, 136.6 um on Metal2 and 1,008.4 um on Metal3
+     - +0.243 (ECO round 2, own extraction at sign-off's units)
+     - 0.000
+     - +0.038
+     - 0
+     - 0 (router)
+     - 292,423
    * - F1
      - top RTL
      - bench, coverage, mutants
@@ -627,5 +663,5 @@ Records: ``engine_place.rst`` (E1), ``engine_route.rst`` (E2, E3),
 ``engine_eco.rst`` (E4, E5, E6), ``engine_eco_rounds.rst`` (R8, E23, R9, E23C, R11, R12),
 ``top_place.rst`` (T1, T2), ``top_route.rst`` (T3, T4), ``top_eco.rst`` (T5, C1, C1E),
 ``top_channel_evidence_c1e.rst`` (the row channel on C1E), ``top_slew.rst`` (G1 to G4, T6, E10, S1, E11, D3, E12A, E12B, E14, E15, G5, E16, E17, G0, E18 to E18G, E19, E20, E21, E21B, E22, R12, E25, R13, R14), ``top_repeat.rst`` (P1, P2, D1, D2), ``trunk_rule.rst`` (E7 to E9, E13), ``top_shift_hold.rst`` and ``top_spine.rst`` (C3), ``flat_timing_refs.rst`` (the flat check on C1E
-with the sign-off's references) and ``function.rst`` (F1), ``timing_views.rst`` (V1, R3). The clean-checkout runs are in ``clean_signoff_c1.txt``, ``clean_signoff_c2.txt``, ``clean_signoff_c3.txt``, ``clean_signoff_r1.txt``, ``clean_signoff_r4.txt``, ``clean_signoff_r5.txt``, ``clean_signoff_r6.txt``, ``clean_signoff_r10.txt``, ``clean_signoff_r12.txt`` (R12, R13) and ``clean_signoff_r14.txt``, and the release runs in ``release_1_0.rst``, ``release_1_1.rst`` (R1, R2), ``release_1_2.rst`` (R4), ``release_1_3.rst`` (R5), ``release_1_4.rst`` (R6) and ``release_1_5.rst`` (R10) and ``release_1_6.rst`` (R11 to R14). Report excerpts sit
+with the sign-off's references) and ``function.rst`` (F1), ``timing_views.rst`` (V1, R3). The clean-checkout runs are in ``clean_signoff_c1.txt``, ``clean_signoff_c2.txt``, ``clean_signoff_c3.txt``, ``clean_signoff_r1.txt``, ``clean_signoff_r4.txt``, ``clean_signoff_r5.txt``, ``clean_signoff_r6.txt``, ``clean_signoff_r10.txt``, ``clean_signoff_r12.txt`` (R12, R13), ``clean_signoff_r14.txt`` and ``clean_signoff_r15.txt``, and the release runs in ``release_1_0.rst``, ``release_1_1.rst`` (R1, R2), ``release_1_2.rst`` (R4), ``release_1_3.rst`` (R5), ``release_1_4.rst`` (R6), ``release_1_5.rst`` (R10), ``release_1_6.rst`` (R11 to R14) and ``release_1_7.rst`` (R15A, R15 and its release runs). Report excerpts sit
 beside them as ``.txt`` files, and the pictures as ``.png``.
