@@ -37,6 +37,10 @@ Runs
    * - Release runs
      - 9244e40
      - ``signoff run --release`` on each level, on R15's build
+   * - R16
+     - 9244e40
+     - ``make -j2 -k signoff`` in a clean clone into an empty build, to
+       confirm that the checkout rebuilds release 1.7 (section R16)
    * - R14E
      - fcb5104
      - release 1.6's engine built again to its final database, for the
@@ -72,6 +76,12 @@ reran the stages whose input content had changed, as their stamps show.
      - 15:09 to 15:21 and 15:28
    * - Hand-off views and their read-back check
      - 15:09 to 15:13
+   * - R16: engine from synthesis through its ECO and sign-off run
+     - 15:25 to 16:24
+   * - R16: top from synthesis to the last fix, sign-off run
+     - 16:09 to 18:30
+   * - R16: own checks
+     - 18:30 to 18:56
 
 R15A: the engine ECO stopped on GRT-0232
 ----------------------------------------
@@ -135,6 +145,31 @@ clear any overflow left, and its markers count as the round's DRC.
 
 R15 repeated R15A's first round exactly. In R15 no repair left an overflow
 at the end of a round.
+
+R16: the clean build repeats R15
+--------------------------------
+
+R16 ran ``make -j2 -k signoff SIGNOFF_JOBS=6`` at commit 9244e40 in a clean
+clone into an empty build, from 15:25 to 18:56 UTC, beside the release
+runs, the hand-off and R14E. Every stage repeated R15: the engine's ECO gave
+the same three rounds (-0.798, -0.382, -0.071 ns at their starts, +0.118 ns
+clean), and the routed and final DEF files of both levels are equal to
+R15's. The GDS files are equal apart from their date stamps:
+
+.. code-block:: text
+
+   $ python3 scripts/compare_gds.py R15/vardar_azc/final.gds R16/vardar_azc/final.gds
+   GDS EQUAL 8688503 records, 344 date stamps left out
+   $ python3 scripts/compare_gds.py R15/azc_engine/final.gds R16/azc_engine/final.gds
+   GDS EQUAL 2616321 records, 338 date stamps left out
+
+Its sign-off runs give SIGNOFF PASS on the engine (29 checks) and the top
+(30 checks), one more each than R15 because the lock was compared, with
+R15's figures. Its own checks give R15's results: latency,
+four-state, scan at both levels and flat timing pass; the strict antenna
+check (203.1 and 200.4), the trunk check (109 and 267 faults) and the row
+channel evidence (50 faults, load 55.6%) fail, and ``make signoff`` exits
+with status 2 (``clean_signoff_r16.txt``).
 
 Verdicts
 --------
@@ -309,6 +344,6 @@ Project checks
   setup and hold arcs and 0.030 ns on the clock-to-output arcs
   (``handoff_check_r15.txt``).
 
-Excerpts of the runs are in ``clean_signoff_r15.txt`` and
-``release_1_7_runs.txt``, and the routed pictures are
+Excerpts of the runs are in ``clean_signoff_r15.txt``,
+``clean_signoff_r16.txt`` and ``release_1_7_runs.txt``, and the routed pictures are
 ``engine_route_r15.png`` and ``top_route_r15.png``.

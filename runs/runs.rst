@@ -649,6 +649,15 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      - 0
      - 0 (router)
      - 292,423
+   * - R16
+     - both
+     - ``make -j2 -k signoff SIGNOFF_JOBS=6`` at commit 9244e40 in a clean clone into an empty build, 3 h 31 min: every stage repeats R15 (equal DEF files, GDS equal apart from date stamps); engine SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks, the lock compared); the own checks fail as in R15
+     - +0.388 (sign-off, top); +0.118 (engine)
+     - 0.000
+     - +0.069 (sign-off, top); +0.068 (engine)
+     - 0
+     - 0 (sign-off DRC)
+     - 186,339 (top)
    * - F1
      - top RTL
      - bench, coverage, mutants
@@ -663,5 +672,5 @@ Records: ``engine_place.rst`` (E1), ``engine_route.rst`` (E2, E3),
 ``engine_eco.rst`` (E4, E5, E6), ``engine_eco_rounds.rst`` (R8, E23, R9, E23C, R11, R12),
 ``top_place.rst`` (T1, T2), ``top_route.rst`` (T3, T4), ``top_eco.rst`` (T5, C1, C1E),
 ``top_channel_evidence_c1e.rst`` (the row channel on C1E), ``top_slew.rst`` (G1 to G4, T6, E10, S1, E11, D3, E12A, E12B, E14, E15, G5, E16, E17, G0, E18 to E18G, E19, E20, E21, E21B, E22, R12, E25, R13, R14), ``top_repeat.rst`` (P1, P2, D1, D2), ``trunk_rule.rst`` (E7 to E9, E13), ``top_shift_hold.rst`` and ``top_spine.rst`` (C3), ``flat_timing_refs.rst`` (the flat check on C1E
-with the sign-off's references) and ``function.rst`` (F1), ``timing_views.rst`` (V1, R3). The clean-checkout runs are in ``clean_signoff_c1.txt``, ``clean_signoff_c2.txt``, ``clean_signoff_c3.txt``, ``clean_signoff_r1.txt``, ``clean_signoff_r4.txt``, ``clean_signoff_r5.txt``, ``clean_signoff_r6.txt``, ``clean_signoff_r10.txt``, ``clean_signoff_r12.txt`` (R12, R13), ``clean_signoff_r14.txt`` and ``clean_signoff_r15.txt``, and the release runs in ``release_1_0.rst``, ``release_1_1.rst`` (R1, R2), ``release_1_2.rst`` (R4), ``release_1_3.rst`` (R5), ``release_1_4.rst`` (R6), ``release_1_5.rst`` (R10), ``release_1_6.rst`` (R11 to R14) and ``release_1_7.rst`` (R15A, R15 and its release runs). Report excerpts sit
+with the sign-off's references) and ``function.rst`` (F1), ``timing_views.rst`` (V1, R3). The clean-checkout runs are in ``clean_signoff_c1.txt``, ``clean_signoff_c2.txt``, ``clean_signoff_c3.txt``, ``clean_signoff_r1.txt``, ``clean_signoff_r4.txt``, ``clean_signoff_r5.txt``, ``clean_signoff_r6.txt``, ``clean_signoff_r10.txt``, ``clean_signoff_r12.txt`` (R12, R13), ``clean_signoff_r14.txt``, ``clean_signoff_r15.txt`` and ``clean_signoff_r16.txt``, and the release runs in ``release_1_0.rst``, ``release_1_1.rst`` (R1, R2), ``release_1_2.rst`` (R4), ``release_1_3.rst`` (R5), ``release_1_4.rst`` (R6), ``release_1_5.rst`` (R10), ``release_1_6.rst`` (R11 to R14) and ``release_1_7.rst`` (R15A, R15 and its release runs, R16, R14E). Report excerpts sit
 beside them as ``.txt`` files, and the pictures as ``.png``.

@@ -61,10 +61,13 @@ SIGNOFF PASS: the engine with 28 checks, setup +0.118 ns and hold +0.068 ns,
 and the top with 29, setup +0.388 ns and hold +0.069 ns. The release runs
 (`signoff run --release`, at commit 9244e40, which changes only records and
 the open list) give SIGNOFF PASS on the engine (30 checks) and on the top
-(31 checks). But `make signoff` exits non-zero, because three of the
-project's own checks fail, and the design is signed off only when one `make
-signoff` run gives SIGNOFF PASS at every level and the project's own checks
-pass. No release has met that: clock trunk faults were open in every one.
+(31 checks). Run R16, the same `make -j2 -k signoff` of 9244e40 in a clean
+clone into an empty build, rebuilt both levels exactly as R15 built them
+(equal DEF files, GDS equal apart from date stamps) and gave the same
+verdicts. But `make signoff` exits non-zero, because three of the project's
+own checks fail, and the design is signed off only when one `make signoff`
+run gives SIGNOFF PASS at every level and the project's own checks pass. No
+release has met that: clock trunk faults were open in every one.
 
 Open misses of release 1.7, each with its row in `signoff/pending`:
 
@@ -238,7 +241,7 @@ Other targets:
 | `make engine-place`, `make engine-back` | the engine to placement, and to GDS through its ECO |
 | `make engine-views` | the engine's LEF and one timing view a corner, each in a session of its own |
 | `make top-place`, `make top-back` | the top to placement, and to GDS through its ECO (`make top-eco`) and last fix (`make top-last-fix`) |
-| `make -j2 signoff` | every level from a clean checkout, the sign-off command on each, then every one of the project's own checks, whatever the others give; it prints each level's sign-off status and the own checks' status, and fails if any failed; with `-j2` the engine's sign-off runs beside the top's flow (about four hours on 8 cores in R5, five in R6, which shared the machine with experiments) |
+| `make -j2 signoff` | every level from a clean checkout, the sign-off command on each, then every one of the project's own checks, whatever the others give; it prints each level's sign-off status and the own checks' status, and fails if any failed; with `-j2` the engine's sign-off runs beside the top's flow (3 h 31 min in R16, which shared the machine's 15 cores with other runs) |
 | `make check-flat-timing` | flat timing across the hierarchy on both levels' sign-off extraction |
 | `make check-scan`, `make check-scan-top` | scan shift through every chain of the engine and of the top |
 | `make engine-trunk`, `make top-trunk`, `make top-channel` | the clock trunk reports and the row channel load |
