@@ -15,7 +15,7 @@ SIGNOFF_RECORD ?= --record
 ci: rom-check model-check ci-checks ci-function ci-engine ci-top
 
 ci-checks: check-latency check-latency-bad check-xcheck check-xcheck-bad check-scan-bad check-flat-timing-bad \
-           check-channel-bad check-antenna-strict-bad
+           check-channel-bad check-antenna-strict-bad check-clock-slew-bad
 
 ci-function: grade
 	signoff run signoff/vardar_azc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
@@ -44,9 +44,9 @@ rom-check:
 # the engine's sign-off runs beside the top's flow, which needs only the engine's final database;
 # .WAIT keeps every own check behind both sign-off runs, so that the flat timing check reads both
 # levels' extraction of this run.
-SIGNOFF_ENGINE_CHECKS = engine-trunk check-scan check-antenna-strict-engine
+SIGNOFF_ENGINE_CHECKS = engine-trunk check-scan check-antenna-strict-engine check-clock-slew-engine
 SIGNOFF_TOP_CHECKS = check-latency check-xcheck check-scan-top check-flat-timing top-trunk top-channel \
-                     top-channel-evidence check-antenna-strict-top
+                     top-channel-evidence check-antenna-strict-top check-clock-slew-top
 
 .PHONY: signoff-engine-command signoff-top-command
 

@@ -290,7 +290,10 @@ grade for the flow and the constraints. It only tightens what the PDK gives.
   the typical and fast corners: 1.05 and 0.95. Nets: 1.05 and 0.95 at every
   corner.
 - Maximum transition 0.8 ns on data nets and 0.35 ns on clock nets, or the
-  Liberty limit where that is lower.
+  Liberty limit where that is lower. Sign-off's electrical check does not
+  show a clock pin between the SDC's clock-path limit and Liberty's, so the
+  clock slew check (``make check-clock-slew``) holds every pin that a clock
+  reaches to it.
 - Clock trunks: twice the minimum width and spacing of Metal4 and Metal5, read
   from the technology LEF.
 
@@ -693,11 +696,20 @@ Clock trees
   section Left open).
 - In the engine, the SRAM clock pins hang on the register tree about one
   buffer ahead of their read capture registers.
+- The macros block Metal1 to Metal4, so no wire crosses a macro upright, and
+  the tree builder places its branch points as if the core were free. In the
+  engine, a clock net whose loads lie across a macro from its driver, within
+  the macro's width, gives those loads a ``sg13g2_buf_16`` repeater 100 um
+  out from the macro's nearer free end, at their height. Without it the
+  router led such nets round the table's east end, up to 2,067 um for a
+  398 um spread, and leaf buffers saw 0.74 ns of slew at the slow corner.
 - At the top, the tree builder is given the spine's sinks only, because
   over the whole L it puts branches on the engines and in the notch (6.9 ns
   of latency at the far registers in run T3). The ``clk`` sinks of the east
-  third and all ``hclk`` sinks get trees of groups of 8 by location, and each
-  clock gate is moved beside the tree that it drives.
+  third and all ``hclk`` sinks get trees of groups of 8 by location. Below
+  each of their clock gates the tree ends in one buffer, which the gate
+  drives, and the gate is moved beside it; the gate's weak output had driven
+  up to 8 buffers with 0.46 ns of slew.
 - The ``clk`` pin of each engine gets a dedicated buffer, fed from the
   spine's tree where the clock arrives one engine insertion delay (the
   ``max_clock_tree_path`` of the engine's slow view, 2.09 ns) before the top
@@ -706,7 +718,13 @@ Clock trees
   on one tree net, as on the net of the clock port buffer, they are fed
   through a shared ``sg13g2_buf_16`` at the centre of their pins in the
   spine. Fed straight from that net's 5.5 mm of trunk, the engine buffers saw
-  up to 1.7 ns of input slew (run C1E).
+  up to 1.7 ns of input slew (run C1E). The net that feeds them lies high in
+  the tree, 2.0 and 2.3 mm from the shared buffers, so ``sg13g2_buf_16``
+  repeaters go beside the tree's own buffers on the path from that net down
+  to the register nearest the engine's pin, one wherever the wire since the
+  last would pass 400 um. The first step stays about 1.5 mm long, since the
+  tree's wire from the east third to the spine runs along the row channel,
+  where no row lies.
 - The east third's tree is shallower than the spine's, so the clock tree
   stage puts buffers ahead of its root until its registers' mean arrival is
   within 0.1 ns of the spine's, on placement estimates. The ECO takes

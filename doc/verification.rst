@@ -439,7 +439,10 @@ each seen to fail on a kept bad input (``make ci-checks``), and the floorplan
 check on a bad floorplan (``make check-floorplan-case``), whose faults
 include AHB-Lite pins outside the spine and under a TopMetal1 strap. The
 strict antenna check's report reader fails on a kept report with one gate
-over the limit (``make check-antenna-strict-bad``). The hand-off check
+over the limit (``make check-antenna-strict-bad``). The clock slew check
+fails on the flat timing case's engine with its clock net given 10 kOhm and
+100 fF, with that net left out of the SPEF, and with a SPEF that is not
+there (``make check-clock-slew-bad``). The hand-off check
 has two bad inputs, copies of the hand-off's abstract with a pin moved to
 Metal3 and with the notch covered on Metal1 (``make check-handoff-bad``).
 The trunk report has no kept bad input. It fails on both routed levels (runs
@@ -488,6 +491,15 @@ load is reported, not judged.
      - reads the abstract and the timing views in OpenROAD and the GDS in
        KLayout, and compares them with the top's final database and with
        sign-off timing
+   * - Clock slew
+     - ``make check-clock-slew`` (``-engine``, ``-top``)
+     - holds every pin that a clock reaches to the SDC's limit on clock
+       paths (0.35 ns), in both modes at the slow, typical and fast corners,
+       on each level's final netlist and sign-off extraction, the engines by
+       their views at the top; fails as well on a clock driver whose net has
+       loads but no extracted wire (``tests/clock_slew``). Sign-off's
+       electrical check does not show a clock pin between that limit and
+       Liberty's
    * - Strict antenna rule
      - ``make check-antenna-strict`` (``-engine``, ``-top``)
      - runs the kit's antenna deck on each level's GDS, the macros' own

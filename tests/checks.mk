@@ -166,3 +166,62 @@ check-antenna-strict-top: $(CHECKS_ANTENNA_TOP_GDS) $(CHECKS_BUILD)/antenna_stri
 
 check-antenna-strict-bad:
 	$(call checks_must_fail,antenna_strict,python3 tests/antenna/antenna_report.py tests/cases/antenna_bad.lyrdb,1 gate shapes over)
+
+# CLOCK SLEW
+# Every pin that a clock reaches, held to the SDC's limit on clock paths in each mode at each corner,
+# on the level's final netlist and sign-off's extraction. Sign-off's electrical check does not show
+# a clock pin between that limit and Liberty's.
+CHECKS_CLOCK_SLEW = python3 tests/clock_slew/check_clock_slew.py --jobs $(CHECKS_CLOCK_SLEW_JOBS)
+CHECKS_CLOCK_SLEW_JOBS ?= 3
+CHECKS_STDCELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+CHECKS_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+CHECKS_SRAMS = RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+# The SRAMs have no fast view at -40 C, so the fast corner takes their -55 C view, as the flow does.
+CHECKS_ENGINE_LIBERTY = \
+  --liberty-slow $(CHECKS_STDCELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(CHECKS_SRAMS),$(CHECKS_SRAM_LIB)/$(m)_slow_1p08V_125C.lib) \
+  --liberty-typical $(CHECKS_STDCELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach m,$(CHECKS_SRAMS),$(CHECKS_SRAM_LIB)/$(m)_typ_1p20V_25C.lib) \
+  --liberty-fast $(CHECKS_STDCELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach m,$(CHECKS_SRAMS),$(CHECKS_SRAM_LIB)/$(m)_fast_1p32V_m55C.lib)
+# The top times each engine by its views, as the top's sign-off does.
+CHECKS_TOP_LIBERTY = \
+  --liberty-slow $(CHECKS_STDCELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib build/azc_engine/views/azc_engine_slow.lib \
+  --liberty-typical $(CHECKS_STDCELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib build/azc_engine/views/azc_engine_typ.lib \
+  --liberty-fast $(CHECKS_STDCELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib build/azc_engine/views/azc_engine_fast.lib
+
+.PHONY: check-clock-slew check-clock-slew-engine check-clock-slew-top check-clock-slew-good check-clock-slew-bad
+
+check-clock-slew: check-clock-slew-engine check-clock-slew-top
+
+check-clock-slew-engine: grade
+	$(CHECKS_CLOCK_SLEW) --level azc_engine --top azc_engine --netlist build/azc_engine/final.v \
+	  --spef 'build/signoff/azc_engine/parasitics/{corner}.spef' --sdc constraints/azc_engine.sdc \
+	  $(CHECKS_ENGINE_LIBERTY) --out $(CHECKS_BUILD)/clock_slew/azc_engine
+
+check-clock-slew-top: grade
+	$(CHECKS_CLOCK_SLEW) --level vardar_azc --top vardar_azc --netlist build/vardar_azc/final.v \
+	  --spef 'build/signoff/vardar_azc/parasitics/{corner}.spef' --sdc constraints/vardar_azc.sdc \
+	  $(CHECKS_TOP_LIBERTY) --out $(CHECKS_BUILD)/clock_slew/vardar_azc
+
+# SMALL CASE
+# The flat timing case's engine alone, on its one SPEF for every corner. The bad inputs give its
+# clock net 10 kOhm and 100 fF, leave that net out of the SPEF, or name a SPEF that is not there.
+CHECKS_CLOCK_SLEW_CASE = $(CHECKS_CLOCK_SLEW) --level clock_slew_case --top flat_case_engine \
+  --netlist tests/cases/flat_case_engine.v --sdc tests/cases/clock_slew_case.sdc \
+  --liberty-slow $(CHECKS_STDCELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+  --liberty-typical $(CHECKS_STDCELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
+  --liberty-fast $(CHECKS_STDCELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib
+CHECKS_CLOCK_SLEW_BAD = $(CHECKS_BAD)/clock_slew_case
+
+check-clock-slew-good: grade
+	$(CHECKS_CLOCK_SLEW_CASE) --spef tests/cases/flat_case_engine.spef --out $(CHECKS_BUILD)/clock_slew/case
+
+check-clock-slew-bad: check-clock-slew-good
+	@mkdir -p $(CHECKS_CLOCK_SLEW_BAD)
+	sed 's/^1 clock_buffer:X clk_local:1 10.0$$/1 clock_buffer:X clk_local:1 10000.0/; s/^1 clk_local:1 1.0$$/1 clk_local:1 100.0/' \
+	  tests/cases/flat_case_engine.spef > $(CHECKS_CLOCK_SLEW_BAD)/slow_clock.spef
+	sed '/^\*D_NET clk_local /,/^\*END/d' tests/cases/flat_case_engine.spef > $(CHECKS_CLOCK_SLEW_BAD)/unannotated.spef
+	$(call checks_must_fail,clock_slew_slow_clock,$(CHECKS_CLOCK_SLEW_CASE) --spef $(CHECKS_CLOCK_SLEW_BAD)/slow_clock.spef \
+	  --out $(CHECKS_CLOCK_SLEW_BAD)/slow_clock,CLOCK SLEW FAIL clock_slew_case func slow_1p08V_125C: 3 of 6 clock pins over)
+	$(call checks_must_fail,clock_slew_unannotated,$(CHECKS_CLOCK_SLEW_CASE) --spef $(CHECKS_CLOCK_SLEW_BAD)/unannotated.spef \
+	  --out $(CHECKS_CLOCK_SLEW_BAD)/unannotated,CLOCK SLEW FAIL clock_slew_case func slow_1p08V_125C: 1 clock drivers without extracted wires)
+	$(call checks_must_fail,clock_slew_missing_spef,$(CHECKS_CLOCK_SLEW_CASE) --spef $(CHECKS_CLOCK_SLEW_BAD)/none.spef \
+	  --out $(CHECKS_CLOCK_SLEW_BAD)/missing_spef,CLOCK SLEW FAIL clock_slew_case: missing $(CHECKS_CLOCK_SLEW_BAD)/none.spef)

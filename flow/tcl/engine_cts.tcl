@@ -64,6 +64,89 @@ foreach net [sta::find_all_clk_nets] {
 
 repair_clock_nets
 
+# NETS ACROSS A MACRO
+# The macros block Metal1 to Metal4, and Metal5 runs across, so no wire crosses a macro upright.
+# The tree builder places its branch points as if the core were free, and legalization takes a
+# point inside the table to the table's top edge, above sinks that lie below it. The router then
+# leads such a net round the table's east end: clknet_5_5_0_datapath_clk ran 2,067 um for a
+# 398 um spread, and its leaf buffers saw 0.74 ns of slew at the slow corner, against the SDC's
+# 0.35 ns on clock paths. The loads that lie across a macro from their driver, within its width,
+# get a repeater 100 um out from the macro's nearer free end, at their height, which then drives
+# them. The data nets that cross the table crowd the first tracks beside its ends: repeaters 10 um
+# out put their trunk wires there too, and the global route overflowed on Metal4 by 17.
+proc macro_boxes {} {
+    set boxes {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend boxes [$inst getBBox] }
+    }
+    return $boxes
+}
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+# The macro that lies upright between two points, both within its width, or NULL
+proc blocking_macro {from to boxes} {
+    lassign $from from_x from_y
+    lassign $to to_x to_y
+    foreach box $boxes {
+        if {min($from_y, $to_y) < [$box yMin] && max($from_y, $to_y) > [$box yMax]
+            && min($from_x, $to_x) > [$box xMin] && max($from_x, $to_x) < [$box xMax]} {
+            return $box
+        }
+    }
+    return NULL
+}
+proc repeat_across_macros {} {
+    set block $::block
+    set dbu $::dbu
+    set boxes [macro_boxes]
+    set core [$block getCoreArea]
+    set repeaters 0
+    foreach net [sta::find_all_clk_nets] {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "NULL"} continue
+        set from [pin_centre $driver]
+        set groups [dict create]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set box [blocking_macro $from [pin_centre $iterm] $boxes]
+            if {$box ne "NULL"} { dict lappend groups $box $iterm }
+        }
+        dict for {box loads} $groups {
+            set load_x 0.0
+            set load_y 0.0
+            foreach iterm $loads {
+                lassign [pin_centre $iterm] x y
+                set load_x [expr {$load_x + $x / double([llength $loads])}]
+                set load_y [expr {$load_y + $y / double([llength $loads])}]
+            }
+            # The end with room beside it that makes the shorter way round
+            set best {}
+            foreach {end outward room} [list [$box xMax] 1 [expr {[$core xMax] - [$box xMax]}] \
+                                             [$box xMin] -1 [expr {[$box xMin] - [$core xMin]}]] {
+                if {$room < 120 * $dbu} continue
+                set length [expr {abs([lindex $from 0] - $end) + abs($load_x - $end)}]
+                if {![llength $best] || $length < [lindex $best 0]} { set best [list $length $end $outward] }
+            }
+            if {![llength $best]} { error "no free end beside the macro between [$net getName] and its loads" }
+            lassign $best length end outward
+            set location [list [expr {($end + $outward * 100 * $dbu) / double($dbu)}] [expr {$load_y / $dbu}]]
+            set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+            insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -load_pins $pins -location $location \
+                -buffer_name clock_macro_repeater
+            incr repeaters
+            puts [format "clock tree: %d loads of %s across a macro, repeater at (%.1f, %.1f), %.0f um round" \
+                [llength $loads] [$net getName] {*}$location [expr {$length / double($dbu)}]]
+        }
+    }
+    puts "clock tree: $repeaters repeaters beside macros"
+}
+repeat_across_macros
+
 # SRAMS ON THE REGISTER TREE
 # Each SRAM gets a leaf buffer of its own beside its clock pins, fed from the tree two levels above
 # the leaf buffer that clocks its earliest read capture register (higher where a net has no room
@@ -186,6 +269,8 @@ foreach {sram parent} $hookups {
         -buffer_name sram_clock_buffer
     puts "sram clock: [$sram getName] below [$parent getName]"
 }
+# An SRAM's clock buffer may lie across a macro from the net that feeds it.
+repeat_across_macros
 
 # TRUNK RULE
 # Every clock net above the leaf buffers gets twice the minimum width and spacing on Metal4 and

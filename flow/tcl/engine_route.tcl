@@ -184,6 +184,21 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_antennas -report_file $engine_reports/route_antenna_groute.rpt
 
 estimate_parasitics -global_routing
+
+# SECOND SETUP PASS
+# Legalizing the repair's buffers and the antenna diodes can move setup after the repair has met
+# it: in the first run with the clock tree's macro repeaters one path went from met to -0.631 ns
+# behind a cell that legalization had moved 190 um. A second pass repairs setup on the new routes.
+if {[sta::worst_slack -max -scene slow] < 0} {
+    engine_stage_report global_route_first_pass overflow $overflow
+    global_route -start_incremental
+    repair_timing -setup -repair_tns 100 -match_cell_footprint
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $engine_reports/route_congestion_repair2.rpt
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+    check_antennas -report_file $engine_reports/route_antenna_groute.rpt
+    estimate_parasitics -global_routing
+}
 engine_stage_report global_route_repaired overflow $overflow
 
 # Detailed routing takes most of the run, so it starts only with setup nearly met.

@@ -84,7 +84,10 @@ proc build_tree {root sinks name {root_loads 8}} {
         set gated [[$inst findITerm GCLK] getNet]
         set gated_sinks [lmap load [$gated getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
         foreach load $gated_sinks { $load disconnect }
-        build_tree $gated $gated_sinks [$inst getName]_tree
+        # The gate drives one buffer of its tree. Its weak output drove up to 8 of them over the
+        # tree's spread, and the request gate's first buffer saw 0.46 ns of slew at the slow
+        # corner, against the SDC's 0.35 ns on clock paths.
+        build_tree $gated $gated_sinks [$inst getName]_tree 1
     }
 }
 
@@ -220,6 +223,7 @@ set ::clock_tree_built 1
 top_read_constraints
 estimate_parasitics -placement
 set hookups {}
+set chains [dict create]
 foreach inst $engines {
     set pin_box [[$inst findITerm clk] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -236,12 +240,14 @@ foreach inst $engines {
     set parent [[[lindex [[$block findNet clk] getITerms] 0] getInst] findITerm X]
     set parent [$parent getNet]
     set net [$register getNet]
+    set chain {}
     while {1} {
         set driver NULL
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
         if {$driver eq "NULL"} break
+        set chain [linsert $chain 0 $driver]
         set input [expr {[$driver findITerm A] ne "NULL" ? [$driver findITerm A] : [$driver findITerm CLK]}]
         if {$input eq "NULL"} break
         set net [$input getNet]
@@ -254,6 +260,7 @@ foreach inst $engines {
         }
     }
     lappend hookups $inst $parent
+    dict set chains [$inst getName] $chain
     puts "engine clock: [$inst getName] below [$parent getName], target [format %.3f $target] ns"
 }
 foreach {inst parent} $hookups { [$inst findITerm clk] connect $parent }
@@ -289,6 +296,57 @@ foreach {inst parent} $hookups {
                        [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
     insert_buffer -buffer_cell sg13g2_buf_16 -net [$parent getName] -load_pins [list [get_pins [$inst getName]/clk]] \
         -location $location -buffer_name engine_clock_buffer
+}
+
+# LONG ENGINE CLOCK WIRES
+# The net that feeds an engine's clock buffers lies high in the tree, and its driver stood 2.0 and
+# 2.3 mm from the shared buffers at the engines' pins: routed, their inputs saw up to 0.46 ns of
+# slew at the slow corner, against the SDC's 0.35 ns on clock paths. The tree's own path from that
+# net down to the register nearest the engine's pin runs through rows, so repeaters go beside its
+# buffers, one wherever the wire since the last would pass 400 um, none within 200 um of the end.
+# The first step stays long: the tree's own wire from the east third to the spine runs 1.5 mm
+# along the row channel, where no row lies.
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc manhattan {a b} { expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])} }
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+# The pin on the tree net through which an engine gets its clock
+proc feed_pin {inst} {
+    set iterm [$inst findITerm clk]
+    while {1} {
+        set driver [net_driver [$iterm getNet]]
+        if {$driver eq "NULL" || ![regexp {^engine_clock_(root|buffer)} [$driver getName]]} { return $iterm }
+        set iterm [$driver findITerm A]
+    }
+}
+set fed {}
+set repeated 0
+foreach inst $engines {
+    set feed [feed_pin $inst]
+    set feed_inst [$feed getInst]
+    if {[$feed_inst getName] in $fed} continue
+    lappend fed [$feed_inst getName]
+    set point [centre [net_driver [$feed getNet]]]
+    set end [centre $feed_inst]
+    foreach step [dict get $chains [$inst getName]] {
+        set here [centre $step]
+        if {[manhattan $point $here] < 400 * $dbu || [manhattan $here $end] < 200 * $dbu} continue
+        insert_buffer -buffer_cell sg13g2_buf_16 -net [[$feed getNet] getName] \
+            -load_pins [list [get_pins [$feed_inst getName]/A]] \
+            -location [list [expr {[lindex $here 0] / double($dbu) + 5}] [expr {[lindex $here 1] / double($dbu)}]] \
+            -buffer_name engine_clock_repeater
+        set point $here
+        incr repeated
+    }
+    puts [format "engine clock: %s fed over %.0f um in the end, %d repeaters so far" [$feed_inst getName] \
+        [expr {[manhattan $point $end] / double($dbu)}] $repeated]
 }
 
 # EAST BALANCE
