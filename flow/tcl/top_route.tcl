@@ -88,10 +88,13 @@ if {$overflow > 0} {
 
 # REPAIR AT GLOBAL ROUTE
 # Extraction read up to 1.48 ns of slew on nets that the global-route estimate held under 0.8 ns.
+# The repairs run inside the incremental global route, as in the ECO: outside it, the router's
+# update of the nets that repair_design had changed stopped with GRT-0183 (heap underflow in 3D
+# maze routing) on the first build with the clock slew repeaters.
+global_route -start_incremental
 repair_design -match_cell_footprint -slew_margin 30 -cap_margin 20
 repair_timing -setup -repair_tns 100 -match_cell_footprint
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint
-global_route -start_incremental
 detailed_placement
 # Buffers that the repair put on a long net leave a new net along the channel
 lassign [long_wire_rule 1000] long_wires repaired_long_wires
