@@ -88,17 +88,49 @@ if {$overflow > 0} {
 
 # REPAIR AT GLOBAL ROUTE
 # Extraction read up to 1.48 ns of slew on nets that the global-route estimate held under 0.8 ns.
-# The repairs run inside the incremental global route, as in the ECO: outside it, the router's
-# update of the nets that repair_design had changed stopped with GRT-0183 (heap underflow in 3D
-# maze routing) on the first build with the clock slew repeaters.
-global_route -start_incremental
+# On the first build with the clock slew repeaters, the router's update of a net that repair_design
+# had just made (a buffer in the spine driving a gate in the east third, round the engine) stopped
+# with GRT-0183, heap underflow in 3D maze routing, inside and outside an incremental route. So
+# the first repairs run on placement estimates, the nets are then routed afresh, and repair_design
+# runs again on those global routes, where the detours round the engines show (22 slew pins, up
+# to 1.90 ns, in that build). Should that pass stop on GRT-0183 again, the nets are routed afresh
+# once more and the slew pins left go to the ECO, which the stage's summary then shows.
+proc route_afresh {report} {
+    foreach net [$::block getNets] {
+        if {![$net isSpecial]} { $net clearGuides }
+    }
+    utl::teeStringBegin
+    global_route -allow_congestion -verbose -resistance_aware -critical_nets_percentage 30 \
+        -congestion_report_file $report
+    set log [utl::teeStringEnd]
+    return [routing_overflow $log]
+}
+estimate_parasitics -placement
 repair_design -match_cell_footprint -slew_margin 30 -cap_margin 20
 repair_timing -setup -repair_tns 100 -match_cell_footprint
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 detailed_placement
 # Buffers that the repair put on a long net leave a new net along the channel
 lassign [long_wire_rule 1000] long_wires repaired_long_wires
-global_route -end_incremental -congestion_report_file $top_reports/route_congestion_repair.rpt
+set overflow [route_afresh $top_reports/route_congestion_repair.rpt]
+estimate_parasitics -global_routing
+global_route -start_incremental
+if {[catch {repair_design -match_cell_footprint -slew_margin 30 -cap_margin 20} message]} {
+    if {![string match *GRT-0183* $message]} { error $message }
+    puts "repair at global route: the second pass stopped with $message; the nets are routed afresh"
+    set overflow [route_afresh $top_reports/route_congestion_repair.rpt]
+} else {
+    detailed_placement
+    lassign [long_wire_rule 1000] long_wires repaired_long_wires
+    utl::teeStringBegin
+    global_route -end_incremental -congestion_report_file $top_reports/route_congestion_repair.rpt -verbose
+    set overflow [routing_overflow [utl::teeStringEnd]]
+}
+puts "repair at global route: overflow $overflow"
+if {$overflow > 0} {
+    write_db $top_build/route_failed.odb
+    error "global route left an overflow of $overflow after the repairs"
+}
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
