@@ -658,6 +658,78 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      - 0
      - 0 (sign-off DRC)
      - 186,339 (top)
+   * - R17E
+     - engine
+     - release 1.7's engine built again at commit d4458af from an empty build (ECO three rounds, clean, as R15); the clock slew check on sign-off's extraction of its final database: 11 clock pins over 0.35 ns at the slow corner, worst ``clkbuf_leaf_124_datapath_clk/A`` 0.7412 ns, 4 at the typical and fast corners (clock_slew.rst); its ECO rounds end as R16's did (-0.382, -0.071, +0.118 ns, 23,545 cells)
+     - +0.118 (ECO round 3, own extraction)
+     - 0.000
+     - +0.049 (ECO round 3)
+     - 0
+     - 0 (router)
+     - 293,138
+   * - E26
+     - engine
+     - global route with the macro-crossing repeaters 10 um out from the table's end: overflow 17 on Metal4 over the table; stopped by the route stage
+     - +0.151 (global route)
+     - 0.000
+     - -0.057
+     - 17
+     -
+     - 290,847
+   * - E27
+     - engine
+     - repeaters 100 um out: no overflow, but -0.631 ns after the repair's legalization and the antenna repair at global route, under the route stage's gate of -0.5 ns; stopped
+     - -0.631 (global route, repaired)
+     - -0.706
+     - +0.031
+     - 0
+     -
+     - 292,441
+   * - E28
+     - engine
+     - commit 174233a: with the second setup pass at global route (-0.631 to -0.002 ns); detailed route; ECO three rounds, clean; no clock pin over 0.30 ns on the last round's extraction (R17's engine)
+     - +0.055 (ECO round 3, own extraction)
+     - 0.000
+     - +0.059 (sign-off, R17)
+     - 0
+     - 0 (router)
+     - 293,543
+   * - T7
+     - top
+     - the top's new clock tree on release 1.7's engine (R17E) at 4 threads, a work-tree trial: the east balance meets its 0.1 ns with 23 buffers (before: 24, the cap, 0.62 ns short on estimates), and no pin of the request gate's tree reads over 0.25 ns on the tree's estimates; its route was stopped unfinished once R17 had routed
+     - -0.077 (clock tree, functional)
+     - -0.227
+     - +0.052
+     -
+     -
+     -
+   * - R17A
+     - both
+     - ``make -j2 -k signoff`` at commit 174233a: engine SIGNOFF PASS (29 checks); the top's route stage stopped in repair_design at global route with GRT-0183 (heap underflow in 3D maze routing)
+     - +0.055 (engine sign-off)
+     - 0.000
+     - +0.059 (engine sign-off)
+     - 0 (top, before the repair)
+     -
+     -
+   * - R17B
+     - top
+     - commit 3c5bada, the repairs inside the incremental global route: the same stop on the same net (net6287, from a repair buffer in the spine round engine 3 into the east third)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R17
+     - both
+     - ``make -j2 -k signoff SIGNOFF_JOBS=6`` at commit 8ab04cd: engine SIGNOFF PASS (29 checks); clock slew check passes on the engine (worst 0.1718 ns) and on the routed top before its ECO (worst 0.1861 ns); the top's ECO stopped with GRT-0183 in its antenna repair on the global routes, so no top GDS or top sign-off; the engine's own checks, run by hand: scan and strict antenna pass, trunk 120 faults on 105 nets (clock_slew.rst)
+     - +0.055 (engine sign-off); +0.064 (top, global route, repaired)
+     - 0.000
+     - +0.059 (engine sign-off)
+     - 0 (top route)
+     -
+     - 297,206 (engine sign-off)
    * - F1
      - top RTL
      - bench, coverage, mutants
@@ -672,5 +744,5 @@ Records: ``engine_place.rst`` (E1), ``engine_route.rst`` (E2, E3),
 ``engine_eco.rst`` (E4, E5, E6), ``engine_eco_rounds.rst`` (R8, E23, R9, E23C, R11, R12),
 ``top_place.rst`` (T1, T2), ``top_route.rst`` (T3, T4), ``top_eco.rst`` (T5, C1, C1E),
 ``top_channel_evidence_c1e.rst`` (the row channel on C1E), ``top_slew.rst`` (G1 to G4, T6, E10, S1, E11, D3, E12A, E12B, E14, E15, G5, E16, E17, G0, E18 to E18G, E19, E20, E21, E21B, E22, R12, E25, R13, R14), ``top_repeat.rst`` (P1, P2, D1, D2), ``trunk_rule.rst`` (E7 to E9, E13), ``top_shift_hold.rst`` and ``top_spine.rst`` (C3), ``flat_timing_refs.rst`` (the flat check on C1E
-with the sign-off's references) and ``function.rst`` (F1), ``timing_views.rst`` (V1, R3). The clean-checkout runs are in ``clean_signoff_c1.txt``, ``clean_signoff_c2.txt``, ``clean_signoff_c3.txt``, ``clean_signoff_r1.txt``, ``clean_signoff_r4.txt``, ``clean_signoff_r5.txt``, ``clean_signoff_r6.txt``, ``clean_signoff_r10.txt``, ``clean_signoff_r12.txt`` (R12, R13), ``clean_signoff_r14.txt``, ``clean_signoff_r15.txt`` and ``clean_signoff_r16.txt``, and the release runs in ``release_1_0.rst``, ``release_1_1.rst`` (R1, R2), ``release_1_2.rst`` (R4), ``release_1_3.rst`` (R5), ``release_1_4.rst`` (R6), ``release_1_5.rst`` (R10), ``release_1_6.rst`` (R11 to R14) and ``release_1_7.rst`` (R15A, R15 and its release runs, R16, R14E). Report excerpts sit
+with the sign-off's references) and ``function.rst`` (F1), ``timing_views.rst`` (V1, R3). The clean-checkout runs are in ``clean_signoff_c1.txt``, ``clean_signoff_c2.txt``, ``clean_signoff_c3.txt``, ``clean_signoff_r1.txt``, ``clean_signoff_r4.txt``, ``clean_signoff_r5.txt``, ``clean_signoff_r6.txt``, ``clean_signoff_r10.txt``, ``clean_signoff_r12.txt`` (R12, R13), ``clean_signoff_r14.txt``, ``clean_signoff_r15.txt`` and ``clean_signoff_r16.txt``, and the release runs in ``release_1_0.rst``, ``release_1_1.rst`` (R1, R2), ``release_1_2.rst`` (R4), ``release_1_3.rst`` (R5), ``release_1_4.rst`` (R6), ``release_1_5.rst`` (R10), ``release_1_6.rst`` (R11 to R14) and ``release_1_7.rst`` (R15A, R15 and its release runs, R16, R14E), and the clock slew work in ``clock_slew.rst`` (R17E, E26 to E28, T7, R17A, R17B, R17). Report excerpts sit
 beside them as ``.txt`` files, and the pictures as ``.png``.

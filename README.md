@@ -10,9 +10,12 @@ L-shaped top with a line distributor, a pixel merge, a sequencer and an
 AHB-Lite slave. It is built for IHP SG13G2 at 100 MHz at the slow corner
 (1.08 V, 125 C) under a 15-year aging grade.
 
-The design is not signed off: release 1.7, the current layout, passes both
-levels' sign-off runs, but three of the project's own checks fail on it
-(section Status).
+The design is not signed off: release 1.7, the latest layout, passes both
+levels' sign-off runs, but three of the project's own checks fail on it,
+and clock pins on both levels break the SDC's 0.35 ns clock-path limit,
+which sign-off does not show (section Status). The flow at this commit
+fixes those clock pins, but its top stops in the ECO on a global-router
+fault (GRT-0183), so no layout of this commit is complete.
 
 ![Routed top of release 1.7 after its ECO and last fix, run R15](runs/top_route_r15.png)
 
@@ -109,6 +112,67 @@ Open misses of release 1.7, each with its row in `signoff/pending`:
   change with it; the line-net detours have moved from build to build (3 of
   72 in R10, 15 in R12, 8 in R14, 11 of 74 in R15).
 
+### Known issues: clock-path slew
+
+The SDC holds every clock path to 0.35 ns of slew. Release 1.7 breaks that
+limit on both levels, although both of its sign-off runs pass: sign-off's
+electrical check, the flow's repairs and the ECO's verdict do not count a
+clock pin between the clock-path limit and Liberty's. Its items, read in
+both modes at three corners on the sign-off extraction of its layout
+(commit d4458af; the engine's figures read again on run R17E by the clock
+slew check, `runs/clock_slew_r17e.txt`):
+
+- `azc_engine:electrical:slew/func/slow_1p08V_125C`: 11 pins over; worst
+  `clkbuf_leaf_124_datapath_clk/A` 0.7412 ns, `clkbuf_leaf_123_datapath_clk/A`
+  0.7399 ns.
+- `azc_engine:electrical:slew/func/typ_1p20V_25C`: 4 pins over; worst
+  `clkbuf_leaf_124_datapath_clk/A` 0.6650 ns.
+- `azc_engine:electrical:slew/func/fast_1p32V_m40C`: 4 pins over; worst
+  `clkbuf_leaf_124_datapath_clk/A` 0.6072 ns.
+- `azc_engine:electrical:slew/shift/slow_1p08V_125C`: 11 pins over; worst
+  0.7412 ns, as in func.
+- `azc_engine:electrical:slew/shift/typ_1p20V_25C`: 4 pins over; worst
+  0.6650 ns, as in func.
+- `azc_engine:electrical:slew/shift/fast_1p32V_m40C`: 4 pins over; worst
+  0.6072 ns, as in func.
+- `vardar_azc:electrical:slew/func/slow_1p08V_125C`: 8 pins over; worst
+  `engine_clock_root5619/A` 0.4644 ns,
+  `u_ahb_slave.u_request_gate.u_cell_tree_0_0_buffer/A` 0.4569 ns.
+- `vardar_azc:electrical:slew/func/typ_1p20V_25C`: 1 pin over,
+  `engine_clock_root5619/A` 0.3702 ns.
+- `vardar_azc:electrical:slew/shift/slow_1p08V_125C`: 8 pins over; worst
+  0.4644 ns, as in func.
+- `vardar_azc:electrical:slew/shift/typ_1p20V_25C`: 1 pin over, 0.3702 ns.
+
+The engine's leaf buffers sat below the trajectory table, fed from branch
+points that legalization had taken to the table's top edge, and the router
+led those nets round the table's east end (2,067 um of wire for a 398 um
+spread). At the top, the net that feeds the engines' shared clock buffers
+ran 2.0 and 2.3 mm, and the AHB request gate drove its tree's six first
+buffers. The flow now puts repeaters on such nets and one buffer below each
+of the top's clock gates, and the clock slew check (`make
+check-clock-slew-engine`, `make check-clock-slew-top`) holds every clock
+pin to the limit in `make signoff` (record `runs/clock_slew.rst`).
+
+State at this commit (run R17, `make -j2 -k signoff` at commit 8ab04cd,
+excerpts in `runs/clean_signoff_r17.txt`): the engine is fixed. Its clock
+slew check passes in both modes at all three corners, worst
+`clkbuf_leaf_29_clk_regs/A` 0.1718 ns at the slow corner, and its sign-off
+run passes (29 checks, setup +0.055 ns, hold +0.059 ns). The top is not.
+On R17's routed top, before its ECO, the clock slew check passes (worst
+`engine_clock_buffer5609/A` 0.1861 ns at the slow corner), but the ECO
+routes every net again and stopped with GRT-0183, heap underflow in the
+global router's 3D maze routing, on a long-wire net from the east third
+round an engine to the spine. The route stage had stopped so twice before
+(runs R17A and R17B) and now takes its repairs round it; the ECO does not
+yet. So there is no top GDS at this commit. The six engine items are met
+by this commit's engine, which is not released; the four top items stay
+open until a top is built through its last fix and its sign-off run and the
+clock slew check pass on it. Run by hand on R17's engine, the scan check
+and the strict antenna check pass (no gate over 200), and the trunk check
+fails with 120 faults on 105 trunk nets; `make signoff` itself ran none of
+the own checks, since the top stopped.
+
 Also open, though no check fails on it: the engine's own timing views count
 the SDC's driving cell at the engine's data inputs into their arcs, so the
 top's flow and sign-off read hold arcs up to 0.034 ns optimistic at the fast
@@ -148,7 +212,7 @@ signed off, since the project's own checks failed on each of them.
 
 | Release | Run | Tag | Record | State |
 |---|---|---|---|---|
-| 1.7 | R15 | `v1.7` | `runs/release_1_7.rst` | current; the strict antenna, trunk and row channel evidence checks fail (section Status) |
+| 1.7 | R15 | `v1.7` | `runs/release_1_7.rst` | the latest release; the strict antenna, trunk and row channel evidence checks fail, and clock pins break the SDC's 0.35 ns clock-path limit on both levels (section Status, Known issues) |
 | 1.6 | R14 | `v1.6` | `runs/release_1_6.rst` | superseded by 1.7: its engine's GDS has three bank address inputs at antenna ratios of 232 to 239 (run R14E) on the strict check |
 | 1.5 | R10 | `v1.5` | `runs/release_1_5.rst` | superseded by 1.6: its engine placed at 55.2%, over the floorplan check's 52% +3 |
 | 1.4 | R6 | `v1.4` | `runs/release_1_4.rst` | superseded by 1.5: one slew pin at 0.8007 ns |
@@ -241,10 +305,11 @@ Other targets:
 | `make engine-place`, `make engine-back` | the engine to placement, and to GDS through its ECO |
 | `make engine-views` | the engine's LEF and one timing view a corner, each in a session of its own |
 | `make top-place`, `make top-back` | the top to placement, and to GDS through its ECO (`make top-eco`) and last fix (`make top-last-fix`) |
-| `make -j2 signoff` | every level from a clean checkout, the sign-off command on each, then every one of the project's own checks, whatever the others give; it prints each level's sign-off status and the own checks' status, and fails if any failed; with `-j2` the engine's sign-off runs beside the top's flow (3 h 31 min in R16, which shared the machine's 15 cores with other runs) |
+| `make -j2 signoff` | every level from a clean checkout, the sign-off command on each, then every one of the project's own checks, whatever the others give; it prints each level's sign-off status and the own checks' status, and fails if any failed (a stage that stops the build, such as R17's top ECO, stops it before the own checks); with `-j2` the engine's sign-off runs beside the top's flow (3 h 31 min in R16, which shared the machine's 15 cores with other runs) |
 | `make check-flat-timing` | flat timing across the hierarchy on both levels' sign-off extraction |
 | `make check-scan`, `make check-scan-top` | scan shift through every chain of the engine and of the top |
 | `make engine-trunk`, `make top-trunk`, `make top-channel` | the clock trunk reports and the row channel load |
+| `make check-clock-slew-engine`, `make check-clock-slew-top` | every pin that a clock reaches held to the SDC's 0.35 ns clock-path limit, in both modes at three corners, on each level's sign-off extraction (sign-off's electrical check does not show it) |
 | `make check-antenna-strict-engine`, `make check-antenna-strict-top` | the strict antenna check on each level's GDS (the top's takes about 30 minutes) |
 | `make handoff` | GDS, LEF, Liberty at three corners, both levels' netlists and SPEF, and SDC by mode for integration in `build/handoff` |
 | `make check-handoff`, `make check-handoff-bad` | the hand-off views read back against the top's database and sign-off timing, and on two spoilt abstracts and a spoilt timing view |
