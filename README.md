@@ -34,14 +34,15 @@ unless a row names another run. The runs are listed in `runs/runs.rst`.
 | Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; the release run passes too (30) | R15 |
 | Engine setup, slow aged corner | no negative slack | +0.118 ns | R15 sign-off |
 | Engine hold, every corner | no negative slack | +0.068 ns | R15 sign-off |
-| Engine slew limits | every pin | met, worst `g_datapath[1].u_lane.u_interp.sample_q[7]$_DFF_P_/D` 0.789 ns at the slow corner | R15 sign-off |
+| Engine slew limits | every pin | data pins met, worst `g_datapath[1].u_lane.u_interp.sample_q[7]$_DFF_P_/D` 0.789 ns at the slow corner; clock pins see the next row | R15 sign-off |
+| Clock-path slew, the SDC's limit | at most 0.35 ns at every pin that a clock reaches | engine: 11 pins over at the slow corner, worst 0.7412 ns; top: 8, worst 0.4644 ns; **fails** (section Status, Known issues) | release 1.7's layout; the engine's read again on R17E by `make check-clock-slew-engine` |
 | Engine utilization, cells over the core less the macros | 52% | 51.4% at floorplan (257,612 um2), 54.6% placed (273,436 um2 over 501,204 um2), against the project check's 52% +3: passes | R15, `make engine-check` |
 | Engine static IR drop | at most 2.0% | 0.057% on VSS (0.68 mV), 0.052% on VDD | R15 sign-off |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; the release run passes too (31) | R15 |
 | Top setup, slow aged corner | no negative slack | +0.388 ns | R15 sign-off |
 | Top hold, every corner and mode | no negative slack | +0.069 ns | R15 sign-off |
 | Top port skew | at most 0.5 ns | met: 0.319 ns on `clk`, 0.410 ns on `hclk` | R15 sign-off |
-| Top slew limits | every pin | met at every corner, worst `pixel_data[11]` 0.756 ns at the slow corner; capacitance met | R15 sign-off |
+| Top slew limits | every pin | data pins met at every corner, worst `pixel_data[11]` 0.756 ns at the slow corner; capacitance met; clock pins see the clock-path row | R15 sign-off |
 | Top DRC | no marker | none from the kit's main rules; the extra rules are left out above 10,000 cells, as a release run does | R15 sign-off |
 | Top LVS, equivalence, routing, antenna, gate-level simulation | pass | pass | R15 sign-off |
 | Top static IR drop | at most 1.0% | 0.114% on VSS (1.36 mV) and 0.089% on VDD (1.07 mV), at the workload's 43.2 mW, with each engine placed at its instance at the 9.1 mW of its own sign-off run | R15 sign-off |
