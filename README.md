@@ -47,7 +47,7 @@ unless a row names another run. The runs are listed in `runs/runs.rst`.
 | Top LVS, equivalence, routing, antenna, gate-level simulation | pass | pass | R15 sign-off |
 | Top static IR drop | at most 1.0% | 0.114% on VSS (1.36 mV) and 0.089% on VDD (1.07 mV), at the workload's 43.2 mW, with each engine placed at its instance at the 9.1 mW of its own sign-off run | R15 sign-off |
 | Top power, workload at typical corner | recorded | 43.2 mW, of which 36.5 mW are the four engines | R15 sign-off |
-| Flat timing across the hierarchy | no negative slack | met in both modes at both corners: func setup +0.118 ns and hold +0.068 ns; no slew pin | R15, `make check-flat-timing` |
+| Flat timing across the hierarchy | no negative slack | met in both modes at both corners: func setup +0.118 ns and hold +0.068 ns; no slew pin over Liberty's or the data limit (its count, from `report_check_types`, leaves out the clock-path limit) | R15, `make check-flat-timing` |
 | Strict antenna rule, ratio of a gate's metal to its area | at most 200 (the technology LEF) | engine: one gate at 203.1; top: that gate and one at 200.4; **fails** | R15, `make check-antenna-strict-engine`, `make check-antenna-strict-top` |
 | Clock trunks on Metal4/Metal5 at double width | every trunk segment | engine: 109 faults on 97 nets; top: 267 faults on 159 nets; **fails** | R15, `make engine-trunk`, `make top-trunk` |
 | Row channel width | at most 40 um | 37.8 um | R15 floorplan |
