@@ -18,8 +18,7 @@ $(TOP_BUILD)/route.odb
 
 top-eco: $(TOP_BUILD)/eco.odb
 
-$(TOP_BUILD)/stamps/eco.inputs: $(TOP_BUILD)/route.odb flow/tcl/top_eco.tcl flow/tcl/top_eco_procs.tcl flow/tcl/top_long_wires.tcl \
-                                flow/tcl/top_antenna_rounds.tcl flow/tcl/top_eco_outputs.tcl $(TOP_STAGE_COMMON) \
+$(TOP_BUILD)/stamps/eco.inputs: $(TOP_BUILD)/route.odb flow/tcl/top_eco.tcl flow/tcl/top_eco_procs.tcl flow/tcl/top_long_wires.tcl $(TOP_STAGE_COMMON) \
                                 $(TOP_ECO_SPEFS)
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/stamps/eco.inputs
@@ -47,8 +46,7 @@ $(TOP_BUILD)/eco.odb
 
 top-last-fix: $(TOP_BUILD)/last_fix.odb
 
-$(TOP_BUILD)/stamps/last_fix.inputs: $(TOP_BUILD)/eco.odb flow/tcl/top_last_fix.tcl flow/tcl/top_eco_procs.tcl \
-                                     flow/tcl/top_antenna_rounds.tcl flow/tcl/top_last_fix_outputs.tcl $(TOP_STAGE_COMMON) \
+$(TOP_BUILD)/stamps/last_fix.inputs: $(TOP_BUILD)/eco.odb flow/tcl/top_last_fix.tcl flow/tcl/top_eco_procs.tcl $(TOP_STAGE_COMMON) \
                                      $(TOP_LAST_FIX_SPEFS)
 
 $(TOP_BUILD)/last_fix.odb: $(TOP_BUILD)/stamps/last_fix.inputs

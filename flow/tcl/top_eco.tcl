@@ -23,7 +23,9 @@ top_write_summary $top_reports/eco_start_summary.txt
 # functional mode times scan_in into each engine's first scan flop. Hold repair before the tree
 # had padded those nets with up to four delay cells (3.0 ns at the slow corner), and run T4
 # missed functional setup there by 0.527 ns. The ECO times the core's scan inputs at 6 ns.
-set core_scan_in [eco_scan_input_budget]
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+                             scan_in[7] scan_in[8] scan_in[9]}]
+set_input_delay {*}[at_mean_arrival clk] -max 6.0 $core_scan_in
 
 # ROUTING LAYERS
 # As in the route stage
@@ -93,6 +95,51 @@ puts "scan inputs: $swapped delay cells made plain buffers"
 # 2.261 ns over the top's registers, and sign-off allows 0.5 ns (run T4). Each leaf buffer that
 # clocks a port register more than 0.3 ns early gets a delay cell at its input, beside it, whose
 # short net takes the trunk rule. Cell and net names differ, or the SPEF's nodes read ambiguously.
+proc clock_pin_of {cell} {
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq "CLK"} { return $pin }
+    }
+    return ""
+}
+proc port_register_clock_pins {} {
+    set cells {}
+    foreach port [get_ports -filter "direction==input"] {
+        if {[regexp {^(clk|rst_n|scan_|test_mode|h)} [get_full_name $port]]} continue
+        foreach path [find_timing_paths -from $port -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1] {
+            lappend cells [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+        }
+    }
+    foreach port [get_ports -filter "direction==output"] {
+        if {[regexp {^(scan_out|h|irq)} [get_full_name $port]]} continue
+        foreach path [find_timing_paths -to $port -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1000] {
+            lappend cells [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+        }
+    }
+    set pins {}
+    foreach name [lsort -unique $cells] {
+        set cell [sta::find_instance $name]
+        if {$cell eq "NULL" || $cell eq ""} continue
+        set pin [clock_pin_of $cell]
+        if {$pin ne ""} { lappend pins $pin }
+    }
+    return $pins
+}
+# Latency of each port register against the mean, in seconds, as sign-off measures them
+proc port_register_offsets {pins} {
+    lassign [::clock_arrival::measure clk] name latencies means
+    set mean [dict get $means slow]
+    set offsets {}
+    foreach pin $pins {
+        if {![dict exists $latencies $pin]} continue
+        dict set offsets $pin [expr {[dict get $latencies $pin slow] - $mean}]
+    }
+    return $offsets
+}
+proc worst_offset {offsets} {
+    set worst 0.0
+    dict for {pin offset} $offsets { set worst [expr {max($worst, abs($offset))}] }
+    return [expr {$worst * 1e9}]
+}
 set port_pins [port_register_clock_pins]
 set offsets [port_register_offsets $port_pins]
 puts [format "port registers: %d on clk, worst offset %.3f ns before the ECO" [dict size $offsets] [worst_offset $offsets]]
@@ -232,8 +279,58 @@ check_placement -verbose
 # DETAILED ROUTE
 detailed_route -output_drc $top_reports/eco_drc.rpt -verbose 1
 
-# ANTENNAS ON THE DETAILED ROUTES AND OUTPUTS
-# In a run of their own from this database (top_antenna_rounds.tcl, top_eco_procs.tcl).
-write_db $top_build/eco_drt.odb
-write_stage_state $top_build/eco_state.tcl {overflow swapped strengthened beside delayed long_wires new_trunk}
-finish_in_child eco
+# Antenna rounds (top_eco_procs.tcl)
+set antenna_rounds [antenna_rounds_on_routes eco]
+set drc 0
+if {[file exists $top_reports/eco_drc.rpt]} {
+    set markers [open $top_reports/eco_drc.rpt]
+    set drc [regexp -all -line {^\s*violation type:} [read $markers]]
+    close $markers
+}
+check_antennas -report_file $top_reports/eco_antenna.rpt
+global_connect
+top_check_supplies
+
+# TRUNK NETS
+# The clock tree stage's list, less the nets that went with the east chain's buffers, and the nets
+# from the new delay cells into their leaf buffers
+set cts_list [open $top_reports/cts_trunk_nets.txt]
+set trunk [split [string trim [read $cts_list]] "\n"]
+close $cts_list
+set trunk_list [open $top_reports/eco_trunk_nets.txt w]
+foreach name [concat $trunk $new_trunk] {
+    if {[$block findNet $name] ne "NULL"} { puts $trunk_list $name }
+}
+close $trunk_list
+
+# OUTPUTS
+# The database and the DEF are written before extraction, which drops the router's patches.
+write_db $top_build/eco_partial.odb
+write_def $top_build/eco.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $top_build/eco.v
+save_image -resolution 2.0 $top_build/eco.png
+
+# TIMING FROM EXTRACTED WIRES
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $top_build/eco.spef
+read_spef $top_build/eco.spef
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $top_reports/eco_slow_max.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $top_reports/eco_fast_min.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $top_reports/eco_drv.rpt
+set offset [worst_offset [port_register_offsets $port_pins]]
+top_write_summary $top_reports/eco_summary.txt
+set summary [open $top_reports/eco_summary.txt a]
+puts $summary "overflow $overflow"
+puts $summary "drc $drc"
+puts $summary "antenna_rounds_on_routes $antenna_rounds"
+puts $summary "scan_input_delay_cells_plain $swapped"
+puts $summary "slew_drivers_16 $strengthened"
+puts $summary "slew_buffers_beside $beside"
+puts $summary "port_clock_delay_cells $delayed"
+puts $summary "long_wire_nets $long_wires"
+puts $summary [format "port_register_offset_ns %.3f" $offset]
+close $summary
+
+file rename -force $top_build/eco_partial.odb $top_build/eco.odb

@@ -185,107 +185,53 @@ proc restore_guides {snapshot} {
     puts "guides: $kept nets keep the route stage's guides, $rerouted take the ECO's global routes"
 }
 
-# FUNCTIONAL BUDGET OF THE SCAN INPUTS
-# The core's scan inputs at 6 ns, as sign-off's functional mode times them (top_eco.tcl)
-proc eco_scan_input_budget {} {
-    set ports [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
-                          scan_in[7] scan_in[8] scan_in[9]}]
-    set_input_delay {*}[at_mean_arrival clk] -max 6.0 $ports
-    return $ports
-}
-
-# PORT REGISTERS
-proc clock_pin_of {cell} {
-    foreach pin [get_pins -of_objects $cell] {
-        if {[get_property $pin lib_pin_name] eq "CLK"} { return $pin }
-    }
-    return ""
-}
-proc port_register_clock_pins {} {
-    set cells {}
-    foreach port [get_ports -filter "direction==input"] {
-        if {[regexp {^(clk|rst_n|scan_|test_mode|h)} [get_full_name $port]]} continue
-        foreach path [find_timing_paths -from $port -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1] {
-            lappend cells [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
-        }
-    }
-    foreach port [get_ports -filter "direction==output"] {
-        if {[regexp {^(scan_out|h|irq)} [get_full_name $port]]} continue
-        foreach path [find_timing_paths -to $port -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1000] {
-            lappend cells [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
-        }
-    }
-    set pins {}
-    foreach name [lsort -unique $cells] {
-        set cell [sta::find_instance $name]
-        if {$cell eq "NULL" || $cell eq ""} continue
-        set pin [clock_pin_of $cell]
-        if {$pin ne ""} { lappend pins $pin }
-    }
-    return $pins
-}
-# Latency of each port register against the mean, in seconds, as sign-off measures them
-proc port_register_offsets {pins} {
-    lassign [::clock_arrival::measure clk] name latencies means
-    set mean [dict get $means slow]
-    set offsets {}
-    foreach pin $pins {
-        if {![dict exists $latencies $pin]} continue
-        dict set offsets $pin [expr {[dict get $latencies $pin slow] - $mean}]
-    }
-    return $offsets
-}
-proc worst_offset {offsets} {
-    set worst 0.0
-    dict for {pin offset} $offsets { set worst [expr {max($worst, abs($offset))}] }
-    return [expr {$worst * 1e9}]
-}
-
 # ANTENNA ROUNDS ON DETAILED ROUTES
-# A stage's antenna repair on its detailed routes runs in a process of its own, from the database
-# that the stage writes after its first detailed route (top_antenna_rounds.tcl), and that process
-# writes the stage's outputs. The repair takes the detailed wires of the nets that it gives diodes
-# off and routes them again on the global router's incremental route. Run in the process of the
-# stage's own global route and guide restore, that route stopped with GRT-0183 (heap underflow in
-# 3D maze routing) on a net under the long-wire rule, after turning the trunk rule off on a clock
-# net (GRT-0273). Should a run stop with GRT-0183 all the same, the next run routes the nets that
-# stopped it without their rule and puts the rule back before the detailed router; if a net
-# stops it twice, or three nets have, the last run leaves the repair out, and check_antennas'
-# report and the stage's summary show what is left.
-set ::top_tcl_dir [file dirname [file normalize [info script]]]
-proc write_stage_state {file names} {
-    set stream [open $file w]
-    foreach name $names {
-        upvar #0 $name value
-        puts $stream [list set ::$name $value]
-    }
+# Routed wires can break the antenna rule where the global estimate did not. The repair takes the
+# detailed wires of the nets that break it off and routes them again on the global router's
+# incremental route, and the detailed router then routes them in the same process, which keeps
+# every other wire as it was. On the ECO's routes that incremental route stopped with GRT-0183
+# (heap underflow in 3D maze routing) on a net under the long-wire rule, after turning the trunk
+# rule off on a clock net (GRT-0273). So the nets that break the rule are routed globally without
+# their rule, which goes back on before the detailed router routes them. One repair iteration a
+# round, as the repair allows on detailed routes; the fill comes out first to leave room for the
+# diodes. Returns the number of rounds.
+proc antenna_report_nets {report} {
+    set stream [open $report]
+    set text [read $stream]
     close $stream
-}
-proc finish_in_child {stage} {
-    set script [file join $::top_tcl_dir top_antenna_rounds.tcl]
-    set plain {}
-    set repair 1
-    for {set run 1} {1} {incr run} {
-        set log $::top_reports/${stage}_antenna_run_$run.log
-        set ::env(TOP_ANTENNA_STAGE) $stage
-        set ::env(TOP_ANTENNA_PLAIN_NETS) $plain
-        set ::env(TOP_ANTENNA_REPAIR) $repair
-        puts "$stage antenna rounds, run $run: repair [expr {$repair ? {on} : {off}}],\
-            nets routed without their rule: [llength $plain] $plain (log $log)"
-        set failed [catch {exec {*}$::env(OPENROAD_CMD) -no_splash $script >& $log} message]
-        set stream [open $log]
-        set text [read $stream]
-        close $stream
-        foreach line [regexp -all -inline -line {^.*(?:ERROR|Error|GRT-0273|ANT-|antenna rounds|diodes|Found \d+ net).*$} $text] {
-            puts "  $line"
-        }
-        if {!$failed} return
-        if {!$repair} { error "$stage antenna rounds, run $run, without repair: $message" }
-        if {![regexp {GRT-0183\] Net (\S+):} $text -> net]} { error "$stage antenna rounds, run $run: $message" }
-        if {$net in $plain || [llength $plain] >= 3} {
-            set repair 0
-        } else {
-            lappend plain $net
-        }
+    set nets {}
+    foreach {line name} [regexp -all -inline -line {^Net: (\S+)} $text] {
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} { set net [$::block findNet [string map {\\ {}} $name]] }
+        if {$net eq "NULL"} { error "antenna report $report: net $name is not in the database" }
+        lappend nets $net
     }
+    return $nets
+}
+proc antenna_rounds_on_routes {stage} {
+    set report $::top_reports/${stage}_antenna_rounds.rpt
+    for {set round 0} {$round < 3} {incr round} {
+        set count [check_antennas -report_file $report]
+        if {!$count} break
+        set nets [antenna_report_nets $report]
+        if {[llength $nets] != $count} {
+            error "antenna round [expr {$round + 1}]: check_antennas gave $count nets, its report [llength $nets]"
+        }
+        set rules {}
+        foreach net $nets {
+            set rule [$net getNonDefaultRule]
+            if {$rule eq "NULL"} continue
+            lappend rules $net $rule
+            $net setNonDefaultRule NULL
+        }
+        puts "$stage antenna round [expr {$round + 1}]: $count nets,\
+            [expr {[llength $rules] / 2}] of them routed globally without their rule"
+        remove_fillers
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+        foreach {net rule} $rules { $net setNonDefaultRule $rule }
+        filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+        global_connect
+        detailed_route -output_drc $::top_reports/${stage}_drc.rpt -verbose 1
+    }
+    return $round
 }

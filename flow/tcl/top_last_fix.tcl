@@ -73,9 +73,50 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 detailed_route -output_drc $top_reports/last_fix_drc.rpt -verbose 1
+# Antenna rounds (top_eco_procs.tcl)
+set antenna_rounds [antenna_rounds_on_routes last_fix]
+set drc 0
+if {[file exists $top_reports/last_fix_drc.rpt]} {
+    set markers [open $top_reports/last_fix_drc.rpt]
+    set drc [regexp -all -line {^\s*violation type:} [read $markers]]
+    close $markers
+}
+check_antennas -report_file $top_reports/last_fix_antenna.rpt
+global_connect
+top_check_supplies
 
-# ANTENNAS ON THE DETAILED ROUTES AND OUTPUTS
-# In a run of their own from this database (top_antenna_rounds.tcl, top_eco_procs.tcl).
-write_db $top_build/last_fix_drt.odb
-write_stage_state $top_build/last_fix_state.tcl {overflow strengthened beside}
-finish_in_child last_fix
+# TRUNK NETS
+# The ECO's list; this stage adds no clock net.
+set eco_list [open $top_reports/eco_trunk_nets.txt]
+set trunk [split [string trim [read $eco_list]] "\n"]
+close $eco_list
+set trunk_list [open $top_reports/last_fix_trunk_nets.txt w]
+foreach name $trunk {
+    if {[$block findNet $name] ne "NULL"} { puts $trunk_list $name }
+}
+close $trunk_list
+
+# OUTPUTS
+write_db $top_build/last_fix_partial.odb
+write_def $top_build/last_fix.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $top_build/last_fix.v
+save_image -resolution 2.0 $top_build/last_fix.png
+
+# TIMING FROM EXTRACTED WIRES
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $top_build/last_fix.spef
+read_spef $top_build/last_fix.spef
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $top_reports/last_fix_slow_max.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $top_reports/last_fix_fast_min.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $top_reports/last_fix_drv.rpt
+top_write_summary $top_reports/last_fix_summary.txt
+set summary [open $top_reports/last_fix_summary.txt a]
+puts $summary "overflow $overflow"
+puts $summary "drc $drc"
+puts $summary "antenna_rounds_on_routes $antenna_rounds"
+puts $summary "slew_drivers_16 $strengthened"
+puts $summary "slew_buffers_beside $beside"
+close $summary
+file rename -force $top_build/last_fix_partial.odb $top_build/last_fix.odb
