@@ -132,6 +132,15 @@ Fixes
   placement estimates, the nets are routed afresh, and repair_design runs
   again on those global routes.
 
+- Top ECO and last fix (``flow/tcl/top_eco_procs.tcl``, section ANTENNA
+  ROUNDS ON DETAILED ROUTES): R17's ECO stopped in its antenna repair on
+  its detailed routes, where the repair routes the failing nets again on the
+  global router's incremental route. Each round now reads check_antennas'
+  report and routes those nets globally without their non-default rule
+  (long-wire or trunk), which goes back on before the detailed router. A
+  trial on R18A's database, after a full global route in one process, stopped
+  with GRT-0183 on ``net6249`` without that and passed with it.
+
 Runs
 ----
 
@@ -180,12 +189,27 @@ Runs
      - ``make -j2 -k signoff``: engine SIGNOFF PASS (29 checks, setup
        +0.055 ns, hold +0.059 ns); the top's route stage ran through (second
        repair pass: 110 slew pins found, 60 buffers, no crash; overflow 0);
-       the top's ECO stopped in its antenna repair on the global routes with
-       GRT-0183 on ``net6249``, a net of the long-wire rule from a repair
+       the top's ECO stopped in its antenna repair on its detailed routes
+       with GRT-0183 on ``net6249``, a net of the long-wire rule from a repair
        buffer in the east third (``wire6254``) round engine 1 to the spine,
        right after the router had turned off the trunk rule of
        ``clknet_4_12_0_clk`` (GRT-0273); no top GDS, no top sign-off run,
        and ``make signoff`` ran none of the own checks
+
+   * - R18A
+     - fe4f342
+     - the antenna rounds in a process of their own: the first run stopped
+       with GRT-0183 on ``net6249`` as R17; the second, with that net
+       routed globally without its rule, left no antenna violation, but its
+       detailed router cut the die-edge segments of port nets (56 nets with
+       partial parasitics on sign-off's extraction of the ECO); stopped
+   * - R18
+     - b0aac7f
+     - ``make -j2 -k signoff`` on R18A's build: ECO one antenna round (26
+       nets, 3 with a rule), last fix two (15 nets, then 1), no GRT-0183 or
+       GRT-0273; engine SIGNOFF PASS (29 checks), top SIGNOFF PASS (30
+       checks, setup +0.526 ns, hold +0.087 ns); clock slew check passes on
+       both levels
 
 State after R17
 ---------------
@@ -208,5 +232,20 @@ State after R17
   R17B, ``net6249`` in R17); no build of release 1.7's flow met it. The top's
   items stay open until a top is built through its last fix and sign-off.
 
-Excerpts: ``clean_signoff_r17.txt``.
+State after R18
+---------------
+
+- Engine: R17's figures again: worst clock pin ``clkbuf_leaf_29_clk_regs/A``
+  0.1718 ns at the slow corner, 0.1391 ns typical and 0.1199 ns fast, in
+  both modes, 1,782 clock pins.
+- Top: on sign-off's extraction of R18's final top (after the last fix), the
+  clock slew check passes in both modes at all three corners, 2,365 clock
+  pins, worst ``engine_clock_repeater5611/A`` 0.1999 ns at the slow corner,
+  0.1720 ns typical and 0.1530 ns fast; on the ECO's database it read 0.1889
+  ns at the slow corner. Release 1.7's top had 8 pins over at the slow corner
+  (worst 0.4644 ns) and 1 at the typical corner (0.3702 ns).
+- Every item of the misses above is met by this flow; none is met by a
+  release yet.
+
+Excerpts: ``clean_signoff_r17.txt``, ``clean_signoff_r18.txt``.
 

@@ -723,13 +723,31 @@ figure is taken over by the free test inputs that the sign-off modes hold.
      -
    * - R17
      - both
-     - ``make -j2 -k signoff SIGNOFF_JOBS=6`` at commit 8ab04cd: engine SIGNOFF PASS (29 checks); clock slew check passes on the engine (worst 0.1718 ns) and on the routed top before its ECO (worst 0.1861 ns); the top's ECO stopped with GRT-0183 in its antenna repair on the global routes, so no top GDS or top sign-off; the engine's own checks, run by hand: scan and strict antenna pass, trunk 120 faults on 105 nets (clock_slew.rst)
+     - ``make -j2 -k signoff SIGNOFF_JOBS=6`` at commit 8ab04cd: engine SIGNOFF PASS (29 checks); clock slew check passes on the engine (worst 0.1718 ns) and on the routed top before its ECO (worst 0.1861 ns); the top's ECO stopped with GRT-0183 in its antenna repair on its detailed routes, so no top GDS or top sign-off; the engine's own checks, run by hand: scan and strict antenna pass, trunk 120 faults on 105 nets (clock_slew.rst)
      - +0.055 (engine sign-off); +0.064 (top, global route, repaired)
      - 0.000
      - +0.059 (engine sign-off)
      - 0 (top route)
      -
      - 297,206 (engine sign-off)
+   * - R18A
+     - top
+     - commit fe4f342 in a new build directory (the engine with R17's figures, SIGNOFF PASS, 29 checks): the ECO's antenna rounds on its detailed routes run in a process of their own; the first run stopped with GRT-0183 on ``net6249`` as R17 had, the second, with that net routed globally without its rule, left no antenna violation, but its detailed router cut the die-edge segments of port nets, and sign-off's extraction of the ECO found 56 nets with partial parasitics; stopped
+     -
+     -
+     -
+     - 0
+     - 0 (router)
+     -
+   * - R18
+     - both
+     - ``make -j2 -k signoff SIGNOFF_JOBS=6`` at commit b0aac7f on R18A's build (the ECO and what follows built again): the antenna rounds back in the stage's process, the failing nets routed globally without their rule; ECO one round (26 nets, 3 with a rule), last fix two rounds (15 nets, then 1), no GRT-0183 or GRT-0273; engine SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks); clock slew check passes on both levels, worst 0.1718 ns (engine) and 0.1999 ns (top) at the slow corner; own checks in ``clean_signoff_r18.txt``
+     - +0.526 (sign-off, top); +0.055 (engine)
+     - 0.000
+     - +0.087 (sign-off, top); +0.059 (engine)
+     - 0
+     - 0 (sign-off DRC)
+     - 190,345 (top)
    * - F1
      - top RTL
      - bench, coverage, mutants
@@ -744,5 +762,5 @@ Records: ``engine_place.rst`` (E1), ``engine_route.rst`` (E2, E3),
 ``engine_eco.rst`` (E4, E5, E6), ``engine_eco_rounds.rst`` (R8, E23, R9, E23C, R11, R12),
 ``top_place.rst`` (T1, T2), ``top_route.rst`` (T3, T4), ``top_eco.rst`` (T5, C1, C1E),
 ``top_channel_evidence_c1e.rst`` (the row channel on C1E), ``top_slew.rst`` (G1 to G4, T6, E10, S1, E11, D3, E12A, E12B, E14, E15, G5, E16, E17, G0, E18 to E18G, E19, E20, E21, E21B, E22, R12, E25, R13, R14), ``top_repeat.rst`` (P1, P2, D1, D2), ``trunk_rule.rst`` (E7 to E9, E13), ``top_shift_hold.rst`` and ``top_spine.rst`` (C3), ``flat_timing_refs.rst`` (the flat check on C1E
-with the sign-off's references) and ``function.rst`` (F1), ``timing_views.rst`` (V1, R3). The clean-checkout runs are in ``clean_signoff_c1.txt``, ``clean_signoff_c2.txt``, ``clean_signoff_c3.txt``, ``clean_signoff_r1.txt``, ``clean_signoff_r4.txt``, ``clean_signoff_r5.txt``, ``clean_signoff_r6.txt``, ``clean_signoff_r10.txt``, ``clean_signoff_r12.txt`` (R12, R13), ``clean_signoff_r14.txt``, ``clean_signoff_r15.txt`` and ``clean_signoff_r16.txt``, and the release runs in ``release_1_0.rst``, ``release_1_1.rst`` (R1, R2), ``release_1_2.rst`` (R4), ``release_1_3.rst`` (R5), ``release_1_4.rst`` (R6), ``release_1_5.rst`` (R10), ``release_1_6.rst`` (R11 to R14) and ``release_1_7.rst`` (R15A, R15 and its release runs, R16, R14E), and the clock slew work in ``clock_slew.rst`` (R17E, E26 to E28, T7, R17A, R17B, R17). Report excerpts sit
+with the sign-off's references) and ``function.rst`` (F1), ``timing_views.rst`` (V1, R3). The clean-checkout runs are in ``clean_signoff_c1.txt``, ``clean_signoff_c2.txt``, ``clean_signoff_c3.txt``, ``clean_signoff_r1.txt``, ``clean_signoff_r4.txt``, ``clean_signoff_r5.txt``, ``clean_signoff_r6.txt``, ``clean_signoff_r10.txt``, ``clean_signoff_r12.txt`` (R12, R13), ``clean_signoff_r14.txt``, ``clean_signoff_r15.txt`` and ``clean_signoff_r16.txt``, and the release runs in ``release_1_0.rst``, ``release_1_1.rst`` (R1, R2), ``release_1_2.rst`` (R4), ``release_1_3.rst`` (R5), ``release_1_4.rst`` (R6), ``release_1_5.rst`` (R10), ``release_1_6.rst`` (R11 to R14) and ``release_1_7.rst`` (R15A, R15 and its release runs, R16, R14E), and the clock slew work in ``clock_slew.rst`` (R17E, E26 to E28, T7, R17A, R17B, R17, R18A, R18). Report excerpts sit
 beside them as ``.txt`` files, and the pictures as ``.png``.

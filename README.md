@@ -10,14 +10,16 @@ L-shaped top with a line distributor, a pixel merge, a sequencer and an
 AHB-Lite slave. It is built for IHP SG13G2 at 100 MHz at the slow corner
 (1.08 V, 125 C) under a 15-year aging grade.
 
-The design is not signed off: release 1.7, the latest layout, passes both
+The design is not signed off. Release 1.7, the latest release, passes both
 levels' sign-off runs, but three of the project's own checks fail on it,
 and clock pins on both levels break the SDC's 0.35 ns clock-path limit,
 which sign-off does not show (section Status). The flow at this commit
-fixes those clock pins, but its top stops in the ECO on a global-router
-fault (GRT-0183), so no layout of this commit is complete.
+fixes those clock pins: in run R18, its `make -j2 -k signoff`, both levels
+give SIGNOFF PASS and the clock slew check holds every clock pin of both
+levels to the limit, but two of the own checks fail there as on every
+release: the clock trunk rule and the row channel's routed evidence.
 
-![Routed top of release 1.7 after its ECO and last fix, run R15](runs/top_route_r15.png)
+![Routed top of run R18 after its ECO and last fix, at this commit's flow](runs/top_route_r18.png)
 
 ## Targets and results
 
@@ -35,7 +37,7 @@ unless a row names another run. The runs are listed in `runs/runs.rst`.
 | Engine setup, slow aged corner | no negative slack | +0.118 ns | R15 sign-off |
 | Engine hold, every corner | no negative slack | +0.068 ns | R15 sign-off |
 | Engine slew limits | every pin | data pins met, worst `g_datapath[1].u_lane.u_interp.sample_q[7]$_DFF_P_/D` 0.789 ns at the slow corner; clock pins see the next row | R15 sign-off |
-| Clock-path slew, the SDC's limit | at most 0.35 ns at every pin that a clock reaches | engine: 11 pins over at the slow corner, worst 0.7412 ns; top: 8, worst 0.4644 ns; **fails** (section Status, Known issues) | release 1.7's layout; the engine's read again on R17E by `make check-clock-slew-engine` |
+| Clock-path slew, the SDC's limit | at most 0.35 ns at every pin that a clock reaches | release 1.7: engine 11 pins over at the slow corner, worst 0.7412 ns; top 8, worst 0.4644 ns; **fails** (section Status, Known issues). This commit's flow: met on both levels in both modes at every corner, worst 0.1718 ns on the engine and 0.1889 ns on the top at the slow corner | release 1.7's layout (the engine's read again on R17E); R18, `make check-clock-slew-engine`, `make check-clock-slew-top` |
 | Engine utilization, cells over the core less the macros | 52% | 51.4% at floorplan (257,612 um2), 54.6% placed (273,436 um2 over 501,204 um2), against the project check's 52% +3: passes | R15, `make engine-check` |
 | Engine static IR drop | at most 2.0% | 0.057% on VSS (0.68 mV), 0.052% on VDD | R15 sign-off |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; the release run passes too (31) | R15 |
@@ -155,24 +157,28 @@ of the top's clock gates, and the clock slew check (`make
 check-clock-slew-engine`, `make check-clock-slew-top`) holds every clock
 pin to the limit in `make signoff` (record `runs/clock_slew.rst`).
 
-State at this commit (run R17, `make -j2 -k signoff` at commit 8ab04cd,
-excerpts in `runs/clean_signoff_r17.txt`): the engine is fixed. Its clock
-slew check passes in both modes at all three corners, worst
-`clkbuf_leaf_29_clk_regs/A` 0.1718 ns at the slow corner, and its sign-off
-run passes (29 checks, setup +0.055 ns, hold +0.059 ns). The top is not.
-On R17's routed top, before its ECO, the clock slew check passes (worst
-`engine_clock_buffer5609/A` 0.1861 ns at the slow corner), but the ECO
-routes every net again and stopped with GRT-0183, heap underflow in the
-global router's 3D maze routing, on a long-wire net from the east third
-round an engine to the spine. The route stage had stopped so twice before
-(runs R17A and R17B) and now takes its repairs round it; the ECO does not
-yet. So there is no top GDS at this commit. The six engine items are met
-by this commit's engine, which is not released; the four top items stay
-open until a top is built through its last fix and its sign-off run and the
-clock slew check pass on it. Run by hand on R17's engine, the scan check
-and the strict antenna check pass (no gate over 200), and the trunk check
-fails with 120 faults on 105 trunk nets; `make signoff` itself ran none of
-the own checks, since the top stopped.
+State at this commit (run R18, `make -j2 -k signoff` at commit b0aac7f,
+in a new build directory; excerpts in `runs/clean_signoff_r18.txt`): every
+item above is met by this commit's flow, which is not released. The clock
+slew check (`make check-clock-slew-engine`, `make check-clock-slew-top`)
+passes in both modes at all three corners on both levels' sign-off
+extraction: the engine's worst pin is `clkbuf_leaf_29_clk_regs/A` at
+0.1718 ns at the slow corner (0.1391 typical, 0.1199 fast), the top's
+`engine_clock_repeater5611/A` at 0.1999 ns (0.1720 typical, 0.1530 fast).
+Both sign-off runs pass: the engine with 29 checks, setup +0.055 ns and hold
++0.059 ns; the top with 30, setup +0.526 ns and hold +0.087 ns. The top's
+ECO and last fix now repair antennas on their detailed routes in the
+stage's own process with the failing nets routed globally without their
+non-default rule, which goes back on before the detailed router; R17's ECO
+had stopped there with GRT-0183 (record `runs/clock_slew.rst`). Of the
+own checks in R18, latency, four-state outputs, scan on both levels, flat
+timing (func setup +0.055 ns, hold +0.059 ns), the clock slew check on both
+levels and the engine's strict antenna check pass, and the row channel load
+peaks at 48.9% (87 of 178 tracks at x = 1587 um); the trunk check fails on
+both levels (engine: 120 faults on 105 trunk nets; top: 275 on 157) and so
+does the channel evidence check (52 faults), so `make signoff` fails.
+The top's strict antenna check (about 30 minutes) had not finished at this
+commit.
 
 Also open, though no check fails on it: the engine's own timing views count
 the SDC's driving cell at the engine's data inputs into their arcs, so the
