@@ -50,7 +50,7 @@ unless a row names another run. The runs are listed in `runs/runs.rst`.
 | Top static IR drop | at most 1.0% | 0.114% on VSS (1.36 mV) and 0.089% on VDD (1.07 mV), at the workload's 43.2 mW, with each engine placed at its instance at the 9.1 mW of its own sign-off run | R15 sign-off |
 | Top power, workload at typical corner | recorded | 43.2 mW, of which 36.5 mW are the four engines | R15 sign-off |
 | Flat timing across the hierarchy | no negative slack | met in both modes at both corners: func setup +0.118 ns and hold +0.068 ns; no slew pin over Liberty's or the data limit (its count, from `report_check_types`, leaves out the clock-path limit) | R15, `make check-flat-timing` |
-| Strict antenna rule, ratio of a gate's metal to its area | at most 200 (the technology LEF) | engine: one gate at 203.1; top: that gate and one at 200.4; **fails** | R15, `make check-antenna-strict-engine`, `make check-antenna-strict-top` |
+| Strict antenna rule, ratio of a gate's metal to its area | at most 200 (the technology LEF) | release 1.7: engine one gate at 203.1; top that gate and one at 200.4; **fails**. This commit's flow: no gate over 200 on either level | R15; R18; `make check-antenna-strict-engine`, `make check-antenna-strict-top` |
 | Clock trunks on Metal4/Metal5 at double width | every trunk segment | engine: 109 faults on 97 nets; top: 267 faults on 159 nets; **fails** | R15, `make engine-trunk`, `make top-trunk` |
 | Row channel width | at most 40 um | 37.8 um | R15 floorplan |
 | Row channel load | under 60% | 55.6% at its peak (99 of 178 tracks at x = 1537 um) | R15, `make top-channel` |
@@ -173,12 +173,11 @@ non-default rule, which goes back on before the detailed router; R17's ECO
 had stopped there with GRT-0183 (record `runs/clock_slew.rst`). Of the
 own checks in R18, latency, four-state outputs, scan on both levels, flat
 timing (func setup +0.055 ns, hold +0.059 ns), the clock slew check on both
-levels and the engine's strict antenna check pass, and the row channel load
+levels and the strict antenna check on both levels pass, and the row channel load
 peaks at 48.9% (87 of 178 tracks at x = 1587 um); the trunk check fails on
 both levels (engine: 120 faults on 105 trunk nets; top: 275 on 157) and so
 does the channel evidence check (52 faults), so `make signoff` fails.
-The top's strict antenna check (about 30 minutes) had not finished at this
-commit.
+No gate on either level is over the strict antenna ratio of 200.
 
 Also open, though no check fails on it: the engine's own timing views count
 the SDC's driving cell at the engine's data inputs into their arcs, so the
